@@ -40,16 +40,15 @@ set_input_delay {*}$core_edge -max 6.0 [get_ports container_ready]
 set_input_delay {*}$core_edge -min 0.5 [get_ports container_ready]
 
 # AXI
-# The AXI budgets count from the mean arrival of cfg_clk at the config registers. cfg_clk_out leaves from the same
-# divider gate output that feeds their tree, so the fabric's copy of the clock differs from theirs only by its output
-# path against the local tree. That difference is left inside the 13.3 ns budgets, which are half a cfg period.
-set cfg_edge [at_mean_arrival cfg_clk]
+# The fabric launches and samples the AXI pins on cfg_clk_out as it leaves the block, so the budgets count from
+# that port. The config registers and the port are fed from the same divider gate, and the flow keeps the port
+# within the registers' arrival spread, so that both setup and hold hold against it.
 set axi_inputs [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
-set_input_delay {*}$cfg_edge -max 13.3 $axi_inputs
-set_input_delay {*}$cfg_edge -min 0.0 $axi_inputs
-set_output_delay {*}$cfg_edge -max 13.3 $axi_outputs
-set_output_delay {*}$cfg_edge -min 0.0 $axi_outputs
+set_input_delay -clock cfg_clk_out -max 13.3 $axi_inputs
+set_input_delay -clock cfg_clk_out -min 0.0 $axi_inputs
+set_output_delay -clock cfg_clk_out -max 13.3 $axi_outputs
+set_output_delay -clock cfg_clk_out -min 0.0 $axi_outputs
 
 # RESETS
 # The three resets are asynchronous and reach only the reset synchronizers and the cfg clear synchronizer. They get
@@ -112,6 +111,7 @@ if {[llength $chain_starts]} {
 
 # Nothing samples scan_out in functional use. Each chain end is timed against the clock of its own chain with
 # most of a period, so that the chains add no crossing.
+set cfg_edge [at_mean_arrival cfg_clk]
 set chain_edges [dict create core_clk $core_edge cfg_clk $cfg_edge link_clk $link_edge]
 foreach port [get_ports {scan_out[*]}] {
   set chain_clock ""

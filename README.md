@@ -82,9 +82,8 @@ Open (each in `signoff/pending`):
   (0.252 ns against 0.25 ns) and the recovery gate clone at 3.81 mm: the
   trunk as built spends more than the plan's budget before and below the
   gates.
-- The AXI budgets are not yet tightened by the measured cfg_clk_out offset.
-- The locked limits state a planned size of 72,000 cells against the
-  requirements' 36,000 instances; the design follows the requirements.
+- The AXI pins are now timed against cfg_clk_out at its port; the change
+  has not yet been through a whole sign-off run.
 
 ## Building
 
