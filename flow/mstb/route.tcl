@@ -3,6 +3,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/antenna.tcl
 set stage_dir $build_dir/route
 file mkdir $stage_dir
 file delete $stage_dir/summary.rpt
@@ -15,6 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $sdc_file
 check_constraints
+
+# MACRO INPUT BUFFERS
+buffer_macro_inputs sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2 4.0
 
 # GLOBAL ROUTE
 # The mouth of the W12 channel runs at about 140 % of what the detailed router
@@ -78,3 +82,10 @@ if {$violations > 0} {
 if {$antennas > 0} {
   fail "$antennas nets break the antenna rules"
 }
+
+# The bare limit is the first point of the kit's ANTENNADIFFSIDEAREARATIO,
+# which applies where no diffusion is connected.
+set macro_inputs [check_macro_input_wires 400.0 30 $stage_dir/macro_inputs.rpt]
+set report [open $stage_dir/summary.rpt a]
+puts $report "macro inputs within the bare antenna limit $macro_inputs"
+close $report
