@@ -589,3 +589,121 @@ proc late_arrival {name} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# CLUSTERS BY BISECTION
+# Splits points into groups of at most the given size that each fit an L1
+# ball of the given radius. A group that is too large is cut into slabs of
+# equal count across its wider side, and each slab is split again. Returns
+# lists of indices.
+proc split_points {points most radius} {
+  set all {}
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lappend all $i
+  }
+  set done {}
+  set open [list $all]
+  while {[llength $open] > 0} {
+    set open [lassign $open members]
+    set subset [lmap i $members {lindex $points $i}]
+    set count [llength $members]
+    if {$count <= 1 || ($count <= $most && [least_reach $subset] <= $radius)} {
+      lappend done $members
+      continue
+    }
+    set xs [lmap point $subset {lindex $point 0}]
+    set ys [lmap point $subset {lindex $point 1}]
+    set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
+    set parts [expr {max(2, int(ceil($count / double($most))))}]
+    if {$parts > 4} {
+      set parts 4
+    }
+    set sorted [lsort -real -index 1 [lmap i $members {list $i [lindex $points $i $axis]}]]
+    for {set part 0} {$part < $parts} {incr part} {
+      set first [expr {$part * $count / $parts}]
+      set last [expr {($part + 1) * $count / $parts - 1}]
+      lappend open [lmap entry [lrange $sorted $first $last] {lindex $entry 0}]
+    }
+  }
+  return $done
+}
+
+proc median_point {points} {
+  set middle [expr {[llength $points] / 2}]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# Macro boxes with a margin, read once.
+proc macro_keepouts {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[to_um [$box xMin]] - $margin}] [expr {[to_um [$box yMin]] - $margin}] \
+        [expr {[to_um [$box xMax]] + $margin}] [expr {[to_um [$box yMax]] + $margin}]]
+    }
+  }
+  return $boxes
+}
+
+# Moves a point out of every keep-out box across the nearest edge and into the core.
+proc clear_point {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] gap x y
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [to_um [$core xMin]] + 5.0), [to_um [$core xMax]] - 15.0)}]
+  set y [expr {min(max($y, [to_um [$core yMin]] + 5.0), [to_um [$core yMax]] - 5.0)}]
+  return [list $x $y]
+}
+
+# Puts a cell at a point for the legalizer to settle. The legalizer keeps
+# cells of no group out of the unit regions, so a cell within 20 um of a
+# region joins its group.
+proc place_at {inst point} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $point x y
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set nearest 20.0
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set gap [expr {max(0.0, [to_um [$box xMin]] - $x, $x - [to_um [$box xMax]]) \
+        + max(0.0, [to_um [$box yMin]] - $y, $y - [to_um [$box yMax]])}]
+      if {$gap <= $nearest} {
+        set nearest $gap
+        set home $group
+      }
+    }
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  if {[info exists home]} {
+    $home addInst $inst
+  }
+}
+
+# A clock cell between two nets, placed at a point for the legalizer.
+proc new_clock_cell {master name input_net output_net point} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  [output_iterm $inst] connect $output_net
+  place_at $inst $point
+  return $inst
+}

@@ -25,63 +25,88 @@ proc snap_up {value pitch} {
   return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-# Puts a cell on the first free site in the row nearest a point, searching
-# outwards along the row, and holds it there.
-proc place_fixed_near {inst x y} {
+# Puts a cell on the free site nearest a point, in the six rows either side
+# and up to 200 um along them, and holds it there. With over_movable, cells
+# that the legalizer may still move do not count as taking a site.
+proc place_fixed_near {inst x y {over_movable 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set best ""
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {200 * $dbu}]
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} {
       continue
     }
-    set gap [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $row
-      set best_gap $gap
-    }
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}] $row]
   }
-  if {$best eq ""} {
+  set rows [lrange [lsort -real -index 0 $rows] 0 12]
+  if {[llength $rows] == 0} {
     fail "no row near $x $y for [$inst getName]"
   }
-  set box [$best getBBox]
-  set site [[$best getSite] getWidth]
-  set row_y [$box yMin]
-  set taken {}
+  set low [tcl::mathfunc::min {*}[lmap entry $rows {[[lindex $entry 1] getBBox] yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap entry $rows {[[lindex $entry 1] getBBox] yMax}]]
+  set nearby {}
   foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} {
+    if {[$other getPlacementStatus] in {NONE UNPLACED} || $other eq $inst} {
       continue
     }
-    set other_box [$other getBBox]
-    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > $row_y} {
-      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    if {$over_movable && [$other getPlacementStatus] eq "PLACED" && ![[$other getMaster] isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box yMax] > $low && [$box yMin] < $high && [$box xMax] > $x * $dbu - $reach && [$box xMin] < $x * $dbu + $reach} {
+      lappend nearby [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set start [expr {[$box xMin] + round(($x * $dbu - [$box xMin]) / $site) * $site}]
-  for {set step 0} {$step < 2000} {incr step} {
-    foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
-        continue
+  set best ""
+  foreach entry $rows {
+    lassign $entry gap row
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other $nearby {
+      if {[lindex $other 1] < [$box yMax] && [lindex $other 3] > [$box yMin]} {
+        lappend taken [list [lindex $other 0] [lindex $other 2]]
       }
-      set free 1
-      foreach span $taken {
-        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
-          set free 0
+    }
+    set start [expr {[$box xMin] + round(($x * $dbu - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step * $site < $reach} {incr step} {
+      if {$best ne "" && $step * $site + $gap >= $best_cost} {
+        break
+      }
+      set found ""
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $candidate
           break
         }
       }
-      if {$free} {
-        $inst setOrient [$best getOrient]
-        $inst setLocation $candidate $row_y
-        $inst setPlacementStatus FIRM
-        return
+      if {$found ne ""} {
+        set best [list $row $found [$box yMin]]
+        set best_cost [expr {$step * $site + $gap}]
+        break
       }
     }
   }
-  fail "no free site near $x $y for [$inst getName]"
+  if {$best eq ""} {
+    fail "no free site near $x $y for [$inst getName]"
+  }
+  lassign $best row site_x site_y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus FIRM
 }
 
 # Utilization as the floorplan counts it: cells, taps and macros over the core.

@@ -3,6 +3,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/antenna.tcl
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
 file delete $stage_dir/summary.rpt
@@ -26,7 +27,8 @@ set report [open $stage_dir/balance.rpt w]
 # of the first round.
 set cfg_gate_name u_clocks.u_cfg_gate.u_cell
 set gates [gates_below [[output_iterm [root_mux core_clk]] getNet]]
-set pad_masters {0.80 sky130_fd_sc_hd__clkdlybuf4s50_2 0.45 sky130_fd_sc_hd__clkdlybuf4s25_2 0.12 sky130_fd_sc_hd__clkbuf_2}
+# A delay cell is used only where the gap exceeds its own delay, so that no branch passes the target.
+set pad_masters {1.05 sky130_fd_sc_hd__clkdlybuf4s50_2 0.65 sky130_fd_sc_hd__clkdlybuf4s25_2 0.20 sky130_fd_sc_hd__clkbuf_2}
 set samples [dict create]
 set macro_pins [dict create]
 foreach gate $gates {
@@ -55,37 +57,46 @@ proc pad_master {gap} {
 }
 
 set slow_rules [dict get $corner_rules slow]
+# Repairs setup and then hold on extracted parasitics of both corners, with
+# the cells that were there before locked while the new ones are legalized,
+# and routes the changes.
+proc repair_routed {label hold_margin} {
+  global corner_rules stage_dir design block
+  foreach {corner rules} $corner_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage_dir/$design.$corner.spef
+  }
+  foreach corner [dict keys $corner_rules] {
+    read_spef -corner $corner $stage_dir/$design.$corner.spef
+  }
+  timing_summary $stage_dir/summary.rpt $label
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+}
+
 for {set round 0} {$round < 4} {incr round} {
-  # HOLD AFTER THE BALANCE
-  # Before the last round, hold is repaired on extracted parasitics of both
+  # TIMING AFTER THE BALANCE
+  # Before the last round, setup and then hold are repaired on extracted parasitics of both
   # corners, with the cells that were there before locked while the new ones
   # are legalized. Its reroute moves some trunk nets, which the last round
   # then evens out again. The 0.2 ns margin covers one clkbuf_2 of that round.
   if {$round == 3} {
-    foreach {corner rules} $corner_rules {
-      extract_parasitics -ext_model_file $rules
-      write_spef $stage_dir/$design.$corner.spef
-    }
-    foreach corner [dict keys $corner_rules] {
-      read_spef -corner $corner $stage_dir/$design.$corner.spef
-    }
-    timing_summary $stage_dir/summary.rpt "balanced"
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 0.2
-    set placed {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    foreach inst $placed {
-      $inst setPlacementStatus PLACED
-    }
-    global_connect
-    global_route -end_incremental
-    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+    repair_routed balanced 0.2
   }
   extract_parasitics -ext_model_file $slow_rules -for_timing
   set gate_arrivals [dict create]
@@ -111,7 +122,8 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {$round == 0} {
     set latest_gate [tcl::mathfunc::max {*}[dict values $gate_arrivals]]
-    set longest_tree [tcl::mathfunc::max {*}[dict values $local_latency]]
+    # The cfg gate's tree clocks another clock, so it is balanced to the core trees and never sets their target.
+    set longest_tree [tcl::mathfunc::max {*}[dict values [dict remove $local_latency [$block findInst $cfg_gate_name]]]]
   }
   puts $report [format "round %d: gate arrivals %.3f to %.3f ns, tree latencies %.3f to %.3f ns" $round \
     [tcl::mathfunc::min {*}[dict values $gate_arrivals]] [tcl::mathfunc::max {*}[dict values $gate_arrivals]] \
@@ -128,18 +140,17 @@ for {set round 0} {$round < 4} {incr round} {
     set name [$gate getName]
     set master [pad_master [expr {$latest_gate - [dict get $gate_arrivals $gate]}]]
     if {$master ne ""} {
-      set driver [$block findInst ${name}_driver]
-      set input [$driver findITerm A]
+      set input [$gate findITerm CLK]
       set source [$input getNet]
       lappend touched $source
-      $driver setDoNotTouch 0
       $source setDoNotTouch 0
-      set cell [insert_clock_cell $master ${name}_eco_pad$round [list $input] {*}[inst_xy $driver]]
-      foreach held [list $driver $source $cell [$input getNet]] {
+      $gate setDoNotTouch 0
+      set cell [insert_clock_cell $master ${name}_eco_pad$round [list $input] {*}[inst_xy $gate]]
+      foreach held [list $gate $source $cell [$input getNet]] {
         $held setDoNotTouch 1
       }
       lappend touched [$input getNet]
-      puts $report "  $name: [[$cell getMaster] getName] ahead of its clkbuf_4"
+      puts $report "  $name: [[$cell getMaster] getName] ahead of CLK"
     }
     set master [pad_master [expr {$longest_tree - [dict get $local_latency $gate]}]]
     if {$master ne ""} {
@@ -152,8 +163,11 @@ for {set round 0} {$round < 4} {incr round} {
         }
       }
       lappend touched [$output getNet]
+      [$output getNet] setDoNotTouch 0
       set cell [insert_clock_cell $master ${name}_eco_local$round $loads {*}[inst_xy $gate]]
-      $cell setDoNotTouch 1
+      foreach held [concat [list $cell [$output getNet] [[output_iterm $cell] getNet]] [lmap iterm $loads {$iterm getInst}]] {
+        $held setDoNotTouch 1
+      }
       lappend touched [[output_iterm $cell] getNet]
       puts $report "  $name: [[$cell getMaster] getName] after GCLK"
     }
@@ -173,9 +187,13 @@ for {set round 0} {$round < 4} {incr round} {
       }
       lassign [split $sink /] inst pin
       set iterm [[$block findInst $inst] findITerm $pin]
-      lappend touched [$iterm getNet]
+      set source [$iterm getNet]
+      lappend touched $source
+      $source setDoNotTouch 0
       set cell [insert_clock_cell $master "${inst}_${pin}_eco_pad$round" [list $iterm] {*}[iterm_xy $iterm]]
-      $cell setDoNotTouch 1
+      foreach held [list $cell $source [$iterm getNet]] {
+        $held setDoNotTouch 1
+      }
       lappend touched [$iterm getNet]
       puts $report "  $sink: [[$cell getMaster] getName] ahead of the macro pin"
     }
@@ -194,6 +212,11 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 }
 close $report
+
+# FINAL REPAIR
+# The last balance round moves gate arrivals by up to a clkbuf_2, so setup
+# and hold are repaired once more on the balanced clocks.
+repair_routed final 0.1
 
 # CHECKS
 check_legal_placement $stage_dir/check_placement.rpt
@@ -222,3 +245,7 @@ if {$violations > 0} {
 if {$antennas > 0} {
   fail "$antennas nets break the antenna rules"
 }
+set macro_inputs [check_macro_input_wires 400.0 30 $stage_dir/macro_inputs.rpt]
+set report [open $stage_dir/summary.rpt a]
+puts $report "macro inputs within the bare antenna limit $macro_inputs"
+close $report
