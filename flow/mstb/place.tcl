@@ -38,14 +38,19 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own next to its pin, so that the
-# port's load and drive are those of one known cell.
+# port's load and drive are those of one known cell. buffer_ports passes over
+# inputs under case analysis, so the test ports and the chain heads are freed
+# around it and held low again after it, as the functional constraints hold them.
+set held_ports [get_ports {scan_mode scan_en scan_in[*]}]
+unset_case_analysis $held_ports
 buffer_ports -inputs -outputs
+set_case_analysis 0 $held_ports
 
 # TEST NETS
-# scan_mode and scan_en are held by case analysis, so repair leaves their
-# nets alone. They are freed for one repair pass to get a buffer tree, and
-# held low again as the functional constraints hold them.
-set test_ports [get_ports {scan_mode scan_en}]
+# scan_mode, scan_en and the chain heads are held by case analysis, so repair
+# leaves their nets alone. They are freed for one repair pass to get a buffer
+# tree, and held low again as the functional constraints hold them.
+set test_ports [get_ports {scan_mode scan_en scan_in[*]}]
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
