@@ -20,6 +20,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# cfg_clk_out is the generated clock at the forwarded port, cfg_clk in the functional mode and scan_clk in shift.
+[[timing.clock]]
+name = "cfg_clk_out"
+modes = ["func"]
+period_ns = 26.6667
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "cfg_clk_out"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"

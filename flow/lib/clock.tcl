@@ -707,3 +707,77 @@ proc new_clock_cell {master name input_net output_net point} {
   place_at $inst $point
   return $inst
 }
+
+# SCAN CLOCK BRANCH
+# In shift, scan_clk reaches the link root mux at the west edge from its pin
+# at the north-east corner. Repair buffers that branch as a data net, since
+# scan_clk is no clock in the functional mode, and its chain of small
+# inverters made the link tree 1.5 ns later than the core tree in shift. The
+# branch is rebuilt as clkbuf_16 repeaters at most 1 mm apart from the
+# scan_clk port buffer, and the old chain is removed.
+proc rebuild_scan_clock_branch {mux keepouts} {
+  set block [ord::get_db_block]
+  set target [$mux findITerm A1]
+  set port_net [[$block findBTerm scan_clk] getNet]
+  set source $port_net
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      set source [[output_iterm [$iterm getInst]] getNet]
+    }
+  }
+  set old [$target getNet]
+  if {$old eq "NULL"} {
+    fail "[$mux getName]/A1 is not connected"
+  }
+  $old setDoNotTouch 0
+  $target disconnect
+  set start [port_xy scan_clk]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set start [inst_xy [$iterm getInst]]
+    }
+  }
+  set end [iterm_xy $target]
+  set length [manhattan $start $end]
+  set stages [expr {max(1, int(ceil($length / 1000.0)))}]
+  set net $source
+  set cells {}
+  for {set k 0} {$k < $stages} {incr k} {
+    set run [expr {$length * $k / $stages}]
+    lassign $start x y
+    set dx [expr {abs([lindex $end 0] - $x)}]
+    if {$run <= $dx} {
+      set x [expr {$x + ([lindex $end 0] < $x ? -$run : $run)}]
+    } else {
+      set x [lindex $end 0]
+      set rest [expr {$run - $dx}]
+      set y [expr {$y + ([lindex $end 1] < $y ? -$rest : $rest)}]
+    }
+    set out [new_clock_net scan_clock_branch${k}_out]
+    lappend cells [new_clock_cell sky130_fd_sc_hd__clkbuf_16 scan_clock_branch$k $net $out [clear_point [list $x $y] $keepouts]]
+    set net $out
+  }
+  $target connect $net
+
+  # The old branch now drives nothing and goes, cell by cell from its end.
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![is_repeater $inst] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [output_iterm $inst]
+      set out_net [$output getNet]
+      if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "scan clock branch: [llength $cells] clkbuf_16 over [format %.0f $length] um, $removed old cells removed"
+  return $cells
+}

@@ -3,6 +3,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/scan.tcl
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 file delete $stage_dir/summary.rpt
@@ -201,6 +202,13 @@ foreach group $far_groups {
   incr far_index
 }
 
+# SCAN CLOCK
+set scan_clock_cells [rebuild_scan_clock_branch [root_mux link_clk] $keepouts]
+lappend trunk_cells {*}$scan_clock_cells
+foreach cell $scan_clock_cells {
+  lappend trunk_nets [[output_iterm $cell] getNet]
+}
+
 # FORWARDED CLOCK
 # cfg_clk_out gets a driver of its own beside the cfg gate, so that the long
 # wire to its port does not load the gate's local tree.
@@ -253,27 +261,6 @@ foreach entry [lrange $moves 0 4] {
 }
 foreach cell [concat $trunk_cells $gates $local_cells] {
   $cell setPlacementStatus FIRM
-}
-
-# The moved gates and their copies take SCE from the scan_en buffer nearest
-# to them. The scan_en port is held by case analysis, so repair would never
-# buffer a long SCE wire.
-set enable_nets [scan_enable_nets $scan_enable_port]
-if {[llength $enable_nets] == 0} {
-  fail "$scan_enable_port has no buffer tree"
-}
-foreach gate $gates {
-  set xy [inst_xy $gate]
-  set ranked [lsort -real -index 1 [lmap entry $enable_nets {list [lindex $entry 0] [manhattan [lindex $entry 1] $xy]}]]
-  foreach entry $ranked {
-    set nearest [lindex $entry 0]
-    if {[llength [$nearest getITerms]] < 36} {
-      break
-    }
-  }
-  set iterm [$gate findITerm SCE]
-  $iterm disconnect
-  $iterm connect $nearest
 }
 
 # TRUNK BALANCE
@@ -436,9 +423,13 @@ set hold_margin 0.15
 report_clock_skew > $stage_dir/skew_tree.rpt
 # The gate copies share their original's GATE net, which now reaches across
 # the die from one enable flop. scan_mode and scan_en are freed for this pass,
-# since the SCE pins were moved onto new scan_en branches above.
+# and the scan_en tree is built again by location afterwards.
 set test_ports [get_ports {scan_mode scan_en}]
 unset_case_analysis $test_ports
+# The balance gate clones and the reset synchronizers share one tie net,
+# which now spans the die, so each load gets a tie cell of its own.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup
@@ -462,10 +453,15 @@ detailed_placement
 estimate_parasitics -placement
 global_connect
 
+# SCAN ENABLE TREE
+# The gate clones took their SCE from their originals' scan_en nets, so the
+# tree is built again by location over every SCE pin.
+build_scan_enable_tree $scan_enable_port $stage_dir/scan_enable_tree.rpt
+
 # CHECKS
 check_legal_placement $stage_dir/check_placement.rpt
 check_supply_pins
-check_scan_enable_tree $scan_enable_port 50
+check_scan_enable_tree $scan_enable_port 40
 check_constraints
 
 # REPORTS

@@ -20,11 +20,10 @@ set report [open $stage_dir/balance.rpt w]
 
 # CLOCK BALANCE ON ROUTED WIRES
 # The trunk and the local trees were balanced on placement estimates, which
-# the routed clock nets miss by up to 0.3 ns at the gates and 0.8 ns at the
-# sinks. Each round extracts the slow corner, pads early gates ahead of their
-# clkbuf_4, early trees right after GCLK and early SRAM clock pins, and routes
-# the changed nets again. The targets are the latest gate and the longest tree
-# of the first round.
+# the routed clock nets miss by up to 0.4 ns. Each round extracts the slow
+# corner, pads early gates ahead of CLK, early trees right after GCLK and
+# early SRAM clock pins, and routes the changed nets again. The targets are
+# the latest gate and the latest middle of sink arrivals of the first round.
 set cfg_gate_name u_clocks.u_cfg_gate.u_cell
 set gates [gates_below [[output_iterm [root_mux core_clk]] getNet]]
 # A delay cell is used only where the gap exceeds its own delay, so that no branch passes the target.
@@ -57,10 +56,10 @@ proc pad_master {gap} {
 }
 
 set slow_rules [dict get $corner_rules slow]
-# Repairs setup and then hold on extracted parasitics of both corners, with
+# Repairs slew and load, setup and then hold on extracted parasitics of both corners, with
 # the cells that were there before locked while the new ones are legalized,
 # and routes the changes.
-proc repair_routed {label hold_margin} {
+proc repair_routed {label setup_margin hold_margin} {
   global corner_rules stage_dir design block
   foreach {corner rules} $corner_rules {
     extract_parasitics -ext_model_file $rules
@@ -71,7 +70,8 @@ proc repair_routed {label hold_margin} {
   }
   timing_summary $stage_dir/summary.rpt $label
   global_route -start_incremental
-  repair_timing -setup
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   set placed {}
   foreach inst [$block getInsts] {
@@ -96,7 +96,7 @@ for {set round 0} {$round < 4} {incr round} {
   # are legalized. Its reroute moves some trunk nets, which the last round
   # then evens out again. The 0.2 ns margin covers one clkbuf_2 of that round.
   if {$round == 3} {
-    repair_routed balanced 0.2
+    repair_routed balanced 0.0 0.2
   }
   extract_parasitics -ext_model_file $slow_rules -for_timing
   set gate_arrivals [dict create]
@@ -123,7 +123,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$round == 0} {
     set latest_gate [tcl::mathfunc::max {*}[dict values $gate_arrivals]]
     # The cfg gate's tree clocks another clock, so it is balanced to the core trees and never sets their target.
-    set longest_tree [tcl::mathfunc::max {*}[dict values [dict remove $local_latency [$block findInst $cfg_gate_name]]]]
+    set latest_middle [tcl::mathfunc::max {*}[dict values [dict remove $middles [$block findInst $cfg_gate_name]]]]
   }
   puts $report [format "round %d: gate arrivals %.3f to %.3f ns, tree latencies %.3f to %.3f ns" $round \
     [tcl::mathfunc::min {*}[dict values $gate_arrivals]] [tcl::mathfunc::max {*}[dict values $gate_arrivals]] \
@@ -151,8 +151,12 @@ for {set round 0} {$round < 4} {incr round} {
       }
       lappend touched [$input getNet]
       puts $report "  $name: [[$cell getMaster] getName] ahead of CLK"
+      continue
     }
-    set master [pad_master [expr {$longest_tree - [dict get $local_latency $gate]}]]
+    # A gate that the trunk reaches in time gets its tree delayed only as far
+    # as the latest middle of sink arrivals, so that the sum of a late trunk and
+    # a long tree elsewhere sets no target.
+    set master [pad_master [expr {$latest_middle - [dict get $middles $gate]}]]
     if {$master ne ""} {
       set output [$gate findITerm GCLK]
       set loads {}
@@ -215,8 +219,9 @@ close $report
 
 # FINAL REPAIR
 # The last balance round moves gate arrivals by up to a clkbuf_2, so setup
-# and hold are repaired once more on the balanced clocks.
-repair_routed final 0.1
+# and hold are repaired once more on the balanced clocks. Sign-off's setup
+# read 0.07 ns below this stage's on the same design, hence the setup margin.
+repair_routed final 0.1 0.1
 
 # CHECKS
 check_legal_placement $stage_dir/check_placement.rpt
