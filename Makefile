@@ -193,23 +193,34 @@ $(FINAL).png: $(FINAL).odb scripts/layout_picture.tcl
 finish: $(FINAL).gds $(FINAL).png
 
 # HAND-OFF VIEWS
-# Each corner's Liberty comes from a session of its own.
+# Each view comes from a session of its own on the final database. The
+# finishing step writes the slow and fast SPEF beside the views.
 VIEWS = $(BUILD)/views/$(DESIGN)
+VIEW_INPUTS = $(FINAL).odb $(SRAM_LEF) $(SRAM_LIB) flow/mstb/views.tcl flow/mstb/setup.tcl $(FLOW_LIB)
+VIEW_RUN = $(LAYOUT_ENV) $(PNR) flow/mstb/views.tcl
 
-$(VIEWS).slow.lib $(VIEWS).lef $(VIEWS).func.sdc &: $(FINAL).odb
-	VIEW=slow $(LAYOUT_ENV) $(PNR) flow/mstb/finish.tcl > $(BUILD)/views/views_slow.log 2>&1 \
-	  || (tail -20 $(BUILD)/views/views_slow.log; exit 1)
+define view_session
+VIEW=$(1) $(VIEW_RUN) > $(BUILD)/views/views_$(1).log 2>&1 || (tail -20 $(BUILD)/views/views_$(1).log; exit 1)
+endef
 
-$(VIEWS).fast.lib: $(FINAL).odb
-	VIEW=fast $(LAYOUT_ENV) $(PNR) flow/mstb/finish.tcl > $(BUILD)/views/views_fast.log 2>&1 \
-	  || (tail -20 $(BUILD)/views/views_fast.log; exit 1)
-
-$(VIEWS).shift.sdc: $(FINAL).odb constraints/shift.sdc
-	VIEW=shift $(LAYOUT_ENV) $(PNR) flow/mstb/finish.tcl > $(BUILD)/views/views_shift.log 2>&1 \
-	  || (tail -20 $(BUILD)/views/views_shift.log; exit 1)
-
-# The finishing step extracts both corners' SPEF after writing the DEF.
 $(VIEWS).slow.spef $(VIEWS).fast.spef: $(FINAL).odb
+
+$(VIEWS).typical.spef: $(VIEW_INPUTS)
+	$(call view_session,typical.spef)
+
+$(VIEWS).lef: $(VIEW_INPUTS)
+	$(call view_session,lef)
+
+$(VIEWS).ss.lib: $(VIEWS).slow.spef
+$(VIEWS).tt.lib: $(VIEWS).typical.spef
+$(VIEWS).ff.lib: $(VIEWS).fast.spef
+$(VIEWS).%.lib: $(VIEW_INPUTS) $(SDC) constraints/common.sdc
+	$(call view_session,$*.lib)
+
+$(VIEWS).func.sdc: $(SDC)
+$(VIEWS).shift.sdc: $(dir $(SDC))shift.sdc
+$(VIEWS).%.sdc: $(VIEW_INPUTS) $(VIEWS).slow.spef constraints/common.sdc
+	$(call view_session,$*.sdc)
 
 $(VIEWS).v: $(FINAL).odb
 	cp $(FINAL).v $@
@@ -217,8 +228,41 @@ $(VIEWS).v: $(FINAL).odb
 $(VIEWS).gds: $(FINAL).gds
 	cp $< $@
 
-views: $(VIEWS).lef $(VIEWS).slow.lib $(VIEWS).fast.lib $(VIEWS).slow.spef $(VIEWS).fast.spef $(VIEWS).func.sdc \
-  $(VIEWS).shift.sdc $(VIEWS).v $(VIEWS).gds
+VIEW_FILES = $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS).slow.spef $(VIEWS).typical.spef $(VIEWS).fast.spef \
+  $(VIEWS).ss.lib $(VIEWS).tt.lib $(VIEWS).ff.lib $(VIEWS).func.sdc $(VIEWS).shift.sdc
+
+views: $(VIEW_FILES)
+
+# VIEW CHECKS
+# The reference paths come from the routed design at ss in openroad, with the
+# constraints that the timing models were written from.
+VIEW_REFERENCE = $(BUILD)/views/check_views_ss.rpt
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(FINAL).def --views $(VIEWS) --reference $(VIEW_REFERENCE) \
+  --constraints $(patsubst %/,%,$(dir $(SDC)))
+
+$(VIEW_REFERENCE): $(VIEWS).ss.lib $(VIEWS).slow.spef $(FINAL).odb scripts/check_views.tcl
+	REPORT=$@ $(LAYOUT_ENV) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/check_views.tcl \
+	  > $(BUILD)/views/check_views_ss.log 2>&1 || (tail -20 $(BUILD)/views/check_views_ss.log; exit 1)
+
+check-views: $(VIEW_FILES) $(VIEW_REFERENCE)
+	$(CHECK_VIEWS)
+
+# A LEF without container_valid and an ss model whose container_valid arcs
+# start 10 ns later must each be refused for that reason.
+VIEW_FAULTS = $(BUILD)/views/faults
+
+check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE)
+	mkdir -p $(VIEW_FAULTS)
+	sed '/^  PIN container_valid$$/,/^  END container_valid$$/d' $(VIEWS).lef > $(VIEW_FAULTS)/$(DESIGN).lef
+	! cmp -s $(VIEWS).lef $(VIEW_FAULTS)/$(DESIGN).lef
+	! $(CHECK_VIEWS) --lef $(VIEW_FAULTS)/$(DESIGN).lef --only lef > $(VIEW_FAULTS)/lef.log 2>&1
+	grep 'FAIL lef: pin container_valid is in the DEF and not in the LEF' $(VIEW_FAULTS)/lef.log
+	sed '/^    pin("container_valid")/,/^    }/s/^ values("\([0-9]\)/ values("1\1/' $(VIEWS).ss.lib > $(VIEW_FAULTS)/$(DESIGN).ss.lib
+	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).ss.lib
+	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).ss.lib --only timing > $(VIEW_FAULTS)/liberty.log 2>&1
+	grep 'FAIL timing: container_valid clock to output' $(VIEW_FAULTS)/liberty.log
+
+.PHONY: check-views check-views-bad
 
 # CLOCK REPORTS
 # Both read the final DEF and its extracted parasitics in openroad, one corner
@@ -239,17 +283,22 @@ gated-share: $(FINAL).odb scripts/gated_share.tcl $(CLOCK_LIB)
 	  $(REPORT_RUN) scripts/gated_share.tcl > $(BUILD)/final/gated_share.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/final/gated_share.log; exit $$status
 
-# The case is a DEF with an outline and no cells, which both reports must refuse.
+clock-stages: $(FINAL).odb scripts/clock_stages.tcl $(CLOCK_LIB)
+	DEF_FILE=$(FINAL).def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/clock_stages.rpt \
+	  $(REPORT_RUN) scripts/clock_stages.tcl > $(BUILD)/final/clock_stages.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/final/clock_stages.log; exit $$status
+
+# The case is a DEF with an outline and no cells, which the reports must refuse.
 clock-reports-bad:
 	mkdir -p $(BUILD)/final
-	for script in trunk_report gated_share; do \
+	for script in trunk_report gated_share clock_stages; do \
 	  DEF_FILE=tests/cases/clock_report_empty.def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/$${script}_bad.rpt \
 	    $(REPORT_RUN) scripts/$$script.tcl > $(BUILD)/final/$${script}_bad.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(BUILD)/final/$${script}_bad.log && test $$status -ne 0 \
 	    || { echo "$$script: exit $$status without its FAIL line"; exit 1; }; \
 	done
 
-.PHONY: cts route eco finish views trunk-report gated-share clock-reports-bad
+.PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
 
 # SIGN-OFF
 # Rebuilds the layout and the views from the committed files, then runs the
@@ -257,7 +306,8 @@ clock-reports-bad:
 # step runs, and the tally closes the log.
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-run trunk-report gated-share clock-reports-bad signoff-scan signoff-fourstate check-floorplan
+SIGNOFF_STEPS = signoff-run trunk-report gated-share clock-stages clock-reports-bad check-views check-views-bad \
+  signoff-scan signoff-fourstate check-floorplan
 
 signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \

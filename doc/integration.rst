@@ -1,11 +1,16 @@
 Glenrock-MSTB integration notes
 ===============================
 
-Glenrock-MSTB is one flat hard block, ``mstb``, on sky130hd. The RX PHY sits
-by its west edge, the serializer by its east edge, and the fabric's AXI4-Lite
-master reaches it at the north edge. The ports and registers are specified in
-the interface specification, and the pin sides and counts in the
-Glenrock-MSTB plan, section Floorplan.
+Glenrock-MSTB is one flat hard block, ``mstb``, on sky130hd, with a die of
+2867.18 x 2156.96 um that holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. The RX PHY sits by its west edge, the serializer by its east edge,
+and the fabric's AXI4-Lite master reaches it at the north edge. The ports and
+registers are specified in the interface specification, and the pin sides
+and counts in the Glenrock-MSTB plan, section Floorplan.
+
+These notes give what the chip needs to place, route and time the block.
+Measured figures are from release run 4 and are marked so. The release run
+will replace them.
 
 Clocks
 ------
@@ -14,66 +19,133 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - source
-     - frequency
      - pin
-     - inside the block
+     - source and frequency
+     - what the block expects
    * - ``core_clk``
-     - serializer TX PLL
-     - 75 MHz
-     - north-east corner
-     - insertion at most 3.5 ns to all flops and macros, skew at most 0.6 ns
+     - north edge, x = 2844.87 um, 22 um from the north-east corner
+     - serializer TX PLL, 75 MHz
+     - a clean clock at the pin; insertion and skew inside the block are in the table below
    * - ``link_clk``
-     - PHY symbol clock, asynchronous to ``core_clk``
-     - 67.5 MHz
-     - west edge, with the link pins
-     - insertion at most 3.0 ns, skew at most 0.5 ns
+     - west edge, y = 1120.98 um, with the link pins
+     - PHY symbol clock, 67.5 MHz, asynchronous to ``core_clk``
+     - a clean clock at the pin
    * - ``scan_clk``
-     - test pin
-     - 25 MHz
-     - north edge, near the corner
-     - used in scan shift only
+     - north edge, x = 2581.75 um, near the north-east corner
+     - tester, 25 MHz
+     - used in scan shift only, and may stop in functional use
    * - ``cfg_clk_out`` (output)
-     - ``core_clk`` divided by two in the block
-     - 37.5 MHz
-     - north edge, with the AXI pins
-     - forwarded from the cfg clock tree
+     - north edge, x = 439.99 um, with the AXI pins
+     - ``core_clk`` divided by two in the block, 37.5 MHz, 25% duty cycle
+     - the reference clock of the AXI pins, used on its rising edges only
 
-The serializer's output timing assumes the ``core_clk`` insertion above. In
-functional use ``scan_clk`` may stop.
+The trunk report measures the clocks on the routed design, from the clock
+pin to every flop and macro clock pin, with the extracted parasitics of each
+corner. These are release run 4 figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60, max RC
+     - ff_n40C_1v95, min RC
+     - limit
+   * - ``core_clk`` insertion, earliest to latest sink (7,259 pins)
+     - 5.169 to 5.634 ns
+     - 1.773 to 1.959 ns
+     - 3.5 ns
+   * - ``core_clk`` skew
+     - 0.464 ns
+     - 0.186 ns
+     - 0.6 ns
+   * - ``link_clk`` insertion (801 pins)
+     - 2.049 ns
+     - 0.725 ns
+     - 3.0 ns
+   * - ``link_clk`` skew
+     - 0.242 ns
+     - 0.069 ns
+     - 0.5 ns
+   * - ``cfg_clk_out`` at its port, after the ``core_clk`` edge at its pin
+     - 5.858 ns
+     - 2.046 ns
+     -
+   * - mean arrival at the cfg registers
+     - 5.358 ns
+     - 1.849 ns
+     -
+
+The ``core_clk`` insertion is 2.1 ns over the plan's 3.5 ns budget at ss (see
+Open items). The serializer's output timing must use the measured insertion
+until the release run gives its own figures.
 
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
-one ``core_clk`` high phase. ``cfg_clk_out`` therefore has a 25% duty cycle,
-and logic that receives it must use its rising edges only. It stops, low,
-while ``core_rst_n`` holds the core in reset.
+one ``core_clk`` high phase, so ``cfg_clk_out`` has a 25% duty cycle. It
+stops, low, while ``core_rst_n`` holds the core in reset.
 
 AXI timing reference
 --------------------
 
-The AXI ports are timed against ``cfg_clk``. As for all port budgets, the
-delays count from the mean clock arrival at the block's registers on those
-ports. The fabric must clock its AXI master from ``cfg_clk_out``.
-``cfg_clk_out`` is tapped from the cfg clock tree, so it leaves the block with
-the latency of the cfg registers.
+The AXI pins are timed against ``cfg_clk_out`` as it leaves the block. The
+constraints put a generated clock on the ``cfg_clk_out`` port, and every AXI
+budget counts from the rising edge of that clock at the port, with the
+block's own latency to the port included. The fabric must clock its AXI
+master from ``cfg_clk_out`` and keep to these budgets, counted from the same
+edge at the block's port:
 
-The two references are not the same point. On the routed design of release
-run 4, ``cfg_clk_out`` reaches its port 0.500 ns after the mean arrival at the
-cfg registers at ss. The AXI budgets below do not yet include that offset, so
-the fabric loses 0.5 ns of setup on the block's AXI inputs and 0.5 ns of hold
-on its own AXI inputs until the budgets are tightened.
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - the fabric must
+     - the block then meets
+   * - fabric to block (``axi_aw*``, ``axi_w*``, ``axi_ar*``, ``axi_bready``, ``axi_rready``)
+     - change each input no earlier than 0.0 ns and no later than 13.3 ns after the edge, wire to the block's pin included
+     - setup and hold at its registers
+   * - block to fabric (``axi_*ready``, ``axi_b*``, ``axi_r*``)
+     - capture with a setup of at most 13.3 ns and a hold of at most 0.0 ns at the block's pin
+     - output valid before the fabric's setup window and held past the edge
+
+The wire between the block's pins and the fabric, and the fabric's own
+clock latency from ``cfg_clk_out``, count into the fabric's share. The half
+cfg period of 13.3 ns on each side is the specification's split.
 
 Resets
 ------
 
 ``link_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` are active-low inputs,
-asynchronous to all clocks. The link and core resets act at once and are
-released through synchronizers. The cfg reset is synchronized to ``core_clk``
-at both edges, because the core keeps running through it. Each must be held
-low for at least 400 ns. They may be asserted alone or together and
-released in any order, and the logic behind each leaves reset within three
-cycles of its clock after the pin rises. What each reset clears is given in
-the interface specification, section Resets.
+asynchronous to every clock. They may be asserted alone or together and
+released in any order. The link and core resets act at once and are released
+through synchronizers. The cfg reset is synchronized to ``core_clk`` at both
+edges, because the core keeps running through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - release after the pin rises
+   * - ``link_rst_n``
+     - 400 ns
+     - ingress on both sides, lane alignment and MTP lock
+     - three ``link_clk`` edges (44.4 ns)
+   * - ``core_rst_n``
+     - 400 ns
+     - all core logic, but not the configuration
+     - three ``core_clk`` edges (40.0 ns)
+   * - ``cfg_rst_n``
+     - 400 ns
+     - every register, on a core clock edge
+     - three ``core_clk`` edges, then the next ``cfg_clk`` edge
+
+The 400 ns minimum is the interface specification's (section Resets). The
+link and core resets need no clock edge while they are low. The cfg reset is
+synchronized at assertion, so ``core_clk`` must run while ``cfg_rst_n`` is low,
+for at least the 66.7 ns that the synchronized clear needs. The 400 ns
+minimum covers that with room for any phase between the reset and the clock. What each reset clears is given in the interface specification, section
+Resets, and the derivation in the Glenrock-MSTB plan, section Resets.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``container_valid`` is low during a core reset, and every AXI ready is low
@@ -88,57 +160,74 @@ cleared.
 Port budgets
 ------------
 
-The specification's budgets are given below. The time left is the period less
-the external delay and the 0.4 ns setup uncertainty, and it counts from the
-mean clock arrival at the port registers.
+The constraints cover two modes, ``func`` and ``shift``, and the locked
+sign-off limits hold the same figures. Except for the AXI pins, each budget
+counts from the mean clock arrival at the block's registers on those ports.
+The time left is the period less the external delay and the 0.4 ns setup
+uncertainty.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - mode
+     - ports
      - edge
      - clock
      - input delay, min / max (ns)
      - output delay, min / max (ns)
      - time left inside (ns)
-   * - ``phy_data``, ``phy_k``
+   * - func
+     - ``phy_data``, ``phy_k``
      - west, lower middle
      - ``link_clk``
      - 1.0 / 5.9
      -
      - 8.5
-   * - ``container_ready``
+   * - func
+     - ``container_ready``
      - east, centre
      - ``core_clk``
      - 0.5 / 6.0
      -
      - 6.9
-   * - ``container_data``, ``container_valid``
+   * - func
+     - ``container_data``, ``container_valid``
      - east, centre
      - ``core_clk``
      -
      - 0.5 / 6.0
      - 6.9
-   * - AXI inputs
+   * - func
+     - AXI inputs
      - north
-     - ``cfg_clk``
+     - ``cfg_clk_out`` at its port
      - 0.0 / 13.3
      -
      - 13.0
-   * - AXI outputs
+   * - func
+     - AXI outputs
      - north
-     - ``cfg_clk``
+     - ``cfg_clk_out`` at its port
      -
      - 0.0 / 13.3
      - 13.0
-   * - ``scan_in`` (shift only)
+   * - func
+     - ``scan_out``
      - south
+     - the clock of its chain
+     -
+     - 0.0 / 1.0
+     - not sampled in functional use
+   * - shift
+     - ``scan_in``, ``phy_*``, ``container_ready``, AXI inputs
+     - all
      - ``scan_clk``
      - 1.0 / 20.0
      -
      - 19.6
-   * - ``scan_out`` (shift only)
-     - south
+   * - shift
+     - ``scan_out``, ``container_*`` and AXI outputs
+     - all
      - ``scan_clk``
      -
      - 0.0 / 20.0
@@ -147,43 +236,83 @@ mean clock arrival at the port registers.
 Each input is modelled as driven by a ``sky130_fd_sc_hd__buf_4``. The link,
 container and scan pins are loaded with 10 fF, since the PHY and the
 serializer sit next to the block. The AXI pins and ``cfg_clk_out`` cross the
-west band toward the fabric and are loaded with 20 fF. The clocks, the three
-resets, ``scan_mode`` and ``scan_en`` are static or asynchronous and have no
-budget.
+west band toward the fabric and are loaded with 20 fF. The three resets have
+an input delay of 0 ns and a bound of 6.0 ns from the pin to the first
+synchronizer stage, with no hold check. ``scan_mode`` and ``scan_en`` are held
+by case analysis in each mode and have no budget.
 
 Scan
 ----
 
-The constraints cover two modes, ``func`` and ``shift``. In ``func``,
-``scan_mode``, ``scan_en`` and ``scan_in`` are held low. For shift,
-``scan_mode`` is held high, which selects ``scan_clk`` for all flops, and
-``scan_en`` is high, which shifts the chains and opens all clock gates.
+In ``func``, ``scan_mode``, ``scan_en`` and ``scan_in`` are held low. For
+shift, ``scan_mode`` is held high, which selects ``scan_clk`` for every flop,
+and ``scan_en`` is high, which shifts the chains and opens every clock gate.
 Capture is not a separately constrained mode.
 
-There are 8 chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south
-edge. Each chain stays within one clock tree, one for the link domain and
-seven for the core and cfg flops, at about 700 flops each. A full load takes
-about 28 us at 25 MHz. The RTL ties ``scan_out`` low, and the chains are
-stitched in the layout. Only the final netlist shows them.
+The 8 chains run from ``scan_in[n]`` to ``scan_out[n]`` on the south edge,
+and each stays within one clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock tree (root mux)
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``link_clk`` (``u_clocks.u_link_mux``)
+     - 801
+   * - 1 to 6
+     - ``scan_in[6:1]``, ``scan_out[6:1]``
+     - ``core_clk`` with cfg (``u_clocks.u_core_mux``)
+     - 1,072 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk`` with cfg (``u_clocks.u_core_mux``)
+     - 1,068
+
+In shift every chain is clocked by ``scan_clk`` through its root mux, at
+25 MHz (40 ns). A full load takes 1,072 x 40 ns = 42.9 us. The RTL ties
+``scan_out`` low, and the chains are stitched in the layout, so only the
+final netlist shows them. Seven ``scan_in`` ports have no port buffer yet
+(see Open items).
 
 Power
 -----
 
-The supply pins are the met5 straps at the west and east die edges (VPWR and
-VGND), and the chip must feed both edges. Inside the block the static drop is
-held within 2% of the supply on each rail, counted from those pins, at the
-workload's power plus 5 mW for each of the eight macros. The block's power is
-estimated at about 70 mW, 40 mW of it in the macros, until the workload run
-gives the figure. The chip's own drop up to the block's pins adds to the
-block's, and the chip must budget its share of the supply separately.
+The supply pins are VPWR and VGND on met5. Each is a set of horizontal
+straps, 1.6 um wide and 54.4 um apart, that cross the whole die and end at
+the west and east die edges. VPWR has 40 straps (y = 24.48 to 2146.08 um) and
+VGND 39 (y = 51.68 to 2118.88 um). The feed points are the strap ends, at
+x = 0.8 um and x = 2866.38 um, and the chip must feed both edges. Inside the
+block the SRAM supplies (``vccd1``, ``vssd1``) join VPWR and VGND through the
+met5 straps.
+
+Sign-off feeds every strap end and holds the static drop on each rail within
+2% of the supply, counted from those points, at the workload's power plus
+5 mW for each SRAM (Glenrock-MSTB plan, section Power grid). Release run 4
+measured 130.8 mW and a drop of 0.61% (10.9 mV). The chip's own drop up to
+the strap ends adds to the block's, so the chip must budget its share of the
+supply separately.
 
 Signals use met1 to met4 and the grid uses met4 and met5 over the whole
 block, so the chip routes nothing across it.
 
+SRAM timing
+-----------
+
+The SRAMs have a typical Liberty view only. Every corner, and each of the
+block's timing models, times them with that view derated by 10% (0.90 early,
+1.10 late). Figures that touch the SRAMs are therefore estimates, and so is
+any arc of the models that ends at an SRAM pin.
+
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout.
+``make views`` writes the views from the final routed database, one session
+each, and ``make check-views`` checks them against the final DEF and the
+routed design.
 
 .. list-table::
    :header-rows: 1
@@ -191,38 +320,91 @@ The Makefile builds these views from a clean checkout.
    * - view
      - contents
      - use in the chip
-   * - GDS
-     - the routed block merged with the cell and SRAM layouts
+     - check
+   * - ``mstb.gds``
+     - the routed block merged with the cell and SRAM layouts, pin shapes also on the drawing datatype
      - assembly, DRC and LVS
-   * - LEF
-     - outline, pins by edge, obstructions, met5 supply pins
+     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 4
+   * - ``mstb.lef``
+     - class BLOCK, 2867.18 x 2156.96 um, 333 signal pins on met2 and met3 at their planned edges, VPWR and VGND on met5, obstructions from li1 to met5
      - floorplan and routing
-   * - Liberty
-     - timing model of the block in ``func``, with the clock latency inside it
-     - chip timing
-   * - netlist
-     - final Verilog with the scan chains stitched
-     - LVS, gate-level simulation, equivalence
-   * - SPEF
-     - parasitics of the routed block
-     - flat chip timing
-   * - SDC
-     - constraints for ``func`` and ``shift``
-     - chip timing and budgets
-   * - trunk plan
-     - the Glenrock-MSTB plan, section Clock trunk
-     - clock planning at the chip level
+     - size, and each pin's name, direction, shape and edge against the final DEF and the planned pin table
+   * - ``mstb.v``
+     - final netlist without taps and fill, scan chains stitched
+     - LVS, gate-level simulation, flat timing
+     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 4
+   * - ``mstb.slow.spef``, ``mstb.typical.spef``, ``mstb.fast.spef``
+     - parasitics of the routed block with maximum, nominal and minimum RC
+     - flat timing with the netlist
+     - the same 51,094 nets in each, total capacitance rising from minimum to maximum RC
+   * - ``mstb.ss.lib``, ``mstb.tt.lib``, ``mstb.ff.lib``
+     - timing models at ss_100C_1v60 (max RC), tt_025C_1v80 (nominal RC) and ff_n40C_1v95 (min RC), with the clock latency inside
+     - chip timing with the block as a cell
+     - pins and directions against the DEF in each; at ss, 21 arcs against the routed design; clock-to-output rising from ff to tt to ss
+   * - ``mstb.func.sdc``, ``mstb.shift.sdc``
+     - the constraints of each mode as the timer read them, with propagated clocks
+     - budgets and flat timing
+     - the same clocks as the committed constraints; the model's clock pins are the func clocks' ports
    * - trunk report
-     - ``core_clk`` and ``link_clk`` insertion and skew, arrival at each regional gate, skew of each region
+     - ``core_clk`` and ``link_clk`` insertion and skew, arrival at each regional gate, ``cfg_clk_out`` against the cfg registers
      - check of the serializer's latency assumption
+     - limits of the Glenrock-MSTB plan, section Clock trunk
    * - gated-flop share
      - share of ``core_clk`` flops behind gates, with each enable's setup against its gate's clock
      - idle power budget
+     - at least 85%
 
-Status
-------
+At ss the model's arcs agree with the routed design to within 5 ps, on
+``container_data[0]``, ``container_data[127]``, ``container_valid``,
+``axi_rdata[0]`` and ``axi_bvalid`` (clock-to-output, early and late),
+``container_ready``, ``phy_data[0]``, ``phy_k[7]``, ``axi_wdata[0]`` and
+``axi_arvalid`` (setup and hold), and the ``cfg_clk_out`` arc. The check
+allows 3% or 20 ps. The tt and ff models are checked for their pins and
+voltage and against each other, not against a report of their own.
 
-None of these views has been built yet, and the block is not signed off. The
-trunk report and the gated-flop share come from the routed design. The AXI
-timing reference stays open until the routed design gives the difference
-between ``cfg_clk_out`` and the cfg registers.
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written from the constraints without ``set_driving_cell``, so
+no driver delay sits in any arc. They follow these conventions:
+
+* Clock-to-output and the ``cfg_clk_out`` arc carry no OCV derate. The chip
+  must apply its 5% cell-delay derates (0.95 early, 1.05 late) to the block's
+  instance as to any cell. The check does the same.
+* Setup and hold already include the block's
+  own derates and leave the clock uncertainty to the chip.
+* Each delay arc comes in two groups, and the one with an ``sdf_cond`` holds
+  the early values.
+* An output's table is indexed by the total net capacitance, which includes
+  the pin capacitance that the model gives the port.
+* The AXI arcs are related to ``core_clk``, because ``cfg_clk`` is made inside
+  the block. ``cfg_clk_out`` is a clock pin with a combinational arc from
+  ``core_clk``. The chip must put a generated clock on it, every second rising
+  edge of ``core_clk`` (``-edges {1 2 5}``), as the block's own constraints do.
+  The chip's timer then pairs the AXI arcs with every ``core_clk`` edge, which
+  is one core period tighter than the block's own timing. A multicycle of 2
+  (setup) and 1 (hold) between ``core_clk`` and ``cfg_clk_out`` on the AXI
+  pins should remove that, but it has not been tried at the chip.
+* The model leaves out path exceptions that end at pins or registers, so the
+  three reset pins appear with ordinary setup and hold arcs against
+  ``core_clk`` and ``link_clk``. They are tighter than the block's own 6.0 ns
+  bound, and the chip should treat the resets as asynchronous inputs.
+
+Open items
+----------
+
+The items still open are listed in the README, section Status. Those that
+touch the chip are:
+
+* ``core_clk`` insertion (5.634 ns against 3.5 ns at ss), the regional gate
+  arrival spread and the farthest gate. The serializer's latency assumption
+  must follow the measured figure until the trunk meets the plan.
+* Clock-pin slew at tt on 17 pins, and slew on the ``scan_en`` branches.
+* Seven ``scan_in`` ports without a port buffer, so the chip's driver sees
+  the first flop of those chains directly.
+* Three antenna nets on met4 into the data pins of one SRAM.
+* The AXI pins are timed against ``cfg_clk_out`` at its port only since that
+  change, which has not yet been through a whole sign-off run. The views in
+  these notes were written with it.
+* Every figure in these notes is from release run 4 and will be replaced by
+  the release run.
