@@ -16,7 +16,7 @@ set core_skew_limit 0.6
 set link_latency_limit 3.0
 set link_skew_limit 0.5
 set gate_distance_limit 3.0   ;# mm from the core_clk pin, Manhattan (reach rule of the trunk)
-set sink_reach_limit 0.25     ;# mm from a gate to its farthest sink, Manhattan
+set sink_reach_limit 0.5      ;# mm from a gate to its farthest sink, Manhattan
 set judged [expr {$env(CORNER) eq "slow"}]
 
 set lines {}

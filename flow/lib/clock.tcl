@@ -757,7 +757,12 @@ proc rebuild_scan_clock_branch {mux keepouts} {
     lappend cells [new_clock_cell sky130_fd_sc_hd__clkbuf_16 scan_clock_branch$k $net $out [clear_point [list $x $y] $keepouts]]
     set net $out
   }
-  $target connect $net
+  # In shift the link flops launch into the core flops at the ingress
+  # crossing, so the branch ends in a delay cell that brings the link tree
+  # near the core tree's arrival instead of 1.5 ns ahead of it.
+  set out [new_clock_net scan_clock_delay_out]
+  lappend cells [new_clock_cell sky130_fd_sc_hd__clkdlybuf4s50_2 scan_clock_delay $net $out [clear_point $end $keepouts]]
+  $target connect $out
 
   # The old branch now drives nothing and goes, cell by cell from its end.
   set removed 0
@@ -778,6 +783,6 @@ proc rebuild_scan_clock_branch {mux keepouts} {
       }
     }
   }
-  puts "scan clock branch: [llength $cells] clkbuf_16 over [format %.0f $length] um, $removed old cells removed"
+  puts "scan clock branch: [llength $cells] cells over [format %.0f $length] um, $removed old cells removed"
   return $cells
 }

@@ -219,9 +219,12 @@ close $report
 
 # FINAL REPAIR
 # The last balance round moves gate arrivals by up to a clkbuf_2, so setup
-# and hold are repaired once more on the balanced clocks. Sign-off's setup
-# read 0.07 ns below this stage's on the same design, hence the setup margin.
-repair_routed final 0.1 0.1
+# and hold are repaired once more on the balanced clocks, twice, since the
+# first pass's buffers on long nets leave long wires ahead of them. Sign-off's
+# setup read about 0.1 ns below this stage's on the same design, hence the
+# setup margin.
+repair_routed final 0.15 0.1
+repair_routed final 0.15 0.1
 
 # CHECKS
 check_legal_placement $stage_dir/check_placement.rpt
