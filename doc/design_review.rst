@@ -7,7 +7,10 @@ through it (area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's hazards)
 and reported only faults that they could show. The findings of the plan
 review are R1 to R14. A second review of the revised plan gave the cases S1
-to S6. No requirement was eased for any of them.
+to S6. The review of later changes gave L1 to L6, and the review of the
+rebuilt clock trunk (Clock trunk in the plan), by a reader who had only the
+requirements and the clock sections, gave T1 to T12. No requirement was eased
+for any of them.
 
 A test named ``+test=NAME`` is a run of the top-level testbench. The other
 covering items are:
@@ -200,3 +203,63 @@ positions, the enable setup, the overlap of the resets in every order and the
      - minor
      - Text corrected in the plan and in S1 above. No write can be answered while ``cfg_clk`` is stopped.
      - ``+test=axi``
+   * - T1
+     - The trunk stage table summed to 3.70 ns at its worst figures, not the 3.60 stated, and a gate at the 3.0 mm reach limit meets 3.5 ns with no margin. Gates at 4.2 mm reach 3.6 to 3.7 ns.
+     - serious
+     - Not fixed. The table now gives the measured range of each stage, and the routed design misses the 3.5 ns cap (about 3.9 to 4.1 ns). The recovery and stream 0 gates stand 3.5 to 4.2 mm from the pin, beyond the reach rule, and stay listed as open.
+     - trunk report, clock stage report (``make clock-stages``)
+   * - T2
+     - A pad that aims a gate at the latest gate arrival, on a gate whose own tree is slow, makes a new latest sink above the natural one, as in release run 4.
+     - serious
+     - The ECO now pads trees only up to the latest middle of sink arrivals and never delays the latest natural path. Pads ahead of CLK still aim at the latest gate, and on the routed design the balanced insertion exceeds the natural one by 0.15 ns.
+     - clock stage report (insertion and the latest path without pads)
+   * - T3
+     - The smallest delay cell is 0.25 to 0.30 ns at ss, so a gap of 0.27 ns cannot be corrected and the gate spread could reach 0.27 ns.
+     - minor
+     - Accepted. The routed gate spread is 0.22 ns, and the trunk report fails if it passes 0.25 ns.
+     - trunk report
+   * - T4
+     - Delay cells scale 2.3 to 2.8 times from ff to ss and inverters 1.6 to 1.8 times, so a pad matched at ss leaves its gate 0.10 to 0.13 ns early at ff, which eats hold margin between regions.
+     - minor
+     - Hold is repaired at both corners on extracted parasitics in the ECO, and the trunk report is written at ff for information.
+     - sign-off slack (hold at ff), trunk report at ff
+   * - T5
+     - The cfg gate is not cloned. With more than 176 flops it drives two or more ``clkinv_16`` and a ``clkbuf_8`` and takes 0.7 to 0.96 ns, so cfg sinks land about 0.45 ns after the core sinks.
+     - minor
+     - Accepted. ``cfg_clk`` has its own cap-free latency, and every path between core and cfg is timed as one synchronous family. Cloning it needs ``cfg_clk`` on every clone's output and is left for later.
+     - sign-off slack (cfg and core paths)
+   * - T6
+     - The plan gave neither the port load nor the shift behaviour of ``cfg_clk_out``.
+     - minor
+     - ``cfg_clk_out`` is a generated clock with edges 1, 2 and 5 of ``core_clk`` in func and follows ``scan_clk`` in shift, with clock limits in the sign-off configuration. The AXI pins are timed against it at the port, hold included.
+     - sign-off slack and sdc
+   * - T7
+     - The plan did not say how ``scan_clk`` reaches the link tree. Its insertion of 1.8 ns against about 3.6 ns for core gives chain hops between domains 1.8 ns of skew.
+     - serious
+     - The chains stay within one tree each. The ``scan_clk`` branch to the link mux was a repair chain of small inverters that made the link tree 1.5 ns late in shift (port skew 1.58 ns, input hold -0.14 ns). It is rebuilt as ``clkbuf_16`` repeaters.
+     - sign-off clocks (port skew in shift) and slack (hold in shift), scan shift simulation
+   * - T8
+     - If synthesis adds clock gates inside a region, their sinks pass two gate cells and break the two-stage rule.
+     - minor
+     - Checked: the synthesis netlist holds exactly the nine gate cells of ``mstb_clocks``. The plan text that suggested otherwise is corrected.
+     - the synthesis netlist
+   * - T9
+     - The clock gating section and the trunk section gave different enable-setup figures (3.20 against 4.0 ns launch).
+     - minor
+     - The gating section now refers to the trunk section, which gives 10.2 ns.
+     - gated-flop share report (enable setup per gate)
+   * - T10
+     - Clock-pin slew at tt may pass 150 ps on the cfg gate's output, the delay cells after GCLK and the local drivers.
+     - minor
+     - Sign-off's clocks check passes at tt on the rebuilt trees.
+     - sign-off clocks
+   * - T11
+     - Trunk halves of up to 2.3 mm into one ``clkinv_16`` input exceed the 1.15 mm of met3 that the bare antenna ratio allows.
+     - minor
+     - The router repairs antennas on the trunk, and sign-off's antenna check passes on the routed design.
+     - sign-off antenna
+   * - T12
+     - A single inverter added in a repair would flip a branch, and the ``mux2_4`` root adds duty-cycle distortion that the plan does not budget.
+     - minor
+     - Clock cells are held with dont_touch, and pulse widths are checked by sign-off's slack item.
+     - sign-off slack (pulse width)

@@ -389,11 +389,9 @@ Specific rules:
   when the two resets overlap. The AXI slave arms a transfer only once the
   clear has ended.
 
-Enable setup. An enable register launches at the full sink latency (up to
-3.20 ns) and its gate sees the clock at 1.55 to 1.80 ns, because the gates
-sit early in the tree. The enable then has 13.33 + 1.55 - 3.20 - 0.60
-(clock to output) - 0.42 (gate setup) - 0.40 = 10.3 ns to reach its gate,
-which is ample for any wire on the die.
+Enable setup. The enable registers sit on the always-on branch and launch
+late in the tree, while their gates see the clock before the local trees.
+The margin is derived with the trunk (Clock trunk).
 
 Gated share. Only ``core_clk`` flops count. The cfg flops have a clock of
 their own, and the balance gates do not close.
@@ -410,80 +408,113 @@ their own, and the balance gates do not close.
    * - gated share
      - about 95%, against at least 85%
 
-Synthesis may add enable gates inside a region, which raises the share. The
-share is counted on the final netlist and reported with the trunk report.
+Synthesis adds no clock gates of its own. The nine gate cells of
+``mstb_clocks`` are the only ones in the netlist, so no sink passes two
+gates. The share is counted on the final netlist and reported with the trunk
+report.
 
 Clock trunk
 -----------
 
-The core root mux sits within 50 um of the ``core_clk`` pin. A trunk of placed
-``clkbuf_16`` cells, about 2 mm apart on met3 and met4 with double width and
-spacing, runs from the root to the regional gates. A ``clkbuf_4`` drives each
-gate, so that no gate sees the trunk's slow edge. The cfg divider gate and the
-balance gates hang on the same trunk, and the clock tree builder builds only
-the local trees below the gates.
+The first trunk (release run 4) spent 5.63 ns from the ``core_clk`` pin to the
+latest sink. Its stage table (run record ``clock-1``) put 2.5 ns in two
+``clkbuf_16`` stages that each drove 0.3 to 0.5 pF of trunk wire with 0.6 to
+0.8 ns edges, 1.8 ns in local trees of up to five levels, and 0.5 ns in
+balance pads that aimed at the latest gate and the longest tree of different
+branches. The trunk is therefore built again from stages that each drive at
+most about 0.35 pF, with inverters where the load is heavy, and with every
+sink exactly two stages below its gate.
 
-Stage delays come from the ss_100C_1v60 Liberty with maximum wire RC. A
-``clkbuf_16`` driving 1 mm of trunk wire and the next input (0.13 to 0.16 pF)
-takes 0.41 to 0.45 ns. At about 2 mm a stage takes 0.58 to 0.66 ns, which is
-about 0.33 ns/mm with the 5% late derate. Long stages are cheaper per mm.
+At ss_100C_1v60 (late, 5% derate) a ``clkinv_16`` driving 0.2 pF takes
+0.23 ns and one driving 0.3 pF takes 0.30 ns, against 0.46 and 0.56 ns for a
+``clkbuf_16``. Trunk wire on met3 and met4 adds about 0.14 pF/mm. The stages
+that every ``core_clk`` sink passes are:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` latency at ss, late, 5% derate
-     - ns
-   * - pin to root mux output
-     - 0.35
-   * - trunk to the farthest gate (two long stages and a ``clkbuf_4``), spread at most 0.25
-     - 1.45
-   * - regional or balance gate (``sdlclkp_4``)
-     - 0.45
-   * - local tree to flops and macro clock pins
-     - 0.95
-   * - total, against 3.5
-     - 3.20
+   * - stage
+     - cell, placement
+     - load
+     - ss delay, measured
+   * - root mux
+     - ``mux2_4`` within 50 um of the pin
+     - up to four root buffers
+     - 0.46 (with the pin)
+   * - root buffer
+     - ``clkbuf_16`` beside the mux, one for every four heads
+     - four heads
+     - 0.48
+   * - head
+     - ``clkinv_16`` beside the mux, one for each far driver
+     - half the way out, 0.2 to 0.36 pF
+     - 0.35 to 0.43
+   * - repeater
+     - ``clkinv_16`` halfway between the root and its far driver
+     - the other half, 0.2 to 0.36 pF
+     - 0.36 to 0.43
+   * - far driver
+     - ``clkinv_16`` at the median of up to 3 near drivers within 500 um
+     - 0.03 to 0.2 pF
+     - 0.28 to 0.42
+   * - near driver
+     - ``clkinv_16`` at the median of up to 8 gates within 300 um
+     - 0.05 to 0.2 pF
+     - 0.24 to 0.31
+   * - regional gate or clone
+     - ``sdlclkp_4`` at the median of its leaf groups
+     - one ``clkinv_16``
+     - 0.29 to 0.51
+   * - local driver
+     - ``clkinv_16`` beside the gate
+     - up to 8 leaf inverters, 0.1 to 0.25 pF
+     - 0.30 to 0.36
+   * - leaf
+     - ``clkinv_8`` (``clkinv_4`` for 12 sinks or fewer) at the median of up to 22 sinks within 60 um
+     - 0.02 to 0.1 pF
+     - 0.26 to 0.30
+   * - total, latest natural path
+     -
+     -
+     - 3.60, against 3.5
 
-Reach. The ``clkbuf_4`` takes about 0.23 ns, which leaves 1.22 ns of trunk,
-or 1.22 / 0.33 = 3.7 mm. No gate may lie more than 3.7 mm (Manhattan) from
-the ``core_clk`` pin. The local tree's 0.95 ns allows about 0.9 mm of wire,
-along the channels, from a gate to its farthest sink. On the planned
-2.85 x 2.14 mm core, with the pin at the north-east corner, a gate at (x, y)
-from the south-west corner must satisfy x + y >= 1.29 mm. The triangle inside
-that line holds no gate, and it holds only link-domain ingress logic, which
-is clocked from the west edge, or stays empty.
+Each gate's sinks are split by location into leaf groups, and the leaf groups
+into clones of the gate, so a clone takes at most 176 sinks within 250 um.
+Every SRAM clock pin is a leaf group of its own, with its inverter on the free
+site next to the pin, because the wire into an SRAM pin must stay within the
+antenna limit that holds where no diffusion is counted (Floorplan). The cfg
+gate is not cloned, since ``cfg_clk`` is defined on its output. It drives one
+``clkinv_16`` for every eight leaf groups, and ``cfg_clk_out`` has a
+``clkbuf_8`` of its own beside the gate.
 
-Skew. The 0.6 ns ``core_clk`` skew limit is split into 0.25 ns of gate arrival
-spread on the trunk and 0.35 ns for the local trees and the gate cells. The
-local trees are built to one common latency target so that their spread stays
-within that share. ``link_clk`` drives only the ingress write side near its
-pin, through a root mux and one local tree of about 0.5 mm. Its insertion is
-about 1.2 ns against 3.0 ns and its skew well under 0.5 ns.
+Reach. From the table, the trunk reaches a gate in 1.9 to 2.5 ns depending on
+its distance, and the gate and its tree add 1.1 ns. A gate within about
+3.0 mm (Manhattan) of the pin and a sink within 0.5 mm of its gate meet 3.5 ns
+only with pads under 0.1 ns, so the reach rule for this trunk is a gate at most
+3.0 mm from the pin. The recovery logic and stream 0's unpacker stand 3.5 to
+4.2 mm away in the west band, and their gates set the latest natural path.
+The rule is not met on the present floorplan (see Status).
 
-Gate placement. Each gate is placed where the farthest of its sinks is within
-about 0.9 mm of channel routing, on the side of its region nearest the
-corner. Three regions need a closer look:
+Balance. The clock stage pads early gates ahead of CLK with delay cells, each
+used only where the gap exceeds the cell's own delay. The ECO then measures
+the routed design at ss and pads in rounds: a gate whose trunk arrival is more
+than 0.2 ns before the latest gate gets a cell ahead of CLK, and any other gate
+whose sink middle is early gets a cell after GCLK, aimed at the latest middle
+of the first round. The latest natural path is never delayed. Gate arrivals
+are held within 0.25 ns, and the 0.6 ns skew limit leaves 0.35 ns for the local
+trees.
 
-* Stream 0. Its sinks run from unpacker 0 in the south of the west band to
-  the write clock of macro B0 in the column channel, and the obvious spot by
-  the south-west corner of macro A0 lies 3.9 mm from the pin. Its gate is
-  placed in the R01 channel about 0.25 mm east of the west mouth, 3.2 mm from
-  the pin and 0.88 mm of channel from ``clk0`` of B0. Unpacker 0 is placed
-  against the west edge of A0, within 0.9 mm of that gate.
-* Packer. Its sinks are the eight ``clk1`` pins in the two read channels and
-  the packer in the east band. Its gate is placed in the W12 channel about
-  0.3 mm east of the column channel, 1.9 mm from the pin, which puts each
-  ``clk1`` pin about 0.9 mm of channel away. The packer's flops stay in the
-  west half of the east band.
-* Always-on. Its sinks lie in three clusters: the ingress read side in the
-  south of the west band, the event capture in the config in the north-west,
-  and the read-in-flight flags at the packer. No single gate reaches all
-  three. The balance gate is therefore replicated, one copy on the trunk for
-  each cluster, each placed and budgeted like a regional gate.
+Enable setup. An enable register launches at the sink latency (up to about
+4.0 ns) and its gate sees the clock at 2.3 to 2.6 ns. The enable then has
+13.33 + 2.3 - 4.0 - 0.60 (clock to output) - 0.42 (gate setup) - 0.40 =
+10.2 ns to reach every clone of its gate, which the enable nets meet with
+repair buffers.
 
-The first placement is checked against these rules by the estimated trunk
-report. The trunk report on the routed design measures ``core_clk`` insertion
-and skew, ``link_clk`` insertion and skew, and the arrival at each gate.
+``link_clk`` drives only the ingress write side near its pin, through a root
+mux and a local tree built by the tree builder with clusters of 20 within
+60 um. Its insertion is about 1.8 ns against 3.0 ns and its skew under 0.3 ns.
+The trunk report measures ``core_clk`` insertion and skew, the gate arrivals,
+``link_clk`` and ``cfg_clk_out`` on the routed design.
 
 Resets
 ------
