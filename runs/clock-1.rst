@@ -2,7 +2,7 @@ core_clk insertion by stage
 ===========================
 
 The trunk report gives 5.634 ns of ``core_clk`` insertion at ss, against the
-3.5 ns limit and the budget of 3.20 ns in the Clock trunk section of the plan.
+3.5 ns limit and the budget of 3.20 ns that the Clock trunk section of the plan gave at the time.
 To find where the time goes we ran the clock stage report
 (``scripts/clock_stages.tcl`` in OpenROAD) on the release run 4 layout (commit
 935c1f9 rebuilt at 615b53e), reading its final DEF and slow SPEF at

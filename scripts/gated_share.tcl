@@ -13,17 +13,29 @@ set share_target 85.0
 
 # A gate can close unless its enable is tied. The balance gate's enable is
 # tied high, so its flops count as not gated.
+# Repair may put buffers between the tie cell and the pin, so the driver is
+# followed back through them.
 proc enable_tied {gate} {
   set net [[$gate findITerm GATE] getNet]
-  if {$net eq "NULL"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match *conb* [[$driver getMaster] getName]]} {
       return 1
     }
+    if {![is_repeater $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return 0
+  return 1
 }
 
 proc is_flop {pin} {
