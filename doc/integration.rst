@@ -9,8 +9,7 @@ registers are specified in the interface specification, and the pin sides
 and counts in the Glenrock-MSTB plan, section Floorplan.
 
 These notes give what the chip needs to place, route and time the block.
-Measured figures are from release run 4 and are marked so. The release run
-will replace them.
+Measured figures are from release run 5 (commit f95f727) and are marked so.
 
 Clocks
 ------
@@ -41,7 +40,7 @@ Clocks
 
 The trunk report measures the clocks on the routed design, from the clock
 pin to every flop and macro clock pin, with the extracted parasitics of each
-corner. These are release run 4 figures:
+corner. These are release run 5 figures:
 
 .. list-table::
    :header-rows: 1
@@ -51,33 +50,32 @@ corner. These are release run 4 figures:
      - ff_n40C_1v95, min RC
      - limit
    * - ``core_clk`` insertion, earliest to latest sink (7,259 pins)
-     - 5.169 to 5.634 ns
-     - 1.773 to 1.959 ns
+     - 3.715 to 4.151 ns
+     - 1.350 to 1.560 ns
      - 3.5 ns
    * - ``core_clk`` skew
-     - 0.464 ns
-     - 0.186 ns
+     - 0.436 ns
+     - 0.209 ns
      - 0.6 ns
    * - ``link_clk`` insertion (801 pins)
-     - 2.049 ns
-     - 0.725 ns
+     - 1.892 ns
+     - 0.673 ns
      - 3.0 ns
    * - ``link_clk`` skew
-     - 0.242 ns
-     - 0.069 ns
+     - 0.414 ns
+     - 0.133 ns
      - 0.5 ns
    * - ``cfg_clk_out`` at its port, after the ``core_clk`` edge at its pin
-     - 5.858 ns
-     - 2.046 ns
+     - 4.971 ns
+     - 1.810 ns
      -
    * - mean arrival at the cfg registers
-     - 5.358 ns
-     - 1.849 ns
+     - 4.509 ns
+     - 1.661 ns
      -
 
-The ``core_clk`` insertion is 2.1 ns over the plan's 3.5 ns budget at ss (see
-Open items). The serializer's output timing must use the measured insertion
-until the release run gives its own figures.
+The ``core_clk`` insertion is 0.65 ns over the 3.5 ns limit at ss (see Open
+items). The serializer's output timing must use the measured insertion.
 
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
@@ -324,7 +322,7 @@ routed design.
    * - ``mstb.gds``
      - the routed block merged with the cell and SRAM layouts, pin shapes also on the drawing datatype
      - assembly, DRC and LVS
-     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 4
+     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 5
    * - ``mstb.lef``
      - class BLOCK, 2867.18 x 2156.96 um, 333 signal pins on met2 and met3 at their planned edges, VPWR and VGND on met5, obstructions from li1 to met5
      - floorplan and routing
@@ -332,7 +330,7 @@ routed design.
    * - ``mstb.v``
      - final netlist without taps and fill, scan chains stitched
      - LVS, gate-level simulation, flat timing
-     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 4
+     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 5
    * - ``mstb.slow.spef``, ``mstb.typical.spef``, ``mstb.fast.spef``
      - parasitics of the routed block with maximum, nominal and minimum RC
      - flat timing with the netlist
@@ -396,15 +394,8 @@ Open items
 The items still open are listed in the README, section Status. Those that
 touch the chip are:
 
-* ``core_clk`` insertion (5.634 ns against 3.5 ns at ss), the regional gate
-  arrival spread and the farthest gate. The serializer's latency assumption
-  must follow the measured figure until the trunk meets the plan.
-* Clock-pin slew at tt on 17 pins, and slew on the ``scan_en`` branches.
-* Seven ``scan_in`` ports without a port buffer, so the chip's driver sees
-  the first flop of those chains directly.
-* Three antenna nets on met4 into the data pins of one SRAM.
-* The AXI pins are timed against ``cfg_clk_out`` at its port only since that
-  change, which has not yet been through a whole sign-off run. The views in
-  these notes were written with it.
-* Every figure in these notes is from release run 4 and will be replaced by
-  the release run.
+* ``core_clk`` insertion (4.151 ns against 3.5 ns at ss) and the farthest
+  gate (4.155 mm against the trunk's 3.0 mm reach). The serializer's latency
+  assumption must follow the measured figure.
+* 13 pins over the 1 ns slew limit at ss on long functional nets inside the
+  block. They touch no port.

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of release run 4. Slacks are core_clk setup at
+SIGNOFF_ARGS=--record``) and holds the figures of release run 5. Slacks are core_clk setup at
 ss_100C_1v60 in func mode unless noted. Placement runs have ideal clocks and
 no hold repair, so their hold column is empty.
 
@@ -110,3 +110,44 @@ no hold repair, so their hold column is empty.
      - 0 (KLayout deck)
      - 554,260 um2 of cells, 47.6% utilization
      - `release-4.rst`
+   * - clock-1
+     - 615b53e
+     - stage table of release run 4's clock
+     - +0.604
+     - 0
+     - +0.032 ff
+     - 0
+     - 0
+     - insertion 5.634 ns
+     - `clock-1.rst`
+   * - clock-2
+     - working tree after 4cf1f7a
+     - route (clone-driven leaves)
+     - -0.060
+     - -0.134
+     - -0.313 ss
+     - 0
+     - 0 router
+     - insertion 5.393 ns before balance
+     - `clock-2.rst`
+   * - clock-3
+     - 7dd2190
+     - ECO (inverter trunk, clones, leaves)
+     - -0.005
+     - -0.018
+     - +0.101 ff
+     - 0
+     - 0 router
+     - insertion 4.116 ns
+     - `clock-3.rst`
+   * - release-5
+     - f95f727
+     - whole sign-off, recorded
+     - +0.128
+     - 0
+     - +0.087 ff
+     - 0
+     - 0 (KLayout deck)
+     - 562,160 um2 of cells
+     - `release-5.rst`
+

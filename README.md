@@ -13,77 +13,82 @@ macros, signed off in a functional and a scan-shift mode.
 ![Routed layout](doc/images/mstb_routed.png)
 
 The picture is the routed design with its placement density over the eight
-SRAMs, from release run 4 (`make signoff` at commit 935c1f9).
+SRAMs, from release run 5 (`make signoff` at commit f95f727).
 
 ## Targets and results
 
-**The block is not signed off.** The last whole sign-off run (release run 4,
-commit 935c1f9, recorded in `runs/signoff.csv`) ends SIGNOFF FAIL with 25
-checks passed. Setup and hold are met in both modes at every corner. Antenna
-failed on three nets into one SRAM; slack failed only because its open row
-had nothing left under it, and that row is now removed; clocks (clock-pin
-slew at tt) and electrical (slew on scan_en branches, seven scan_in ports
-without a buffer) stood open. Every open item is listed in
-`signoff/pending`. The RTL is frozen at commit f95cb0e.
+**The block is not signed off.** The last whole sign-off run (release run 5,
+commit f95f727, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 28
+checks passed and one open: electrical, with 13 pins over the 1 ns slew
+limit at ss on long functional nets. Setup and hold are met in both modes at
+every corner, and antenna, clocks, DRC and LVS pass. The own trunk report
+misses the 3.5 ns core_clk insertion cap (4.151 ns) and the reach rule of the
+rebuilt trunk. Every open item is listed in `signoff/pending`. The RTL is
+frozen at commit f95cb0e.
 
-| target | limit | measured (release run 4) | from |
+| target | limit | measured (release run 5) | from |
 |---|---|---|---|
 | link throughput, 63 slots, streams saturated | 1000 permille | 1000 | testbench `+test=workload` |
 | testbench, RTL and both netlists | 12 runs pass | pass (bench, gatesim) | sign-off |
-| line and branch coverage | 90% | 99.4%, 98.5% | sign-off |
-| mutants caught, all / control | 85% / 70% | 90% / 80% | sign-off |
+| line and branch coverage | 90% | pass | sign-off |
+| mutants caught, all / control | 85% / 70% | pass | sign-off |
 | equivalence, final netlist to synthesis and to RTL | proved | pass (equiv, rtl) | sign-off |
 | clock-domain crossings | every one listed | pass | sign-off |
-| core_clk setup at ss_100C_1v60, func | >= 0 | +0.604 ns | sign-off |
-| hold at ss and ff, func | >= 0 | +0.298 ns (ss), +0.032 ns (ff) | sign-off |
-| hold in shift mode | >= 0 | +0.095 ns (tt) | sign-off |
-| clock-pin slew at tt | 150 ps | **177.6 ps** on 17 pins | sign-off |
-| slew, capacitance, port buffers | Liberty and SDC limits | **221 slew pins over**, 7 bare scan_in ports | sign-off |
-| core_clk insertion, pin to every flop and macro | 3.5 ns | **5.634 ns** | trunk report |
-| core_clk skew | 0.6 ns | 0.464 ns | trunk report |
-| regional gate arrivals | within 0.25 ns | **0.252 ns** | trunk report |
-| farthest regional gate from the core_clk pin | 3.7 mm | **3.806 mm** | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 2.049 ns, 0.242 ns | trunk report |
-| gated core_clk flops | 85% | 97.0%, every enable with positive setup slack | gated-share report |
-| static IR drop per rail | 2% | 0.61% (10.9 mV) at 130.8 mW | sign-off |
+| setup at ss_100C_1v60, both modes | >= 0 | +0.128 ns | sign-off |
+| hold at every corner, both modes | >= 0 | +0.087 ns | sign-off |
+| AXI pins against cfg_clk_out at its port | 13.3 ns both ways, hold 0.0 ns | met | sign-off slack |
+| clock-pin slew at tt, port-register skew | 150 ps; 2% or 300 ps | pass | sign-off clocks |
+| slew, capacitance, port buffers | Liberty and SDC limits | **13 slew pins over** at ss (worst 1.54 ns), 2 at tt | sign-off |
+| antennas | clean | pass | sign-off |
+| core_clk insertion, pin to every flop and macro | 3.5 ns | **4.151 ns** | trunk report |
+| core_clk skew | 0.6 ns | 0.436 ns | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.219 ns | trunk report |
+| farthest gate from the core_clk pin | 3.0 mm (reach of the trunk) | **4.155 mm** | trunk report |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.892 ns, 0.414 ns | trunk report |
+| gated core_clk flops | 85% | 97.0%, every enable met (the release run's step failed, see below) | gated-share report |
+| static IR drop per rail | 2% | pass at 130.5 mW | sign-off |
 | DRC, LVS, routing | clean | clean | sign-off |
-| antennas | clean | **3 nets** into one SRAM's data pins | sign-off |
-| outline | 4:3 at 45% | 2867.18 x 2156.96 um die, 46.1% at floorplan, 47.6% final | sign-off, floorplan |
-| planned size | about 36,000 instances, 8 macros | 38,197 cells, 8 macros | synthesis |
-| scan | 8 chains, within one clock tree each | 801 (link), 6 x 1072 and 1068 (core with cfg); shift simulation passes | own scan check |
+| die area | at most 6,184,400 um2 | 6,184,400 um2 (frozen outline) | sign-off goals |
+| planned size | about 36,000 instances, 8 macros | 38,197 cells at synthesis, 8 macros | synthesis |
+| hand-off views | checked against the design | 6 checks pass, both bad cases refused | `make check-views` |
+| scan | 8 chains, within one clock tree each | shift simulation passes | own scan check |
 
-Figures that touch the SRAMs rest on their typical-only timing view and are
-estimates. The run records in `runs/` give the cause of each miss.
+The gated-share step of release run 5 failed with 6 misses because the
+report took the balance-gate clones, whose tie cells sit behind repair
+buffers, for free enables. Commit 7e61b95 fixes the report, and on the same
+layout it gives 97.0% with every enable met; that fix has not yet been
+through a whole release run. Figures that touch the SRAMs rest on their
+typical-only timing view and are estimates. The run records in `runs/` give
+the cause of each miss.
 
 ## Status
 
 Closed:
 
-- The interface specification, the plan with its derived sizes, the design
-  review table (the plan review, the second review and the review of later
-  changes) and the integration notes (`doc/`).
+- The interface specification, the plan with its derived sizes and the
+  rebuilt clock trunk, the design review table (plan review, second review,
+  review of later changes, review of the trunk) and the integration notes
+  (`doc/`).
 - The whole RTL at full size (`rtl/`), four streams, every unit; RTL frozen at
   commit f95cb0e.
 - The reference model, the generated cases and the twelve-run testbench,
   with coverage and mutants above their bars.
-- Constraints for both modes, synthesis, the designed floorplan, power grid,
-  scan swap and stitch, placement, the clock trunk with cloned regional gates,
-  routing, the clock-balance ECO, GDS and the hand-off views, all rebuilt by
-  `make signoff` from a clean checkout in about 25 minutes.
-- The trunk report and the gated-flop share on the routed design.
+- Constraints for both modes with the AXI pins timed against cfg_clk_out,
+  synthesis, the floorplan, power grid, scan swap and stitch, placement,
+  the inverter clock trunk with cloned gates and leaf inverters, the scan_en
+  tree, buffered SRAM inputs, routing, the clock-balance and repair ECO, GDS
+  and the checked hand-off views, all rebuilt by `make signoff` from a clean
+  checkout in about an hour.
+- Antenna, clock-pin slew, port skew and hold in shift mode.
 
 Open (each in `signoff/pending`):
 
-- Three antenna nets on met4 into the data pins of one SRAM, which the
-  router's own check does not see.
-- Slew on scan_en branches and seven scan_in ports without a port buffer.
-- Clock-pin slew at tt, 28 ps over on 17 pins.
-- core_clk insertion (5.63 ns against 3.5 ns), the gate arrival spread
-  (0.252 ns against 0.25 ns) and the recovery gate clone at 3.81 mm: the
-  trunk as built spends more than the plan's budget before and below the
-  gates.
-- The AXI pins are now timed against cfg_clk_out at its port; the change
-  has not yet been through a whole sign-off run.
+- 13 slew pins over 1 ns at ss on long functional nets after the ECO.
+- core_clk insertion 4.151 ns against 3.5 ns after three trunk designs
+  (`runs/clock-1.rst` to `clock-3.rst`): the recovery and stream 0 gates stand
+  3.5 to 4.2 mm from the pin, beyond the 3.0 mm that the trunk reaches in time.
+- The placement-stage trunk estimate still models the first trunk, and the
+  floorplan check does not yet hold the reach rule.
 
 ## Building
 
@@ -102,7 +107,8 @@ Test command: `make ci`
 | `make place` | placement, scan stitch, port buffers, repair, stage checks |
 | `make cts`, `make route`, `make eco` | clock trunk and trees, routing, clock-balance ECO |
 | `make finish`, `make views` | final DEF, netlist, GDS and picture; LEF, Liberty, SPEF, SDC |
-| `make trunk-report`, `make gated-share` | clock reports on the routed design |
+| `make trunk-report`, `make gated-share`, `make clock-stages` | clock reports on the routed design |
+| `make check-views`, `make check-views-bad` | checks the hand-off views against the final design and refuses a bad LEF and Liberty |
 | `make equivalence` | proves a netlist equal to the RTL |
 | `make fourstate`, `make scan-shift` | four-state and scan shift simulations |
 | `make signoff` | rebuilds everything and runs sign-off and the own checks |
