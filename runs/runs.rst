@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of release run 5. Slacks are core_clk setup at
+SIGNOFF_ARGS=--record``) and holds the figures of release run 6. Slacks are core_clk setup at
 ss_100C_1v60 in func mode unless noted. Placement runs have ideal clocks and
 no hold repair, so their hold column is empty.
 
@@ -150,4 +150,13 @@ no hold repair, so their hold column is empty.
      - 0 (KLayout deck)
      - 562,160 um2 of cells
      - `release-5.rst`
-
+   * - release-6
+     - 7e61b95
+     - whole sign-off, recorded
+     - +0.128
+     - 0
+     - +0.087 ff
+     - 0
+     - 0 (KLayout deck)
+     - 562,160 um2 of cells
+     - `release-6.rst`

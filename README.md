@@ -13,12 +13,12 @@ macros, signed off in a functional and a scan-shift mode.
 ![Routed layout](doc/images/mstb_routed.png)
 
 The picture is the routed design with its placement density over the eight
-SRAMs, from release run 5 (`make signoff` at commit f95f727).
+SRAMs, from release run 6 (`make signoff` at commit 7e61b95).
 
 ## Targets and results
 
-**The block is not signed off.** The last whole sign-off run (release run 5,
-commit f95f727, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 28
+**The block is not signed off.** The last whole sign-off run (release run 6,
+commit 7e61b95, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 28
 checks passed and one open: electrical, with 13 pins over the 1 ns slew
 limit at ss on long functional nets. Setup and hold are met in both modes at
 every corner, and antenna, clocks, DRC and LVS pass. The own trunk report
@@ -26,7 +26,7 @@ misses the 3.5 ns core_clk insertion cap (4.151 ns) and the reach rule of the
 rebuilt trunk. Every open item is listed in `signoff/pending`. The RTL is
 frozen at commit f95cb0e.
 
-| target | limit | measured (release run 5) | from |
+| target | limit | measured (release run 6) | from |
 |---|---|---|---|
 | link throughput, 63 slots, streams saturated | 1000 permille | 1000 | testbench `+test=workload` |
 | testbench, RTL and both netlists | 12 runs pass | pass (bench, gatesim) | sign-off |
@@ -45,7 +45,7 @@ frozen at commit f95cb0e.
 | regional gate and clone arrivals | within 0.25 ns | 0.219 ns | trunk report |
 | farthest gate from the core_clk pin | 3.0 mm (reach of the trunk) | **4.155 mm** | trunk report |
 | link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.892 ns, 0.414 ns | trunk report |
-| gated core_clk flops | 85% | 97.0%, every enable met (the release run's step failed, see below) | gated-share report |
+| gated core_clk flops | 85% | 97.0%, every enable met | gated-share report |
 | static IR drop per rail | 2% | pass at 130.5 mW | sign-off |
 | DRC, LVS, routing | clean | clean | sign-off |
 | die area | at most 6,184,400 um2 | 6,184,400 um2 (frozen outline) | sign-off goals |
@@ -53,11 +53,7 @@ frozen at commit f95cb0e.
 | hand-off views | checked against the design | 6 checks pass, both bad cases refused | `make check-views` |
 | scan | 8 chains, within one clock tree each | shift simulation passes | own scan check |
 
-The gated-share step of release run 5 failed with 6 misses because the
-report took the balance-gate clones, whose tie cells sit behind repair
-buffers, for free enables. Commit 7e61b95 fixes the report, and on the same
-layout it gives 97.0% with every enable met; that fix has not yet been
-through a whole release run. Figures that touch the SRAMs rest on their
+Figures that touch the SRAMs rest on their
 typical-only timing view and are estimates. The run records in `runs/` give
 the cause of each miss.
 
