@@ -55,6 +55,48 @@ proc pad_master {gap} {
   return ""
 }
 
+# Pins of every routed net: instance, pin, cell, position and orientation.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc routed_net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  if {[dict size $pins] == 0} {
+    fail "no routed net to compare"
+  }
+  return $pins
+}
+
+# Nets that still carry a wire but whose pins differ from the snapshot.
+proc stale_nets {before} {
+  set stale {}
+  dict for {name pins} $before {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[net_pins $net] ne $pins} {
+      lappend stale $net
+    }
+  }
+  return $stale
+}
+
 set slow_rules [dict get $corner_rules slow]
 # Repairs slew and load, setup and then hold on extracted parasitics of both corners, with
 # the cells that were there before locked while the new ones are legalized,
@@ -69,6 +111,7 @@ proc repair_routed {label setup_margin hold_margin} {
     read_spef -corner $corner $stage_dir/$design.$corner.spef
   }
   timing_summary $stage_dir/summary.rpt $label
+  set before [routed_net_pins]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -84,6 +127,16 @@ proc repair_routed {label setup_margin hold_margin} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
+  # The repair moves loads to new buffers and resizes cells, but the old
+  # wire of a split net stays in place, so that a net that now joins two
+  # pins still reaches every former load (release run 6: a 306 um net
+  # carrying 0.45 pF, 1.54 ns of slew at ss). Every net whose pins changed
+  # loses its wire and is routed again.
+  set stale [stale_nets $before]
+  foreach net $stale {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "$label repair: [llength $stale] routed nets changed pins and are routed again"
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
