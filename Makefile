@@ -87,9 +87,23 @@ check-stage-faults: place
 flipped-case: $(BUILD)/floorplan/$(DESIGN).odb
 	$(PYTHON) scripts/make_flipped_case.py $(BUILD)/floorplan/$(DESIGN).def tests/cases/floorplan_flipped_macro.def
 
+# The listed misses of the trunk pass as such, and anything beyond them fails.
+TRUNK_ESTIMATE = $(PYTHON) scripts/trunk_estimate.py --def $(BUILD)/place/$(DESIGN).def \
+  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --known-miss tests/trunk_known_misses.txt
+ROUTED_TRUNK = $(BUILD)/final/trunk_slow.rpt
+
 trunk-estimate: place
-	$(PYTHON) scripts/trunk_estimate.py --def $(BUILD)/place/$(DESIGN).def --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
-	  --lef $(SRAM_LEF) --report $(BUILD)/place/trunk_estimate.rpt
+	$(TRUNK_ESTIMATE) --report $(BUILD)/place/trunk_estimate.rpt
+
+trunk-estimate-routed: place $(ROUTED_TRUNK)
+	$(TRUNK_ESTIMATE) --routed $(ROUTED_TRUNK) --report $(BUILD)/place/trunk_estimate_routed.rpt
+
+# Stream 3's gate meets the reach rule where it is placed, and the estimate
+# must reject it once it is moved to the south-west corner of the core.
+trunk-estimate-bad: place
+	! $(TRUNK_ESTIMATE) --move-instance 'u_clocks.g_stream_gate[3].u_gate.u_cell' 10.12 10.88 \
+	  --report $(BUILD)/place/trunk_estimate_bad.rpt > $(BUILD)/trunk_estimate_bad.log 2>&1
+	grep '^FAIL reach' $(BUILD)/trunk_estimate_bad.log
 
 # The met5 strap ends at the west and east die edges, as feed points for the IR check.
 # The committed copy is remade only when the grid or the outline moves.
@@ -103,13 +117,14 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_pictur
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
 	  DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE=$@ $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl
 
-.PHONY: all floorplan place check-floorplan check-floorplan-bad check-stage-faults flipped-case power-sources trunk-estimate picture
+.PHONY: all floorplan place check-floorplan check-floorplan-bad check-stage-faults flipped-case power-sources trunk-estimate \
+  trunk-estimate-routed trunk-estimate-bad picture
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the tally line closes the log.
 SIGNOFF ?= signoff
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad check-stage-faults \
+CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad check-stage-faults \
   fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault
 
 ci:
@@ -306,7 +321,7 @@ clock-reports-bad:
 # step runs, and the tally closes the log.
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-run trunk-report gated-share clock-stages clock-reports-bad check-views check-views-bad \
+SIGNOFF_STEPS = signoff-run trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
   signoff-scan signoff-fourstate check-floorplan
 
 signoff: finish views
