@@ -655,9 +655,14 @@ one row a stream, east of centre. The west band of about 0.95 mm holds the
 ingress, framer, unpackers and config. The macro block is 2 x 683.1 um plus a
 60 um column channel, 1.426 mm. The east band of about 0.45 mm holds the
 recovery and the packer. Vertically the stack is 4 x 416.54 um of macros plus
-channels of 60, 80, 80, 80 and 60 um, 2.026 mm. The stack hangs from the
-north edge, which is nearest the clock pin, and leaves about 110 um of rows
-open at the south. The bands are re-derived from the first synthesis with
+channels of 60 (W0), 80 (R01), 134.4 (W12), 80 (R23) and 60 um (W3), 2.081 mm.
+The stack hangs from the north edge, which is nearest the clock pin, and
+leaves about 55 um of rows open at the south. W12 takes the write edges of
+rows 1 and 2, twice the pins of W0 or W3, so it is one met5 strap pitch
+(54.4 um) wider than the read channels. At 80 um its west mouth ran at about
+140% of the routable tracks, and the router took nets into it around the
+macro block, up to 2.4 mm for a 140 um connection, which broke the slew
+limit. The bands are re-derived from the first synthesis with
 the macro halos.
 
 Rows alternate R0 and MX, so that write edges face each other across shared

@@ -14,6 +14,7 @@ ASPECT = 4.0 / 3.0
 ASPECT_TOLERANCE = 0.02
 COLUMN_CHANNEL = (55.0, 70.0)
 INNER_CHANNEL = (70.0, 95.0)
+WIDE_CHANNEL = (125.0, 140.0)   # W12, between the write edges of rows 1 and 2
 OUTER_CHANNEL = (55.0, 70.0)
 ROW_ORIENTATIONS = ["N", "FS", "N", "FS"]
 KEEP_OUT = 1.0
@@ -126,7 +127,8 @@ def check_macros(design, masters, args):
             raise Fault("column %s is not aligned" % column)
         for row in range(3):
             gap = found[(row + 1, column)][2] - (found[(row, column)][2] + height)
-            if not INNER_CHANNEL[0] <= gap <= INNER_CHANNEL[1]:
+            low, high = WIDE_CHANNEL if row == 1 else INNER_CHANNEL
+            if not low <= gap <= high:
                 raise Fault("channel above row %d is %.2f um" % (row, gap))
     core, row_height = core_box(design)
     north = core[3] - (found[(3, "a")][2] + height)

@@ -27,7 +27,9 @@ set column_x(b) [expr {$core_x0 + [snap_up [expr {$column_x(a) - $core_x0 + $mac
 set top [expr {$core_y1 - $outer_channel}]
 for {set row 3} {$row >= 0} {incr row -1} {
   set row_y($row) [expr {$core_y0 + [snap_down [expr {$top - $macro_height - $core_y0}] $row_height]}]
-  set top [expr {$row_y($row) - $inner_channel}]
+  if {$row > 0} {
+    set top [expr {$row_y($row) - [lindex $inner_channels [expr {3 - $row}]]}]
+  }
 }
 set placed 0
 foreach inst [$block getInsts] {

@@ -64,7 +64,11 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 set west_band 950.0
 set column_channel 60.0
 set outer_channel 60.0
-set inner_channel 80.0
+# Channels below rows 3, 2 and 1 (R23, W12, R01). W12 takes the write edges
+# of two rows, so it is one met5 strap pitch wider than the read channels:
+# at 80 um its west mouth ran at about 140 % of routable tracks, and nets
+# into it detoured by up to 2.4 mm.
+set inner_channels {80.0 134.4 80.0}
 set macro_halo 2.0
 set row_orient {R0 MX R0 MX}
 
