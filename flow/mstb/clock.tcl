@@ -427,9 +427,17 @@ report_clock_skew > $stage_dir/skew_tree.rpt
 set test_ports [get_ports {scan_mode scan_en}]
 unset_case_analysis $test_ports
 # The balance gate clones and the reset synchronizers share one tie net,
-# which now spans the die, so each load gets a tie cell of its own.
+# which now spans the die, so each load gets a tie cell of its own. The
+# gates are held only for this, since the tie repair passes over the pins of
+# held cells and left the balance clones on one 1.6 mm net (1.12 ns at ss).
+foreach gate $gates {
+  $gate setDoNotTouch 0
+}
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+foreach gate $gates {
+  $gate setDoNotTouch 1
+}
 repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup
