@@ -176,7 +176,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 
 # CLOCK BALANCE ECO
 $(BUILD)/eco/$(DESIGN).odb: PNR_THREADS = 8
-$(eval $(call content_stamp,eco,$(BUILD)/route/$(DESIGN).odb flow/mstb/eco.tcl $(FLOW_LIB)))
+$(eval $(call content_stamp,eco,$(BUILD)/route/$(DESIGN).odb flow/mstb/eco.tcl constraints/shift.sdc $(FLOW_LIB)))
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(PNR) flow/mstb/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)

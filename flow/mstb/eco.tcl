@@ -101,7 +101,7 @@ set slow_rules [dict get $corner_rules slow]
 # Repairs slew and load, setup and then hold on extracted parasitics of both corners, with
 # the cells that were there before locked while the new ones are legalized,
 # and routes the changes.
-proc repair_routed {label setup_margin hold_margin} {
+proc repair_routed {label repairs} {
   global corner_rules stage_dir design block
   foreach {corner rules} $corner_rules {
     extract_parasitics -ext_model_file $rules
@@ -112,13 +112,17 @@ proc repair_routed {label setup_margin hold_margin} {
   }
   timing_summary $stage_dir/summary.rpt $label
   set before [routed_net_pins]
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  foreach repair $repairs {
+    {*}$repair
+  }
   set placed {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]] && $inst ni $::resized_cells} {
       lappend placed $inst
       $inst setPlacementStatus LOCKED
     }
@@ -127,6 +131,11 @@ proc repair_routed {label setup_margin hold_margin} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
+  foreach inst $::resized_cells {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  set ::resized_cells {}
   # The repair moves loads to new buffers and resizes cells, but the old
   # wire of a split net stays in place, so that a net that now joins two
   # pins still reaches every former load (release run 6: a 306 um net
@@ -142,6 +151,41 @@ proc repair_routed {label setup_margin hold_margin} {
   detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 }
 
+# LEAF SIZES
+# A leaf is sized at the clock stage by its sink count, but a few small
+# groups spread over 300 um of wire, and one of them read 150.5 ps at its
+# pins at tt against 150 ps. Each leaf whose sinks see more than 0.24 ns at
+# ss is made one size larger before the balance measures the trees.
+set resized_cells {}
+proc upsize_slow_leaves {limit} {
+  set larger {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+  foreach inst [$::block getInsts] {
+    if {![regexp {_leaf\d+$} [$inst getName]] || ![dict exists $larger [[$inst getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set master [dict get $larger [[$inst getMaster] getName]]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend ::resized_cells $inst
+    puts [format "leaf %s to %s (%.3f ns at ss)" [$inst getName] $master $worst]
+  }
+}
+repair_routed leaves {{upsize_slow_leaves 0.24}}
+
 for {set round 0} {$round < 4} {incr round} {
   # TIMING AFTER THE BALANCE
   # Before the last round, setup and then hold are repaired on extracted parasitics of both
@@ -149,7 +193,7 @@ for {set round 0} {$round < 4} {incr round} {
   # are legalized. Its reroute moves some trunk nets, which the last round
   # then evens out again. The 0.2 ns margin covers one clkbuf_2 of that round.
   if {$round == 3} {
-    repair_routed balanced 0.0 0.2
+    repair_routed balanced {repair_design {repair_timing -setup -setup_margin 0.0} {repair_timing -hold -hold_margin 0.2}}
   }
   extract_parasitics -ext_model_file $slow_rules -for_timing
   set gate_arrivals [dict create]
@@ -275,9 +319,98 @@ close $report
 # and hold are repaired once more on the balanced clocks, twice, since the
 # first pass's buffers on long nets leave long wires ahead of them. Sign-off's
 # setup read about 0.1 ns below this stage's on the same design, hence the
-# setup margin.
-repair_routed final 0.15 0.1
-repair_routed final 0.15 0.1
+# setup margin, and its slews up to 7 % above, hence the slew margin.
+set final_repairs {{repair_design -slew_margin 10} {repair_timing -setup -setup_margin 0.15} {repair_timing -hold -hold_margin 0.1}}
+repair_routed final $final_repairs
+repair_routed final $final_repairs
+
+# REPEATERS
+# The repair places its slew buffer next to the driver, and where the router
+# then takes the rest of the net round a crowded strip (580 um apart, 1.4 mm
+# of wire, mostly met2), the slew stays over the limit. Each net still above
+# 0.9 ns at ss gets a buf_4 halfway between its driver and its loads, and
+# one more repair pass takes what the repeaters leave.
+proc insert_repeaters {limit} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set dbnet [$::block findNet $name]
+    if {$dbnet eq "NULL" || [$dbnet isDoNotTouch] || [$dbnet getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [iterm_xy $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [iterm_xy $driver] x0 y0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $loads {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set x [expr {($x0 + $sum_x / [llength $loads]) / 2.0}]
+    set y [expr {($y0 + $sum_y / [llength $loads]) / 2.0}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -location [list $x $y] \
+      -buffer_name slew_repeater -net_name slew_repeater_net
+    puts [format "repeater on %s at %.1f %.1f" $name $x $y]
+    incr count
+  }
+  puts "inserted $count slew repeaters"
+}
+repair_routed repeaters {{insert_repeaters 0.9}}
+repair_routed final $final_repairs
+
+# ROUTED TIMING
+foreach {corner rules} $corner_rules {
+  extract_parasitics -ext_model_file $rules
+  write_spef $stage_dir/$design.$corner.spef
+}
+foreach corner [dict keys $corner_rules] {
+  read_spef -corner $corner $stage_dir/$design.$corner.spef
+}
+timing_summary $stage_dir/summary.rpt "eco"
+
+# SHIFT HOLD
+# In shift mode the link and core trees both carry scan_clk, so the link to
+# core paths, which are crossings in func mode, get a hold check that no
+# repair above sees (-0.003 ns at ff in sign-off after the W12 channel was
+# widened). The constraints are swapped to shift mode for one hold repair.
+# A mode made after that has no corners, so this comes last, and the
+# finishing stage reports func timing on the result.
+set_mode shift
+read_sdc constraints/shift.sdc
+repair_routed shift {{repair_timing -hold -hold_margin 0.1}}
+foreach {corner rules} $corner_rules {
+  extract_parasitics -ext_model_file $rules
+  write_spef $stage_dir/$design.$corner.spef
+}
+foreach corner [dict keys $corner_rules] {
+  read_spef -corner $corner $stage_dir/$design.$corner.spef
+}
+timing_summary $stage_dir/summary.rpt "eco shift"
 
 # CHECKS
 check_legal_placement $stage_dir/check_placement.rpt
@@ -290,16 +423,6 @@ puts $summary "router violations $violations"
 puts $summary "antenna violations $antennas"
 close $summary
 write_stage eco
-
-# ROUTED TIMING
-foreach {corner rules} $corner_rules {
-  extract_parasitics -ext_model_file $rules
-  write_spef $stage_dir/$design.$corner.spef
-}
-foreach corner [dict keys $corner_rules] {
-  read_spef -corner $corner $stage_dir/$design.$corner.spef
-}
-timing_summary $stage_dir/summary.rpt "eco"
 if {$violations > 0} {
   fail "the router leaves $violations violations"
 }
