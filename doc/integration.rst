@@ -9,7 +9,7 @@ registers are specified in the interface specification, and the pin sides
 and counts in the Glenrock-MSTB plan, section Floorplan.
 
 These notes give what the chip needs to place, route and time the block.
-Measured figures are from release run 5 (commit f95f727) and are marked so.
+Measured figures are from release run 7 (commit 995499b, release 1.0) and are marked so.
 
 Clocks
 ------
@@ -34,13 +34,13 @@ Clocks
      - tester, 25 MHz
      - used in scan shift only, and may stop in functional use
    * - ``cfg_clk_out`` (output)
-     - north edge, x = 439.99 um, with the AXI pins
+     - north edge, x = 416.99 um, with the AXI pins
      - ``core_clk`` divided by two in the block, 37.5 MHz, 25% duty cycle
      - the reference clock of the AXI pins, used on its rising edges only
 
 The trunk report measures the clocks on the routed design, from the clock
 pin to every flop and macro clock pin, with the extracted parasitics of each
-corner. These are release run 5 figures:
+corner. These are release run 7 figures:
 
 .. list-table::
    :header-rows: 1
@@ -50,31 +50,31 @@ corner. These are release run 5 figures:
      - ff_n40C_1v95, min RC
      - limit
    * - ``core_clk`` insertion, earliest to latest sink (7,259 pins)
-     - 3.715 to 4.151 ns
-     - 1.350 to 1.560 ns
+     - 3.995 to 4.412 ns
+     - 1.459 to 1.693 ns
      - 3.5 ns
    * - ``core_clk`` skew
-     - 0.436 ns
-     - 0.209 ns
+     - 0.417 ns
+     - 0.235 ns
      - 0.6 ns
    * - ``link_clk`` insertion (801 pins)
-     - 1.892 ns
-     - 0.673 ns
+     - 1.551 ns
+     - 0.562 ns
      - 3.0 ns
    * - ``link_clk`` skew
-     - 0.414 ns
-     - 0.133 ns
+     - 0.186 ns
+     - 0.063 ns
      - 0.5 ns
    * - ``cfg_clk_out`` at its port, after the ``core_clk`` edge at its pin
-     - 4.971 ns
-     - 1.810 ns
+     - 4.822 ns
+     - 1.768 ns
      -
    * - mean arrival at the cfg registers
-     - 4.509 ns
-     - 1.661 ns
+     - 4.445 ns
+     - 1.652 ns
      -
 
-The ``core_clk`` insertion is 0.65 ns over the 3.5 ns limit at ss (see Open
+The ``core_clk`` insertion is 0.91 ns over the 3.5 ns limit at ss (see Open
 items). The serializer's output timing must use the measured insertion.
 
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
@@ -289,8 +289,8 @@ met5 straps.
 
 Sign-off feeds every strap end and holds the static drop on each rail within
 2% of the supply, counted from those points, at the workload's power plus
-5 mW for each SRAM (Glenrock-MSTB plan, section Power grid). Release run 4
-measured 130.8 mW and a drop of 0.61% (10.9 mV). The chip's own drop up to
+5 mW for each SRAM (Glenrock-MSTB plan, section Power grid). Release run 7
+measured 131.2 mW and a drop of 0.60% (10.8 mV, at an SRAM of stream 2). The chip's own drop up to
 the strap ends adds to the block's, so the chip must budget its share of the
 supply separately.
 
@@ -322,7 +322,7 @@ routed design.
    * - ``mstb.gds``
      - the routed block merged with the cell and SRAM layouts, pin shapes also on the drawing datatype
      - assembly, DRC and LVS
-     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 5
+     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 7
    * - ``mstb.lef``
      - class BLOCK, 2867.18 x 2156.96 um, 333 signal pins on met2 and met3 at their planned edges, VPWR and VGND on met5, obstructions from li1 to met5
      - floorplan and routing
@@ -330,7 +330,7 @@ routed design.
    * - ``mstb.v``
      - final netlist without taps and fill, scan chains stitched
      - LVS, gate-level simulation, flat timing
-     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 5
+     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 7
    * - ``mstb.slow.spef``, ``mstb.typical.spef``, ``mstb.fast.spef``
      - parasitics of the routed block with maximum, nominal and minimum RC
      - flat timing with the netlist
@@ -394,8 +394,6 @@ Open items
 The items still open are listed in the README, section Status. Those that
 touch the chip are:
 
-* ``core_clk`` insertion (4.151 ns against 3.5 ns at ss) and the farthest
-  gate (4.155 mm against the trunk's 3.0 mm reach). The serializer's latency
+* ``core_clk`` insertion (4.412 ns against 3.5 ns at ss) and the farthest
+  gate (4.157 mm against the trunk's 3.0 mm reach). The serializer's latency
   assumption must follow the measured figure.
-* 13 pins over the 1 ns slew limit at ss on long functional nets inside the
-  block. They touch no port.

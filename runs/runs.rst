@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of release run 6. Slacks are core_clk setup at
+SIGNOFF_ARGS=--record``) and holds the figures of release run 7. Slacks are core_clk setup at
 ss_100C_1v60 in func mode unless noted. Placement runs have ideal clocks and
 no hold repair, so their hold column is empty.
 
@@ -160,3 +160,33 @@ no hold repair, so their hold column is empty.
      - 0 (KLayout deck)
      - 562,160 um2 of cells
      - `release-6.rst`
+   * - route-2 (so5)
+     - dc3336a, release run 6's route
+     - ECO, sign-off subset
+     - +0.135
+     - 0
+     - +0.087
+     - 0
+     - 0 router
+     - 11 slew pins
+     - `route-2.rst`
+   * - route-2 (so11)
+     - 35ae9c9
+     - final (GDS), sign-off subset
+     - +0.666
+     - 0
+     - +0.101
+     - 0
+     - 0 router
+     - 0 slew pins, insertion 4.412 ns
+     - `route-2.rst`
+   * - release-7
+     - 995499b
+     - whole sign-off, recorded (release 1.0)
+     - +0.666
+     - 0
+     - +0.101 ff
+     - 0
+     - 0 (KLayout deck)
+     - 570,198 um2 of cells
+     - `release-7.rst`

@@ -13,20 +13,20 @@ macros, signed off in a functional and a scan-shift mode.
 ![Routed layout](doc/images/mstb_routed.png)
 
 The picture is the routed design with its placement density over the eight
-SRAMs, from release run 6 (`make signoff` at commit 7e61b95).
+SRAMs, from release run 7 (`make signoff` at commit 995499b).
 
 ## Targets and results
 
-**The block is not signed off.** The last whole sign-off run (release run 6,
-commit 7e61b95, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 28
-checks passed and one open: electrical, with 13 pins over the 1 ns slew
-limit at ss on long functional nets. Setup and hold are met in both modes at
-every corner, and antenna, clocks, DRC and LVS pass. The own trunk report
-misses the 3.5 ns core_clk insertion cap (4.151 ns) and the reach rule of the
-rebuilt trunk. Every open item is listed in `signoff/pending`. The RTL is
-frozen at commit f95cb0e.
+**The block is signed off.** Release run 7 (a clean clone at commit 995499b,
+`make signoff SIGNOFF_ARGS=--record`, figures in `runs/signoff.csv`) ends
+SIGNOFF PASS with 29 checks passed and none open. This is release 1.0
+(`doc/release.rst`). Two of the project's own limits on the clock trunk stay
+missed after three trunk designs: core_clk insertion (4.412 ns against
+3.5 ns) and the reach rule (farthest gate 4.157 mm against 3.0 mm). They are
+listed in `signoff/pending` with their causes. The RTL is frozen at commit
+f95cb0e.
 
-| target | limit | measured (release run 6) | from |
+| target | limit | measured (release run 7) | from |
 |---|---|---|---|
 | link throughput, 63 slots, streams saturated | 1000 permille | 1000 | testbench `+test=workload` |
 | testbench, RTL and both netlists | 12 runs pass | pass (bench, gatesim) | sign-off |
@@ -34,57 +34,67 @@ frozen at commit f95cb0e.
 | mutants caught, all / control | 85% / 70% | pass | sign-off |
 | equivalence, final netlist to synthesis and to RTL | proved | pass (equiv, rtl) | sign-off |
 | clock-domain crossings | every one listed | pass | sign-off |
-| setup at ss_100C_1v60, both modes | >= 0 | +0.128 ns | sign-off |
-| hold at every corner, both modes | >= 0 | +0.087 ns | sign-off |
+| setup at ss_100C_1v60, both modes | >= 0 | +0.666 ns | sign-off |
+| hold at every corner, both modes | >= 0 | +0.101 ns | sign-off |
 | AXI pins against cfg_clk_out at its port | 13.3 ns both ways, hold 0.0 ns | met | sign-off slack |
 | clock-pin slew at tt, port-register skew | 150 ps; 2% or 300 ps | pass | sign-off clocks |
-| slew, capacitance, port buffers | Liberty and SDC limits | **13 slew pins over** at ss (worst 1.54 ns), 2 at tt | sign-off |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical |
 | antennas | clean | pass | sign-off |
-| core_clk insertion, pin to every flop and macro | 3.5 ns | **4.151 ns** | trunk report |
-| core_clk skew | 0.6 ns | 0.436 ns | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.219 ns | trunk report |
-| farthest gate from the core_clk pin | 3.0 mm (reach of the trunk) | **4.155 mm** | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.892 ns, 0.414 ns | trunk report |
-| gated core_clk flops | 85% | 97.0%, every enable met | gated-share report |
-| static IR drop per rail | 2% | pass at 130.5 mW | sign-off |
+| core_clk insertion, pin to every flop and macro | 3.5 ns | **4.412 ns** | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | trunk report |
+| farthest gate from the core_clk pin | 3.0 mm (reach of the trunk) | **4.157 mm** | trunk report |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | trunk report |
+| placement estimate of the insertion | within 10% of the routed figure | 4.148 ns, -6.0% | trunk estimate |
+| gated core_clk flops | 85% | 97.0%, every enable met (worst +7.029 ns) | gated-share report |
+| static IR drop per rail | 2% | pass at 131.2 mW | sign-off |
 | DRC, LVS, routing | clean | clean | sign-off |
 | die area | at most 6,184,400 um2 | 6,184,400 um2 (frozen outline) | sign-off goals |
 | planned size | about 36,000 instances, 8 macros | 38,197 cells at synthesis, 8 macros | synthesis |
 | hand-off views | checked against the design | 6 checks pass, both bad cases refused | `make check-views` |
 | scan | 8 chains, within one clock tree each | shift simulation passes | own scan check |
 
-Figures that touch the SRAMs rest on their
-typical-only timing view and are estimates. The run records in `runs/` give
-the cause of each miss.
+Figures that touch the SRAMs rest on their typical-only timing view and are
+estimates. The run records in `runs/` give the cause of each miss, and
+`runs/release-7.rst` holds the trunk report and the gated-flop share of the
+release run.
 
 ## Status
 
 Closed:
 
 - The interface specification, the plan with its derived sizes and the
-  rebuilt clock trunk, the design review table (plan review, second review,
-  review of later changes, review of the trunk) and the integration notes
-  (`doc/`).
+  rebuilt clock trunk, the design review table and the integration notes
+  (`doc/`), and the release note of 1.0.
 - The whole RTL at full size (`rtl/`), four streams, every unit; RTL frozen at
   commit f95cb0e.
 - The reference model, the generated cases and the twelve-run testbench,
   with coverage and mutants above their bars.
 - Constraints for both modes with the AXI pins timed against cfg_clk_out,
-  synthesis, the floorplan, power grid, scan swap and stitch, placement,
-  the inverter clock trunk with cloned gates and leaf inverters, the scan_en
-  tree, buffered SRAM inputs, routing, the clock-balance and repair ECO, GDS
-  and the checked hand-off views, all rebuilt by `make signoff` from a clean
-  checkout in about an hour.
-- Antenna, clock-pin slew, port skew and hold in shift mode.
+  synthesis, the floorplan with a widened W12 write channel, power grid,
+  scan swap and stitch, placement, the inverter clock trunk with cloned gates
+  and leaf inverters, the scan_en tree, buffered SRAM inputs, routing, the
+  clock-balance and repair ECO (stale wires removed, slew repeaters, leaf
+  sizes, shift-mode hold), GDS and the checked hand-off views, all rebuilt
+  by `make signoff` from a clean checkout in about 40 minutes.
+- Every sign-off check: SIGNOFF PASS in release run 7.
+- The placement-stage trunk estimate models the rebuilt trunk and agrees
+  with the routed report within 10%; CI holds the reach rule and the gate
+  spread against it, with a bad case that must fail.
 
 Open (each in `signoff/pending`):
 
-- 13 slew pins over 1 ns at ss on long functional nets after the ECO.
-- core_clk insertion 4.151 ns against 3.5 ns after three trunk designs
-  (`runs/clock-1.rst` to `clock-3.rst`): the recovery and stream 0 gates stand
-  3.5 to 4.2 mm from the pin, beyond the 3.0 mm that the trunk reaches in time.
-- The placement-stage trunk estimate still models the first trunk, and the
-  floorplan check does not yet hold the reach rule.
+- core_clk insertion 4.412 ns against 3.5 ns after three trunk designs
+  (`runs/clock-1.rst` to `clock-3.rst`). The recovery and stream 0 gates
+  stand 3.5 to 4.2 mm from the pin, beyond the 3.0 mm that the trunk reaches
+  in time, and the latest branch's head net is routed 1.5 mm on met1 below
+  the clock layers (`runs/route-2.rst`). A floorplan that moves that logic
+  east was not tried.
+- The farthest gate clone at 4.157 mm against the 3.0 mm reach rule, for the
+  same reason.
+
+CI (`make ci`, 14 steps) passed on a clean clone with an empty HOME in
+6 minutes 17 seconds at commit 995499b.
 
 ## Building
 
@@ -104,6 +114,7 @@ Test command: `make ci`
 | `make cts`, `make route`, `make eco` | clock trunk and trees, routing, clock-balance ECO |
 | `make finish`, `make views` | final DEF, netlist, GDS and picture; LEF, Liberty, SPEF, SDC |
 | `make trunk-report`, `make gated-share`, `make clock-stages` | clock reports on the routed design |
+| `make trunk-estimate`, `make trunk-estimate-routed` | trunk estimate at placement, alone and against the routed trunk report |
 | `make check-views`, `make check-views-bad` | checks the hand-off views against the final design and refuses a bad LEF and Liberty |
 | `make equivalence` | proves a netlist equal to the RTL |
 | `make fourstate`, `make scan-shift` | four-state and scan shift simulations |
