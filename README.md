@@ -93,6 +93,20 @@ Open (each in `signoff/pending`):
 - The farthest gate clone at 4.157 mm against the 3.0 mm reach rule, for the
   same reason.
 
+Known weaknesses of the project's own checks:
+
+- The placement-stage trunk estimate is calibrated on one routed run, so its
+  agreement on the insertion is partly by construction; its wire term per
+  mm is fitted to the latest branch, detours included.
+- With 0.20 ns as the smallest balance pad, the estimate's gate-spread rule
+  cannot fail; the routed trunk report holds the spread.
+- The listed-miss bounds that let CI pass the trunk misses leave only
+  0.05 ns of room on the estimated insertion, so a placement change that
+  moves the farthest sink out by about 0.2 mm fails CI.
+- The global router's met4 resources dropped by a third when the W12
+  channel was widened, which was not explained (overflow and router
+  violations stay at zero).
+
 CI (`make ci`, 14 steps) passed on a clean clone with an empty HOME in
 6 minutes 17 seconds at commit 995499b.
 
