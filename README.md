@@ -108,7 +108,8 @@ Known weaknesses of the project's own checks:
   violations stay at zero).
 
 CI (`make ci`, 14 steps) passed on a clean clone with an empty HOME in
-6 minutes 17 seconds at commit 995499b.
+6 minutes 17 seconds at commit 995499b, and again in 6 minutes 24 seconds at
+commit 21846e8, which adds only records and documents.
 
 ## Building
 
