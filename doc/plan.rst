@@ -149,8 +149,8 @@ The cell counts are before scan and are planned values. Synthesis is not
 padded or cut to meet them.
 
 Kit cells and SRAMs appear only inside wrappers: ``mstb_clock_gate``
-(``sdlclkp_4``), ``mstb_clock_mux`` (``mux2_4``) and ``mstb_stream_ram`` (two
-SRAM macros). Synchronizers are ``mstb_sync`` (two flops for a level) and
+(``sdlclkp_4``), ``mstb_clock_mux`` (an inverting ``mux2i_4`` and a
+``clkinv_16``) and ``mstb_stream_ram`` (two SRAM macros). Synchronizers are ``mstb_sync`` (two flops for a level) and
 ``mstb_reset_sync`` (asynchronous assertion, release on the second edge,
 bypassed in scan).
 
@@ -171,9 +171,9 @@ rotated word, lane 0 symbol i in ``st_data[8*i+:8]`` and lane 1 symbol i in
 ``st_mask[4*s+i]`` says that slot i of the word belongs to stream s. The mask
 is already 0 for a disabled stream, while the framer is not locked and while
 steering is held. ``st_resync`` marks the first word after a lock or relock.
-Streams 1 and 2 take ``st_*`` directly. Streams 0 and 3 sit at the ends of the
-west band and take ``st_far_*``, which is one more register stage on
-``clk_front``.
+Streams 1 and 2 take ``st_*`` directly. Streams 0 and 3 sit in the east band,
+across the macro block from the framer, and take ``st_far_*``, which is one
+more register stage on ``clk_front``.
 
 Each unpacker takes its masked symbols in slot order, lane 0 before lane 1, so
 0 to 8 symbols a word. It keeps the blanking state of the stream grammar and
@@ -416,105 +416,137 @@ report.
 Clock trunk
 -----------
 
-The first trunk (release run 4) spent 5.63 ns from the ``core_clk`` pin to the
-latest sink. Its stage table (run record ``clock-1``) put 2.5 ns in two
-``clkbuf_16`` stages that each drove 0.3 to 0.5 pF of trunk wire with 0.6 to
-0.8 ns edges, 1.8 ns in local trees of up to five levels, and 0.5 ns in
-balance pads that aimed at the latest gate and the longest tree of different
-branches. The trunk is therefore built again from stages that each drive at
-most about 0.35 pF, with inverters where the load is heavy, and with every
-sink exactly two stages below its gate.
+Release 1.0 reached 4.41 ns of ``core_clk`` insertion against 3.5 ns. Its
+stage tables (run records ``clock-1``, ``clock-3``, ``route-2`` and
+``release-7``) name five causes, and this trunk removes each of them:
 
-At ss_100C_1v60 (late, 5% derate) a ``clkinv_16`` driving 0.2 pF takes
-0.23 ns and one driving 0.3 pF takes 0.30 ns, against 0.46 and 0.56 ns for a
-``clkbuf_16``. Trunk wire on met3 and met4 adds about 0.14 pF/mm. The stages
-that every ``core_clk`` sink passes are:
+* The root ``mux2_4`` is a two-stage cell and took 0.47 ns at ss. An
+  inverting ``mux2i_4`` that drives one ``clkinv_16`` beside it takes 0.28 ns,
+  and the inverter restores the polarity inside the wrapper.
+* A ``clkbuf_16`` root buffer after the mux took 0.48 ns and covered no
+  distance. The root inverter now drives the heads directly.
+* Head nets ran up to 1.5 mm on met1. Double width on met3 and met4 left no
+  room to pass the power grid's via stacks, and the router fell back to met1.
+  The rule is now double spacing at single width, every trunk and
+  gate-level net is held to met3 and met4, and the trunk nets reach only
+  inverter inputs (below).
+* Balance pads lifted the latest sink 0.45 ns above the latest natural path.
+  Pads now stay under a ceiling, the latest sink of the unpadded trunk, and
+  the pad delays are the cells' own delays at ss instead of thresholds
+  below them.
+* The recovery and stream 0 gates stood 3.5 to 4.2 mm from the pin in the
+  west band. They move to the east band (Floorplan).
+
+Every ``core_clk`` sink passes the same seven stages. Each gate and clone
+takes its clock from a ``clkinv_2`` tap beside its CLK pin. The taps are
+grouped by up to 10 within 200 um, and each group hangs from one head beside
+the root inverter over a single wire. A gate sees the root through two
+inverters, and the trunk nets reach only inverter inputs, which the router
+keeps on the clock layers. A head's size follows its wire: ``clkinv_16`` from
+2 mm, ``clkinv_8`` from 1 mm and ``clkinv_4`` nearer, so that the near
+branches, which are padded anyway, load the root inverter little.
+
+The latest sink is that of a gate 3.5 mm from the pin. Delays are from the
+kit's ss_100C_1v60 Liberty with the 5% late derate, for the rising edge at
+the sinks, with wire at 0.18 pF/mm (met3 and met4 from the platform's layer
+values). ``scripts/trunk_plan.py`` prints the table.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - cell, placement
-     - load
-     - ss delay, measured
+     - cell and placement
+     - input slew, ns
+     - load, pF
+     - delay, ns
+     - arrival, ns
    * - root mux
-     - ``mux2_4`` within 50 um of the pin
-     - up to four root buffers
-     - 0.46 (with the pin)
-   * - root buffer
-     - ``clkbuf_16`` beside the mux, one for every four heads
-     - four heads
-     - 0.48
+     - ``mux2i_4`` within 50 um of the pin
+     - 0.150
+     - 0.043 (root inverter)
+     - 0.278
+     - 0.278
+   * - root inverter
+     - ``clkinv_16`` beside the mux
+     - 0.235
+     - 0.489 (9 ``clkinv_16`` and 13 small heads)
+     - 0.492
+     - 0.769
    * - head
-     - ``clkinv_16`` beside the mux, one for each far driver
-     - half the way out, 0.2 to 0.36 pF
-     - 0.35 to 0.43
-   * - repeater
-     - ``clkinv_16`` halfway between the root and its far driver
-     - the other half, 0.2 to 0.36 pF
-     - 0.36 to 0.43
-   * - far driver
-     - ``clkinv_16`` at the median of up to 3 near drivers within 500 um
-     - 0.03 to 0.2 pF
-     - 0.28 to 0.42
-   * - near driver
-     - ``clkinv_16`` at the median of up to 8 gates within 300 um
-     - 0.05 to 0.2 pF
-     - 0.24 to 0.31
+     - ``clkinv_16`` beside the root inverter
+     - 0.476
+     - 0.780 (3.5 mm to the group, 0.6 mm within it, 8 taps)
+     - 0.870
+     - 1.639
+   * - tap
+     - ``clkinv_2`` beside the gate's CLK pin
+     - 0.817
+     - 0.006
+     - 0.272
+     - 1.911
    * - regional gate or clone
      - ``sdlclkp_4`` at the median of its leaf groups
-     - one ``clkinv_16``
-     - 0.29 to 0.51
+     - 0.179
+     - 0.043 (local driver)
+     - 0.496
+     - 2.407
    * - local driver
      - ``clkinv_16`` beside the gate
-     - up to 8 leaf inverters, 0.1 to 0.25 pF
-     - 0.30 to 0.36
+     - 0.233
+     - 0.212 (up to 6 leaves within 150 um)
+     - 0.311
+     - 2.718
    * - leaf
      - ``clkinv_8`` (``clkinv_4`` for 12 sinks or fewer) at the median of up to 22 sinks within 60 um
-     - 0.02 to 0.1 pF
-     - 0.26 to 0.30
-   * - total, latest natural path
-     -
-     -
-     - 3.60, against 3.5
+     - 0.235
+     - 0.070
+     - 0.227
+     - 2.945
 
-Each gate's sinks are split by location into leaf groups, and the leaf groups
-into clones of the gate, so a clone takes at most 176 sinks within 250 um.
-Every SRAM clock pin is a leaf group of its own, with its inverter on the free
-site next to the pin, because the wire into an SRAM pin must stay within the
-antenna limit that holds where no diffusion is counted (Floorplan). The cfg
-gate is not cloned, since ``cfg_clk`` is defined on its output. It drives one
-``clkinv_16`` for every eight leaf groups, and ``cfg_clk_out`` has a
-``clkbuf_8`` of its own beside the gate.
+The sinks see 0.145 ns of slew. Each gate's sinks are split into leaf groups,
+and the leaf groups into clones of at most 6 within 150 um. Every SRAM clock
+pin is a leaf group of its own, with its inverter on the free site next to
+the pin, because the wire into an SRAM pin must stay within the antenna limit
+that holds where no diffusion is counted (Floorplan). The cfg gate is cloned
+like the others, and ``cfg_clk`` is defined on the output of every copy.
+``cfg_clk_out`` keeps a ``clkbuf_8`` of its own beside the first copy.
 
-Reach. From the table, the trunk reaches a gate in 1.9 to 2.5 ns depending on
-its distance, and the gate and its tree add 1.1 ns. A gate within about
-3.0 mm (Manhattan) of the pin and a sink within 0.5 mm of its gate meet 3.5 ns
-only with pads under 0.1 ns, so the reach rule for this trunk is a gate at most
-3.0 mm from the pin. The recovery logic and stream 0's unpacker stand 3.5 to
-4.2 mm away in the west band, and their gates set the latest natural path.
-The rule is not met on the present floorplan (see Status).
+Reach. The stages cost little per mm: a gate at 1 mm gives 2.48 ns at its
+latest sink, at 3 mm 2.86 ns and at 4 mm 3.03 ns. The head's slew binds
+first. It reaches 0.9 ns at the taps, against the 1.0 ns limit of the
+constraints, with 3.97 mm of wire, while the 3.2 ns aim would allow 4.97 mm.
+Routed wires run 10 to 15% longer than the Manhattan distance, so the reach
+rule for this trunk is a gate or clone at most 3.5 mm (Manhattan) from the
+``core_clk`` pin and a sink at most 0.5 mm from its gate. The planned latest
+sink is 2.95 ns, which leaves 0.55 ns for routing and the ECO under 3.5 ns.
 
-Balance. The clock stage pads early gates ahead of CLK with delay cells, each
-used only where the gap exceeds the cell's own delay. The ECO then measures
-the routed design at ss and pads in rounds: a gate whose trunk arrival is more
-than 0.2 ns before the latest gate gets a cell ahead of CLK, and any other gate
-whose sink middle is early gets a cell after GCLK, aimed at the latest middle
-of the first round. The latest natural path is never delayed. Gate arrivals
-are held within 0.25 ns, and the 0.6 ns skew limit leaves 0.35 ns for the local
-trees.
+Balance. Early gates get delay cells ahead of CLK (``clkdlybuf4s50_2`` 1.11
+ns, ``clkdlybuf4s25_2`` 0.69 ns, ``clkdlybuf4s18_2`` 0.52 ns, ``clkbuf_2`` 0.37
+ns, up to two a round), aimed at the latest gate as first built. Gaps under
+the smallest pad go to the gate's tap, which may become a ``clkinv_1``,
+``inv_1`` or ``clkinvlp_2`` (0.03, 0.07 and 0.15 ns slower, none wider). Gates
+with a short tree get cells after GCLK, aimed at the latest middle of sink
+arrivals. No pad or trim may lift a gate's latest sink above the ceiling,
+the latest sink of the trunk as first built. The clock stage balances on
+placement estimates, and the ECO measures the routed design at ss, takes out
+any pad whose gate has passed the ceiling and pads again under it. Gate
+arrivals are held within 0.25 ns, and the 0.6 ns skew limit leaves 0.35 ns
+for the local trees.
 
 Enable setup. An enable register launches at the sink latency (up to about
-4.0 ns) and its gate sees the clock at 2.3 to 2.6 ns. The enable then has
-13.33 + 2.3 - 4.0 - 0.60 (clock to output) - 0.42 (gate setup) - 0.40 =
-10.2 ns to reach every clone of its gate, which the enable nets meet with
+3.2 ns) and its gate sees the clock at 2.0 to 2.4 ns. The enable then has
+13.33 + 2.0 - 3.2 - 0.60 (clock to output) - 0.42 (gate setup) - 0.40 =
+10.7 ns to reach every clone of its gate, which the enable nets meet with
 repair buffers.
 
-``link_clk`` drives only the ingress write side near its pin, through a root
-mux and a local tree built by the tree builder with clusters of 20 within
-60 um. Its insertion is about 1.8 ns against 3.0 ns and its skew under 0.3 ns.
-The trunk report measures ``core_clk`` insertion and skew, the gate arrivals,
-``link_clk`` and ``cfg_clk_out`` on the routed design.
+``link_clk`` drives only the ingress write side near its pin, through the
+same root cells and a local tree built by the tree builder with clusters of
+20 within 60 um. Its insertion is about 1.6 ns against 3.0 ns and its skew
+under 0.3 ns. The trunk report measures ``core_clk`` insertion and skew from
+the ``core_clk`` port, the gate arrivals and their distances, ``link_clk`` and
+``cfg_clk_out`` on the routed design, lists every trunk and gate-level net's
+length on each layer, and compares the latest sink with the latest sink
+that the design would have without its pads.
 
 Resets
 ------
@@ -632,55 +664,126 @@ is also what the placement figures count.
 
 Outside the macros the cells fill only about 12% of the rows, so the bands are
 set by the macro stack and the trunk reach, not by cell area. Congestion is
-expected only at the west band's 72-bit bus and at the channel mouths.
+expected at the channel mouths and in R23, which carries the buses between
+the bands.
 
 ::
 
     north: AXI pins over the west band          scan_clk, scan_en, scan_mode, core_clk (NE)
    +---------------------------+-----------------------------------+-------------+
-   | config, unpacker 3        | W3 write channel                  |             |
-   |                           | [A3 MX]  [B3 MX]      row 3       |  recovery   |
-   |                           | R23 read channel  --------------> |             |
-   |     framer                | [A2 R0]  [B2 R0]      row 2       |  packer     |
-   |                           | W12 write channel                 |  (container |
-   | unpackers 1, 2            | [A1 MX]  [B1 MX]      row 1       |  pins, east |
-   | link pins                 | R01 read channel  --------------> |  centre)    |
-   | ingress      unpacker 0   | [A0 R0]  [B0 R0]      row 0       |             |
-   | (link_clk, south-west)    | W0 write channel                  |             |
+   | config     unpacker 1     | W3 write channel, trunk to west   |  recovery   |
+   |                           | [A1 MX]  [B1 MX]      row 3       |             |
+   | framer                    | R23 read channel, band buses ---> |  packer     |
+   | ingress core  unpacker 2  | [A2 R0]  [B2 R0]      row 2       |  (container |
+   |                           | W12 write channel  <------------- |  pins)      |
+   | link pins                 | [A3 R180] [B3 R180]   row 1       |  unpacker 3 |
+   | ingress (link side)       | R01 read channel  --------------> |             |
+   |                           | [A0 MY]  [B0 MY]      row 0       |  unpacker 0 |
+   | (link_clk, south-west)    | W0 write channel  <-------------  |             |
    +---------------------------+-----------------------------------+-------------+
     south: scan_in, scan_out
 
 The macros form two columns (A holds bits 31:0, B bits 63:32) and four rows,
-one row a stream, east of centre. The west band of about 0.95 mm holds the
-ingress, framer, unpackers and config. The macro block is 2 x 683.1 um plus a
-60 um column channel, 1.426 mm. The east band of about 0.45 mm holds the
-recovery and the packer. Vertically the stack is 4 x 416.54 um of macros plus
-channels of 60 (W0), 80 (R01), 134.4 (W12), 80 (R23) and 60 um (W3), 2.081 mm.
-The stack hangs from the north edge, which is nearest the clock pin, and
-leaves about 55 um of rows open at the south. W12 takes the write edges of
-rows 1 and 2, twice the pins of W0 or W3, so it is one met5 strap pitch
-(54.4 um) wider than the read channels. At 80 um its west mouth ran at about
-140% of the routable tracks, and the router took nets into it around the
-macro block, up to 2.4 mm for a 140 um connection, which broke the slew
-limit. The bands are re-derived from the first synthesis with
-the macro halos.
+one row a stream, east of centre. The macro block is 2 x 683.1 um plus a 60 um
+column channel, 1.426 mm, with a west band of about 0.95 mm and an east band
+of about 0.45 mm. Vertically the stack is 4 x 416.54 um of macros plus
+channels of 60 (W0), 80 (R01), 80 (W12), 134.4 (R23) and 114.4 um (W3), which
+fills the core's 2.135 mm.
 
-Rows alternate R0 and MX, so that write edges face each other across shared
-write channels and read edges across shared read channels. No macro is turned
-by 90 degrees, because its pins and supply straps are on met4, which runs
-vertically. The SRAM LEF puts ``addr1[8:7]`` on the south edge at x = 616 um,
-beside the write pins. In each row these two read-address nets open into a
-write channel, and the channel carries them and their drivers. Pin sides are
-always taken from the LEF. The channels have soft blockages so that the placer
-does not fill their mouths, and macro edges sit on the row grid so that no
-short row is left without taps.
+Every ``core_clk`` unit stands within the trunk's reach of 3.5 mm from the
+``core_clk`` pin (Clock trunk), which leaves the south-west corner to the link
+side of the ingress. The rows therefore hold the streams in the order 0, 3,
+2, 1 from the south, and the two southern rows turn their write sides east:
 
-Data flows west to east. The link pins feed the ingress in the south-west, the
-framer fans out to the unpackers beside the west mouths of their write
-channels, and the read channels open east into the packer beside the
-container pins. The 72-bit bus and the four compaction networks crowd the west
-band. The unpackers are therefore placed in separate regions and the bus to
-unpackers 0 and 3 is registered once on the way.
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - stream
+     - orientation
+     - write side
+     - unpacker
+   * - 3 (north)
+     - 1
+     - MX
+     - north-west, into W3
+     - west band, north
+   * - 2
+     - 2
+     - R0
+     - south-west, into W12
+     - west band, middle
+   * - 1
+     - 3
+     - R180
+     - north-east, into W12 and the east band
+     - east band, middle
+   * - 0 (south)
+     - 0
+     - MY
+     - south-east, into W0 and the east band
+     - east band, south
+
+Write edges still face each other across W12 and read edges across R01 and
+R23, but W12's two write sides open to opposite bands, so it needs no more
+than a read channel. Streams 0 and 3, whose unpackers take the registered far
+copy of the stream bus, fill the two eastern rows. No macro is turned by 90
+degrees, because its pins and supply straps are on met4, which runs
+vertically. Pin sides are always taken from the LEF: ``clk0`` is on the west
+edge 41 um above the bottom and ``clk1`` on the north edge near the east end
+in R0, so each SRAM's two clock pins sit at opposite corners whatever the
+orientation. The channels have soft blockages so that the placer does not
+fill their mouths, and macro edges sit on the row grid so that no short row
+is left without taps.
+
+The units stand in these regions (core coordinates, um). The distance is
+from the ``core_clk`` pin to the region's farthest corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - region
+     - farthest corner, mm
+   * - ingress, link side
+     - 20 to 550, 420 to 900
+     - link domain only
+   * - ingress, core side (read pointer, read data, pointer synchronizers)
+     - 420 to 700, 1100 to 1250
+     - 3.46
+   * - framer (its far copy of the stream bus is left free)
+     - 300 to 640, 1260 to 1680
+     - 3.42
+   * - config
+     - 200 to 640, 1700 to 2130
+     - 3.08
+   * - unpacker and FIFO 2
+     - 650 to 940, 1050 to 1560
+     - 3.28
+   * - unpacker and FIFO 1
+     - 650 to 940, 1620 to 2130
+     - 2.71
+   * - unpacker and FIFO 0
+     - 2400 to 2830, 20 to 540
+     - 2.56
+   * - unpacker and FIFO 3
+     - 2400 to 2830, 560 to 1100
+     - 2.02
+   * - recovery
+     - 2400 to 2830, 1640 to 2120
+     - 0.94
+   * - packer, clock unit
+     - by connectivity, beside the container pins and the gates' enables
+     - 
+
+The farthest SRAM clock pin is ``clk1`` of stream 0's A macro at 3.53 mm,
+and its gate clone stands within 0.2 mm of it. The recovery now reads Mvid
+and Nvid from the western unpackers across R23, and the config reads the
+eastern unpackers' stream timing across it. R23 is therefore one met5 strap
+pitch (54.4 um) wider than the other inner channels. W3 carries the trunk's
+western heads beside row 3's write edge, and at 60 um those heads ran on
+met1, so it is one pitch wider too. These paths are pipelined only where the
+placed timing calls for it.
 
 Pins per edge:
 
@@ -693,7 +796,7 @@ Pins per edge:
    * - west, lower middle
      - ``phy_data[63:0]``, ``phy_k[7:0]``, ``link_clk``, ``link_rst_n``
      - 74
-   * - east, centre
+   * - east, upper middle (0.53 to 0.76 of the edge)
      - ``container_data[127:0]``, ``container_valid``, ``container_ready``
      - 130
    * - north, over the west band
@@ -710,8 +813,8 @@ Pins per edge:
      - 333
 
 Pins are not a constraint. The 108 north pins over about 0.9 mm of the west
-band use 6% of the met2 tracks there, and the 130 east pins over the middle
-0.7 mm of the east edge use 13% of its met3 tracks.
+band use 6% of the met2 tracks there, and the 130 east pins over 0.5 mm of
+the east edge beside the packer use 18% of its met3 tracks.
 
 Signals route on met1 to met4. Power uses met4 and met5.
 
