@@ -23,8 +23,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# The root muxes and every clock gate stay as instantiated, the balance gate with its enable tied high among them.
-set_dont_touch [get_cells {u_clocks.*u_cell}]
+# The root muxes with their inverters and every clock gate stay as instantiated, the balance gate with its enable tied high among them.
+set_dont_touch [get_cells {u_clocks.*u_cell u_clocks.*u_inv}]
 
 # The reset outputs of the clock unit keep their own drivers. Merged into the logic that reads them, the scan bypass
 # of cfg_rst_n no longer stood behind a gate that the scan_mode case analysis cuts.

@@ -8,8 +8,10 @@ SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
 PNR_THREADS ?= 4
 
-# Layout scripts run as $(PNR) SCRIPT.tcl from the project's root.
-PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+# Layout scripts run as $(PNR) SCRIPT.tcl from the project's root, with the
+# router's own steps in a hook file.
+LAYOUT_HOOKS = tools/router_hooks.tcl
+PNR = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # KIT VIEWS
 KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref

@@ -1,0 +1,11 @@
+# LAYOUT HOOKS
+# Steps that the layout scripts ask for by name, written with the router's own commands.
+
+# Clock nets held to their layers in global and detailed routing and in every later repair.
+proc hold_clock_layers {nets layers} {
+  if {[llength $nets] == 0} {
+    fail "no clock nets to hold to $layers"
+  }
+  set_net_routing -layers $layers {*}[lmap net $nets {$net getName}]
+  puts "clock layers: [llength $nets] nets held to $layers"
+}
