@@ -14,9 +14,11 @@ ASPECT = 4.0 / 3.0
 ASPECT_TOLERANCE = 0.02
 COLUMN_CHANNEL = (55.0, 70.0)
 INNER_CHANNEL = (70.0, 95.0)
-WIDE_CHANNEL = (125.0, 140.0)   # W12, between the write edges of rows 1 and 2
+WIDE_CHANNEL = (125.0, 140.0)   # R23, which also carries the buses between the bands
 OUTER_CHANNEL = (55.0, 70.0)
-ROW_ORIENTATIONS = ["N", "FS", "N", "FS"]
+NORTH_CHANNEL = (105.0, 120.0)  # W3, which also carries the trunk to the west band
+ROW_ORIENTATIONS = ["FN", "S", "N", "FS"]
+ROW_STREAMS = [0, 3, 2, 1]
 KEEP_OUT = 1.0
 SCAN_CHAINS = 8
 SYNC_FIRST_STAGE = re.compile(r"\Wmeta\W")
@@ -27,7 +29,7 @@ EDGE_TOLERANCE = 1.0
 # from its west or south end.
 PIN_RULES = [
     (r"phy_.*|link_clk|link_rst_n", "west", (0.25, 0.60)),
-    (r"container_.*", "east", (0.30, 0.70)),
+    (r"container_.*", "east", (0.50, 0.80)),
     (r"axi_.*|cfg_clk_out|cfg_rst_n", "north", (0.0, 0.36)),
     (r"core_clk", "north", (0.95, 1.0)),
     (r"scan_clk|scan_en|scan_mode|core_rst_n", "north", (0.85, 1.0)),
@@ -68,7 +70,10 @@ def macros_by_place(design):
             raise Fault("macro %s names no stream and column" % name)
         if status not in ("FIXED", "PLACED"):
             raise Fault("macro %s is not placed" % name)
-        found[(int(match.group(1)), match.group(2))] = (name, x, y, orient)
+        stream = int(match.group(1))
+        if stream not in ROW_STREAMS:
+            raise Fault("macro %s names stream %d, which no row holds" % (name, stream))
+        found[(ROW_STREAMS.index(stream), match.group(2))] = (name, x, y, orient)
     return found
 
 
@@ -127,12 +132,12 @@ def check_macros(design, masters, args):
             raise Fault("column %s is not aligned" % column)
         for row in range(3):
             gap = found[(row + 1, column)][2] - (found[(row, column)][2] + height)
-            low, high = WIDE_CHANNEL if row == 1 else INNER_CHANNEL
+            low, high = WIDE_CHANNEL if row == 2 else INNER_CHANNEL
             if not low <= gap <= high:
                 raise Fault("channel above row %d is %.2f um" % (row, gap))
     core, row_height = core_box(design)
     north = core[3] - (found[(3, "a")][2] + height)
-    if not OUTER_CHANNEL[0] <= north <= OUTER_CHANNEL[1]:
+    if not NORTH_CHANNEL[0] <= north <= NORTH_CHANNEL[1]:
         raise Fault("north write channel is %.2f um" % north)
     for key, (name, x, y, orient) in found.items():
         steps = (y - core[1]) / row_height
@@ -163,7 +168,7 @@ def check_blockages(design, masters, args):
     bottom = found[(0, "a")][2]
     channels.append(("W0", (west, bottom - OUTER_CHANNEL[0], east, bottom)))
     top = found[(3, "a")][2] + height
-    channels.append(("W3", (west, top, east, top + OUTER_CHANNEL[0])))
+    channels.append(("W3", (west, top, east, top + NORTH_CHANNEL[0])))
     channels.append(("AB", (found[(0, "a")][1] + width, bottom, found[(0, "b")][1], top)))
     for name, box in channels:
         if not any(covers(blockage, box) for blockage in soft):

@@ -4,7 +4,7 @@ import re
 import sys
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-FLIPPED = {"N": "FS", "FS": "N"}
+FLIPPED = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
 
 
 def section(text, name):
@@ -29,7 +29,7 @@ def main():
     for i, line in enumerate(macros):
         name = line.split()[1]
         if re.search(args.macro, name):
-            macros[i] = re.sub(r"\) (N|FS) ;", lambda m: ") %s ;" % FLIPPED[m.group(1)], line)
+            macros[i] = re.sub(r"\) (N|FS|FN|S) ;", lambda m: ") %s ;" % FLIPPED[m.group(1)], line)
             flipped += 1
     if flipped != 1:
         sys.exit("the pattern flips %d macros" % flipped)

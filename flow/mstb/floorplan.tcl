@@ -3,6 +3,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/regions.tcl
+source flow/lib/clock.tcl
 
 read_views
 read_verilog $netlist
@@ -24,7 +25,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # MACROS
 set column_x(a) [expr {$core_x0 + [snap_up $west_band $site_width]}]
 set column_x(b) [expr {$core_x0 + [snap_up [expr {$column_x(a) - $core_x0 + $macro_width + $column_channel}] $site_width]}]
-set top [expr {$core_y1 - $outer_channel}]
+set top [expr {$core_y1 - $north_channel}]
 for {set row 3} {$row >= 0} {incr row -1} {
   set row_y($row) [expr {$core_y0 + [snap_down [expr {$top - $macro_height - $core_y0}] $row_height]}]
   if {$row > 0} {
@@ -37,9 +38,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {![regexp {g_stream\W*(\d+)\W.*u_sram_([ab])$} $name -> row column] || $row > 3} {
+  if {![regexp {g_stream\W*(\d+)\W.*u_sram_([ab])$} $name -> stream column] || [lsearch $row_streams $stream] < 0} {
     fail "macro $name does not name its stream and column"
   }
+  set row [lsearch $row_streams $stream]
   set orient [lindex $row_orient $row]
   place_macro -macro_name $name -location [list $column_x($column) $row_y($row)] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -122,7 +124,8 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20
 
 # ROOT MUXES
-# Each root clock mux is held next to its clock pin, where the trunk starts.
+# Each root clock mux is held next to its clock pin, where the trunk starts,
+# and its inverter next to the mux.
 foreach port {core_clk link_clk} {
   set bterm [$block findBTerm $port]
   set roots {}
@@ -137,9 +140,22 @@ foreach port {core_clk link_clk} {
   set pin_box [$bterm getBBox]
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu, $core_x0 + $root_inset), $core_x1 - $root_inset)}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu, $core_y0 + $root_inset), $core_y1 - $root_inset)}]
-  place_fixed_near [lindex $roots 0] $x $y
-  lassign [[lindex $roots 0] getLocation] root_x root_y
-  puts [format "root %s at %.2f %.2f" [[lindex $roots 0] getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+  set root [lindex $roots 0]
+  place_fixed_near $root $x $y
+  lassign [$root getLocation] root_x root_y
+  puts [format "root %s at %.2f %.2f" [$root getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+  set root_loads {}
+  foreach iterm [[[output_iterm $root] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_loads [$iterm getInst]
+    }
+  }
+  if {[llength $root_loads] != 1 || ![string match *clkinv* [[[lindex $root_loads 0] getMaster] getName]]} {
+    fail "[$root getName] drives [llength $root_loads] cells, not its root inverter"
+  }
+  place_fixed_near [lindex $root_loads 0] [expr {$x - ($x > $core_x0 + $core_width / 2 ? 8.0 : -8.0)}] $y
+  lassign [[lindex $root_loads 0] getLocation] root_x root_y
+  puts [format "root %s at %.2f %.2f" [[lindex $root_loads 0] getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 }
 
 # UNIT REGIONS
@@ -147,6 +163,10 @@ set members [unit_members $unit_regions $region_net_fanout $region_rounds]
 foreach {unit pattern box} $unit_regions {
   if {![dict exists $members $unit]} {
     puts "region $unit: no register matches $pattern, left to connectivity"
+    continue
+  }
+  if {[llength $box] == 0} {
+    puts [format "region %-12s %6d cells left to connectivity" $unit [llength [dict get $members $unit]]]
     continue
   }
   lassign $box x0 y0 x1 y1
@@ -161,7 +181,7 @@ foreach {unit pattern box} $unit_regions {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   set fill [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
-  puts [format "region %-10s %6d cells, %6.0f um2, %4.1f %% of its box" $unit [llength [dict get $members $unit]] $area $fill]
+  puts [format "region %-12s %6d cells, %6.0f um2, %4.1f %% of its box" $unit [llength [dict get $members $unit]] $area $fill]
 }
 
 # FIGURES

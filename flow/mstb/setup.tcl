@@ -58,37 +58,52 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 # MACRO BLOCK
 # Two columns (A at bits 31:0 west, B at bits 63:32 east) and one row a stream.
-# Rows alternate R0 and MX, so write edges face across W0, W12 and W3 and read
-# edges across R01 and R23. The block hangs from the north edge, which is nearest
-# the core clock pin, and the rows left over at the south stay open to the bands.
+# The block hangs from the north edge, which is nearest the core clock pin, and
+# the rows left over at the south stay open to the bands. Rows 0 and 1 turn
+# their write sides east (MY and R180), so that their unpackers sit in the east
+# band within reach of the core clock trunk, and rows 2 and 3 keep theirs west
+# (R0 and MX). Write edges still face each other across W12 and read edges
+# across R01 and R23. Streams 0 and 3 take the registered far copy of the
+# stream bus, so they fill the two eastern rows.
 set west_band 950.0
 set column_channel 60.0
 set outer_channel 60.0
-# Channels below rows 3, 2 and 1 (R23, W12, R01). W12 takes the write edges
-# of two rows, so it is one met5 strap pitch wider than the read channels:
-# at 80 um its west mouth ran at about 140 % of routable tracks, and nets
-# into it detoured by up to 2.4 mm.
-set inner_channels {80.0 134.4 80.0}
+# W3 also carries the trunk's heads from the core clock pin to the west band,
+# which ran on met1 where they shared an 80 um channel with row 3's write
+# edge, so it is one met5 strap pitch wider.
+set north_channel 114.4
+# Channels below rows 3, 2 and 1 (R23, W12, R01). R23 also carries the
+# buses between the west band and the east band (the far stream bus, the
+# stream timing values into the recovery and the status into the config), so
+# it is one met5 strap pitch wider than the others. W12 needs no more since
+# its two write edges open to opposite bands.
+set inner_channels {134.4 80.0 80.0}
 set macro_halo 2.0
-set row_orient {R0 MX R0 MX}
+set row_orient {MY R180 R0 MX}
+set row_streams {0 3 2 1}   ;# stream held by each row, from the south
 
 # PLACEMENT REGIONS
-# Core-relative boxes in um. Each stream (its unpacker and FIFO) sits beside the
-# west mouth of its write channel, with the framer and config west of them and
-# the ingress by the link pins. Synthesis keeps the names of registers only, so
-# a gate joins the unit that most of its neighbours belong to, over nets of up
-# to 24 pins and in 3 rounds. A fence of registers alone pushed the unit's own
-# gates out of its box. Fences for the recovery and packer in the east band
-# crowded the mouths of the read channels (thousands of gcell edges short of
-# tracks in trials), so those two go by connectivity.
+# Core-relative boxes in um. Every core_clk unit lies within the reach of the
+# clock trunk, which leaves the south-west corner to the link side of the
+# ingress. The unpackers of rows 0 and 1 and the recovery sit in the east band,
+# those of rows 2 and 3 beside the west mouths of their write channels, and the
+# framer with the core side of the ingress and the config in the north of the
+# west band. The eastern unpackers sit at half density beside their write
+# mouths, which leaves the east mouth of R01 to the read data. Synthesis keeps the names of registers only, so a gate joins the
+# unit that most of its neighbours belong to, over nets of up to 24 pins and in
+# 3 rounds. The framer's far copy of the stream bus belongs to no unit, so that
+# it settles between the framer and the eastern unpackers.
 set unit_regions {
-  ingress   {^u_ingress\W}                        {  20  420  550  900}
-  framer    {^u_framer\W}                         { 250  920  640 1480}
-  stream0   {^g_stream\W*0\W+u_(unpacker|fifo)\W} { 650   60  940  560}
-  stream1   {^g_stream\W*1\W+u_(unpacker|fifo)\W} { 650  600  940 1110}
-  stream2   {^g_stream\W*2\W+u_(unpacker|fifo)\W} { 650 1120  940 1630}
-  stream3   {^g_stream\W*3\W+u_(unpacker|fifo)\W} { 650 1660  940 2130}
-  config    {^u_config\W}                         { 200 1700  640 2130}
+  ingress_core {^u_ingress\.(read_|in_|aligned_before|u_aligned_sync|g_pointer_sync\W+\d+\W+u_write_to_core)} { 420 1100  700 1250}
+  ingress      {^u_ingress\W}                        {  20  420  550  900}
+  framer_far   {^u_framer\.st_far_}                  {}
+  framer       {^u_framer\W}                         { 300 1260  640 1680}
+  stream0      {^g_stream\W*0\W+u_(unpacker|fifo)\W} {2400   20 2830  370}
+  stream3      {^g_stream\W*3\W+u_(unpacker|fifo)\W} {2400  720 2830 1070}
+  stream2      {^g_stream\W*2\W+u_(unpacker|fifo)\W} { 650 1050  940 1560}
+  stream1      {^g_stream\W*1\W+u_(unpacker|fifo)\W} { 650 1620  940 2130}
+  recovery     {^u_recovery\W}                       {2400 1640 2830 2120}
+  config       {^u_config\W}                         { 200 1700  640 2130}
 }
 
 set region_net_fanout 24
@@ -98,7 +113,7 @@ set region_rounds 3
 # Each span is a share of its die edge, counted from the west or south end.
 set pin_groups {
   left   {0.30 0.52} {phy_* link_clk link_rst_n}
-  right  {0.34 0.66} {container_*}
+  right  {0.53 0.76} {container_*}
   top    {0.03 0.33} {axi_* cfg_clk_out cfg_rst_n}
   top    {0.90 0.97} {scan_clk scan_en scan_mode core_rst_n}
 }
