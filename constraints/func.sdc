@@ -3,9 +3,10 @@ create_clock -name core_clk -period 13.3333 [get_ports core_clk]
 
 # CFG CLOCK
 # The divider gate passes every second core_clk pulse, so cfg_clk rises with core_clk edges 1, 5, 9 and stays high
-# for half a core period. It is timed synchronously with core_clk in both directions.
+# for half a core period. It is timed synchronously with core_clk in both directions. The layout clones the divider
+# gate like every other gate, so the clock is defined on the output of each copy.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
-  [get_pins u_clocks.u_cfg_gate.u_cell/GCLK]
+  [get_pins u_clocks.u_cfg_gate.u_cell*/GCLK]
 create_generated_clock -name cfg_clk_out -source [get_pins u_clocks.u_cfg_gate.u_cell/GCLK] -divide_by 1 \
   [get_ports cfg_clk_out]
 

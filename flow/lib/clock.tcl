@@ -143,6 +143,257 @@ proc root_mux {port} {
   fail "$port reaches no root mux"
 }
 
+# The inverter that the root mux drives; the trunk starts at its output.
+proc root_inverter {mux} {
+  set loads {}
+  foreach iterm [[[output_iterm $mux] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match *clkinv* [[[lindex $loads 0] getMaster] getName]]} {
+    fail "[$mux getName] drives [llength $loads] cells, not one root inverter"
+  }
+  return [lindex $loads 0]
+}
+
+# BALANCE PADS
+# Delay cells and the delay in ns that each adds between a gate's tap and its
+# GCLK at ss_100C_1v60 with the 5% late derate: the cell's own delay at the
+# tap's sharp slew, as the clock stage measured it (0.20, 0.36 and 0.52 ns
+# for the three smaller cells), less what its sharper output saves in the gate.
+set pad_delays {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.92
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.50
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.34
+  sky130_fd_sc_hd__clkbuf_2        0.19
+}
+
+# The largest set of up to two pads that fills a gap without passing it by
+# more than 0.03 ns and fits the headroom, or none. The tap trims take what
+# is left, so that pads never set a new latest gate.
+proc best_pads {gap headroom} {
+  set best {}
+  set best_delay 0.0
+  dict for {first first_delay} $::pad_delays {
+    set choices [list [list [list $first] $first_delay]]
+    dict for {second second_delay} $::pad_delays {
+      lappend choices [list [list $first $second] [expr {$first_delay + $second_delay}]]
+    }
+    foreach choice $choices {
+      lassign $choice masters delay
+      if {$delay > $gap + 0.03 || $delay <= $best_delay || ![pads_fit $masters $headroom]} {
+        continue
+      }
+      set best $masters
+      set best_delay $delay
+    }
+  }
+  return $best
+}
+
+proc pad_delay {master} {
+  return [dict get $::pad_delays $master]
+}
+
+proc is_cfg_gate {gate} {
+  return [string match u_clocks.u_cfg_gate.u_cell* [$gate getName]]
+}
+
+# Gate arrival, latest sink and middle of the sink arrivals of each gate, in
+# ns at the slow corner, from a dict of gates and their sink pin names.
+proc gate_figures {gate_sink_pins} {
+  set figures [dict create]
+  dict for {gate sinks} $gate_sink_pins {
+    set clock [expr {[is_cfg_gate $gate] ? "cfg_clk" : "core_clk"}]
+    set arrival [clock_arrival [$gate getName]/CLK slow]
+    set arrivals {}
+    foreach pin $sinks {
+      set value [clock_arrival $pin slow $clock]
+      if {$value ne ""} {
+        lappend arrivals $value
+      }
+    }
+    if {$arrival eq "" || [llength $arrivals] == 0} {
+      fail "no clock arrival at or below [$gate getName]"
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + $latest) / 2.0}]
+    dict set figures $gate [list $arrival $latest $middle]
+  }
+  return $figures
+}
+
+# TAP TRIMS
+# A gate's tap may be swapped for a slower cell of no greater width, which
+# delays the gate by less than the smallest pad. Extra delay in ns over the
+# clkinv_2 at ss with the 5% late derate, at the 0.7 ns of slew that the far
+# heads give. Nearer heads give sharper edges and the trims less, which errs
+# on the early side.
+set tap_trims {
+  sky130_fd_sc_hd__clkinv_2   0.00
+  sky130_fd_sc_hd__clkinv_1   0.03
+  sky130_fd_sc_hd__inv_1      0.08
+  sky130_fd_sc_hd__clkinvlp_2 0.19
+}
+
+# Sets a gate's tap to the trim nearest its gap within the headroom, both
+# counted from the tap as it stands. Returns the tap if it changed.
+proc trim_tap {gate gap headroom} {
+  set tap [[ord::get_db_block] findInst "[$gate getName]_tap"]
+  if {$tap eq "NULL"} {
+    fail "gate [$gate getName] has no tap"
+  }
+  set current [[$tap getMaster] getName]
+  if {![dict exists $::tap_trims $current]} {
+    fail "tap [$tap getName] is a $current"
+  }
+  set base [dict get $::tap_trims $current]
+  set best $current
+  set best_error [expr {abs($gap)}]
+  dict for {master extra} $::tap_trims {
+    set step [expr {$extra - $base}]
+    if {$step > $headroom} {
+      continue
+    }
+    set error [expr {abs($gap - $step)}]
+    if {$error < $best_error - 0.005} {
+      set best $master
+      set best_error $error
+    }
+  }
+  if {$best eq $current} {
+    return ""
+  }
+  set held [$tap isDoNotTouch]
+  $tap setDoNotTouch 0
+  $tap swapMaster [[ord::get_db] findMaster $best]
+  $tap setDoNotTouch $held
+  return $tap
+}
+
+# Pads of a gate: those between its tap and CLK, or between GCLK and its
+# local drivers, in the order a signal meets them.
+proc gate_pads {gate side} {
+  set pads {}
+  if {$side eq "ahead"} {
+    set iterm [$gate findITerm CLK]
+    while {1} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || ![is_pad $driver]} {
+        break
+      }
+      set pads [linsert $pads 0 $driver]
+      set iterm [$driver findITerm A]
+    }
+  } else {
+    set net [[$gate findITerm GCLK] getNet]
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_pad [$iterm getInst]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend pads $next
+      set net [[output_iterm $next] getNet]
+    }
+  }
+  return $pads
+}
+
+proc is_pad {inst} {
+  return [regexp {_(pad|local|eco_pad|eco_local)\d+(_\d+)?$} [$inst getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pad_delay_now {pad clock} {
+  set in [clock_arrival [$pad getName]/A slow $clock]
+  set out [clock_arrival [$pad getName]/X slow $clock]
+  if {$in eq "" || $out eq ""} {
+    fail "no clock arrival through pad [$pad getName]"
+  }
+  return [expr {$out - $in}]
+}
+
+# Takes a pad out: its loads move to its input net. Returns the nets to route again.
+proc remove_pad {pad} {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[output_iterm $pad] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  $output_net setDoNotTouch 0
+  $pad setDoNotTouch 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input_net
+    $inst setDoNotTouch $inst_held
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  $input_net setDoNotTouch $held
+  return [list $input_net]
+}
+
+# Brings a gate's sinks down by about the given ns: its pads go first, the
+# latest-added first and those after GCLK before those ahead of CLK, and then
+# its tap goes back toward a clkinv_2. Returns the nets whose pins changed.
+proc lower_gate {gate over report} {
+  set touched {}
+  set name [$gate getName]
+  set clock [expr {[is_cfg_gate $gate] ? "cfg_clk" : "core_clk"}]
+  foreach side {after ahead} {
+    foreach pad [lreverse [gate_pads $gate $side]] {
+      if {$over <= 0.0} {
+        return $touched
+      }
+      set delay [pad_delay_now $pad [expr {$side eq "after" ? $clock : "core_clk"}]]
+      puts $report "  $name: [[$pad getMaster] getName] [$pad getName] taken out ($over ns over)"
+      lappend touched {*}[remove_pad $pad]
+      set over [expr {$over - $delay}]
+    }
+  }
+  if {$over > 0.0} {
+    set tap [trim_tap $gate [expr {-$over}] 0.0]
+    if {$tap ne ""} {
+      lappend touched [[$tap findITerm A] getNet] [[output_iterm $tap] getNet]
+      puts $report "  $name: tap back to [[$tap getMaster] getName] ($over ns over)"
+    }
+  }
+  return $touched
+}
+
+# Headroom that a set of pads needs: their delays with a tenth more and
+# 0.02 ns for the wire that routing adds around them (routed clkbuf_2 pads
+# measured 0.20 to 0.23 ns against 0.19).
+proc pads_fit {masters headroom} {
+  set need 0.0
+  foreach master $masters {
+    set need [expr {$need + 1.1 * [pad_delay $master] + 0.02}]
+  }
+  return [expr {$need <= $headroom}]
+}
+
 # GATE CLUSTERS
 # Radius in um of the L1 ball that holds every point, seen along the two diagonals.
 proc least_reach {points} {
@@ -627,6 +878,73 @@ proc split_points {points most radius} {
     }
   }
   return $done
+}
+
+# GROUPS AROUND A ROOT
+# Groups of at most the given size within an L1 ball of the given radius,
+# built from the point farthest from the root inward, each taking its
+# nearest free points. A group left under half the size joins the nearest
+# group that it fits within half a radius more. Returns lists of indices.
+proc group_points {points most radius root} {
+  set free {}
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lappend free [list $i [manhattan [lindex $points $i] $root]]
+  }
+  set groups {}
+  while {[llength $free] > 0} {
+    set free [lsort -real -decreasing -index 1 $free]
+    set seed [lindex $free 0 0]
+    set near [lsort -real -index 1 [lmap entry $free {list [lindex $entry 0] [manhattan [lindex $points [lindex $entry 0]] [lindex $points $seed]]}]]
+    set members {}
+    foreach entry $near {
+      lassign $entry index distance
+      if {[llength $members] >= $most || $distance > 2.0 * $radius} {
+        break
+      }
+      set trial [concat $members $index]
+      if {[least_reach [lmap i $trial {lindex $points $i}]] <= $radius} {
+        set members $trial
+      }
+    }
+    lappend groups $members
+    set rest {}
+    foreach entry $free {
+      if {[lindex $entry 0] ni $members} {
+        lappend rest $entry
+      }
+    }
+    set free $rest
+  }
+  set kept {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] * 2 < $most} {
+      lappend small $group
+    } else {
+      lappend kept $group
+    }
+  }
+  foreach group $small {
+    set best ""
+    set best_reach ""
+    for {set k 0} {$k < [llength $kept]} {incr k} {
+      set trial [concat [lindex $kept $k] $group]
+      if {[llength $trial] > $most + 2} {
+        continue
+      }
+      set reach [least_reach [lmap i $trial {lindex $points $i}]]
+      if {$reach <= 1.5 * $radius && ($best_reach eq "" || $reach < $best_reach)} {
+        set best $k
+        set best_reach $reach
+      }
+    }
+    if {$best eq ""} {
+      lappend kept $group
+    } else {
+      lset kept $best [concat [lindex $kept $best] $group]
+    }
+  }
+  return $kept
 }
 
 proc median_point {points} {

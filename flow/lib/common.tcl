@@ -131,3 +131,27 @@ proc utilization_line {} {
   return [format "utilization %.1f %% (cells %.0f um2, taps %.0f um2, macros %.0f um2)" \
     [expr {100.0 * $used / ($::core_width * $::core_height)}] $area(cells) $area(taps) $area(macros)]
 }
+
+# LAYOUT HOOKS
+# A step that OpenROAD has no command for comes from the hook file of the
+# tools in use. Without one it stops the run.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[info commands hold_clock_layers] eq ""} {
+  proc hold_clock_layers {nets layers} {
+    fail "no layout hook holds clock nets to $layers"
+  }
+}
+
+# Nets under the clock trunk's routing rule.
+proc clock_rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}

@@ -4,6 +4,7 @@ source flow/lib/checks.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/scan.tcl
+source flow/lib/resets.tcl
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 file delete $stage_dir/summary.rpt
@@ -19,11 +20,12 @@ set report [open $stage_dir/trunk.rpt w]
 
 # ROOT
 set clock_pin [port_xy core_clk]
-set root [root_mux core_clk]
-set root_xy [inst_xy $root]
-if {[manhattan $root_xy $clock_pin] > 50.0} {
-  fail "root mux [$root getName] is [manhattan $root_xy $clock_pin] um from the core_clk pin"
+set root_mux [root_mux core_clk]
+if {[manhattan [inst_xy $root_mux] $clock_pin] > 50.0} {
+  fail "root mux [$root_mux getName] is [manhattan [inst_xy $root_mux] $clock_pin] um from the core_clk pin"
 }
+set root [root_inverter $root_mux]
+set root_xy [inst_xy $root]
 set root_net [[output_iterm $root] getNet]
 set gates {}
 foreach iterm [$root_net getITerms] {
@@ -41,20 +43,19 @@ set pin_keepouts [macro_keepouts 3.0]
 
 # GATE CLONES AND LOCAL TREES
 # Each gate's sinks are split into leaf groups of at most 22 within 60 um,
-# and the leaf groups into clones of at most 8 within 250 um. A clone sits at
+# and the leaf groups into clones of at most 6 within 150 um. A clone sits at
 # the median of its leaves and drives an inverter pair: one clkinv_16 beside
 # it, and a clkinv_8 (or clkinv_4 for 12 sinks or fewer) at the median of
-# each leaf group. Inverters cost about half the delay of clock buffers at
-# the slow corner, and the clkinv_16 keeps the leaf wires off the gate, whose
-# own drive is weak. Each SRAM clock pin is a leaf group of its own, with its
+# each leaf group. The clkinv_16 keeps the leaf wires off the gate, whose own
+# drive is weak. Each SRAM clock pin is a leaf group of its own, with its
 # inverter just outside the macro edge, so that the wire into the pin stays
 # within the antenna limit that holds where no diffusion is connected. The
-# cfg gate is not copied, since cfg_clk is defined on its output, and drives
-# one clkinv_16 for every 8 leaf groups.
+# cfg gate is cloned like the others, since cfg_clk is defined on the output
+# of every copy.
 set leaf_size 22
 set leaf_radius 60.0
-set clone_leaves 8
-set clone_radius 250.0
+set clone_leaves 6
+set clone_radius 150.0
 set local_cells {}
 set anchored {}
 set gate_sinks [dict create]
@@ -81,12 +82,7 @@ foreach gate $gates {
     lappend leaves $members
     lappend leaf_points [median_point [lmap sink $members {iterm_xy $sink}]]
   }
-  set is_cfg [expr {[$gate getName] eq $cfg_gate_name}]
-  if {$is_cfg} {
-    set groups [list [lsearch -all [lrepeat [llength $leaves] 0] 0]]
-  } else {
-    set groups [split_points $leaf_points $clone_leaves $clone_radius]
-  }
+  set groups [split_points $leaf_points $clone_leaves $clone_radius]
   set k 0
   foreach group $groups {
     set group_sinks [concat {*}[lmap index $group {lindex $leaves $index}]]
@@ -131,75 +127,92 @@ foreach gate $gates {
 set gates [dict keys $gate_sinks]
 
 # TRUNK
-# Gates are grouped by 8 within 300 um, each group under a clkinv_16 at its
-# median. Those are grouped by 3 within 500 um under a second clkinv_16. Each
-# of these is fed by an inverter pair, a head beside the root and a repeater
-# halfway out, and up to four heads share a clkbuf_16 beside the root mux.
-# Every gate thus sees the root through the same seven stages, and no trunk
-# cell drives much more than 0.35 pF.
+# Each gate takes its clock from a clkinv_2 tap beside its CLK pin. The taps
+# are grouped by up to 10 within 200 um, and each group hangs from one head beside
+# the root inverter over a single wire. Every gate thus sees the root
+# through the same two inverters, and the trunk nets reach only inverter
+# inputs, which keeps them on the clock layers. The near branches, which are
+# padded anyway, take small heads to keep the root inverter's load down.
 set trunk_cells {}
 set trunk_nets {}
-set gate_points [lmap gate $gates {inst_xy $gate}]
-set near_drivers {}
-set near_index 0
-foreach group [split_points $gate_points 8 300.0] {
-  set net [new_clock_net clock_trunk_near${near_index}_out]
-  set point [clear_point [median_point [lmap index $group {lindex $gate_points $index}]] $keepouts]
-  set driver [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_near$near_index $root_net $net $point]
-  foreach index $group {
-    set iterm [[lindex $gates $index] findITerm CLK]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend near_drivers $driver
-  lappend trunk_cells $driver
-  lappend trunk_nets $net
-  incr near_index
+set taps {}
+foreach gate $gates {
+  set tap_net [new_clock_net [$gate getName]_tap_out]
+  set tap [new_clock_cell sky130_fd_sc_hd__clkinv_2 [$gate getName]_tap $root_net $tap_net \
+    [clear_point [inst_xy $gate] $keepouts]]
+  set iterm [$gate findITerm CLK]
+  $iterm disconnect
+  $iterm connect $tap_net
+  lappend taps $tap
+  lappend trunk_cells $tap
+  lappend trunk_nets $tap_net
 }
-set near_points [lmap driver $near_drivers {inst_xy $driver}]
-set far_groups [split_points $near_points 3 500.0]
+set tap_points [lmap tap $taps {inst_xy $tap}]
+# A head is the smallest inverter whose estimated load, its routed wire (15%
+# over the Manhattan distance), the wire within its group and the taps, keeps
+# the slew at the taps near 0.8 ns at ss.
+set wire_pf_per_um 0.00018
+set tap_pin_pf 0.0052
+set head_sizes {sky130_fd_sc_hd__clkinv_4 0.15 sky130_fd_sc_hd__clkinv_8 0.32}
 set root_point [clear_point $root_xy $keepouts]
-set root_drivers {}
-for {set k 0} {$k < ([llength $far_groups] + 3) / 4} {incr k} {
-  set net [new_clock_net clock_trunk_root${k}_out]
-  lappend root_drivers [new_clock_cell sky130_fd_sc_hd__clkbuf_16 clock_trunk_root$k $root_net $net $root_point]
-  lappend trunk_cells [lindex $root_drivers end]
-  lappend trunk_nets $net
-}
-set far_index 0
-foreach group $far_groups {
-  set net [new_clock_net clock_trunk_far${far_index}_out]
-  set point [clear_point [median_point [lmap index $group {lindex $near_points $index}]] $keepouts]
-  set far [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_far$far_index $root_net $net $point]
+set head_list {}
+set branch 0
+foreach group [group_points $tap_points 10 200.0 $root_xy] {
+  set members [lmap index $group {lindex $taps $index}]
+  set middle [median_point [lmap index $group {lindex $tap_points $index}]]
+  set distance [manhattan $root_xy $middle]
+  set spread 0.0
   foreach index $group {
-    set iterm [[lindex $near_drivers $index] findITerm A]
-    $iterm disconnect
-    $iterm connect $net
+    set spread [expr {$spread + [manhattan [lindex $tap_points $index] $middle]}]
   }
-  set half [expr {[manhattan $root_xy $point] / 2.0}]
-  lassign $root_xy x y
-  set run [expr {abs([lindex $point 0] - $x)}]
-  if {$half <= $run} {
-    set x [expr {$x + ([lindex $point 0] < $x ? -$half : $half)}]
-  } else {
-    set x [lindex $point 0]
-    set rest [expr {$half - $run}]
-    set y [expr {$y + ([lindex $point 1] < $y ? -$rest : $rest)}]
+  set load [expr {(1.15 * $distance + 0.7 * $spread) * $wire_pf_per_um + [llength $group] * $tap_pin_pf}]
+  set head_master sky130_fd_sc_hd__clkinv_16
+  foreach {master most} $head_sizes {
+    if {$load <= $most} {
+      set head_master $master
+      break
+    }
   }
-  set repeater_net [new_clock_net clock_trunk_repeater${far_index}_out]
-  set repeater [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_repeater$far_index $root_net $repeater_net \
-    [clear_point [list $x $y] $keepouts]]
-  set head_net [new_clock_net clock_trunk_head${far_index}_out]
-  set root_driver [lindex $root_drivers [expr {$far_index / 4}]]
-  set head [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_head$far_index [[output_iterm $root_driver] getNet] \
-    $head_net $root_point]
-  [$repeater findITerm A] disconnect
-  [$repeater findITerm A] connect $head_net
-  [$far findITerm A] disconnect
-  [$far findITerm A] connect $repeater_net
-  lappend trunk_cells $far $repeater $head
-  lappend trunk_nets $net $repeater_net $head_net
-  incr far_index
+  set head_net [new_clock_net clock_trunk_head${branch}_out]
+  set head [new_clock_cell $head_master clock_trunk_head$branch $root_net $head_net $root_point]
+  foreach tap $members {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $head_net
+  }
+  lappend trunk_cells $head
+  lappend trunk_nets $head_net
+  lappend head_list [list $head $distance]
+  puts $report [format "branch %2d: %2d gates around %7.1f %7.1f, %6.0f um from the root, %5.3f pF, head %s" \
+    $branch [llength $group] {*}$middle $distance $load [string range $head_master 16 end]]
+  incr branch
+}
+
+# ROOT SPLIT
+# With most heads a clkinv_16 the root inverter would drive about 0.9 pF and
+# take 0.75 ns. A second clkinv_16 beside it on the mux output then takes
+# every other head by distance, so that each drives under half of that, for
+# about 0.15 ns more in the mux.
+set head_pin_pf {sky130_fd_sc_hd__clkinv_16 0.0383 sky130_fd_sc_hd__clkinv_8 0.0204 sky130_fd_sc_hd__clkinv_4 0.0103}
+set root_load 0.02
+foreach entry $head_list {
+  set root_load [expr {$root_load + [dict get $head_pin_pf [[[lindex $entry 0] getMaster] getName]]}]
+}
+if {$root_load > 0.45} {
+  set split_net [new_clock_net clock_trunk_root_split_out]
+  set split [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_root_split [[output_iterm $root_mux] getNet] \
+    $split_net $root_point]
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $head_list] {
+    if {$moved % 2 == 1} {
+      set iterm [[lindex $entry 0] findITerm A]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    incr moved
+  }
+  lappend trunk_cells $split
+  lappend trunk_nets $split_net
+  puts $report [format "root split: %.3f pF of heads shared by two inverters" $root_load]
 }
 
 # SCAN CLOCK
@@ -264,113 +277,133 @@ foreach cell [concat $trunk_cells $gates $local_cells] {
 }
 
 # TRUNK BALANCE
-# Gates that the trunk reaches early get delay cells ahead of CLK, one a
-# round, until each is within 0.12 ns of the latest gate as first built (slow
-# corner, placement estimates). The latest gate is never delayed.
-# Each delay cell is used only where the gap exceeds its own delay with the
-# routing still to come, so that no branch is delayed beyond the latest.
-set pad_masters {1.10 sky130_fd_sc_hd__clkdlybuf4s50_2 0.70 sky130_fd_sc_hd__clkdlybuf4s25_2 0.30 sky130_fd_sc_hd__clkbuf_2}
+# Early gates get delay cells ahead of CLK, aimed at the latest gate arrival
+# as first built. A gate's pads never lift its latest sink above the latest
+# sink of the unpadded trunk, less a margin for what routing adds, so the
+# pads pull the gate arrivals together without adding insertion. The cfg
+# gates are padded like the others but set no target, since they clock
+# cfg_clk. Two rounds on placement estimates at the slow corner.
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set latest ""
+set gate_sink_pins [dict create]
+foreach gate $gates {
+  dict set gate_sink_pins $gate [sinks_below [[$gate findITerm GCLK] getNet]]
+}
+set balance_margin 0.02
+set figures [gate_figures $gate_sink_pins]
+set core_figures [dict filter $figures script {gate values} {expr {![is_cfg_gate $gate]}}]
+set target_gate [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 0}]]
+set natural_latest [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 1}]]
+set ceiling [expr {$natural_latest - $balance_margin}]
+puts $report [format "\ntrunk as built: gate arrivals %.3f to %.3f ns, latest sink %.3f ns" \
+  [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}]] $target_gate $natural_latest]
 set pad_cells {}
-for {set round 0} {$round < 16} {incr round} {
-  set arrivals [dict create]
-  foreach gate $gates {
-    dict set arrivals $gate [clock_arrival [$gate getName]/CLK slow]
-  }
-  if {$latest eq ""} {
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts $report [format "\ntrunk as built: gate arrivals %.3f to %.3f ns" \
-      [tcl::mathfunc::min {*}[dict values $arrivals]] $latest]
-  }
+for {set round 0} {$round < 2} {incr round} {
   set padded 0
-  dict for {gate arrival} $arrivals {
-    set gap [expr {$latest - $arrival}]
-    foreach {least master} $pad_masters {
-      if {$gap > $least} {
-        lappend pad_cells [insert_clock_cell $master "[$gate getName]_pad$round" [list [$gate findITerm CLK]] \
-          {*}[inst_xy $gate]]
-        incr padded
-        break
-      }
+  dict for {gate values} $figures {
+    lassign $values arrival latest middle
+    set k 0
+    foreach master [best_pads [expr {$target_gate - $arrival}] [expr {$ceiling - $latest}]] {
+      lappend pad_cells [insert_clock_cell $master "[$gate getName]_pad${round}_$k" [list [$gate findITerm CLK]] \
+        {*}[inst_xy $gate]]
+      incr padded
+      incr k
     }
   }
+  puts $report "trunk balance round $round: $padded pads"
   if {$padded == 0} {
     break
   }
   estimate_parasitics -placement
+  set figures [gate_figures $gate_sink_pins]
+}
+
+# TAP TRIMS
+# Gaps under the smallest pad are closed by the gates' taps.
+set trimmed 0
+dict for {gate values} $figures {
+  lassign $values arrival latest middle
+  if {[trim_tap $gate [expr {$target_gate - $arrival}] [expr {$ceiling - $latest}]] ne ""} {
+    incr trimmed
+  }
+}
+puts $report "tap trims: $trimmed"
+if {$trimmed > 0} {
+  estimate_parasitics -placement
+  set figures [gate_figures $gate_sink_pins]
 }
 
 # LOCAL BALANCE
-# Gates whose local tree is short get delay cells right after GCLK, until the
-# middle of every gate's sink arrivals is within 0.12 ns of the latest (slow
-# corner). A sample of up to 80 sinks a gate gives the middle.
-set samples [dict create]
-foreach gate $gates {
-  set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
-  set step [expr {max(1, [llength $sinks] / 80)}]
-  set picked {}
-  for {set i 0} {$i < [llength $sinks]} {incr i $step} {
-    lappend picked [lindex $sinks $i]
-  }
-  dict set samples $gate $picked
-}
-set latest ""
-for {set round 0} {$round < 12} {incr round} {
-  set middles [dict create]
-  dict for {gate picked} $samples {
-    set clock [expr {[$gate getName] eq $cfg_gate_name ? "cfg_clk" : "core_clk"}]
-    set arrivals {}
-    foreach pin $picked {
-      set arrival [clock_arrival $pin slow $clock]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
-    }
-    if {[llength $arrivals] == 0} {
-      fail "no $clock arrival below [$gate getName]"
-    }
-    dict set middles $gate [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
-  }
-  if {$latest eq ""} {
-    # The cfg gate's tree clocks another clock, so it is balanced to the core trees and never sets their target.
-    set latest [tcl::mathfunc::max {*}[dict values [dict remove $middles $cfg_gate]]]
-    puts $report [format "local trees as built: sink middles %.3f to %.3f ns" \
-      [tcl::mathfunc::min {*}[dict values $middles]] $latest]
-  }
+# Gates whose local tree is short get delay cells right after GCLK, aimed at
+# 0.3 ns below the latest middle of sink arrivals, which is as far as the
+# skew needs, under the same ceiling.
+set core_figures [dict filter $figures script {gate values} {expr {![is_cfg_gate $gate]}}]
+set latest_middle [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 2}]]
+puts $report [format "local trees: sink middles %.3f to %.3f ns" \
+  [tcl::mathfunc::min {*}[lmap values [dict values $figures] {lindex $values 2}]] $latest_middle]
+for {set round 0} {$round < 2} {incr round} {
   set padded 0
-  dict for {gate middle} $middles {
-    set gap [expr {$latest - $middle}]
-    foreach {least master} $pad_masters {
-      if {$gap > $least} {
-        set loads {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-          }
+  dict for {gate values} $figures {
+    lassign $values arrival latest middle
+    set k 0
+    foreach master [best_pads [expr {$latest_middle - 0.3 - $middle}] [expr {$ceiling - $latest}]] {
+      set loads {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
         }
-        lappend pad_cells [insert_clock_cell $master "[$gate getName]_local$round" $loads {*}[inst_xy $gate]]
-        incr padded
-        break
       }
+      lappend pad_cells [insert_clock_cell $master "[$gate getName]_local${round}_$k" $loads {*}[inst_xy $gate]]
+      incr padded
+      incr k
     }
   }
+  puts $report "local balance round $round: $padded pads"
   if {$padded == 0} {
     break
   }
   estimate_parasitics -placement
+  set figures [gate_figures $gate_sink_pins]
+}
+# CEILING
+# The pad and trim delays are estimates, so a gate that they lifted over the
+# ceiling is lowered again.
+set lowered 0
+dict for {gate values} $figures {
+  set over [expr {[lindex $values 1] - $ceiling}]
+  if {$over > 0.01} {
+    lower_gate $gate $over $report
+    incr lowered
+  }
+}
+puts $report "lowered: $lowered gates"
+if {$lowered > 0} {
+  estimate_parasitics -placement
+  set figures [gate_figures $gate_sink_pins]
+}
+set pad_cells {}
+foreach inst [$block getInsts] {
+  if {[is_pad $inst]} {
+    lappend pad_cells $inst
+  }
 }
 
+set core_figures [dict filter $figures script {gate values} {expr {![is_cfg_gate $gate]}}]
+puts $report [format "balanced: gate arrivals %.3f to %.3f ns, latest sink %.3f ns against %.3f ns as built" \
+  [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}]] \
+  [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 0}]] \
+  [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 1}]] $natural_latest]
+
 puts $report ""
-puts $report [format "%-46s %16s %8s %6s %9s %9s %9s" gate "position um" "pin mm" sinks "reach mm" "clk ns" "middle ns"]
+puts $report [format "%-46s %16s %8s %6s %9s %9s %9s %9s" gate "position um" "pin mm" sinks "reach mm" "clk ns" \
+  "latest ns" "middle ns"]
 foreach gate $gates {
   set xy [inst_xy $gate]
   set sinks [dict get $gate_sinks $gate]
   set reach [tcl::mathfunc::max {*}[lmap sink $sinks {manhattan [iterm_xy $sink] $xy}]]
-  puts $report [format "%-46s %7.1f,%8.1f %8.3f %6d %9.3f %9.3f %9.3f" [$gate getName] {*}$xy \
-    [expr {[manhattan $xy $clock_pin] / 1000.0}] [llength $sinks] [expr {$reach / 1000.0}] \
-    [clock_arrival [$gate getName]/CLK slow] [dict get $middles $gate]]
+  puts $report [format "%-46s %7.1f,%8.1f %8.3f %6d %9.3f %9.3f %9.3f %9.3f" [$gate getName] {*}$xy \
+    [expr {[manhattan $xy $clock_pin] / 1000.0}] [llength $sinks] [expr {$reach / 1000.0}] {*}[dict get $figures $gate]]
 }
 puts $report ""
 puts $report "trunk cells"
@@ -380,13 +413,30 @@ foreach cell $trunk_cells {
 flush $report
 
 # TRUNK RULES
-# The trunk keeps double width and spacing on met3 and met4, and no later step
+# The trunk and the gate-level nets (each gate's output and its local
+# drivers' outputs) keep to met3 and met4 at double spacing. Double width as
+# well left no room to pass the power grid's via stacks in the channels, and
+# the router took 0.6 to 1.5 mm of head nets on met1 instead. No later step
 # may size, move or rebuffer the clock cells.
-create_ndr -name clock_trunk -spacing {met3:met4 *2} -width {met3:met4 *2}
-foreach net $trunk_nets {
+create_ndr -name clock_trunk -spacing {met3:met4 *2}
+set rule_nets $trunk_nets
+foreach gate $gates {
+  lappend rule_nets [[$gate findITerm GCLK] getNet]
+}
+foreach cell [concat $local_cells $pad_cells] {
+  if {[regexp {_mid\d+$|_pad\d+_\d+$|_local\d+_\d+$} [$cell getName]]} {
+    lappend rule_nets [[output_iterm $cell] getNet]
+  }
+}
+foreach net $rule_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach cell [concat $trunk_cells $gates $local_cells $pad_cells] {
+hold_clock_layers $rule_nets $clock_layers
+# The mux's own output net is held too: a repair buffer there (0.49 ns)
+# once took the whole gain of the inverting mux.
+set root_mux_net [[output_iterm $root_mux] getNet]
+lappend trunk_nets $root_mux_net
+foreach cell [concat [list $root_mux $root] $trunk_cells $gates $local_cells $pad_cells] {
   $cell setDoNotTouch 1
 }
 foreach net $trunk_nets {
@@ -400,15 +450,18 @@ foreach gate $gates {
 }
 
 # LINK TREE
-set link_nets {}
-foreach iterm [[[$block findBTerm link_clk] getNet] getITerms] {
-  if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
-    lappend link_nets [[[output_iterm [$iterm getInst]] getNet] getName]
-  }
-}
+set link_nets [list [[[output_iterm [root_inverter [root_mux link_clk]]] getNet] getName]]
 clock_tree_synthesis -clk_nets $link_nets -apply_ndr none -sink_clustering_size 20 -sink_clustering_max_diameter 60
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# RESET TREES
+# The core and front resets reach both bands, so they are built as trees by
+# location before the repair, which would buffer them as chains.
+file delete $stage_dir/reset_trees.rpt
+foreach net {core_rst_sync_n front_rst_n} {
+  build_reset_tree $net $stage_dir/reset_trees.rpt
+}
 
 # REPAIR AFTER THE TREE
 # The port budgets follow the tree, so the constraints are read again once

@@ -16,43 +16,28 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set block [ord::get_db_block]
+hold_clock_layers [clock_rule_nets] $clock_layers
 set report [open $stage_dir/balance.rpt w]
 
 # CLOCK BALANCE ON ROUTED WIRES
 # The trunk and the local trees were balanced on placement estimates, which
-# the routed clock nets miss by up to 0.4 ns. Each round extracts the slow
-# corner, pads early gates ahead of CLK, early trees right after GCLK and
-# early SRAM clock pins, and routes the changed nets again. The targets are
-# the latest gate and the latest middle of sink arrivals of the first round.
-set cfg_gate_name u_clocks.u_cfg_gate.u_cell
+# the routed clock nets miss by a few tenths of a ns. Each round extracts the
+# slow corner and evens out the gates, their trees and the SRAM clock pins
+# with delay cells, under a ceiling: no sink may pass the latest sink that
+# the design would have without any pad. Pads that lift a gate's sinks over
+# it are taken out first. The targets come from the first round.
 set gates [gates_below [[output_iterm [root_mux core_clk]] getNet]]
-# A delay cell is used only where the gap exceeds its own delay, so that no branch passes the target.
-set pad_masters {1.05 sky130_fd_sc_hd__clkdlybuf4s50_2 0.65 sky130_fd_sc_hd__clkdlybuf4s25_2 0.20 sky130_fd_sc_hd__clkbuf_2}
-set samples [dict create]
+set gate_sink_pins [dict create]
 set macro_pins [dict create]
 foreach gate $gates {
   set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
+  dict set gate_sink_pins $gate $sinks
   foreach sink $sinks {
     lassign [split $sink /] inst pin
     if {[[[$block findInst $inst] getMaster] isBlock]} {
       dict lappend macro_pins $gate $sink
     }
   }
-  set step [expr {max(1, [llength $sinks] / 80)}]
-  set picked {}
-  for {set i 0} {$i < [llength $sinks]} {incr i $step} {
-    lappend picked [lindex $sinks $i]
-  }
-  dict set samples $gate $picked
-}
-
-proc pad_master {gap} {
-  foreach {least master} $::pad_masters {
-    if {$gap > $least} {
-      return $master
-    }
-  }
-  return ""
 }
 
 # Pins of every routed net: instance, pin, cell, position and orientation.
@@ -186,7 +171,8 @@ proc upsize_slow_leaves {limit} {
 }
 repair_routed leaves {{upsize_slow_leaves 0.24}}
 
-for {set round 0} {$round < 4} {incr round} {
+set eco_tolerance 0.02
+for {set round 0} {$round < 5} {incr round} {
   # TIMING AFTER THE BALANCE
   # Before the last round, setup and then hold are repaired on extracted parasitics of both
   # corners, with the cells that were there before locked while the new ones
@@ -196,38 +182,50 @@ for {set round 0} {$round < 4} {incr round} {
     repair_routed balanced {repair_design {repair_timing -setup -setup_margin 0.0} {repair_timing -hold -hold_margin 0.2}}
   }
   extract_parasitics -ext_model_file $slow_rules -for_timing
-  set gate_arrivals [dict create]
-  set local_latency [dict create]
-  set middles [dict create]
-  dict for {gate picked} $samples {
-    set clock [expr {[$gate getName] eq $cfg_gate_name ? "cfg_clk" : "core_clk"}]
-    set arrival [clock_arrival [$gate getName]/CLK slow]
-    set arrivals {}
-    foreach pin $picked {
-      set value [clock_arrival $pin slow $clock]
-      if {$value ne ""} {
-        lappend arrivals $value
-      }
+  set figures [gate_figures $gate_sink_pins]
+  set pad_sums [dict create]
+  dict for {gate values} $figures {
+    set clock [expr {[is_cfg_gate $gate] ? "cfg_clk" : "core_clk"}]
+    set ahead 0.0
+    foreach pad [gate_pads $gate ahead] {
+      set ahead [expr {$ahead + [pad_delay_now $pad core_clk]}]
     }
-    if {$arrival eq "" || [llength $arrivals] == 0} {
-      fail "no clock arrival at or below [$gate getName]"
+    set after 0.0
+    foreach pad [gate_pads $gate after] {
+      set after [expr {$after + [pad_delay_now $pad $clock]}]
     }
-    dict set gate_arrivals $gate $arrival
-    dict set middles $gate [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
-    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
-    dict set local_latency $gate [expr {$middle - $arrival}]
+    dict set pad_sums $gate [list $ahead $after]
   }
+  set core_figures [dict filter $figures script {gate values} {expr {![is_cfg_gate $gate]}}]
   if {$round == 0} {
-    set latest_gate [tcl::mathfunc::max {*}[dict values $gate_arrivals]]
-    # The cfg gate's tree clocks another clock, so it is balanced to the core trees and never sets their target.
-    set latest_middle [tcl::mathfunc::max {*}[dict values [dict remove $middles [$block findInst $cfg_gate_name]]]]
+    set natural {}
+    set natural_gates {}
+    dict for {gate values} $core_figures {
+      lassign [dict get $pad_sums $gate] ahead after
+      lappend natural [expr {[lindex $values 1] - $ahead - $after}]
+      lappend natural_gates [expr {[lindex $values 0] - $ahead}]
+    }
+    set natural_latest [tcl::mathfunc::max {*}$natural]
+    set ceiling $natural_latest
+    set target_gate [tcl::mathfunc::max {*}$natural_gates]
+    set latest_middle [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 2}]]
+    if {$latest_middle > $ceiling} {
+      set latest_middle $ceiling
+    }
+    # Short trees are lifted only as far as the skew needs, 0.3 ns below the
+    # latest middle, so that no local pad works against the ceiling.
+    set local_aim [expr {$latest_middle - 0.3}]
+    puts $report [format "natural latest sink %.3f ns, latest natural gate %.3f ns, latest middle %.3f ns" \
+      $natural_latest $target_gate $latest_middle]
   }
-  puts $report [format "round %d: gate arrivals %.3f to %.3f ns, tree latencies %.3f to %.3f ns" $round \
-    [tcl::mathfunc::min {*}[dict values $gate_arrivals]] [tcl::mathfunc::max {*}[dict values $gate_arrivals]] \
-    [tcl::mathfunc::min {*}[dict values $local_latency]] [tcl::mathfunc::max {*}[dict values $local_latency]]]
+  puts $report [format "round %d: gate arrivals %.3f to %.3f ns, latest sink %.3f ns against a ceiling of %.3f ns" $round \
+    [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}]] \
+    [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 0}]] \
+    [tcl::mathfunc::max {*}[lmap values [dict values $core_figures] {lindex $values 1}]] $ceiling]
   foreach gate $gates {
-    puts $report [format "  %-48s gate %6.3f ns  tree %6.3f ns" [$gate getName] [dict get $gate_arrivals $gate] \
-      [dict get $local_latency $gate]]
+    lassign [dict get $figures $gate] arrival latest middle
+    puts $report [format "  %-48s gate %6.3f  latest %6.3f  middle %6.3f  pads %5.3f + %5.3f ns" [$gate getName] \
+      $arrival $latest $middle {*}[dict get $pad_sums $gate]]
   }
   flush $report
 
@@ -235,26 +233,55 @@ for {set round 0} {$round < 4} {incr round} {
   set touched {}
   foreach gate $gates {
     set name [$gate getName]
-    set master [pad_master [expr {$latest_gate - [dict get $gate_arrivals $gate]}]]
-    if {$master ne ""} {
+    lassign [dict get $figures $gate] arrival latest middle
+    set clock [expr {[is_cfg_gate $gate] ? "cfg_clk" : "core_clk"}]
+
+    # A trimmed tap and then pads that lift the gate's sinks over the
+    # ceiling go back, the latest-added pad first.
+    set over [expr {$latest - $ceiling}]
+    if {$over > $eco_tolerance} {
+      lappend touched {*}[lower_gate $gate $over $report]
+      continue
+    }
+
+    # The last round only lowers what the one before it lifted too far.
+    if {$round == 4} {
+      continue
+    }
+    set headroom [expr {$ceiling - $latest}]
+    set masters [best_pads [expr {$target_gate - $arrival}] $headroom]
+    if {[llength $masters] > 0} {
       set input [$gate findITerm CLK]
       set source [$input getNet]
       lappend touched $source
       $source setDoNotTouch 0
       $gate setDoNotTouch 0
-      set cell [insert_clock_cell $master ${name}_eco_pad$round [list $input] {*}[inst_xy $gate]]
-      foreach held [list $gate $source $cell [$input getNet]] {
-        $held setDoNotTouch 1
+      set k 0
+      foreach master $masters {
+        set cell [insert_clock_cell $master ${name}_eco_pad${round}_$k [list $input] {*}[inst_xy $gate]]
+        foreach held [list $cell [$input getNet]] {
+          $held setDoNotTouch 1
+        }
+        lappend touched [$input getNet]
+        puts $report "  $name: [[$cell getMaster] getName] ahead of CLK"
+        set headroom [expr {$headroom - [pad_delay $master]}]
+        incr k
       }
-      lappend touched [$input getNet]
-      puts $report "  $name: [[$cell getMaster] getName] ahead of CLK"
+      $source setDoNotTouch 1
+      $gate setDoNotTouch 1
       continue
     }
-    # A gate that the trunk reaches in time gets its tree delayed only as far
-    # as the latest middle of sink arrivals, so that the sum of a late trunk and
-    # a long tree elsewhere sets no target.
-    set master [pad_master [expr {$latest_middle - [dict get $middles $gate]}]]
-    if {$master ne ""} {
+    # A gap under the smallest pad goes to the gate's tap.
+    set tap [trim_tap $gate [expr {$target_gate - $arrival}] $headroom]
+    if {$tap ne ""} {
+      lappend touched [[$tap findITerm A] getNet] [[output_iterm $tap] getNet]
+      puts $report "  $name: tap now [[$tap getMaster] getName]"
+    }
+    # A gate that the trunk reaches in time gets its tree delayed toward the
+    # local aim, under the ceiling.
+    set masters [best_pads [expr {$local_aim - $middle}] $headroom]
+    set k 0
+    foreach master $masters {
       set output [$gate findITerm GCLK]
       set loads {}
       foreach iterm [[$output getNet] getITerms] {
@@ -265,25 +292,27 @@ for {set round 0} {$round < 4} {incr round} {
       }
       lappend touched [$output getNet]
       [$output getNet] setDoNotTouch 0
-      set cell [insert_clock_cell $master ${name}_eco_local$round $loads {*}[inst_xy $gate]]
+      set cell [insert_clock_cell $master ${name}_eco_local${round}_$k $loads {*}[inst_xy $gate]]
       foreach held [concat [list $cell [$output getNet] [[output_iterm $cell] getNet]] [lmap iterm $loads {$iterm getInst}]] {
         $held setDoNotTouch 1
       }
       lappend touched [[output_iterm $cell] getNet]
       puts $report "  $name: [[$cell getMaster] getName] after GCLK"
+      incr k
     }
   }
-  # The tree builder reaches the SRAM clock pins well ahead of the flops
-  # around them, so each early pin gets a delay cell of its own.
-  dict for {gate pins} $macro_pins {
-    set clock [expr {[$gate getName] eq $cfg_gate_name ? "cfg_clk" : "core_clk"}]
+  # The SRAM clock pins sit on leaf groups of their own and come early, so
+  # each early pin gets a delay cell toward its gate's middle, under the ceiling.
+  dict for {gate pins} [expr {$round < 4 ? $macro_pins : {}}] {
+    set clock [expr {[is_cfg_gate $gate] ? "cfg_clk" : "core_clk"}]
+    set middle [lindex [dict get $figures $gate] 2]
     foreach sink $pins {
       set arrival [clock_arrival $sink slow $clock]
       if {$arrival eq ""} {
         continue
       }
-      set master [pad_master [expr {[dict get $middles $gate] - $arrival}]]
-      if {$master eq ""} {
+      set masters [best_pads [expr {$middle - $arrival}] [expr {$ceiling - $arrival}]]
+      if {[llength $masters] == 0} {
         continue
       }
       lassign [split $sink /] inst pin
@@ -291,12 +320,17 @@ for {set round 0} {$round < 4} {incr round} {
       set source [$iterm getNet]
       lappend touched $source
       $source setDoNotTouch 0
-      set cell [insert_clock_cell $master "${inst}_${pin}_eco_pad$round" [list $iterm] {*}[iterm_xy $iterm]]
-      foreach held [list $cell $source [$iterm getNet]] {
-        $held setDoNotTouch 1
+      set k 0
+      foreach master $masters {
+        set cell [insert_clock_cell $master "${inst}_${pin}_eco_pad${round}_$k" [list $iterm] {*}[iterm_xy $iterm]]
+        foreach held [list $cell [$iterm getNet]] {
+          $held setDoNotTouch 1
+        }
+        lappend touched [$iterm getNet]
+        puts $report "  $sink: [[$cell getMaster] getName] ahead of the macro pin"
+        incr k
       }
-      lappend touched [$iterm getNet]
-      puts $report "  $sink: [[$cell getMaster] getName] ahead of the macro pin"
+      $source setDoNotTouch 1
     }
   }
   if {[llength $touched] == 0} {

@@ -21,6 +21,7 @@ check_constraints
 buffer_macro_inputs sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2 4.0
 
 # GLOBAL ROUTE
+hold_clock_layers [clock_rule_nets] $clock_layers
 # The mouth of the W12 channel runs at about 140 % of what the detailed router
 # can fill. With timing-driven net order the router left one gcell edge over
 # there (a packer net at the west edge of macro A1), so all nets are routed
