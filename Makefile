@@ -89,7 +89,7 @@ flipped-case: $(BUILD)/floorplan/$(DESIGN).odb
 
 # The listed misses of the trunk pass as such, and anything beyond them fails.
 TRUNK_ESTIMATE = $(PYTHON) scripts/trunk_estimate.py --def $(BUILD)/place/$(DESIGN).def \
-  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --known-miss tests/trunk_known_misses.txt
+  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --lib $(SLOW_LIB) --known-miss tests/trunk_known_misses.txt
 ROUTED_TRUNK = $(BUILD)/final/trunk_slow.rpt
 
 trunk-estimate: place
@@ -98,12 +98,23 @@ trunk-estimate: place
 trunk-estimate-routed: place $(ROUTED_TRUNK)
 	$(TRUNK_ESTIMATE) --routed $(ROUTED_TRUNK) --report $(BUILD)/place/trunk_estimate_routed.rpt
 
-# Stream 3's gate meets the reach rule where it is placed, and the estimate
-# must reject it once it is moved to the south-west corner of the core.
+# The clock stage places a clone at every group of sinks, so a stream 3 flop
+# moved alone to the west band gets a clone 4.0 mm from the pin, which the
+# estimate must reject.
 trunk-estimate-bad: place
-	! $(TRUNK_ESTIMATE) --move-instance 'u_clocks.g_stream_gate[3].u_gate.u_cell' 10.12 10.88 \
+	! $(TRUNK_ESTIMATE) --move-instance 'g_stream[3].u_fifo.marker_address[0][0]$$_DFFE_PP_' 200 800 \
 	  --report $(BUILD)/place/trunk_estimate_bad.rpt > $(BUILD)/trunk_estimate_bad.log 2>&1
 	grep '^FAIL reach' $(BUILD)/trunk_estimate_bad.log
+
+# Each SRAM clock pin gets a clone whose tree is one inverter, about 0.3 ns
+# shorter than a full clone's. With stream 3's A macro moved to the
+# south-west corner, its clk1 clone comes last on the trunk and sets both the
+# aim and the ceiling, so the full clones cannot be padded up to it and the
+# spread must fail. The reach rule fails there as well.
+trunk-estimate-spread-bad: place
+	! $(TRUNK_ESTIMATE) --move-instance 'g_stream[3].u_fifo.u_ram.u_sram_a' 10.12 10.88 \
+	  --report $(BUILD)/place/trunk_estimate_spread_bad.rpt > $(BUILD)/trunk_estimate_spread_bad.log 2>&1
+	grep '^FAIL gate_spread' $(BUILD)/trunk_estimate_spread_bad.log
 
 # The met5 strap ends at the west and east die edges, as feed points for the IR check.
 # The committed copy is remade only when the grid or the outline moves.
@@ -118,13 +129,14 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_pictur
 	  DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE=$@ $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl
 
 .PHONY: all floorplan place check-floorplan check-floorplan-bad check-stage-faults flipped-case power-sources trunk-estimate \
-  trunk-estimate-routed trunk-estimate-bad picture
+  trunk-estimate-routed trunk-estimate-bad trunk-estimate-spread-bad picture
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the tally line closes the log.
 SIGNOFF ?= signoff
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad check-stage-faults \
+CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
+  trunk-estimate-spread-bad check-stage-faults \
   fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault
 
 ci:
@@ -209,8 +221,11 @@ finish: $(FINAL).gds $(FINAL).png
 
 # HAND-OFF VIEWS
 # Each view comes from a session of its own on the final database. The
-# finishing step writes the slow and fast SPEF beside the views.
+# finishing step writes the slow and fast SPEF beside the views. A timing
+# model is written first as the timer gives it, into raw/, and finished with
+# the derates and the AXI timing against cfg_clk_out.
 VIEWS = $(BUILD)/views/$(DESIGN)
+RAW_MODEL = $(BUILD)/views/raw/$(DESIGN)
 VIEW_INPUTS = $(FINAL).odb $(SRAM_LEF) $(SRAM_LIB) flow/mstb/views.tcl flow/mstb/setup.tcl $(FLOW_LIB)
 VIEW_RUN = $(LAYOUT_ENV) $(PNR) flow/mstb/views.tcl
 
@@ -229,8 +244,10 @@ $(VIEWS).lef: $(VIEW_INPUTS)
 $(VIEWS).ss.lib: $(VIEWS).slow.spef
 $(VIEWS).tt.lib: $(VIEWS).typical.spef
 $(VIEWS).ff.lib: $(VIEWS).fast.spef
-$(VIEWS).%.lib: $(VIEW_INPUTS) $(SDC) constraints/common.sdc
+$(VIEWS).%.lib: $(VIEW_INPUTS) $(SDC) constraints/common.sdc scripts/finish_model.py
 	$(call view_session,$*.lib)
+	$(PYTHON) scripts/finish_model.py --model $(RAW_MODEL).$*.lib --figures $(RAW_MODEL).$*.forwarded \
+	  --constraints $(BUILD)/views/sdc --out $@
 
 $(VIEWS).func.sdc: $(SDC)
 $(VIEWS).shift.sdc: $(dir $(SDC))shift.sdc
@@ -250,24 +267,50 @@ views: $(VIEW_FILES)
 
 # VIEW CHECKS
 # The reference paths come from the routed design at ss in openroad, with the
-# constraints that the timing models were written from.
+# constraints that the timing models were written from. The chip check times
+# a stand-in top with each corner's model in sta, and the routed design at the
+# same corner with the sign-off constraints.
 VIEW_REFERENCE = $(BUILD)/views/check_views_ss.rpt
+VIEW_CORNERS = ss tt ff
+BLOCK_PINS = $(patsubst %,$(BUILD)/views/check_block_%.rpt,$(VIEW_CORNERS))
+CHIP_PINS = $(patsubst %,$(BUILD)/views/check_chip_%.rpt,$(VIEW_CORNERS))
+CHIP_HARNESS = tests/views/chip_top.v tests/views/chip.sdc scripts/check_views.tcl
+STA ?= sta
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --def $(FINAL).def --views $(VIEWS) --reference $(VIEW_REFERENCE) \
-  --constraints $(patsubst %/,%,$(dir $(SDC)))
+  --constraints $(patsubst %/,%,$(dir $(SDC))) --block-pins $(BUILD)/views/check_block_{corner}.rpt \
+  --chip-pins $(BUILD)/views/check_chip_{corner}.rpt
 
 $(VIEW_REFERENCE): $(VIEWS).ss.lib $(VIEWS).slow.spef $(FINAL).odb scripts/check_views.tcl
 	REPORT=$@ $(LAYOUT_ENV) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/check_views.tcl \
 	  > $(BUILD)/views/check_views_ss.log 2>&1 || (tail -20 $(BUILD)/views/check_views_ss.log; exit 1)
 
-check-views: $(VIEW_FILES) $(VIEW_REFERENCE)
+$(BUILD)/views/check_block_ss.rpt: $(VIEWS).slow.spef
+$(BUILD)/views/check_block_tt.rpt: $(VIEWS).typical.spef
+$(BUILD)/views/check_block_ff.rpt: $(VIEWS).fast.spef
+$(BUILD)/views/check_block_%.rpt: $(FINAL).odb $(SDC) constraints/common.sdc scripts/check_views.tcl
+	ROLE=block CORNER=$* REPORT=$@ $(LAYOUT_ENV) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit \
+	  scripts/check_views.tcl > $(BUILD)/views/check_block_$*.log 2>&1 || (tail -20 $(BUILD)/views/check_block_$*.log; exit 1)
+
+define chip_session
+ROLE=chip CORNER=$(1) MODEL=$(2) REPORT=$(3) $(LAYOUT_ENV) $(STA) -no_init -no_splash -exit scripts/check_views.tcl \
+  < /dev/null > $(3:.rpt=.log) 2>&1 || (tail -20 $(3:.rpt=.log); exit 1)
+endef
+
+$(BUILD)/views/check_chip_%.rpt: $(VIEWS).%.lib $(CHIP_HARNESS)
+	$(call chip_session,$*,$<,$@)
+
+check-views: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	$(CHECK_VIEWS)
 
 # A LEF without container_valid and an ss model whose container_valid arcs
-# start 10 ns later must each be refused for that reason.
+# start 10 ns later must each be refused for that reason. The ss model cannot
+# be finished from constraints with unit derates, since its early arcs would
+# pass the late ones, and the ss model as the timer writes it must fail the
+# chip check on both AXI pins.
 VIEW_FAULTS = $(BUILD)/views/faults
 
-check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE)
-	mkdir -p $(VIEW_FAULTS)
+check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
+	mkdir -p $(VIEW_FAULTS)/sdc
 	sed '/^  PIN container_valid$$/,/^  END container_valid$$/d' $(VIEWS).lef > $(VIEW_FAULTS)/$(DESIGN).lef
 	! cmp -s $(VIEWS).lef $(VIEW_FAULTS)/$(DESIGN).lef
 	! $(CHECK_VIEWS) --lef $(VIEW_FAULTS)/$(DESIGN).lef --only lef > $(VIEW_FAULTS)/lef.log 2>&1
@@ -276,6 +319,17 @@ check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE)
 	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).ss.lib
 	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).ss.lib --only timing > $(VIEW_FAULTS)/liberty.log 2>&1
 	grep 'FAIL timing: container_valid clock to output' $(VIEW_FAULTS)/liberty.log
+	for file in $(BUILD)/views/sdc/*.sdc; do \
+	  sed -E 's/^(set_timing_derate -(early|late)) [0-9.]+ (-(cell|net)_delay)$$/\1 1.0 \3/' $$file > $(VIEW_FAULTS)/sdc/$$(basename $$file); \
+	done
+	! diff -rq $(BUILD)/views/sdc $(VIEW_FAULTS)/sdc > /dev/null
+	! $(PYTHON) scripts/finish_model.py --model $(RAW_MODEL).ss.lib --figures $(RAW_MODEL).ss.forwarded \
+	  --constraints $(VIEW_FAULTS)/sdc --out $(VIEW_FAULTS)/$(DESIGN).no_derate.ss.lib > $(VIEW_FAULTS)/no_derate.log 2>&1
+	grep 'FAIL: the early cell_.* exceeds the late one' $(VIEW_FAULTS)/no_derate.log
+	$(call chip_session,ss,$(RAW_MODEL).ss.lib,$(VIEW_FAULTS)/chip_raw_ss.rpt)
+	! $(CHECK_VIEWS) --only chip --corners ss --chip-pins $(VIEW_FAULTS)/chip_raw_{corner}.rpt > $(VIEW_FAULTS)/raw.log 2>&1
+	grep 'FAIL chip: .*ss axi_wdata\[0\] setup slack' $(VIEW_FAULTS)/raw.log
+	grep 'FAIL chip: .*ss axi_rdata\[0\] setup slack' $(VIEW_FAULTS)/raw.log
 
 .PHONY: check-views check-views-bad
 
@@ -290,8 +344,9 @@ trunk-report: $(FINAL).odb scripts/trunk_report.tcl $(CLOCK_LIB)
 	  $(REPORT_RUN) scripts/trunk_report.tcl > $(BUILD)/final/trunk_fast.log 2>&1 || (tail -5 $(BUILD)/final/trunk_fast.log; exit 1)
 	DEF_FILE=$(FINAL).def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/trunk_slow.rpt \
 	  $(REPORT_RUN) scripts/trunk_report.tcl > $(BUILD)/final/trunk_slow.log 2>&1; \
-	  status=$$?; cat $(BUILD)/final/trunk_slow.rpt $(BUILD)/final/trunk_fast.rpt > $(BUILD)/final/trunk.rpt; \
-	  tail -9 $(BUILD)/final/trunk_slow.log; exit $$status
+	  status=$$?; cat $(BUILD)/final/trunk_slow.rpt $(BUILD)/final/trunk_slow_checks.rpt $(BUILD)/final/trunk_fast.rpt \
+	    $(BUILD)/final/trunk_fast_checks.rpt > $(BUILD)/final/trunk.rpt; \
+	  tail -13 $(BUILD)/final/trunk_slow.log; exit $$status
 
 gated-share: $(FINAL).odb scripts/gated_share.tcl $(CLOCK_LIB)
 	DEF_FILE=$(FINAL).def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/gated_share.rpt \
@@ -303,15 +358,36 @@ clock-stages: $(FINAL).odb scripts/clock_stages.tcl $(CLOCK_LIB)
 	  $(REPORT_RUN) scripts/clock_stages.tcl > $(BUILD)/final/clock_stages.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/final/clock_stages.log; exit $$status
 
-# The case is a DEF with an outline and no cells, which the reports must refuse.
+# The empty case is a DEF with an outline and no cells, which the reports must
+# refuse. The trunk report must also fail on two copies of the final DEF, run
+# with the slow parasitics: one where the passing trunk net with the most met3
+# has its met3 wires on met1, and one where a balance pad below a core_clk gate
+# other than the latest is swapped to clkdlybuf4s50_2. The copies are chosen
+# from the slow trunk report, so trunk-report runs first.
+TRUNK_BAD = $(BUILD)/final/trunk_bad
+TRUNK_BAD_RUN = SPEF_FILE=$(VIEWS).slow.spef CORNER=slow $(REPORT_RUN) scripts/trunk_report.tcl
+
 clock-reports-bad:
-	mkdir -p $(BUILD)/final
+	mkdir -p $(BUILD)/final $(TRUNK_BAD)
 	for script in trunk_report gated_share clock_stages; do \
 	  DEF_FILE=tests/cases/clock_report_empty.def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/$${script}_bad.rpt \
 	    $(REPORT_RUN) scripts/$$script.tcl > $(BUILD)/final/$${script}_bad.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(BUILD)/final/$${script}_bad.log && test $$status -ne 0 \
 	    || { echo "$$script: exit $$status without its FAIL line"; exit 1; }; \
 	done
+	rm -f $(TRUNK_BAD)/*
+	$(PYTHON) scripts/make_bad_trunk_def.py layers --def $(FINAL).def --nets $(BUILD)/final/trunk_slow_nets.rpt \
+	  --out $(TRUNK_BAD)/layers.def --chosen $(TRUNK_BAD)/layers.txt
+	DEF_FILE=$(TRUNK_BAD)/layers.def REPORT=$(TRUNK_BAD)/layers.rpt $(TRUNK_BAD_RUN) > $(TRUNK_BAD)/layers.log 2>&1; \
+	  test $$? -eq 1
+	grep '^nets beyond pin access .* missed' $(TRUNK_BAD)/layers_checks.rpt
+	grep -F "$$(cat $(TRUNK_BAD)/layers.txt) " $(TRUNK_BAD)/layers_nets.rpt | grep ' over$$'
+	$(PYTHON) scripts/make_bad_trunk_def.py balance --def $(FINAL).def --report $(BUILD)/final/trunk_slow.rpt \
+	  --out $(TRUNK_BAD)/balance.def --chosen $(TRUNK_BAD)/balance.txt
+	DEF_FILE=$(TRUNK_BAD)/balance.def REPORT=$(TRUNK_BAD)/balance.rpt $(TRUNK_BAD_RUN) > $(TRUNK_BAD)/balance.log 2>&1; \
+	  test $$? -eq 1
+	grep '^balance overshoot .* missed' $(TRUNK_BAD)/balance_checks.rpt
+	grep '^latest actual arrival' $(TRUNK_BAD)/balance_checks.rpt | grep -F "($$(cat $(TRUNK_BAD)/balance.txt),"
 
 .PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
 

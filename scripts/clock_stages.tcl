@@ -175,12 +175,16 @@ proc stage_roles {stages} {
       continue
     }
     set name [$inst getName]
-    set padded [regexp {_(eco_)?(pad|local)\d+$} $name]
+    set padded [regexp {_(eco_)?(pad|local)\d+(_\d+)?$} $name]
     if {$index < $gate_index} {
       if {[string match *mux2* [[$inst getMaster] getName]]} {
         lappend roles "root mux"
       } elseif {$padded} {
         lappend roles "pad before gate"
+      } elseif {[string match *_tap $name]} {
+        lappend roles tap
+      } elseif {[string match *.u_inv $name] || $name eq "clock_trunk_root_split"} {
+        lappend roles "root inverter"
       } elseif {[string match *_driver $name]} {
         lappend roles "gate driver"
       } elseif {[string match clock_trunk_* $name]} {
@@ -341,7 +345,7 @@ foreach gate $gates {
   set arrivals [lmap sink $sinks {pin_value $sink arrival rise}]
   set ordered [lsort -real -index 1 [lmap sink $sinks arrival $arrivals {list $sink $arrival}]]
   dict set gate_sinks $name $ordered
-  if {$name ne $cfg_gate_name} {
+  if {![regexp {^u_clocks\.u_cfg_gate\.u_cell(_clone\d+)?$} $name]} {
     lappend core_sinks {*}$ordered
   }
 }
@@ -374,7 +378,7 @@ foreach gate $gates {
   set clk [pin_value [pin_name $input] arrival $input_sense]
   dict set natural $name [list $clk $gate_pads [expr {$clk - $gate_pads}] [lindex [dict get $gate_sinks $name] end 1] \
     {*}$latest_natural]
-  if {$name ne $cfg_gate_name && ($natural_latest eq "" || [lindex $latest_natural 1] > [lindex $natural_latest 1])} {
+  if {![regexp {^u_clocks\.u_cfg_gate\.u_cell(_clone\d+)?$} $name] && ($natural_latest eq "" || [lindex $latest_natural 1] > [lindex $natural_latest 1])} {
     set natural_latest $latest_natural
   }
 }

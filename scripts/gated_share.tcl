@@ -56,7 +56,7 @@ set gated 0
 set total 0
 foreach gate $gates {
   set name [$gate getName]
-  if {$name eq "u_clocks.u_cfg_gate.u_cell"} {
+  if {[regexp {^u_clocks\.u_cfg_gate\.u_cell(_clone\d+)?$} $name]} {
     continue
   }
   set flops 0

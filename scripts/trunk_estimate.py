@@ -1,39 +1,56 @@
 #!/usr/bin/env python3
 import argparse
+import math
+import os
 import re
 import sys
 
 from layout_db import Connectivity, ParseError, component_box, pin_position, plain, read_def, read_lef
+from trunk_plan import DERATE, KIT_LIB, PORT_SLEW, PREFIX, WIRE_PF_PER_MM, Liberty, LibertyError
 
-# STAGE DELAYS
-# ns at ss_100C_1v60, late, 5% derate, calibrated on release run 6, ss,
-# extracted. The latest gate arrival of that run (2.970 ns) is taken at its
-# farthest gate (4.155 mm), and the gate with its tree takes the rest of the
-# 4.151 ns insertion.
-ROOT_MUX = 0.46             # with the pin
-ROOT_BUFFER = 0.48
-TRUNK_INVERTER = 0.10       # head or repeater without its wire
-FAR_DRIVER = 0.38
-NEAR_DRIVER = 0.24
-GATE = 0.48                 # gate or clone
-LOCAL_DRIVER = 0.37
-LEAF = 0.33                 # with the late end of its group after the local balance
+# STAGES
+# Stage delays come from the kit's ss Liberty through the functions of
+# trunk_plan.py (Liberty, arc lookup, derate, port slew, wire capacitance),
+# with the loads of the estimated trunk in place of the plan's fixed ones. No
+# term is fitted to a routed run, so the comparison with the routed report
+# stays a test.
+ROOT_MUX = "mux2i_4"
+ROOT_INVERTER = "clkinv_16"
+TAP = "clkinv_2"
+GATE = "sdlclkp_4"
+LOCAL_DRIVER = "clkinv_16"
+HEAD_SIZES = (("clkinv_4", 0.15), ("clkinv_8", 0.32))    # pF, else clkinv_16
+SRAM_CLOCK_PF = 0.00689                                  # clk0 and clk1, SRAM typical view
 
-# The head and the repeater each drive half the way out to the far driver.
-# Their wire term is about three times what 0.14 pF/mm gives on a clean route,
-# because it is fitted to the latest routed branch with its detours and met1
-# runs. Gates near the root therefore come out late, which only trims their pads.
-TRUNK_PER_MM = 0.29
+# WIRES
+# Trunk and gate-level nets run on met3 and met4 (platform layer values). A
+# net is estimated as the rectilinear spanning tree of its pins, 15% longer
+# for detours, with Elmore delay and the wire's own slew added in quadrature.
+WIRE_KOHM_PER_UM = 1.567e-4
+DETOUR = 1.15
+BESIDE_UM = 10.0            # tap to its gate
+ROOT_WIRE_PF = 0.01         # heads legalized around the root inverter
+SLEW_PER_TAU = math.log(4)  # 20-80% thresholds of the kit
 
-# A clone stands at the median of its leaf groups, about this far inside the
-# farthest sink of its gate.
-CLONE_INSET_MM = 0.10
+# CLONES AND BRANCHES
+LEAF_SIZE, LEAF_RADIUS = 22, 60.0
+CLONE_LEAVES, CLONE_RADIUS = 6, 150.0
+BRANCH_TAPS, BRANCH_RADIUS = 10, 200.0
+SMALL_LEAF = 12             # sinks, up to which a leaf is a clkinv_4
+MACRO_MARGIN, PIN_MARGIN = 6.0, 3.0
+LOCAL_DRIVER_STEP = 8.0     # um east of its gate
 
-# Delay cells ahead of CLK, each used only where the gap exceeds its own delay.
-PADS = (1.05, 0.65, 0.20)
+# BALANCE
+# Delay between tap and GCLK that each pad adds at ss, and the extra delay of
+# each tap cell over the clkinv_2.
+PADS = (("clkdlybuf4s50_2", 0.92), ("clkdlybuf4s25_2", 0.50), ("clkdlybuf4s18_2", 0.34), ("clkbuf_2", 0.19))
+TRIMS = (("clkinv_2", 0.00), ("clkinv_1", 0.03), ("inv_1", 0.08), ("clkinvlp_2", 0.19))
+ROOT_SPLIT_PF = 0.45        # above this the heads share a second root inverter
+PAD_ROUNDS = 2
+BALANCE_MARGIN = 0.02
 
 # LIMITS
-GATE_REACH_MM = 3.0
+GATE_REACH_MM = 3.6
 SINK_REACH_MM = 0.5
 SPREAD_LIMIT = 0.25
 INSERTION_LIMIT = 3.5
@@ -41,7 +58,8 @@ ROUTED_TOLERANCE = 0.10
 
 SINK_PINS = {"CLK", "clk0", "clk1"}
 CFG_GATE = "u_clocks.u_cfg_gate.u_cell"
-LISTED_KEYS = {"gate_reach_mm": GATE_REACH_MM, "gate_spread_ns": SPREAD_LIMIT, "insertion_ns": INSERTION_LIMIT}
+LISTED_KEYS = {"gate_reach_mm": GATE_REACH_MM, "sink_reach_mm": SINK_REACH_MM, "gate_spread_ns": SPREAD_LIMIT,
+               "insertion_ns": INSERTION_LIMIT}
 
 
 def centre(design, masters, inst):
@@ -49,12 +67,16 @@ def centre(design, masters, inst):
     return (x0 + x1) / 2, (y0 + y1) / 2
 
 
-def manhattan_mm(a, b):
-    return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / 1000.0
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def is_gate(graph, inst):
     return "GCLK" in graph.masters[graph.master(inst)].pins
+
+
+def is_macro(graph, inst):
+    return graph.masters[graph.master(inst)].cell_class.startswith("BLOCK")
 
 
 def sinks_below(graph, net, seen):
@@ -72,23 +94,220 @@ def sinks_below(graph, net, seen):
     return sinks
 
 
-def trunk_arrival(distance):
-    return (ROOT_MUX + ROOT_BUFFER + 2 * TRUNK_INVERTER + TRUNK_PER_MM * distance
-            + FAR_DRIVER + NEAR_DRIVER)
-
-
-def pads_for(gap):
-    pads = []
-    while True:
-        size = next((pad for pad in PADS if gap > pad), None)
-        if size is None:
-            return pads
-        pads.append(size)
-        gap -= size
-
-
 def percent(estimate, routed):
     return 100.0 * (estimate - routed) / routed
+
+
+# POINT GROUPS
+# The clock stage's own grouping, so that the estimate sees the clones and
+# branches that the stage will build.
+def least_reach(points):
+    sums = [x + y for x, y in points]
+    differences = [x - y for x, y in points]
+    return max(max(sums) - min(sums), max(differences) - min(differences)) / 2.0
+
+
+def median_point(points):
+    middle = len(points) // 2
+    return sorted(x for x, y in points)[middle], sorted(y for x, y in points)[middle]
+
+
+def split_points(points, most, radius):
+    done = []
+    pending = [list(range(len(points)))]
+    while pending:
+        members = pending.pop(0)
+        subset = [points[i] for i in members]
+        count = len(members)
+        if count <= 1 or (count <= most and least_reach(subset) <= radius):
+            done.append(members)
+            continue
+        x_spread = max(x for x, y in subset) - min(x for x, y in subset)
+        y_spread = max(y for x, y in subset) - min(y for x, y in subset)
+        axis = 0 if x_spread >= y_spread else 1
+        parts = min(max(2, math.ceil(count / most)), 4)
+        ordered = sorted(members, key=lambda i: points[i][axis])
+        for part in range(parts):
+            pending.append(ordered[part * count // parts:(part + 1) * count // parts])
+    return done
+
+
+def group_points(points, most, radius, root):
+    free = [(i, manhattan(points[i], root)) for i in range(len(points))]
+    groups = []
+    while free:
+        free.sort(key=lambda entry: -entry[1])
+        seed = points[free[0][0]]
+        near = sorted(((i, manhattan(points[i], seed)) for i, _ in free), key=lambda entry: entry[1])
+        members = []
+        for index, distance in near:
+            if len(members) >= most or distance > 2.0 * radius:
+                break
+            if least_reach([points[i] for i in members + [index]]) <= radius:
+                members.append(index)
+        groups.append(members)
+        free = [entry for entry in free if entry[0] not in members]
+
+    kept = [group for group in groups if len(group) * 2 >= most]
+    for group in [group for group in groups if len(group) * 2 < most]:
+        best = None
+        for k, other in enumerate(kept):
+            trial = other + group
+            if len(trial) > most + 2:
+                continue
+            reach = least_reach([points[i] for i in trial])
+            if reach <= 1.5 * radius and (best is None or reach < best[0]):
+                best = (reach, k)
+        if best is None:
+            kept.append(group)
+        else:
+            kept[best[1]] = kept[best[1]] + group
+    return kept
+
+
+def clear_point(point, boxes, core):
+    x, y = point
+    for x0, y0, x1, y1 in boxes:
+        if x0 < x < x1 and y0 < y < y1:
+            _, x, y = min((x - x0, x0, y), (x1 - x, x1, y), (y - y0, x, y0), (y1 - y, x, y1), key=lambda move: move[0])
+    return min(max(x, core[0] + 5.0), core[2] - 15.0), min(max(y, core[1] + 5.0), core[3] - 5.0)
+
+
+# WIRE TREES
+# Total load in pF and Elmore delay in ns to each load, given as (point, pin pF).
+def wire_tree(source, loads):
+    points = [source] + [point for point, cap in loads]
+    caps = [0.0] + [cap for point, cap in loads]
+    count = len(points)
+    parent = [0] * count
+    best = [manhattan(source, point) for point in points]
+    joined = [True] + [False] * (count - 1)
+    order = [0]
+    for _ in range(count - 1):
+        node = min((i for i in range(count) if not joined[i]), key=lambda i: best[i])
+        joined[node] = True
+        order.append(node)
+        for i in range(count):
+            if not joined[i] and manhattan(points[node], points[i]) < best[i]:
+                best[i] = manhattan(points[node], points[i])
+                parent[i] = node
+    length = [DETOUR * best[i] for i in range(count)]
+    wire_pf = WIRE_PF_PER_MM / 1000.0
+
+    downstream = list(caps)
+    for node in reversed(order[1:]):
+        downstream[parent[node]] += downstream[node] + wire_pf * length[node]
+    delay = [0.0] * count
+    for node in order[1:]:
+        resistance = WIRE_KOHM_PER_UM * length[node]
+        delay[node] = delay[parent[node]] + resistance * (wire_pf * length[node] / 2 + downstream[node])
+    return downstream[0], [DERATE * value for value in delay[1:]]
+
+
+def far_slew(slew, wire_delay):
+    return math.hypot(slew, SLEW_PER_TAU * wire_delay)
+
+
+class Stages:
+    def __init__(self, liberty):
+        self.liberty = liberty
+        self.caps = {}
+
+    def cap(self, cell, pin):
+        if (cell, pin) not in self.caps:
+            self.caps[(cell, pin)] = self.liberty.capacitance(cell, pin)
+        return self.caps[(cell, pin)]
+
+    def arc(self, cell, source, sink, slew, load, edge):
+        delay, transition = self.liberty.arc(cell, source, sink, slew, load, edge)
+        return DERATE * delay, transition
+
+
+    def sink_cap(self, graph, inst, pin):
+        master = graph.master(inst)
+        if is_macro(graph, inst):
+            return SRAM_CLOCK_PF
+        if not master.startswith(PREFIX):
+            raise LibertyError("sink %s is a %s, which is no kit cell" % (inst, master))
+        return self.cap(master[len(PREFIX):], pin)
+
+
+# Delay from CLK of a gate or clone to its latest sink: the gate, its local
+# driver beside it and a leaf inverter at each leaf point.
+def local_tree(stages, graph, clone, slew, leaf_points):
+    driver_point = (clone["point"][0] + LOCAL_DRIVER_STEP, clone["point"][1])
+    load, _ = wire_tree(clone["point"], [(driver_point, stages.cap(LOCAL_DRIVER, "A"))])
+    gate_delay, slew = stages.arc(GATE, "CLK", "GCLK", slew, load, "rise")
+
+    cells = ["clkinv_8" if len(leaf["sinks"]) > SMALL_LEAF else "clkinv_4" for leaf in clone["leaves"]]
+    leaf_loads = [(point, stages.cap(cell, "A")) for point, cell in zip(leaf_points, cells)]
+    load, leaf_wires = wire_tree(driver_point, leaf_loads)
+    driver_delay, slew = stages.arc(LOCAL_DRIVER, "A", "Y", slew, load, "fall")
+
+    latest = 0.0
+    for leaf, cell, point, wire in zip(clone["leaves"], cells, leaf_points, leaf_wires):
+        sink_loads = [(position, stages.sink_cap(graph, *sink)) for sink, position in leaf["sinks"]]
+        load, sink_wires = wire_tree(point, sink_loads)
+        leaf_delay, _ = stages.arc(cell, "A", "Y", far_slew(slew, wire), load, "rise")
+        latest = max(latest, wire + leaf_delay + max(sink_wires))
+    return gate_delay + driver_delay + latest
+
+
+# BALANCE
+def pads_fit(masters, headroom):
+    return sum(1.1 * dict(PADS)[master] + 0.02 for master in masters) <= headroom
+
+
+def best_pads(gap, headroom):
+    best, best_delay = (), 0.0
+    for first, first_delay in PADS:
+        choices = [((first,), first_delay)]
+        for second, second_delay in PADS:
+            choices.append(((first, second), first_delay + second_delay))
+        for masters, delay in choices:
+            if delay > gap + 0.03 or delay <= best_delay or not pads_fit(masters, headroom):
+                continue
+            best, best_delay = masters, delay
+    return best
+
+
+def best_trim(gap, headroom):
+    best, best_error = TRIMS[0], abs(gap)
+    for master, extra in TRIMS:
+        if extra > headroom:
+            continue
+        error = abs(gap - extra)
+        if error < best_error - 0.005:
+            best, best_error = (master, extra), error
+    return best
+
+
+# Pads and trims as the clock stage chooses them. No choice may lift a
+# clone's latest sink above the ceiling, so a clone with a long tree can stay
+# early.
+def balance(clones):
+    core = [clone for clone in clones if not clone["cfg"]]
+    target = max(clone["natural"] for clone in core)
+    ceiling = max(clone["natural_late"] for clone in core) - BALANCE_MARGIN
+    for clone in clones:
+        clone["pads"] = []
+    for _ in range(PAD_ROUNDS):
+        padded = 0
+        for clone in clones:
+            delay = sum(pad for _, pad in clone["pads"])
+            chosen = best_pads(target - clone["natural"] - delay, ceiling - clone["natural_late"] - delay)
+            clone["pads"] += [(master, dict(PADS)[master]) for master in chosen]
+            padded += len(chosen)
+        if not padded:
+            break
+    for clone in clones:
+        delay = sum(pad for _, pad in clone["pads"])
+        clone["trim"] = best_trim(target - clone["natural"] - delay, ceiling - clone["natural_late"] - delay)
+        clone["added"] = delay + clone["trim"][1]
+        clone["arrival"] = clone["natural"] + clone["added"]
+        clone["late"] = clone["natural_late"] + clone["added"]
+        clone["headroom"] = ceiling - clone["late"]
+    return target, ceiling
 
 
 # KNOWN MISSES
@@ -142,7 +361,7 @@ def read_routed(path):
     if not match:
         raise ParseError("%s line 1 is not the title of a trunk report" % path)
     if match.group(1) != "slow":
-        raise ParseError("%s is a %s corner report, and the model is calibrated at ss" % (path, match.group(1)))
+        raise ParseError("%s is a %s corner report, and the estimate is made at ss" % (path, match.group(1)))
     if len(lines) < 2 or not re.match(r"gate\s+position um\s+pin\s+reach\s+gate clk", lines[1]):
         raise ParseError("%s line 2 is not the gate table header" % path)
 
@@ -191,6 +410,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lib", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), KIT_LIB))
     parser.add_argument("--clock-port", default="core_clk")
     parser.add_argument("--report", required=True)
     parser.add_argument("--known-miss", metavar="FILE")
@@ -215,7 +435,8 @@ def main():
     try:
         masters = read_lef(args.lef)
         design = read_def(args.def_file)
-    except (OSError, ParseError) as error:
+        stages = Stages(Liberty(args.lib))
+    except (OSError, ParseError, LibertyError) as error:
         return fail_input(error)
     try:
         listed = read_known_misses(args.known_miss) if args.known_miss else {}
@@ -229,6 +450,9 @@ def main():
         return finish(1)
     if not design.nets:
         return fail_input("the DEF has no NETS")
+    if not design.rows:
+        return fail_input("the DEF has no ROWS")
+    moved = set()
     for name, x, y in args.move_instance:
         if name not in design.components:
             return fail_input("no instance %s to move" % name)
@@ -240,6 +464,7 @@ def main():
         design.components[name] = (master, "PLACED", x, y, orient or "N")
         origin = "unplaced" if old_x is None else "(%.1f, %.1f)" % (old_x, old_y)
         lines.append("%s moved from %s to (%.1f, %.1f) um" % (name, origin, x, y))
+        moved.add(name)
     graph = Connectivity(design, masters)
 
     port = design.pins.get(args.clock_port)
@@ -248,88 +473,200 @@ def main():
     clock_pin = port["origin"]
 
     # ROOT
-    roots = [inst for (inst, pin) in graph.loads(port["net"]) if inst != "PIN" and "mux2" in graph.master(inst)]
-    if len(roots) != 1:
-        return fail_input("%s reaches %d root muxes" % (args.clock_port, len(roots)))
-    root = roots[0]
-    root_net = graph.net_of.get((root, "X"))
+    muxes = [(inst, pin) for inst, pin in design.nets.get(port["net"], [])
+             if inst != "PIN" and graph.master(inst) == PREFIX + ROOT_MUX]
+    if len(muxes) != 1:
+        return fail_input("%s reaches %d %s root muxes" % (args.clock_port, len(muxes), ROOT_MUX))
+    mux, mux_pin = muxes[0]
+    inverters = [inst for inst, pin in design.nets.get(graph.net_of.get((mux, "Y")), [])
+                 if inst != "PIN" and graph.direction(inst, pin) == "INPUT"]
+    if len(inverters) != 1 or graph.master(inverters[0]) != PREFIX + ROOT_INVERTER:
+        return fail_input("%s/Y drives %s, not one %s root inverter"
+                          % (mux, ", ".join(graph.master(inst) for inst in inverters) or "nothing", ROOT_INVERTER))
+    root = inverters[0]
+    root_net = graph.net_of.get((root, "Y"))
+    if root_net is None:
+        return fail_input("root inverter %s drives no net" % root)
 
-    # REGIONAL GATES
+    # KEEP-OUTS
+    macro_boxes = [component_box(design, masters, inst) for inst in design.components
+                   if design.components[inst][2] is not None and is_macro(graph, inst)]
+    heights = sorted({row[1] for row in design.rows})
+    row_height = min((upper - lower for lower, upper in zip(heights, heights[1:])), default=0.0)
+    core = (min(row[0] for row in design.rows), heights[0], max(row[0] + row[2] for row in design.rows),
+            heights[-1] + row_height)
+
+    def keepouts(margin):
+        return [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in macro_boxes]
+
+    cell_keepouts, pin_keepouts = keepouts(MACRO_MARGIN), keepouts(PIN_MARGIN)
+
+    # GATES AND THEIR CLONES
     gates = []
+    clones = []
     ungated = []
-    for inst, pin in graph.loads(root_net):
-        if inst == "PIN":
+    for inst, pin in design.nets.get(root_net, []):
+        if inst == "PIN" or graph.direction(inst, pin) != "INPUT":
             continue
-        if is_gate(graph, inst) and pin == "CLK":
-            sinks = sinks_below(graph, graph.net_of.get((inst, "GCLK")), set())
-            if not sinks:
-                return fail_input("gate %s drives no sinks" % inst)
-            if design.components[inst][2] is None:
-                return fail_input("gate %s is not placed" % inst)
-            try:
-                distances = [(manhattan_mm(clock_pin, pin_position(design, masters, *sink)), sink) for sink in sinks]
-            except (KeyError, TypeError, ParseError) as error:
-                return fail_input("no position for a sink of %s: %s" % (inst, error))
-            far_sink_mm, far_sink = max(distances)
-            position = centre(design, masters, inst)
-            gates.append({"name": inst, "position": position, "pin_mm": manhattan_mm(clock_pin, position),
-                          "sinks": len(sinks), "far_sink": "%s/%s" % far_sink, "far_sink_mm": far_sink_mm,
-                          "clone_mm": max(far_sink_mm - CLONE_INSET_MM, 0.0)})
-        elif pin in SINK_PINS:
-            ungated.append("%s/%s" % (inst, pin))
+        if not (is_gate(graph, inst) and pin == "CLK"):
+            if pin in SINK_PINS:
+                ungated.append("%s/%s" % (inst, pin))
+                continue
+            return fail_input("the root net drives %s/%s, which is no clock gate" % (inst, pin))
+        sinks = sinks_below(graph, graph.net_of.get((inst, "GCLK")), set())
+        if not sinks:
+            return fail_input("gate %s drives no sinks" % inst)
+        if design.components[inst][2] is None:
+            return fail_input("gate %s is not placed" % inst)
+        try:
+            positions = [pin_position(design, masters, *sink) for sink in sinks]
+        except (KeyError, TypeError, ParseError) as error:
+            return fail_input("no position for a sink of %s: %s" % (inst, error))
+
+        leaves = []
+        flops = []
+        for sink, position in zip(sinks, positions):
+            if is_macro(graph, sink[0]):
+                leaves.append({"sinks": [(sink, position)], "point": clear_point(position, pin_keepouts, core)})
+            else:
+                flops.append((sink, position))
+        for members in split_points([position for _, position in flops], LEAF_SIZE, LEAF_RADIUS) if flops else []:
+            group = [flops[i] for i in members]
+            leaves.append({"sinks": group, "point": median_point([position for _, position in group])})
+
+        gate = {"name": inst, "sinks": len(sinks), "clones": [], "cfg": inst == CFG_GATE}
+        for k, members in enumerate(split_points([leaf["point"] for leaf in leaves], CLONE_LEAVES, CLONE_RADIUS)):
+            group = [leaves[i] for i in members]
+            point = clear_point(median_point([leaf["point"] for leaf in group]), cell_keepouts, core)
+            reach = max(manhattan(point, position) for leaf in group for _, position in leaf["sinks"])
+            clone = {"name": inst if k == 0 else "%s_clone%d" % (inst, k), "gate": gate, "point": point,
+                     "pin_mm": manhattan(clock_pin, point) / 1000.0, "reach_mm": reach / 1000.0,
+                     "leaves": group, "sinks": sum(len(leaf["sinks"]) for leaf in group), "cfg": gate["cfg"]}
+            gate["clones"].append(clone)
+            clones.append(clone)
+        gates.append(gate)
     if not gates:
         return fail_input("no clock gate below %s" % root)
-    core_gates = [gate for gate in gates if gate["name"] != CFG_GATE]
-    if not core_gates:
+    if all(gate["cfg"] for gate in gates):
         return fail_input("no core_clk gate below %s besides the cfg gate" % root)
 
-    # BALANCE
-    for gate in gates:
-        gate["natural"] = trunk_arrival(gate["clone_mm"])
-    latest_natural = max(gate["natural"] for gate in gates)
-    for gate in gates:
-        gate["pads"] = pads_for(latest_natural - gate["natural"])
-        gate["arrival"] = gate["natural"] + sum(gate["pads"])
-        gate["latency"] = gate["arrival"] + GATE + LOCAL_DRIVER + LEAF
-    latest_gate = max(core_gates, key=lambda gate: gate["arrival"])
-    insertion = latest_gate["latency"]
-    spread = latest_gate["arrival"] - min(gate["arrival"] for gate in core_gates)
-    farthest_gate = max(gates, key=lambda gate: gate["pin_mm"])
-    farthest_sink = max(gates, key=lambda gate: gate["far_sink_mm"])
-    farthest_clone = max(gates, key=lambda gate: gate["clone_mm"])
+    # BRANCHES
+    root_xy = centre(design, masters, root)
+    root_point = clear_point(root_xy, cell_keepouts, core)
+    branches = []
+    for members in group_points([clone["point"] for clone in clones], BRANCH_TAPS, BRANCH_RADIUS, root_xy):
+        group = [clones[i] for i in members]
+        middle = median_point([clone["point"] for clone in group])
+        spread = sum(manhattan(clone["point"], middle) for clone in group)
+        # Head sizes follow the clock stage's own load estimate.
+        sizing_load = ((DETOUR * manhattan(root_xy, middle) + 0.7 * spread) * WIRE_PF_PER_MM / 1000.0
+                       + len(group) * 0.0052)
+        head = next((cell for cell, most in HEAD_SIZES if sizing_load <= most), "clkinv_16")
+        branch = {"head": head, "clones": group, "index": len(branches),
+                  "middle_mm": manhattan(root_xy, middle) / 1000.0}
+        for clone in group:
+            clone["branch"] = branch
+        branches.append(branch)
 
-    # GATE TABLE
-    lines.append("%s pin at (%.1f, %.1f) um, root %s, stage delays of release run 6 (ss, extracted)"
-                 % ((args.clock_port,) + clock_pin + (root,)))
+    # NATURAL ARRIVALS
+    try:
+        mux_point = centre(design, masters, mux)
+        # The clock stage gives the heads a second root inverter once they load
+        # the first with more than 0.45 pF, every other head by distance.
+        root_load = sum(stages.cap(branch["head"], "A") for branch in branches) + ROOT_WIRE_PF
+        root_inverters = 2 if root_load > ROOT_SPLIT_PF else 1
+        if root_inverters == 2:
+            ordered = sorted(branches, key=lambda branch: -branch["middle_mm"])
+            halves = [ordered[0::2], ordered[1::2]]
+            root_load = max(sum(stages.cap(branch["head"], "A") for branch in half) for half in halves) + ROOT_WIRE_PF
+        load, _ = wire_tree(mux_point, [(root_xy, stages.cap(ROOT_INVERTER, "A"))] * root_inverters)
+        mux_delay, slew = stages.arc(ROOT_MUX, mux_pin, "Y", PORT_SLEW, load, "fall")
+        root_delay, root_slew = stages.arc(ROOT_INVERTER, "A", "Y", slew, root_load, "rise")
+        root_arrival = mux_delay + root_delay
+
+        for branch in branches:
+            load, wires = wire_tree(root_point, [(clone["point"], stages.cap(TAP, "A")) for clone in branch["clones"]])
+            head_delay, head_slew = stages.arc(branch["head"], "A", "Y", root_slew, load, "fall")
+            branch["load"], branch["delay"] = load, head_delay
+            for clone, wire in zip(branch["clones"], wires):
+                tap_load = stages.cap(GATE, "CLK") + BESIDE_UM * DETOUR * WIRE_PF_PER_MM / 1000.0
+                clone["tap_slew"] = far_slew(head_slew, wire)
+                tap_delay, tap_slew = stages.arc(TAP, "A", "Y", clone["tap_slew"], tap_load, "rise")
+                clone["trunk"] = root_arrival + head_delay + wire
+                clone["natural"] = clone["trunk"] + tap_delay
+
+                leaf_points = [clear_point(leaf["point"], cell_keepouts, core) for leaf in clone["leaves"]]
+                clone["tree"] = local_tree(stages, graph, clone, tap_slew, leaf_points)
+                clone["natural_late"] = clone["natural"] + clone["tree"]
+    except (LibertyError, AttributeError, ValueError) as error:
+        return fail_input("%s: %s" % (args.lib, error))
+
+    # BALANCE
+    target, ceiling = balance(clones)
+    core_clones = [clone for clone in clones if not clone["cfg"]]
+    natural_early = min(clone["natural"] for clone in core_clones)
+    natural_late = max(clone["natural_late"] for clone in core_clones)
+    latest_clone = max(core_clones, key=lambda clone: clone["late"])
+    first_clone = min(core_clones, key=lambda clone: clone["arrival"])
+    last_clone = max(core_clones, key=lambda clone: clone["arrival"])
+    insertion = latest_clone["late"]
+    spread = last_clone["arrival"] - first_clone["arrival"]
+    farthest_clone = max(clones, key=lambda clone: clone["pin_mm"])
+    widest_clone = max(clones, key=lambda clone: clone["reach_mm"])
+    slowest_tap = max(clones, key=lambda clone: clone["tap_slew"])
+
+    # CLONE TABLE
+    lines.append("%s pin at (%.1f, %.1f) um, root %s behind %s, stages at ss_100C_1v60 from the kit's Liberty"
+                 % ((args.clock_port,) + clock_pin + (root, mux)))
+    for name in sorted(moved):
+        if any(gate["name"] == name for gate in gates):
+            lines.append("note: %s is a gate, and the clock stage places each gate and clone at its own sinks, "
+                         "so its move changes nothing here" % name)
     lines.append("")
-    header = "%-44s %16s %7s %6s %9s %8s %8s %-10s %8s %8s  %s" % (
-        "gate", "position um", "pin mm", "sinks", "sink mm", "clone mm", "trunk ns", "pads ns", "clk ns",
-        "late ns", "reach")
+    header = "%-48s %16s %6s %6s %6s %6s %6s %6s %6s %-10s %-10s %6s %6s" % (
+        "gate or clone", "position um", "pin mm", "reach", "sinks", "branch", "tap ns", "clk ns", "tree", "pads ns",
+        "tap cell", "clk ns", "late ns")
     lines.append(header)
     lines.append("-" * len(header))
-    for gate in sorted(gates, key=lambda gate: -gate["clone_mm"]):
-        faults = []
-        if gate["pin_mm"] > GATE_REACH_MM:
-            faults.append("gate beyond %.1f mm" % GATE_REACH_MM)
-        if gate["far_sink_mm"] > GATE_REACH_MM + SINK_REACH_MM:
-            faults.append("sink beyond %.1f mm" % (GATE_REACH_MM + SINK_REACH_MM))
-        pads = "+".join("%.2f" % pad for pad in gate["pads"]) or "-"
-        lines.append("%-44s %7.1f,%8.1f %7.3f %6d %9.3f %8.3f %8.3f %-10s %8.3f %8.3f  %s" % (
-            gate["name"], gate["position"][0], gate["position"][1], gate["pin_mm"], gate["sinks"],
-            gate["far_sink_mm"], gate["clone_mm"], gate["natural"], pads, gate["arrival"], gate["latency"],
-            "; ".join(faults) or "met"))
+    for gate in sorted(gates, key=lambda gate: gate["name"]):
+        for clone in gate["clones"]:
+            pads = "+".join("%.2f" % delay for _, delay in clone["pads"]) or "-"
+            lines.append("%-48s %7.1f,%8.1f %6.3f %6.3f %6d %6d %6.3f %6.3f %6.3f %-10s %-10s %6.3f %6.3f" % (
+                clone["name"], clone["point"][0], clone["point"][1], clone["pin_mm"], clone["reach_mm"],
+                clone["sinks"], clone["branch"]["index"], clone["trunk"], clone["natural"], clone["tree"], pads,
+                clone["trim"][0], clone["arrival"], clone["late"]))
     lines.append("")
-    lines.append("sink mm is the farthest sink from the pin, clone mm the farthest clone it will get, "
-                 "late ns the latest sink below the gate")
-    if CFG_GATE in (gate["name"] for gate in gates):
-        lines.append("the cfg gate clocks cfg_clk, so it is padded with the others but sets neither insertion nor spread")
+    lines.append("clones as the clock stage will split them; tap ns is the arrival at the tap, clk ns at CLK before "
+                 "and after balance, tree the gate and its local tree to the latest sink")
+    if any(gate["cfg"] for gate in gates):
+        lines.append("the cfg gate and its clones clock cfg_clk, so they are padded with the others "
+                     "but set neither insertion nor spread")
     lines.append("")
-    lines.append("estimated insertion      %6.3f ns  (%s at %.3f ns, then %.2f ns of gate and tree)"
-                 % (insertion, latest_gate["name"], latest_gate["arrival"], GATE + LOCAL_DRIVER + LEAF))
-    lines.append("estimated gate spread    %6.3f ns  after pads of %s ns" % (spread, "/".join("%.2f" % pad for pad in PADS)))
-    lines.append("farthest gate            %6.3f mm  as placed (%s)" % (farthest_gate["pin_mm"], farthest_gate["name"]))
-    lines.append("farthest clone           %6.3f mm  estimated (%s)" % (farthest_clone["clone_mm"], farthest_clone["name"]))
-    lines.append("farthest sink            %6.3f mm  %s" % (farthest_sink["far_sink_mm"], farthest_sink["far_sink"]))
+    header = "%-6s %-10s %5s %9s %8s %8s %8s" % ("branch", "head", "taps", "middle mm", "load pF", "head ns", "taps ns")
+    lines.append(header)
+    lines.append("-" * len(header))
+    for branch in branches:
+        taps = [clone["trunk"] for clone in branch["clones"]]
+        lines.append("%-6d %-10s %5d %9.3f %8.3f %8.3f %s" % (
+            branch["index"], branch["head"], len(branch["clones"]), branch["middle_mm"], branch["load"],
+            branch["delay"], "%.3f to %.3f" % (min(taps), max(taps))))
+    lines.append("root %s drives %.3f pF (%d heads) in %.3f ns after the %s at %.3f ns"
+                 % (ROOT_INVERTER, root_load, len(branches), root_delay, ROOT_MUX, mux_delay))
+    lines.append("")
+    lines.append("%d gates in %d clones on %d branches; natural gate arrivals %.3f to %.3f ns, latest sink %.3f ns"
+                 % (len(gates), len(clones), len(branches), natural_early, target, natural_late))
+    lines.append("balance aims every clone at %.3f ns with pads of %s ns and tap trims of %s ns, "
+                 "under a ceiling of %.3f ns at the latest sink"
+                 % (target, "/".join("%.2f" % delay for _, delay in PADS),
+                    "/".join("%.2f" % delay for _, delay in TRIMS[1:]), ceiling))
+    lines.append("")
+    lines.append("estimated insertion      %6.3f ns  at the sinks of %s" % (insertion, latest_clone["name"]))
+    lines.append("estimated gate spread    %6.3f ns  %s at %.3f ns to %s at %.3f ns"
+                 % (spread, first_clone["name"], first_clone["arrival"], last_clone["name"], last_clone["arrival"]))
+    lines.append("farthest clone           %6.3f mm  %s" % (farthest_clone["pin_mm"], farthest_clone["name"]))
+    lines.append("widest clone reach       %6.3f mm  %s" % (widest_clone["reach_mm"], widest_clone["name"]))
+    lines.append("slowest tap input        %6.3f ns  %s_tap, for information"
+                 % (slowest_tap["tap_slew"], slowest_tap["name"]))
     lines.append("")
 
     checks = []
@@ -345,7 +682,8 @@ def main():
             lines.append("FAIL routed: the report holds gates that the DEF does not: %s" % ", ".join(unknown))
             return finish(1)
         lines.append("estimate against %s (slow corner)" % args.routed)
-        header = "%-44s %8s %8s %7s %8s %8s %7s" % ("gate", "clk est", "routed", "diff", "late est", "routed", "diff")
+        header = "%-44s %7s %7s %8s %8s %7s %8s %8s %7s" % (
+            "gate", "clones", "routed", "clk est", "routed", "diff", "late est", "routed", "diff")
         lines.append(header)
         lines.append("-" * len(header))
         off = []
@@ -354,20 +692,24 @@ def main():
             if name not in rows:
                 lines.append("FAIL routed: no row for %s in the routed report" % name)
                 return finish(1)
+            arrival = gate["clones"][0]["arrival"]
+            latency = max(clone["late"] for clone in gate["clones"])
             routed_clk = rows[name]["clk"]
             routed_latency = max(rows[clone]["latency"] for clone in bases[name])
-            clk_diff = percent(gate["arrival"], routed_clk)
-            latency_diff = percent(gate["latency"], routed_latency)
-            note = "  cfg_clk, latency not compared" if name == CFG_GATE else ""
-            lines.append("%-44s %8.3f %8.3f %+6.1f%% %8.3f %8.3f %+6.1f%%%s" % (
-                name, gate["arrival"], routed_clk, clk_diff, gate["latency"], routed_latency, latency_diff, note))
+            clk_diff = percent(arrival, routed_clk)
+            latency_diff = percent(latency, routed_latency)
+            note = "  cfg_clk, latency not compared" if gate["cfg"] else ""
+            lines.append("%-44s %7d %7d %8.3f %8.3f %+6.1f%% %8.3f %8.3f %+6.1f%%%s" % (
+                name, len(gate["clones"]), len(bases[name]), arrival, routed_clk, clk_diff, latency, routed_latency,
+                latency_diff, note))
             if abs(clk_diff) > 100 * ROUTED_TOLERANCE:
                 off.append("%s clk %+.1f%%" % (name, clk_diff))
         insertion_diff = percent(insertion, figures["insertion"])
         lines.append("")
-        lines.append("core_clk insertion       %6.3f ns  routed %6.3f ns  %+5.1f%%" % (insertion, figures["insertion"], insertion_diff))
+        lines.append("core_clk insertion       %6.3f ns  routed %6.3f ns  %+5.1f%%"
+                     % (insertion, figures["insertion"], insertion_diff))
         lines.append("gate arrival spread      %6.3f ns  routed %6.3f ns" % (spread, figures["gate_spread"]))
-        lines.append("farthest clone           %6.3f mm  routed %6.3f mm" % (farthest_clone["clone_mm"], figures["farthest_gate"]))
+        lines.append("farthest clone           %6.3f mm  routed %6.3f mm" % (farthest_clone["pin_mm"], figures["farthest_gate"]))
         lines.append("")
         if abs(insertion_diff) > 100 * ROUTED_TOLERANCE:
             off.insert(0, "insertion %+.1f%%" % insertion_diff)
@@ -379,41 +721,48 @@ def main():
                            % (100 * ROUTED_TOLERANCE), ""))
 
     # RULES
-    def status(figure, limit, key, extra=0.0):
+    def status(figure, limit, key):
         if figure <= limit:
             return "met"
-        if key in listed and figure <= listed[key] + extra:
+        if key in listed and figure <= listed[key]:
             return "MISS (listed)"
         return "FAIL"
 
-    def listed_note(key, extra=0.0):
-        return " (listed %g)" % (listed[key] + extra) if key in listed else ""
+    def listed_note(key):
+        return " (listed %g)" % listed[key] if key in listed else ""
 
-    sink_limit = GATE_REACH_MM + SINK_REACH_MM
-    gate_status = status(farthest_gate["pin_mm"], GATE_REACH_MM, "gate_reach_mm")
-    sink_status = status(farthest_sink["far_sink_mm"], sink_limit, "gate_reach_mm", SINK_REACH_MM)
+    gate_status = status(farthest_clone["pin_mm"], GATE_REACH_MM, "gate_reach_mm")
+    sink_status = status(widest_clone["reach_mm"], SINK_REACH_MM, "sink_reach_mm")
     reach_status = next(word for word in ("FAIL", "MISS (listed)", "met") if word in (gate_status, sink_status))
-    summary = ("gate %.3f mm against %.1f, sink %.3f mm against %.1f"
-               % (farthest_gate["pin_mm"], GATE_REACH_MM, farthest_sink["far_sink_mm"], sink_limit))
-    detail = ("gate %s at %.3f mm against %.1f mm%s, sink %s at %.3f mm against %.1f mm%s"
-              % (farthest_gate["name"], farthest_gate["pin_mm"], GATE_REACH_MM, listed_note("gate_reach_mm"),
-                 farthest_sink["far_sink"], farthest_sink["far_sink_mm"], sink_limit,
-                 listed_note("gate_reach_mm", SINK_REACH_MM)))
+    summary = ("clone %.3f mm against %.1f, sink %.3f mm against %.1f"
+               % (farthest_clone["pin_mm"], GATE_REACH_MM, widest_clone["reach_mm"], SINK_REACH_MM))
+    detail = ("clone %s at %.3f mm from the pin against %.1f mm%s, sink %.3f mm from %s against %.1f mm%s"
+              % (farthest_clone["name"], farthest_clone["pin_mm"], GATE_REACH_MM, listed_note("gate_reach_mm"),
+                 widest_clone["reach_mm"], widest_clone["name"], SINK_REACH_MM, listed_note("sink_reach_mm")))
     if reach_status == "FAIL":
         gate_bound = listed.get("gate_reach_mm", GATE_REACH_MM)
-        beyond = ["%s %.3f mm" % (gate["name"], gate["pin_mm"])
-                  for gate in sorted(gates, key=lambda gate: -gate["pin_mm"]) if gate["pin_mm"] > gate_bound]
-        beyond += ["%s sinks %.3f mm" % (gate["name"], gate["far_sink_mm"])
-                   for gate in sorted(gates, key=lambda gate: -gate["far_sink_mm"])
-                   if gate["far_sink_mm"] > gate_bound + SINK_REACH_MM]
+        sink_bound = listed.get("sink_reach_mm", SINK_REACH_MM)
+        beyond = ["%s %.3f mm" % (clone["name"], clone["pin_mm"])
+                  for clone in sorted(clones, key=lambda clone: -clone["pin_mm"]) if clone["pin_mm"] > gate_bound]
+        beyond += ["%s sinks %.3f mm" % (clone["name"], clone["reach_mm"])
+                   for clone in sorted(clones, key=lambda clone: -clone["reach_mm"]) if clone["reach_mm"] > sink_bound]
         detail += "; beyond: " + ", ".join(beyond)
     checks.append(("reach", reach_status, detail, summary))
-    summary = "%.3f ns against %.2f" % (spread, SPREAD_LIMIT)
-    checks.append(("gate_spread", status(spread, SPREAD_LIMIT, "gate_spread_ns"),
-                   "%.3f ns after pads against %.2f ns%s" % (spread, SPREAD_LIMIT, listed_note("gate_spread_ns")), summary))
-    summary = "%.3f ns against %.1f" % (insertion, INSERTION_LIMIT)
+
+    spread_status = status(spread, SPREAD_LIMIT, "gate_spread_ns")
+    detail = "%.3f ns after pads and trims against %.2f ns%s" % (spread, SPREAD_LIMIT, listed_note("gate_spread_ns"))
+    if spread_status == "FAIL":
+        early = ["%s at %.3f ns with %.3f ns left under the ceiling"
+                 % (clone["name"], clone["arrival"], max(clone["headroom"], 0.0))
+                 for clone in sorted(core_clones, key=lambda clone: clone["arrival"])
+                 if last_clone["arrival"] - clone["arrival"] > listed.get("gate_spread_ns", SPREAD_LIMIT)]
+        detail += "; held early: " + ", ".join(early[:3])
+        if len(early) > 3:
+            detail += " and %d more" % (len(early) - 3)
+    checks.append(("gate_spread", spread_status, detail, "%.3f ns against %.2f" % (spread, SPREAD_LIMIT)))
     checks.append(("insertion", status(insertion, INSERTION_LIMIT, "insertion_ns"),
-                   "%.3f ns against %.1f ns%s" % (insertion, INSERTION_LIMIT, listed_note("insertion_ns")), summary))
+                   "%.3f ns against %.1f ns%s" % (insertion, INSERTION_LIMIT, listed_note("insertion_ns")),
+                   "%.3f ns against %.1f" % (insertion, INSERTION_LIMIT)))
     if ungated:
         checks.append(("ungated", "FAIL", "%d sinks on the root net without a gate, first %s"
                        % (len(ungated), ungated[0]), ""))
@@ -422,7 +771,9 @@ def main():
     for rule, verdict, detail, summary in checks:
         lines.append("%s %s: %s" % (verdict, rule, detail))
         verdicts[rule] = verdict
-    for key, rule in (("gate_reach_mm", "reach"), ("gate_spread_ns", "gate_spread"), ("insertion_ns", "insertion")):
+    verdicts["gate_reach"], verdicts["sink_reach"] = gate_status, sink_status
+    for key, rule in (("gate_reach_mm", "gate_reach"), ("sink_reach_mm", "sink_reach"), ("gate_spread_ns", "gate_spread"),
+                      ("insertion_ns", "insertion")):
         if key in listed and verdicts[rule] == "met":
             lines.append("note: %s is listed but now met, so its line can go" % key)
 

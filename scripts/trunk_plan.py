@@ -10,18 +10,20 @@ PREFIX = "sky130_fd_sc_hd__"
 DERATE = 1.05
 PORT_SLEW = 0.15           # ns at the core_clk pin
 WIRE_PF_PER_MM = 0.18      # met3 and met4 mixed, from the platform's layer values
+ROUTED = 1.15              # routed wire over the Manhattan distance
 AIM = 3.2                  # ns, leaves room for routing and the ECO under 3.5 ns
-SLEW_AIM = 0.9             # ns at the taps, under the 1.0 ns limit of the constraints
+SLEW_AIM = 0.95            # ns at the taps, under the 1.0 ns limit of the constraints
 
 # PLANNED LOADS
-# pF beyond the wire that a stage's own distance adds. The root inverter
-# drives the heads: nine clkinv_16 for the far branches and small heads for
-# the near ones. A head drives its wire and a cluster of up to 8 taps within
-# 200 um, about 0.6 mm of wire. A local driver drives up to 6 leaves within
-# 150 um.
-ROOT_LOAD = 9 * 0.0383 + 13 * 0.0103 + 0.01
+# pF beyond the wire that a stage's own distance adds. The mux drives the
+# root inverter and its split, which share about 24 heads, most of them
+# clkinv_16 once each is sized for 0.8 ns at its taps. A head drives its
+# wire and a group of up to 10 taps within 200 um, about 0.6 mm of wire. A
+# local driver drives up to 6 leaves within 150 um.
+ROOT_INVERTERS = 2
+ROOT_LOAD = (22 * 0.0383 + 2 * 0.0204 + 0.02) / ROOT_INVERTERS
 CLUSTER_MM = 0.6
-TAPS = 8
+TAPS = 10
 LOCAL_WIRE_MM = 0.5
 LEAVES = 6
 LEAF_LOAD = 0.07           # up to 22 flop clock pins within 60 um
@@ -113,9 +115,10 @@ def stages(liberty, distance_mm):
     # Each stage: name, cell, input pin, output pin, load in pF, output edge
     # of the rising edge that reaches the sinks.
     return [
-        ("root mux", "mux2i_4", "A0", "Y", cap("clkinv_16", "A") + 0.005, "fall"),
+        ("root mux", "mux2i_4", "A0", "Y", ROOT_INVERTERS * cap("clkinv_16", "A") + 0.01, "fall"),
         ("root inverter", "clkinv_16", "A", "Y", ROOT_LOAD, "rise"),
-        ("head", "clkinv_16", "A", "Y", (distance_mm + CLUSTER_MM) * WIRE_PF_PER_MM + TAPS * cap("clkinv_2", "A"), "fall"),
+        ("head", "clkinv_16", "A", "Y", (ROUTED * distance_mm + CLUSTER_MM) * WIRE_PF_PER_MM + TAPS * cap("clkinv_2", "A"),
+         "fall"),
         ("tap", "clkinv_2", "A", "Y", gate_clk + 0.002, "rise"),
         ("gate", "sdlclkp_4", "CLK", "GCLK", cap("clkinv_16", "A") + 0.005, "rise"),
         ("local driver", "clkinv_16", "A", "Y", LOCAL_WIRE_MM * WIRE_PF_PER_MM + LEAVES * cap("clkinv_8", "A"), "fall"),
@@ -175,7 +178,7 @@ def main():
     for row in rows:
         print("%-14s %-10s %8.3f %8.3f %8.3f %8.3f" % row)
     print("sink slew %.3f ns" % sink_slew)
-    print("reach: %.2f mm to %.1f ns at the latest sink, %.2f mm to %.1f ns of slew at the taps"
+    print("reach: %.2f mm to %.1f ns at the latest sink, %.2f mm to %.2f ns of slew at the taps"
           % (by_time, AIM, by_slew, SLEW_AIM))
     for distance in (1.0, 2.0, 3.0, 3.5, 4.0):
         print("  gate at %.1f mm: %.3f ns, tap slew %.3f ns" % (distance, insertion(liberty, distance), tap_slew(liberty, distance)))

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+GATE_ROW = re.compile(r"(\S+)\s+(%s),\s*(%s)\s+(%s)\s+(%s)\s+(%s)\s+(\d+)\s+(%s)\s+(%s)\s+(%s)" % ((NUMBER,) * 8))
+CFG_GATE = re.compile(r"u_clocks\.u_cfg_gate\.u_cell(_clone\d+)?")
+PAD = re.compile(r"(.*?)_(eco_)?(pad|local)\d+(_\d+)?")
+SLOWER = {
+    "sky130_fd_sc_hd__clkbuf_2": "sky130_fd_sc_hd__clkdlybuf4s50_2",
+    "sky130_fd_sc_hd__clkdlybuf4s25_2": "sky130_fd_sc_hd__clkdlybuf4s50_2",
+}
+WIRE = re.compile(r"(\s*(?:\+ ROUTED|NEW) )met3((?: TAPER| TAPERRULE \S+| STYLE \d+)?) "
+                  r"\( (\S+) (\S+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)(\s*;?\s*)")
+
+
+def read_lines(path, what):
+    try:
+        with open(path) as handle:
+            return handle.read().splitlines(keepends=True)
+    except OSError as error:
+        sys.exit("FAIL: cannot read the %s: %s" % (what, error))
+
+
+def section(lines, name):
+    start = next((i for i, line in enumerate(lines) if re.match(r"%s \d+ ;" % name, line)), None)
+    end = next((i for i, line in enumerate(lines) if line.startswith("END %s" % name)), None)
+    if start is None or end is None:
+        sys.exit("FAIL: the DEF has no %s section" % name)
+    return start, end
+
+
+def write(path, lines):
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+
+# LAYERS
+# The passing trunk net with the most met3 gets its met3 wires on met1, which
+# must take it beyond its allowance.
+def read_listing(path):
+    rows = []
+    for number, line in enumerate(read_lines(path, "net listing")[2:], 3):
+        fields = line.split()
+        if len(fields) not in (9, 10):
+            sys.exit("FAIL: %s line %d is not a net row" % (path, number))
+        name, kind = fields[0], fields[1]
+        pins, met1, met2, met3, met4, low, allowed = (float(value) for value in fields[2:9])
+        rows.append({"name": name, "kind": kind, "met3": met3, "low": low, "allowed": allowed,
+                     "over": len(fields) == 10})
+    if not rows:
+        sys.exit("FAIL: %s lists no nets" % path)
+    return rows
+
+
+def move_met3(lines, start, end, name):
+    first = next((i for i in range(start, end) if lines[i].startswith("    - %s " % name)), None)
+    if first is None:
+        sys.exit("FAIL: net %s is not in the DEF" % name)
+    moved = 0.0
+    index = first
+    while True:
+        match = WIRE.fullmatch(lines[index].rstrip("\n"))
+        if match:
+            lead, style, x0, y0, x1, y1, tail = match.groups()
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            moved += (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / 1000.0
+            lines[index] = lines[index].replace("met3", "met1", 1)
+        if lines[index].rstrip().endswith(";"):
+            break
+        index += 1
+    return moved
+
+
+def layers(args):
+    rows = read_listing(args.nets)
+    passing = [row for row in rows if row["kind"] == "trunk" and not row["over"]]
+    if not passing:
+        sys.exit("FAIL: every trunk net in %s is already over its allowance" % args.nets)
+    chosen = max(passing, key=lambda row: row["met3"])
+    if chosen["low"] + chosen["met3"] <= chosen["allowed"]:
+        sys.exit("FAIL: no passing trunk net carries enough met3 (most is %.1f um on %s) to exceed its allowance"
+                 % (chosen["met3"], chosen["name"]))
+    lines = read_lines(args.def_file, "DEF")
+    start, end = section(lines, "NETS")
+    moved = move_met3(lines, start, end, chosen["name"])
+    if chosen["low"] + moved <= chosen["allowed"]:
+        sys.exit("FAIL: only %.1f um of met3 wire found on %s" % (moved, chosen["name"]))
+    write(args.out, lines)
+    with open(args.chosen, "w") as handle:
+        handle.write(chosen["name"] + "\n")
+    print("%s: %.1f um of met3 moved to met1, met1 and met2 now %.1f um against %.1f um"
+          % (chosen["name"], moved, chosen["low"] + moved, chosen["allowed"]))
+
+
+# BALANCE
+# A pad below the latest core_clk gate short of the latest gets the slowest
+# pad master, which lifts its sinks above every natural arrival.
+def read_gate_table(path):
+    lines = read_lines(path, "trunk report")
+    if not lines or not lines[0].startswith("core_clk gates and regions, slow corner"):
+        sys.exit("FAIL: %s is not a slow-corner trunk report" % path)
+    latency = {}
+    for number, line in enumerate(lines[2:], 3):
+        if not line.strip():
+            break
+        match = GATE_ROW.fullmatch(line.strip())
+        if not match:
+            sys.exit("FAIL: %s line %d is not a gate row" % (path, number))
+        if not CFG_GATE.fullmatch(match.group(1)):
+            latency[match.group(1)] = float(match.group(8))
+    if len(latency) < 2:
+        sys.exit("FAIL: %s lists fewer than two core_clk gates" % path)
+    return latency
+
+
+def balance(args):
+    latency = read_gate_table(args.report)
+    latest = max(latency, key=latency.get)
+    lines = read_lines(args.def_file, "DEF")
+    start, end = section(lines, "COMPONENTS")
+    pads = {}
+    for index in range(start + 1, end):
+        fields = lines[index].split()
+        if len(fields) < 3 or fields[0] != "-":
+            continue
+        match = PAD.fullmatch(fields[1])
+        if match and match.group(1) in latency and match.group(1) != latest and fields[2] in SLOWER:
+            pads.setdefault(match.group(1), []).append((fields[2] != "sky130_fd_sc_hd__clkbuf_2", index))
+    if not pads:
+        sys.exit("FAIL: no balance pad faster than clkdlybuf4s50_2 lies below a core_clk gate other than %s, "
+                 "so the overshoot check cannot be shown to fail" % latest)
+    gate = max(pads, key=latency.get)
+    index = min(pads[gate])[1]
+    fields = lines[index].split()
+    lines[index] = lines[index].replace(" %s " % fields[2], " %s " % SLOWER[fields[2]], 1)
+    write(args.out, lines)
+    with open(args.chosen, "w") as handle:
+        handle.write(gate + "\n")
+    print("%s: %s to %s, below %s (latest sink %.3f ns against %.3f ns at %s)"
+          % (fields[1], fields[2], SLOWER[fields[2]], gate, latency[gate], latency[latest], latest))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    modes = parser.add_subparsers(dest="mode", required=True)
+    layer_mode = modes.add_parser("layers")
+    layer_mode.add_argument("--nets", required=True, help="net listing of the slow trunk report")
+    balance_mode = modes.add_parser("balance")
+    balance_mode.add_argument("--report", required=True, help="slow trunk report")
+    for mode in (layer_mode, balance_mode):
+        mode.add_argument("--def", dest="def_file", required=True)
+        mode.add_argument("--out", required=True)
+        mode.add_argument("--chosen", required=True, help="file that receives the changed net or gate")
+    args = parser.parse_args()
+    if args.mode == "layers":
+        layers(args)
+    else:
+        balance(args)
+
+
+if __name__ == "__main__":
+    main()
