@@ -109,6 +109,15 @@ The wire between the block's pins and the fabric, and the fabric's own
 clock latency from ``cfg_clk_out``, count into the fabric's share. The half
 cfg period of 13.3 ns on each side is the specification's split.
 
+The block's own timing of these pins credits the common path that
+``cfg_clk_out`` shares with the cfg registers, from the ``core_clk`` pin
+through the trunk to the cfg divider gate. The credit is the difference
+between the late and early latency of that path, 0.36 ns at ss in the build
+of commit fbf9be1. A chip timer sees the block as one cell and cannot find
+that path, so the timing models carry the credit in their AXI arcs, and the
+chip adds the generated clock and multicycles given in Using the timing
+models.
+
 Resets
 ------
 
@@ -336,9 +345,9 @@ routed design.
      - flat timing with the netlist
      - the same 51,094 nets in each, total capacitance rising from minimum to maximum RC
    * - ``mstb.ss.lib``, ``mstb.tt.lib``, ``mstb.ff.lib``
-     - timing models at ss_100C_1v60 (max RC), tt_025C_1v80 (nominal RC) and ff_n40C_1v95 (min RC), with the clock latency inside
+     - timing models at ss_100C_1v60 (max RC), tt_025C_1v80 (nominal RC) and ff_n40C_1v95 (min RC), with the clock latency and the block's derates inside
      - chip timing with the block as a cell
-     - pins and directions against the DEF in each; at ss, 21 arcs against the routed design; clock-to-output rising from ff to tt to ss
+     - pins and directions against the DEF in each; at ss, 13 arcs against the routed design; at each corner, an AXI input, an AXI output and ``container_ready`` timed at a stand-in chip against the routed design; clock-to-output rising from ff to tt to ss
    * - ``mstb.func.sdc``, ``mstb.shift.sdc``
      - the constraints of each mode as the timer read them, with propagated clocks
      - budgets and flat timing
@@ -352,41 +361,278 @@ routed design.
      - idle power budget
      - at least 85%
 
-At ss the model's arcs agree with the routed design to within 5 ps, on
-``container_data[0]``, ``container_data[127]``, ``container_valid``,
-``axi_rdata[0]`` and ``axi_bvalid`` (clock-to-output, early and late),
-``container_ready``, ``phy_data[0]``, ``phy_k[7]``, ``axi_wdata[0]`` and
-``axi_arvalid`` (setup and hold), and the ``cfg_clk_out`` arc. The check
-allows 3% or 20 ps. The tt and ff models are checked for their pins and
-voltage and against each other, not against a report of their own.
+At ss the model's arcs agree with the routed design to within 6 ps, on
+``container_data[0]``, ``container_data[127]`` and ``container_valid``
+(clock-to-output, early and late), ``container_ready``, ``phy_data[0]`` and
+``phy_k[7]`` (setup and hold), and the ``cfg_clk_out`` arc against the mean of
+its early and late latency. That check allows 3% or 20 ps. The AXI arcs are
+checked at the chip instead (Checking the models at the chip).
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The models are written from the constraints without ``set_driving_cell``, so
-no driver delay sits in any arc. They follow these conventions:
+Each model is written in two steps. The timer writes the block as one cell
+from the routed design at its corner, with the constraints less
+``set_driving_cell``, so that no driver delay sits in any arc. The same
+session measures the AXI pins against ``cfg_clk_out``, and ``make views`` then
+puts the derates and those figures into the model. The models follow these
+conventions:
 
-* Clock-to-output and the ``cfg_clk_out`` arc carry no OCV derate. The chip
-  must apply its 5% cell-delay derates (0.95 early, 1.05 late) to the block's
-  instance as to any cell. The check does the same.
-* Setup and hold already include the block's
-  own derates and leave the clock uncertainty to the chip.
+* Every arc includes the block's derates, 0.95 early and 1.05 late on cells
+  and nets. The SRAMs are derated by 10% inside the block, and no path to an
+  output starts at one (the views step fails if one does). The chip must not
+  derate the block's instance again, so it sets 1.0 on it. Its own derates
+  on the wires up to the pins stay.
+* Setup and hold leave the clock uncertainty to the chip.
 * Each delay arc comes in two groups, and the one with an ``sdf_cond`` holds
-  the early values.
+  the early values. A chip timer takes the larger group for late paths, so
+  the views step refuses a model in which an early value exceeds its late
+  one.
 * An output's table is indexed by the total net capacitance, which includes
   the pin capacitance that the model gives the port.
-* The AXI arcs are related to ``core_clk``, because ``cfg_clk`` is made inside
-  the block. ``cfg_clk_out`` is a clock pin with a combinational arc from
-  ``core_clk``. The chip must put a generated clock on it, every second rising
-  edge of ``core_clk`` (``-edges {1 2 5}``), as the block's own constraints do.
-  The chip's timer then pairs the AXI arcs with every ``core_clk`` edge, which
-  is one core period tighter than the block's own timing. A multicycle of 2
-  (setup) and 1 (hold) between ``core_clk`` and ``cfg_clk_out`` on the AXI
-  pins should remove that, but it has not been tried at the chip.
+* The AXI arcs are related to ``core_clk``. Liberty cannot carry the clock
+  that the block makes inside: the chip's timer reads no generated clock
+  from a cell, and it drops timing groups that are related to an output pin
+  such as ``cfg_clk_out``. The chip therefore adds the generated clock and
+  multicycles below.
+* The ``cfg_clk_out`` arc from ``core_clk`` carries one value in both groups,
+  the mean of the block's early and late latency to the port. The rest of
+  that spread, less the common-path credit (AXI timing reference), is folded
+  into each AXI arc, so that the chip's slack on an AXI pin is the block's
+  own.
 * The model leaves out path exceptions that end at pins or registers, so the
   three reset pins appear with ordinary setup and hold arcs against
   ``core_clk`` and ``link_clk``. They are tighter than the block's own 6.0 ns
   bound, and the chip should treat the resets as asynchronous inputs.
+
+The chip adds these constraints for an instance ``u_mstb`` whose ``core_clk``
+is the chip's clock of that name, and sets the AXI budgets of the AXI timing
+reference on the fabric's ports against ``cfg_clk_out``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name cfg_clk_out -source [get_ports core_clk] -edges {1 2 5} \
+     [get_pins u_mstb/cfg_clk_out]
+   set_propagated_clock [get_clocks cfg_clk_out]
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_mstb]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_mstb]
+
+   set block_axi_inputs [get_pins u_mstb/axi_* -filter "direction == input"]
+   set block_axi_outputs [get_pins u_mstb/axi_* -filter "direction == output"]
+   set_multicycle_path -setup -end 2 -from [get_clocks cfg_clk_out] -to $block_axi_inputs
+   set_multicycle_path -hold -end 1 -from [get_clocks cfg_clk_out] -to $block_axi_inputs
+   set_multicycle_path -setup -start 2 -through $block_axi_outputs -to [get_clocks cfg_clk_out]
+   set_multicycle_path -hold -start 1 -through $block_axi_outputs -to [get_clocks cfg_clk_out]
+
+The generated clock rises with every second rising edge of ``core_clk`` and
+is high for one ``core_clk`` high phase, as in the block's own constraints.
+Its source must be the chip's ``core_clk`` definition point. With the
+instance's ``core_clk`` pin as source, sta (OpenSTA 3.1.0) did not finish.
+
+The multicycles give each AXI path one ``cfg_clk_out`` period for setup and
+keep hold on the launching edge, because the cfg registers take only the
+``core_clk`` edges on which ``cfg_clk_out`` rises. The hold multicycle of
+the inputs needs ``-end``, since a hold multicycle counts launch periods by
+default and the launch clock there is ``cfg_clk_out``. The AXI input bits
+that the block does not use have no arc, and the timer warns that they are
+no valid endpoints.
+
+Chip paths between ``cfg_clk_out`` and ``core_clk`` that do not pass the
+block's AXI pins see no spread on the ``cfg_clk_out`` arc. They should get
+half the spread as extra uncertainty. In the build of commit fbf9be1 the
+figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``cfg_clk_out`` latency, early / late (ns)
+     - arc value (ns)
+     - half the spread (ns)
+   * - ss_100C_1v60
+     - 4.317 / 4.771
+     - 4.544
+     - 0.227
+   * - tt_025C_1v80
+     - 2.337 / 2.583
+     - 2.460
+     - 0.123
+   * - ff_n40C_1v95
+     - 1.585 / 1.752
+     - 1.669
+     - 0.083
+
+The container and link pins need nothing more. Their arcs count from the
+clock edge at the block's pin, and the chip's own latency to the serializer
+and PHY registers does the rest.
+
+Checking the models at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` times a stand-in chip in sta with each corner's model:
+the instance ``u_mstb`` with ``core_clk``, ``cfg_clk_out``, ``axi_wdata``,
+``axi_rdata``, ``container_ready`` and ``container_data`` brought out to
+ports, and the constraints above with the block's clock uncertainty, drivers
+and loads. It compares the result with the routed design at the same corner
+(its extracted SPEF and the sign-off constraints) in openroad. The AXI pins
+are compared by their slack, with the budgets of the AXI timing reference on
+both sides. ``container_ready`` is compared by its required time at the port,
+counted from the ``core_clk`` edge at the pin, because the block counts its
+budget from its own mean register arrival, which the chip does not see. The
+check allows 20 ps.
+
+The figures are from the build of commit fbf9be1 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - check
+     - figure
+     - corner
+     - routed design
+     - model at the chip
+     - difference
+   * - ``axi_wdata[0]``
+     - setup
+     - slack
+     - ss
+     - 10.0059
+     - 10.0007
+     - -0.0053
+   * - ``axi_wdata[0]``
+     - hold
+     - slack
+     - ss
+     - 1.4530
+     - 1.4541
+     - +0.0012
+   * - ``axi_rdata[0]``
+     - setup
+     - slack
+     - ss
+     - 11.1140
+     - 11.1085
+     - -0.0055
+   * - ``axi_rdata[0]``
+     - hold
+     - slack
+     - ss
+     - 1.3208
+     - 1.3153
+     - -0.0055
+   * - ``container_ready``
+     - setup
+     - required time
+     - ss
+     - 12.5558
+     - 12.5567
+     - +0.0009
+   * - ``container_ready``
+     - hold
+     - required time
+     - ss
+     - 2.4533
+     - 2.4534
+     - +0.0001
+   * - ``axi_wdata[0]``
+     - setup
+     - slack
+     - tt
+     - 11.4851
+     - 11.4836
+     - -0.0015
+   * - ``axi_wdata[0]``
+     - hold
+     - slack
+     - tt
+     - 0.7199
+     - 0.7199
+     - +0.0001
+   * - ``axi_rdata[0]``
+     - setup
+     - slack
+     - tt
+     - 12.0020
+     - 11.9975
+     - -0.0045
+   * - ``axi_rdata[0]``
+     - hold
+     - slack
+     - tt
+     - 0.6319
+     - 0.6296
+     - -0.0023
+   * - ``container_ready``
+     - setup
+     - required time
+     - tt
+     - 12.7576
+     - 12.7567
+     - -0.0009
+   * - ``container_ready``
+     - hold
+     - required time
+     - tt
+     - 1.3558
+     - 1.3552
+     - -0.0007
+   * - ``axi_wdata[0]``
+     - setup
+     - slack
+     - ff
+     - 12.0566
+     - 12.0561
+     - -0.0006
+   * - ``axi_wdata[0]``
+     - hold
+     - slack
+     - ff
+     - 0.4288
+     - 0.4291
+     - +0.0003
+   * - ``axi_rdata[0]``
+     - setup
+     - slack
+     - ff
+     - 12.3414
+     - 12.3397
+     - -0.0016
+   * - ``axi_rdata[0]``
+     - hold
+     - slack
+     - ff
+     - 0.3921
+     - 0.3904
+     - -0.0017
+   * - ``container_ready``
+     - setup
+     - required time
+     - ff
+     - 12.8941
+     - 12.8935
+     - -0.0006
+   * - ``container_ready``
+     - hold
+     - required time
+     - ff
+     - 0.9565
+     - 0.9563
+     - -0.0002
+
+``make check-views-bad`` times the ss model as the timer writes it, which is
+how release 1.0's models were made, and the check refuses it: the
+``axi_wdata[0]`` setup slack is 0.13 ns short of the routed design's and the
+``axi_rdata[0]`` setup slack 0.18 ns over it. The views step also refuses
+to finish a model from constraints with unit derates, whose early AXI arcs
+would exceed the late ones.
+
+The models and the check use the SPEF views, while sign-off extracts the
+layout afresh. A sign-off slack run on the same build gives ``axi_rdata[0]``
+a setup slack of 11.173 ns and a hold slack of 1.265 ns at ss, against
+11.114 ns and 1.321 ns on the SPEF views, and within 0.025 ns of them at tt
+and ff. That difference stays between the models and sign-off.
 
 Open items
 ----------

@@ -12,8 +12,9 @@ SUPPLY_PINS = {"VPWR": "POWER", "VGND": "GROUND"}
 OBSTRUCTED_LAYERS = ["met1", "met2", "met3", "met4"]
 TIMING_SHARE = 0.03
 TIMING_FLOOR = 0.02
+CHIP_TOLERANCE = 0.02
 CORNER_VOLTAGES = {"ss": 1.60, "tt": 1.80, "ff": 1.95}
-CHECKS = ["lef", "liberty", "timing", "corners", "sdc", "spef"]
+CHECKS = ["lef", "liberty", "timing", "corners", "sdc", "spef", "chip"]
 
 
 class Fault(Exception):
@@ -517,10 +518,10 @@ def read_reference(path):
                       "end": end.group(1), "output": end.group(2) == "output port", "type": kind.group(1),
                       "rows": rows, "arrival": float(arrival.group(1)),
                       "required": float(required.group(1)) if required else None, "edges": edges})
-    forwarded = re.search(r"^cfg_clk_out late arrival (-?\d+\.\d+)", text, re.M)
+    forwarded = re.search(r"^cfg_clk_out arrival early (-?\d+\.\d+) late (-?\d+\.\d+)", text, re.M)
     if not paths or not forwarded:
         raise Fault("%s holds no paths or no cfg_clk_out arrival" % path)
-    return paths, float(forwarded.group(1))
+    return paths, (float(forwarded.group(1)), float(forwarded.group(2)))
 
 
 def port_row(path, port, suffix):
@@ -542,18 +543,6 @@ def compare(label, reference, model, faults, lines):
         faults.append("%s: model %.4f ns against %.4f ns on the routed design" % (label, model, reference))
 
 
-def sdc_derates(path):
-    derates = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"set_timing_derate\s+-(early|late)\s+(\S+)\s*$", line)
-            if match:
-                derates[match.group(1)] = float(match.group(2))
-    if set(derates) != {"early", "late"}:
-        raise Fault("%s sets no design-wide early and late derate" % path)
-    return derates
-
-
 def output_point(model, port, loads):
     if port not in loads:
         raise Fault("the constraints give %s no load" % port)
@@ -566,7 +555,7 @@ def output_point(model, port, loads):
 def check_timing(args, views):
     paths, forwarded = read_reference(args.reference)
     written = "%s.func.sdc" % args.views
-    clocks, loads, derates = sdc_clocks(written), sdc_loads(written), sdc_derates(written)
+    clocks, loads = sdc_clocks(written), sdc_loads(written)
     model = views.model("ss")
     faults, lines = [], []
     for path in paths:
@@ -578,10 +567,8 @@ def check_timing(args, views):
             launch = path["edges"][0]
             related = root_port(clocks, clock_of(launch))
             table = "cell_rise" if row[2] == "^" else "cell_fall"
-            early = path["type"] == "min"
-            derate = derates["early" if early else "late"]
-            value = derate * model.arc(port, related, "rising_edge", table, early=early, slew=0.0,
-                                       other=output_point(model, port, loads))
+            value = model.arc(port, related, "rising_edge", table, early=path["type"] == "min", slew=0.0,
+                              other=output_point(model, port, loads))
             compare("%s clock to output, %s (%s)" % (port, path["type"], table), row[1] - launch[1], value, faults, lines)
         elif path["input"]:
             port = path["start"]
@@ -602,14 +589,67 @@ def check_timing(args, views):
                 compare("%s hold (%s)" % (port, table), window - data, value, faults, lines)
         else:
             raise Fault("path %s to %s starts or ends at no port" % (path["start"], path["end"]))
+    # The forwarded clock's arc carries the mean of its early and late latency.
     related = root_port(clocks, "cfg_clk_out")
-    value = derates["late"] * model.arc("cfg_clk_out", related, "combinational", "cell_rise", slew=0.0,
-                                        other=output_point(model, "cfg_clk_out", loads))
-    compare("cfg_clk_out from %s, max (cell_rise)" % related, forwarded, value, faults, lines)
+    value = model.arc("cfg_clk_out", related, "combinational", "cell_rise", slew=0.0,
+                      other=output_point(model, "cfg_clk_out", loads))
+    compare("cfg_clk_out from %s, mean (cell_rise)" % related, sum(forwarded) / 2, value, faults, lines)
     print("\n".join(lines))
     if faults:
         raise Fault("; ".join(faults))
     return "%d arcs within %.0f%% or %.0f ps of the routed design at ss" % (len(lines), 100 * TIMING_SHARE, 1000 * TIMING_FLOOR)
+
+
+# CHIP TIMING
+PIN_LINE = re.compile(r"^pin (\S+) (input|output) (max|min) (slack|required) slack (-?\d+\.\d+) "
+                      r"arrival (-?\d+\.\d+) required (-?\d+\.\d+)$")
+
+
+def read_pin_report(path):
+    figures = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith(("model ", "design ")):
+        raise Fault("%s has no header line" % path)
+    for line in lines[1:]:
+        match = PIN_LINE.match(line)
+        if not match:
+            raise Fault("%s: unparsed line '%s'" % (path, line[:80]))
+        name, direction, delay, figure = match.group(1, 2, 3, 4)
+        figures[(name, delay)] = {"direction": direction, "figure": figure, "slack": float(match.group(5)),
+                                  "arrival": float(match.group(6)), "required": float(match.group(7))}
+    if not figures:
+        raise Fault("%s holds no pin figures" % path)
+    return figures
+
+
+def check_chip(args, views):
+    faults, lines = [], []
+    corners = args.corners.split(",")
+    for corner in corners:
+        if not (args.block_pins and args.chip_pins):
+            raise Fault("the check needs --block-pins and --chip-pins")
+        block = read_pin_report(args.block_pins.format(corner=corner))
+        chip = read_pin_report(args.chip_pins.format(corner=corner))
+        if set(block) != set(chip):
+            raise Fault("at %s the block reports %s and the chip %s" % (corner, sorted(block), sorted(chip)))
+        for name, delay in sorted(block, key=lambda key: (key[0], key[1] == "min")):
+            ours, theirs = block[(name, delay)], chip[(name, delay)]
+            if ours["figure"] != theirs["figure"] or ours["direction"] != theirs["direction"]:
+                raise Fault("at %s the block and the chip take another figure of %s" % (corner, name))
+            figure = ours["figure"]
+            check = "setup" if delay == "max" else "hold"
+            difference = theirs[figure] - ours[figure]
+            state = "ok" if abs(difference) <= CHIP_TOLERANCE else "off"
+            lines.append("  %s %-16s %-6s %-9s design %8.4f  chip %8.4f  %+7.4f  %s"
+                         % (corner, name, check, figure, ours[figure], theirs[figure], difference, state))
+            if state != "ok":
+                faults.append("%s %s %s %s: %.4f ns at the chip against %.4f ns on the routed design"
+                              % (corner, name, check, figure, theirs[figure], ours[figure]))
+    print("\n".join(lines))
+    if faults:
+        raise Fault("; ".join(faults))
+    return "%d figures at %s within %.0f ps of the routed design" % (len(lines), ", ".join(corners), 1000 * CHIP_TOLERANCE)
 
 
 def check_liberty(args, views):
@@ -714,6 +754,9 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--lef", help="LEF to check, default the stem's")
     parser.add_argument("--liberty", help="ss Liberty to check, default the stem's")
+    parser.add_argument("--block-pins", help="pin figures of the routed design, with {corner} for ss, tt or ff")
+    parser.add_argument("--chip-pins", help="pin figures of the chip stand-in, with {corner} for ss, tt or ff")
+    parser.add_argument("--corners", default="ss,tt,ff", help="corners of the chip check")
     parser.add_argument("--only", help="comma-separated checks, default all: " + ",".join(CHECKS))
     args = parser.parse_args()
     args.lef = args.lef or args.views + ".lef"

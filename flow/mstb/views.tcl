@@ -102,6 +102,124 @@ foreach file [glob -nocomplain [file dirname $sdc_file]/*.sdc] {
 }
 
 # TIMING MODEL
+# The timer writes its model without the derates on the delay arcs, and it
+# times the AXI pins from core_clk without the credit for the clock path that
+# their registers share with cfg_clk_out. scripts/finish_model.py puts both
+# right from the figures that this session writes beside the model.
+set raw_dir $views_dir/raw
+file mkdir $raw_dir
 read_sdc_strict $model_sdc_dir/[file tail $sdc_file]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner $views_dir/$design.$corner.lib
+
+# The design-wide derate goes onto every delay arc as one factor, which holds
+# only while no macro with a derate of its own launches a path to an output.
+foreach start [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  set cell [get_cells -quiet $start]
+  if {$cell ne "" && [get_property $cell is_macro]} {
+    fail "macro [get_full_name $cell] launches a path to an output"
+  }
+}
+
+write_timing_model -library_name ${design}_$corner $raw_dir/$design.$corner.lib
+
+# FORWARDED CLOCKS
+set forwarded {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port] && [get_property $source direction] eq "output"} {
+      dict set forwarded [get_name $clock] [get_full_name $source]
+    }
+  }
+}
+if {[dict size $forwarded] == 0} {
+  fail "no clock is forwarded on an output port"
+}
+
+proc path_clock {path side} {
+  set clock [get_property $path ${side}_clock]
+  if {$clock eq "" || $clock eq "NULL"} {
+    return ""
+  }
+  return [get_name $clock]
+}
+
+# Ports timed against a forwarded clock
+set forwarded_ports {}
+foreach port [all_inputs] {
+  foreach path [find_timing_paths -from $port -path_delay max] {
+    set clock [path_clock $path startpoint]
+    if {[dict exists $forwarded $clock]} {
+      dict set forwarded_ports [get_full_name $port] [list input $clock]
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach path [find_timing_paths -to $port -path_delay max] {
+    set clock [path_clock $path endpoint]
+    if {[dict exists $forwarded $clock]} {
+      dict set forwarded_ports [get_full_name $port] [list output $clock]
+    }
+  }
+}
+if {[dict size $forwarded_ports] == 0} {
+  fail "no port is timed against [dict keys $forwarded]"
+}
+
+# Arrival of each forwarded clock at its port
+set figures [open $raw_dir/$design.$corner.forwarded w]
+dict for {clock port} $forwarded {
+  tee -quiet -variable arrival_text [list report_arrival -digits 6 $port]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival_text all early late]
+      || ![string is double -strict $early] || ![string is double -strict $late]} {
+    fail "no rising arrival of $clock at $port"
+  }
+  puts $figures [format "clock %s port %s period %.6f early %.6f late %.6f" $clock $port \
+    [get_property [get_clocks $clock] period] $early $late]
+}
+
+# With the port delays and the uncertainty at zero, each slack measures the
+# block's side of the port against the forwarded clock's edge at its port.
+set_clock_uncertainty 0.0 [all_clocks]
+dict for {port entry} $forwarded_ports {
+  lassign $entry direction clock
+  if {$direction eq "input"} {
+    set_input_delay 0.0 -clock $clock [get_ports $port]
+  } else {
+    set_output_delay 0.0 -clock $clock [get_ports $port]
+  }
+}
+
+dict for {port entry} $forwarded_ports {
+  lassign $entry direction clock
+  set period [get_property [get_clocks $clock] period]
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay]
+      } else {
+        set paths [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay]
+      }
+      set worst ""
+      foreach path $paths {
+        foreach side {startpoint endpoint} {
+          set other [path_clock $path $side]
+          if {$other eq "" || [get_property [get_clocks $other] period] != $period} {
+            fail "$port has a $delay path with $side clock '$other', not one of the period of $clock"
+          }
+        }
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
+        continue
+      }
+      set line [format "%s %s %s %s %s %.6f" $direction $port $clock $edge $delay [get_property $worst slack]]
+      if {$direction eq "output"} {
+        append line [format " %.6f" [get_property [lindex [get_property $worst points] end] arrival]]
+      }
+      puts $figures $line
+    }
+  }
+}
+close $figures

@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+DELAY_TYPES = {"rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall"}
+TREE_TYPES = {"max_clock_tree_path": "late", "min_clock_tree_path": "early"}
+CHECK_TYPES = {"setup_rising": "max", "setup_falling": "max", "hold_rising": "min", "hold_falling": "min"}
+DELAY_TABLES = {"cell_rise": "rise", "cell_fall": "fall"}
+CHECK_TABLES = {"rise_constraint": "rise", "fall_constraint": "fall"}
+
+
+class Fault(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise Fault("%s: '%s' is not a number" % (where, text))
+
+
+# CONSTRAINTS
+# Only the design-wide derates count here. Instance and library-cell derates
+# name an object, and the views session refuses a macro that launches a path
+# to an output.
+def design_derates(folder):
+    files = sorted(glob.glob(os.path.join(folder, "*.sdc")))
+    if not files:
+        raise Fault("no constraints in %s" % folder)
+    found = {}
+    for path in files:
+        with open(path) as handle:
+            text = handle.read().replace("\\\n", " ")
+        for line in text.splitlines():
+            words = line.split("#")[0].split()
+            if not words or words[0] != "set_timing_derate":
+                continue
+            if any(word.startswith(("[", "$", "{")) for word in words[1:]):
+                continue
+            sides = [word[1:] for word in words if word in ("-early", "-late")]
+            kinds = [word[1:] for word in words if word in ("-cell_delay", "-net_delay", "-cell_check", "-data", "-clock")]
+            values = [word for word in words[1:] if not word.startswith("-")]
+            if len(sides) != 1 or len(values) != 1 or "cell_check" in kinds or {"data", "clock"} & set(kinds):
+                raise Fault("%s: derate '%s' is not one early or late factor on cell and net delays" % (path, line.strip()))
+            for kind in [kind for kind in kinds if kind.endswith("_delay")] or ["cell_delay", "net_delay"]:
+                key = (sides[0], kind)
+                value = number(values[0], path)
+                if key in found and found[key] != value:
+                    raise Fault("the constraints set the %s %s derate to %s and %s" % (key + (found[key], value)))
+                found[key] = value
+    derates = {}
+    for side in ("early", "late"):
+        cell, net = found.get((side, "cell_delay")), found.get((side, "net_delay"))
+        if cell is None or net is None:
+            raise Fault("the constraints in %s set no design-wide %s derate on cells and nets" % (folder, side))
+        if cell != net:
+            raise Fault("the %s derate is %s on cells and %s on nets, which one factor on an arc cannot carry"
+                        % (side, cell, net))
+        derates[side] = cell
+    return derates
+
+
+# FIGURES OF THE VIEWS SESSION
+def read_figures(path):
+    clocks, arcs = {}, {}
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            words = line.split()
+            where = "%s:%d" % (path, line_number)
+            if not words:
+                continue
+            if words[0] == "clock" and len(words) == 10:
+                clocks[words[1]] = {"port": words[3], "period": number(words[5], where),
+                                    "early": number(words[7], where), "late": number(words[9], where)}
+            elif words[0] in ("input", "output") and len(words) == (6 if words[0] == "input" else 7):
+                direction, port, clock, edge, delay = words[:5]
+                if edge not in ("rise", "fall") or delay not in ("max", "min"):
+                    raise Fault("%s: unparsed line" % where)
+                arcs[(port, edge, delay)] = {"direction": direction, "clock": clock, "slack": number(words[5], where),
+                                             "arrival": number(words[6], where) if direction == "output" else None}
+            else:
+                raise Fault("%s: unparsed line" % where)
+    if not clocks or not arcs:
+        raise Fault("%s holds no forwarded clock or no port timed against one" % path)
+    for key, arc in arcs.items():
+        if arc["clock"] not in clocks:
+            raise Fault("%s: %s is timed against %s, which has no clock line" % (path, key[0], arc["clock"]))
+    return clocks, arcs
+
+
+# LIBERTY
+def strings(text):
+    return re.findall(r'"([^"]*)"', text)
+
+
+def floats(text, where):
+    return [number(value, where) for value in text.replace(",", " ").split()]
+
+
+def read_templates(text, path):
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\S+?)\)\s*\{(.*?)\}", text, re.S):
+        template = {}
+        for index in ("1", "2"):
+            variable = re.search(r"variable_%s\s*:\s*(\S+?)\s*;" % index, body)
+            values = re.search(r"index_%s\s*\(\s*\"([^\"]*)\"\s*\)" % index, body)
+            if variable:
+                template[index] = (variable.group(1), floats(values.group(1), path) if values else None)
+        templates[name] = template
+    return templates
+
+
+def braces(line):
+    line = re.sub(r'"[^"]*"', "", line)
+    return line.count("{") - line.count("}")
+
+
+class Table:
+    def __init__(self, kind, template, lines, path):
+        self.kind = kind
+        self.template = template
+        self.lines = lines
+        self.path = path
+        first = [i for i, line in enumerate(lines) if re.match(r"\s*values\s*\(", line)]
+        if len(first) != 1:
+            raise Fault("%s: a %s table has %d values statements" % (path, kind, len(first)))
+        self.start = first[0]
+        self.end = self.start
+        while not lines[self.end].rstrip().endswith(");"):
+            self.end += 1
+            if self.end >= len(lines):
+                raise Fault("%s: a %s table's values do not end" % (path, kind))
+        self.indent = re.match(r"\s*", lines[self.start]).group(0)
+        self.rows = [floats(row, path) for row in strings("".join(lines[self.start:self.end + 1]))]
+        self.indexes = {}
+        for line in lines:
+            match = re.match(r"\s*index_([12])\s*\(\s*\"([^\"]*)\"", line)
+            if match:
+                self.indexes[match.group(1)] = floats(match.group(2), path)
+        self.changed = False
+
+    def axes(self, templates):
+        template = templates.get(self.template)
+        if template is None:
+            raise Fault("%s: table %s has no template %s" % (self.path, self.kind, self.template))
+        axes = []
+        for index in ("1", "2"):
+            if index in template:
+                values = self.indexes.get(index) or template[index][1]
+                if not values:
+                    raise Fault("%s: template %s has no index_%s" % (self.path, self.template, index))
+                axes.append((template[index][0], values))
+        return axes
+
+    def value_at_zero_slew(self, templates):
+        axes = self.axes(templates)
+        if len(axes) != 2 or not all(variable.endswith("transition") for variable, values in axes):
+            raise Fault("%s: a %s table is not indexed by two transitions" % (self.path, self.kind))
+        (_, first), (_, second) = axes
+        if len(self.rows) != len(first) or any(len(row) != len(second) for row in self.rows):
+            raise Fault("%s: a %s table does not fit its template" % (self.path, self.kind))
+        i0, i1, t = bracket(first, 0.0)
+        j0, j1, u = bracket(second, 0.0)
+        low = self.rows[i0][j0] + (self.rows[i0][j1] - self.rows[i0][j0]) * u
+        high = self.rows[i1][j0] + (self.rows[i1][j1] - self.rows[i1][j0]) * u
+        return low + (high - low) * t
+
+    def set_rows(self, rows):
+        self.rows = rows
+        self.changed = True
+
+    def text(self):
+        if not self.changed:
+            return self.lines
+        rows = [",".join("%.5f" % value for value in row) for row in self.rows]
+        body = [self.indent + 'values("%s",\\\n' % rows[0] if len(rows) > 1 else self.indent + 'values("%s");\n' % rows[0]]
+        for index, row in enumerate(rows[1:], 1):
+            body.append(' "%s",\\\n' % row if index < len(rows) - 1 else ' "%s");\n' % row)
+        return self.lines[:self.start] + body + self.lines[self.end + 1:]
+
+
+def bracket(axis, value):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    for index in range(len(axis) - 1):
+        if value <= axis[index + 1] or index == len(axis) - 2:
+            return index, index + 1, (value - axis[index]) / (axis[index + 1] - axis[index])
+
+
+class Timing:
+    def __init__(self, pin, lines, path):
+        self.pin = pin
+        self.lines = lines
+        self.path = path
+        body = "".join(lines)
+        related = re.search(r'related_pin\s*:\s*"([^"]*)"', body)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        if not kind:
+            raise Fault("%s: a timing group of pin %s has no timing_type" % (path, pin))
+        self.related = related.group(1) if related else None
+        self.type = kind.group(1)
+        self.early = "sdf_cond" in body
+        self.parts = []
+        depth = 0
+        table = None
+        for line in lines[1:-1]:
+            if table is None:
+                match = re.match(r"\s*(\w+)\s*\(\s*(\w*)\s*\)\s*\{", line)
+                if depth == 0 and match:
+                    table = [line]
+                    table_kind, template = match.group(1), match.group(2)
+                    depth = braces(line)
+                    continue
+                self.parts.append(line)
+            else:
+                table.append(line)
+                depth += braces(line)
+                if depth == 0:
+                    self.parts.append(Table(table_kind, template, table, path))
+                    table = None
+        if table is not None:
+            raise Fault("%s: a table of pin %s does not end" % (path, pin))
+
+    def tables(self, kinds):
+        return [part for part in self.parts if isinstance(part, Table) and part.kind in kinds]
+
+    def text(self):
+        out = [self.lines[0]]
+        for part in self.parts:
+            out.extend(part.text() if isinstance(part, Table) else [part])
+        out.append(self.lines[-1])
+        return out
+
+
+def read_model(path):
+    with open(path) as handle:
+        lines = handle.readlines()
+    if not lines or not any(line.lstrip().startswith("library") for line in lines[:5]):
+        raise Fault("%s is no Liberty library" % path)
+    segments = []
+    pins = []
+    depth = 0
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            if not pins:
+                raise Fault("%s:%d: a timing group outside a pin" % (path, index + 1))
+            start, level = index, braces(line)
+            while level > 0:
+                index += 1
+                if index >= len(lines):
+                    raise Fault("%s: the timing group at line %d does not end" % (path, start + 1))
+                level += braces(lines[index])
+            segments.append(Timing(pins[-1][0], lines[start:index + 1], path))
+            index += 1
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+        if match:
+            pins.append((match.group(1), depth))
+        depth += braces(line)
+        while pins and depth <= pins[-1][1]:
+            pins.pop()
+        segments.append(line)
+        index += 1
+    if depth != 0:
+        raise Fault("%s: unbalanced braces" % path)
+    return segments, read_templates("".join(lines), path)
+
+
+# ARCS
+# The chip times the AXI arcs from core_clk, with cfg_clk_out generated on the
+# instance's pin and a multicycle of two core periods. Both clock paths there
+# leave from the core_clk pin, so the chip can give no credit for the trunk
+# that cfg_clk_out shares with the cfg registers inside the block. The arc from
+# core_clk to cfg_clk_out therefore carries one value, the mean M of its early
+# and late latency, and each AXI arc is set so that the chip's slack equals the
+# block's own. With the port delays and uncertainty at zero, the block's slacks
+# are S (setup) and H (hold), T is the forwarded clock's period, and on the chip
+#   input setup slack   T - M - setup        so setup = T - M - S
+#   input hold slack    M - hold             so hold = M - H
+#   output setup slack  T + M - late delay   so late delay = T + M - S
+#   output hold slack   early delay - M      so early delay = H + M
+# Each table keeps its own slopes and is shifted to that value at the point
+# where it was measured: zero transitions for a check, and the session's load
+# for a delay, where the derated table meets the measured arrival.
+def finish(segments, templates, derates, clocks, arcs):
+    forwarded_pins = {clock["port"]: name for name, clock in clocks.items()}
+    used = set()
+    by_pin = {}
+    for segment in segments:
+        if isinstance(segment, Timing):
+            by_pin.setdefault(segment.pin, []).append(segment)
+
+    for pin, groups in by_pin.items():
+        if pin in forwarded_pins:
+            clock = clocks[forwarded_pins[pin]]
+            delays = [group for group in groups if group.type in DELAY_TYPES]
+            early = [group for group in delays if group.early]
+            late = [group for group in delays if not group.early]
+            if len(early) != 1 or len(late) != 1:
+                raise Fault("forwarded clock pin %s has %d early and %d late delay arcs" % (pin, len(early), len(late)))
+            for kind in DELAY_TABLES:
+                first, second = early[0].tables({kind}), late[0].tables({kind})
+                if (len(first) != 1 or len(second) != 1 or first[0].template != second[0].template
+                        or first[0].indexes != second[0].indexes or len(first[0].rows) != len(second[0].rows)):
+                    raise Fault("the early and late %s tables of %s do not pair" % (kind, pin))
+                mean = [[(derates["early"] * a + derates["late"] * b) / 2 for a, b in zip(row_early, row_late)]
+                        for row_early, row_late in zip(first[0].rows, second[0].rows)]
+                first[0].set_rows([list(row) for row in mean])
+                second[0].set_rows([list(row) for row in mean])
+            continue
+
+        for group in groups:
+            if group.type in TREE_TYPES:
+                factor = derates[TREE_TYPES[group.type]]
+                for table in group.tables(DELAY_TABLES):
+                    table.set_rows([[factor * value for value in row] for row in table.rows])
+            elif group.type in DELAY_TYPES:
+                factor = derates["early" if group.early else "late"]
+                for table in group.tables(DELAY_TABLES):
+                    table.set_rows([[factor * value for value in row] for row in table.rows])
+                    key = (pin, DELAY_TABLES[table.kind], "min" if group.early else "max")
+                    if key in arcs:
+                        arc = arcs[key]
+                        clock = clocks[arc["clock"]]
+                        middle = (clock["early"] + clock["late"]) / 2
+                        target = clock["period"] + middle - arc["slack"] if key[2] == "max" else arc["slack"] + middle
+                        shift = target - arc["arrival"]
+                        table.set_rows([[value + shift for value in row] for row in table.rows])
+                        used.add(key)
+                    elif any(other[0] == pin for other in arcs):
+                        raise Fault("%s %s has no figure against its forwarded clock" % (pin, table.kind))
+            elif group.type in CHECK_TYPES and any(other[0] == pin for other in arcs):
+                # The timer's checks already hold the derates.
+                for table in group.tables(CHECK_TABLES):
+                    key = (pin, CHECK_TABLES[table.kind], CHECK_TYPES[group.type])
+                    if key not in arcs:
+                        raise Fault("%s %s %s has no figure against its forwarded clock" % (pin, group.type, table.kind))
+                    arc = arcs[key]
+                    clock = clocks[arc["clock"]]
+                    middle = (clock["early"] + clock["late"]) / 2
+                    target = clock["period"] - middle - arc["slack"] if key[2] == "max" else middle - arc["slack"]
+                    shift = target - table.value_at_zero_slew(templates)
+                    table.set_rows([[value + shift for value in row] for row in table.rows])
+                    used.add(key)
+
+    # A chip timer takes the larger of the two groups for late paths, so an
+    # early value above its late one would stand in for it unseen.
+    for pin, groups in by_pin.items():
+        delays = [group for group in groups if group.type in DELAY_TYPES]
+        for group in [group for group in delays if group.early]:
+            partners = [other for other in delays
+                        if not other.early and other.type == group.type and other.related == group.related]
+            if len(partners) != 1:
+                raise Fault("the early %s arc of %s has %d late partners" % (group.type, pin, len(partners)))
+            for kind in DELAY_TABLES:
+                for early_table, late_table in zip(group.tables({kind}), partners[0].tables({kind})):
+                    excess = max(a - b for row_early, row_late in zip(early_table.rows, late_table.rows)
+                                 for a, b in zip(row_early, row_late))
+                    if excess > 1e-5:
+                        raise Fault("the early %s of %s exceeds the late one by %.4f ns" % (kind, pin, excess))
+
+    missing = sorted(set(arcs) - used)
+    if missing:
+        raise Fault("%d figures found no arc in the model, first %s" % (len(missing), " ".join(missing[0])))
+    for pin in forwarded_pins:
+        if pin not in by_pin:
+            raise Fault("the model has no arc to forwarded clock pin %s" % pin)
+    return len(used)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Puts the derates and the forwarded-clock timing into a timing model.")
+    parser.add_argument("--model", required=True, help="model as the timer wrote it")
+    parser.add_argument("--figures", required=True, help="forwarded-clock figures of the same session")
+    parser.add_argument("--constraints", required=True, help="folder of the constraints that the model was written from")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        derates = design_derates(args.constraints)
+        clocks, arcs = read_figures(args.figures)
+        segments, templates = read_model(args.model)
+        count = finish(segments, templates, derates, clocks, arcs)
+    except (Fault, OSError) as fault:
+        print("FAIL: %s" % fault)
+        return 1
+    with open(args.out + ".next", "w") as handle:
+        for segment in segments:
+            handle.writelines(segment.text() if isinstance(segment, Timing) else [segment])
+    os.replace(args.out + ".next", args.out)
+    print("%s: derates %.2f early and %.2f late on the delay arcs, %d arcs against %s" % (
+        args.out, derates["early"], derates["late"], count, " ".join(sorted(clocks))))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
