@@ -9,8 +9,10 @@ and reported only faults that they could show. The findings of the plan
 review are R1 to R14. A second review of the revised plan gave the cases S1
 to S6. The review of later changes gave L1 to L6, and the review of the
 rebuilt clock trunk (Clock trunk in the plan), by a reader who had only the
-requirements and the clock sections, gave T1 to T12. No requirement was eased
-for any of them.
+requirements and the clock sections, gave T1 to T12. The redesign of the
+floorplan and the trunk for release 1.1 was reviewed the same way, by a
+reader who had only the requirements and the new Floorplan and Clock trunk
+sections, and gave U1 to U14. No requirement was eased for any of them.
 
 A test named ``+test=NAME`` is a run of the top-level testbench. The other
 covering items are:
@@ -263,3 +265,73 @@ positions, the enable setup, the overlap of the resets in every order and the
      - minor
      - Clock cells are held with dont_touch, and pulse widths are checked by sign-off's slack item.
      - sign-off slack (pulse width)
+   * - U1
+     - Heads sized by distance alone (``clkinv_4`` under 1 mm, ``clkinv_8`` under 2 mm) give 1.07 to 1.15 ns of slew at the taps of a full group at 0.94 mm, over the 1.0 ns limit, and make the near gates the latest.
+     - serious
+     - Each head is the smallest inverter whose estimated load (routed wire at 1.15 times the distance, the group's wire and the taps) keeps the taps near 0.8 ns. Most heads then become ``clkinv_16``, and a second root inverter on the mux output takes every other head, so that neither drives more than about 0.46 pF.
+     - clock stage report (head loads), sign-off electrical, trunk report
+   * - U2
+     - The 0.55 ns margin at the reach distance leaves out the routed wire's length and resistance and the real root load; with them the latest sink of a gate at 3.5 mm is 3.2 to 3.45 ns.
+     - serious
+     - The stage table now takes the routed length (1.15 times the distance), ten taps a group and the split root, and gives 3.25 ns at 3.5 mm. The routed trunk is judged by the trunk report, not by the table.
+     - trunk report on the routed design (release run 8)
+   * - U3
+     - The reach rule was stated as 3.5 mm while the slew bound allowed 3.97 mm of wire, which holds only for detours under 13%.
+     - minor
+     - The rule is derived from the taps' slew with the routed length included, and the report checks every gate and clone against it.
+     - trunk report (farthest gate)
+   * - U4
+     - The pad and trim delays were the cells' own delays at 0.4 to 0.6 ns of input slew. Ahead of CLK a pad sees the tap's sharp edge and also sharpens the gate's input, so each pad adds about 0.2 ns less.
+     - serious
+     - The ladder is the added delay as measured at the clock stage (0.92, 0.50, 0.34 and 0.19 ns), pads fill a gap only from below, a pad must fit the headroom with a tenth more and 0.02 ns, and the trims are taken at the far heads' slew. The ECO measures every pad on the routed design and takes out those that lift a gate over the ceiling.
+     - ECO balance report, trunk report (balance overshoot)
+   * - U5
+     - The skew split (0.25 ns between gates, 0.35 ns within trees) leaves nothing for the 5% derate, about 0.21 ns between two sinks if skew is taken with OCV.
+     - minor
+     - The project's skew limit is taken on late arrivals at ss as the trunk report measures them, and sign-off's clocks check holds the port-to-register skew with its own derates. The split is kept and the measured skew is recorded.
+     - trunk report (skew), sign-off clocks
+   * - U6
+     - R01 and R23 are short of met3 tracks by the reviewer's count (148 nets in 117 tracks, 346 in 197), and no channel is named for the far stream bus.
+     - serious
+     - R23 was widened to 134.4 um and W12 narrowed to 80 um, since its write sides open to opposite bands. The global route closes with no overflow (tightest area 133% near the R23 west mouth) and the router leaves no violation, using met1 and met2 in the channels as well.
+     - global-route overflow and router violations in the route stage, sign-off routing and drc
+   * - U7
+     - Only column B's write sides face the east band in rows 0 and 1. A0 and A3 have their write controls in the column channel, and their read controls face the west band.
+     - minor
+     - The Floorplan section now says so. Those nets are counted in U6's route.
+     - sign-off routing
+   * - U8
+     - The plan did not say how ``scan_clk`` reaches the link tree from the north-east corner.
+     - serious
+     - Unchanged from release 1.0 (T7): ``clkbuf_16`` repeaters at most 1 mm apart and a delay cell at the link mux, so that the link tree in shift lands near the core tree. The chains stay within one tree each, and the ECO repairs hold in shift mode last.
+     - sign-off slack (shift hold), sign-off clocks, scan shift simulation
+   * - U9
+     - The ``cfg_clk`` waveform (rising with core edges 1, 5, 9, high for one core high phase) was not stated in the reviewed sections.
+     - minor
+     - It is stated in the plan's Clocks and modes section and in the constraints, which the reviewer did not have.
+     - sign-off sdc and slack
+   * - U10
+     - The enable-setup budget used the GCLK arrival instead of the CLK pin's and an optimistic clock-to-output; the budget is about 10.1 ns, not 10.7 ns.
+     - minor
+     - Corrected in the plan. Every enable is timed against its gate's real clock.
+     - gated-flop share report (enable setup per gate)
+   * - U11
+     - A pad taken out in the ECO moves its gate by 0.3 ns at ff and can undo hold repairs made around it.
+     - serious
+     - The ECO repairs setup and hold once more after its balance rounds, twice, and then hold in shift mode.
+     - sign-off slack (hold at every corner in both modes)
+   * - U12
+     - The read path of the far macros (A0 and A3 ``dout1`` through R01 to the packer) has no budget.
+     - minor
+     - Timed by sign-off at ss with the SRAM's typical-only view, like every macro path.
+     - sign-off slack
+   * - U13
+     - Several statements were loose: the antenna reason pointed to a section that did not give it, macros do have met3 pins, and a 416.54 um macro cannot sit on the row grid at both edges.
+     - minor
+     - Corrected in the plan. Only the macros' bottom edges are on the row grid.
+     - floorplan check in CI
+   * - U14
+     - Three or five streams would need a different outline.
+     - minor
+     - The count was fixed at four after the first synthesis, and the plan's Stream count section already says that another count needs a floorplan of its own, derived before the outline is frozen.
+     - the plan (Stream count)

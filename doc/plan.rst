@@ -442,14 +442,19 @@ takes its clock from a ``clkinv_2`` tap beside its CLK pin. The taps are
 grouped by up to 10 within 200 um, and each group hangs from one head beside
 the root inverter over a single wire. A gate sees the root through two
 inverters, and the trunk nets reach only inverter inputs, which the router
-keeps on the clock layers. A head's size follows its wire: ``clkinv_16`` from
-2 mm, ``clkinv_8`` from 1 mm and ``clkinv_4`` nearer, so that the near
-branches, which are padded anyway, load the root inverter little.
+keeps on the clock layers. A head is the smallest inverter whose estimated
+load (its wire at 1.15 times the Manhattan distance, the group's own wire and
+the taps) keeps the slew at the taps near 0.8 ns: ``clkinv_4`` up to 0.15 pF,
+``clkinv_8`` up to 0.32 pF and ``clkinv_16`` above. Most heads then are
+``clkinv_16``, about 0.85 pF in all, so a second ``clkinv_16`` on the mux
+output takes every other head by distance, and each root inverter drives
+about 0.45 pF.
 
 The latest sink is that of a gate 3.5 mm from the pin. Delays are from the
 kit's ss_100C_1v60 Liberty with the 5% late derate, for the rising edge at
 the sinks, with wire at 0.18 pF/mm (met3 and met4 from the platform's layer
-values). ``scripts/trunk_plan.py`` prints the table.
+values) and routed wire 15% longer than the Manhattan distance.
+``scripts/trunk_plan.py`` prints the table.
 
 .. list-table::
    :header-rows: 1
@@ -463,81 +468,111 @@ values). ``scripts/trunk_plan.py`` prints the table.
    * - root mux
      - ``mux2i_4`` within 50 um of the pin
      - 0.150
-     - 0.043 (root inverter)
-     - 0.278
-     - 0.278
+     - 0.087 (two root inverters)
+     - 0.419
+     - 0.419
    * - root inverter
-     - ``clkinv_16`` beside the mux
-     - 0.235
-     - 0.489 (9 ``clkinv_16`` and 13 small heads)
-     - 0.492
-     - 0.769
+     - ``clkinv_16`` beside the mux, with a second one on the same net
+     - 0.416
+     - 0.452 (half of 22 ``clkinv_16`` and 2 ``clkinv_8`` heads)
+     - 0.556
+     - 0.975
    * - head
      - ``clkinv_16`` beside the root inverter
-     - 0.476
-     - 0.780 (3.5 mm to the group, 0.6 mm within it, 8 taps)
-     - 0.870
-     - 1.639
+     - 0.460
+     - 0.885 (4.0 mm routed to the group, 0.6 mm within it, 10 taps)
+     - 0.945
+     - 1.920
    * - tap
      - ``clkinv_2`` beside the gate's CLK pin
-     - 0.817
+     - 0.919
      - 0.006
-     - 0.272
-     - 1.911
+     - 0.285
+     - 2.205
    * - regional gate or clone
      - ``sdlclkp_4`` at the median of its leaf groups
-     - 0.179
+     - 0.193
      - 0.043 (local driver)
-     - 0.496
-     - 2.407
+     - 0.501
+     - 2.707
    * - local driver
      - ``clkinv_16`` beside the gate
      - 0.233
      - 0.212 (up to 6 leaves within 150 um)
      - 0.311
-     - 2.718
+     - 3.018
    * - leaf
      - ``clkinv_8`` (``clkinv_4`` for 12 sinks or fewer) at the median of up to 22 sinks within 60 um
      - 0.235
      - 0.070
      - 0.227
-     - 2.945
+     - 3.245
 
-The sinks see 0.145 ns of slew. Each gate's sinks are split into leaf groups,
-and the leaf groups into clones of at most 6 within 150 um. Every SRAM clock
-pin is a leaf group of its own, with its inverter on the free site next to
-the pin, because the wire into an SRAM pin must stay within the antenna limit
-that holds where no diffusion is counted (Floorplan). The cfg gate is cloned
-like the others, and ``cfg_clk`` is defined on the output of every copy.
-``cfg_clk_out`` keeps a ``clkbuf_8`` of its own beside the first copy.
+The table leaves out the head wire's resistance, about 0.1 ns at 4 mm, and
+the placement estimate below takes it in. The sinks see 0.145 ns of slew.
+Each gate's sinks are split into leaf groups, and the leaf groups into clones
+of at most 6 within 150 um. Every SRAM clock pin is a leaf group of its own,
+with its inverter on the free site next to the pin, because the wire into an
+SRAM pin must stay within the antenna limit that holds where the pin's own
+diffusion is not counted. The cfg gate is cloned like the others, and
+``cfg_clk`` is defined on the output of every copy. ``cfg_clk_out`` keeps a
+``clkbuf_8`` of its own beside the first copy.
 
-Reach. The stages cost little per mm: a gate at 1 mm gives 2.48 ns at its
-latest sink, at 3 mm 2.86 ns and at 4 mm 3.03 ns. The head's slew binds
-first. It reaches 0.9 ns at the taps, against the 1.0 ns limit of the
-constraints, with 3.97 mm of wire, while the 3.2 ns aim would allow 4.97 mm.
-Routed wires run 10 to 15% longer than the Manhattan distance, so the reach
-rule for this trunk is a gate or clone at most 3.5 mm (Manhattan) from the
-``core_clk`` pin and a sink at most 0.5 mm from its gate. The planned latest
-sink is 2.95 ns, which leaves 0.55 ns for routing and the ECO under 3.5 ns.
+Reach. The stages cost about 0.2 ns per mm: a gate at 1 mm gives 2.72 ns at
+its latest sink, at 3 mm 3.15 ns and at 4 mm 3.35 ns. The head's slew binds
+first. With the routed length it reaches 0.95 ns at the taps, against the
+1.0 ns limit of the constraints, at 3.66 mm from the pin. The reach rule for
+this trunk is therefore a gate or clone at most 3.6 mm (Manhattan) from the
+``core_clk`` pin and a sink at most 0.5 mm from its gate. The 3.2 ns aim
+holds up to 3.3 mm. The farthest clone of the floorplan, beside ``clk1`` of
+stream 0's A macro, stands at 3.53 mm and plans 3.25 ns at its sinks, which
+leaves 0.25 ns for routing and the ECO under 3.5 ns.
 
-Balance. Early gates get delay cells ahead of CLK (``clkdlybuf4s50_2`` 1.11
-ns, ``clkdlybuf4s25_2`` 0.69 ns, ``clkdlybuf4s18_2`` 0.52 ns, ``clkbuf_2`` 0.37
-ns, up to two a round), aimed at the latest gate as first built. Gaps under
-the smallest pad go to the gate's tap, which may become a ``clkinv_1``,
-``inv_1`` or ``clkinvlp_2`` (0.03, 0.07 and 0.15 ns slower, none wider). Gates
-with a short tree get cells after GCLK, aimed at the latest middle of sink
-arrivals. No pad or trim may lift a gate's latest sink above the ceiling,
-the latest sink of the trunk as first built. The clock stage balances on
-placement estimates, and the ECO measures the routed design at ss, takes out
-any pad whose gate has passed the ceiling and pads again under it. Gate
+Balance. The ceiling is the latest sink of the trunk as first built: no pad
+or trim may lift a gate's latest sink above it. Early gates get delay cells
+ahead of CLK, aimed at the latest gate as first built. The ladder is the
+delay that each cell adds between the tap and GCLK as the clock stage
+measures it (``clkdlybuf4s50_2`` 0.92 ns, ``clkdlybuf4s25_2`` 0.50 ns,
+``clkdlybuf4s18_2`` 0.34 ns, ``clkbuf_2`` 0.19 ns), less than the cells' own
+delays because a pad sharpens the gate's input. Up to two pads a round fill
+a gap from below, and a set of pads must fit the headroom with a tenth more
+and 0.02 ns. What is left under the smallest pad goes to the gate's tap,
+which may become a ``clkinv_1``, ``inv_1`` or ``clkinvlp_2`` (0.03, 0.08 and
+0.19 ns slower at the far heads' slew, none of them wider). Gates with a
+short tree get cells after GCLK, aimed only at 0.3 ns below the latest
+middle of sink arrivals, which is as far as the skew needs. The clock stage
+balances on placement estimates and lowers any gate that it lifted over the
+ceiling. The ECO measures the routed design at ss in five rounds, takes
+out the pads and then the trims of any gate over the ceiling, pads again
+under it, and in its last round only lowers. Setup and hold at both corners
+are repaired after the balance, twice, and hold in shift mode last. Gate
 arrivals are held within 0.25 ns, and the 0.6 ns skew limit leaves 0.35 ns
-for the local trees.
+for the local trees. Skew is taken on late arrivals at ss, as the trunk
+report measures it, and sign-off's clocks check holds the port-to-register
+skew with its own derates.
 
 Enable setup. An enable register launches at the sink latency (up to about
-3.2 ns) and its gate sees the clock at 2.0 to 2.4 ns. The enable then has
-13.33 + 2.0 - 3.2 - 0.60 (clock to output) - 0.42 (gate setup) - 0.40 =
-10.7 ns to reach every clone of its gate, which the enable nets meet with
-repair buffers.
+3.3 ns) and its gate's CLK pin sees the clock at 1.9 to 2.3 ns (about 1.8 ns
+with the early derate). The enable then has 13.33 + 1.8 - 3.3 - 0.71 (clock
+to output of ``sdfxtp_1``) - 0.49 (gate setup) - 0.40 = 10.2 ns to reach
+every clone of its gate, which the enable nets meet with repair buffers.
+
+Placement estimate. Before the clock stage runs, we estimate the trunk on
+the placed design (``make trunk-estimate``). The estimate splits each gate's
+sinks into leaf groups and clones, and the clones' taps into branches, by
+the clock stage's own rules, sizes each head by the stage's load rule and
+splits the root the same way. Each stage is looked up in the kit's
+ss_100C_1v60 Liberty with the 5% derate at the load of its own net. A net's
+wire is the spanning tree of its pins plus 15%, at 0.18 pF and 0.157 kohm
+per mm, with Elmore delay. No term is fitted to a routed run, so the
+comparison with the trunk report tests the model. The balance follows the
+clock stage with the same ladder, trims and ceiling. A clone whose tree is
+longer than that of the clone setting the aim therefore stays early, and the
+spread rule fails when the gate arrivals still differ by more than 0.25 ns.
+Clone trees run from about 0.65 ns (an SRAM pin or a lone flop) to 1.0 ns
+(six full leaf groups), so the spread can fail only where a clone with a
+short tree arrives last. The reach rule is judged on the estimated clones,
+because the clock stage places every gate among its own sinks.
 
 ``link_clk`` drives only the ingress write side near its pin, through the
 same root cells and a local tree built by the tree builder with clusters of
@@ -547,6 +582,21 @@ the ``core_clk`` port, the gate arrivals and their distances, ``link_clk`` and
 ``cfg_clk_out`` on the routed design, lists every trunk and gate-level net's
 length on each layer, and compares the latest sink with the latest sink
 that the design would have without its pads.
+
+Trunk report rules. Besides the limits above, the trunk report holds two
+rules on the routed design, judged at ss, each with a bad case that must
+fail. Clock layers: every net from the root mux output to the gate CLK
+pins, pads included, and below each gate every net down to the leaf inverter
+inputs, may run at most 30 um of met1 and met2 for each of its pins. The
+allowance comes from the 816 such nets of the release 1.0 layout, where short
+gate-level nets reach 19 um a pin and the old near drivers 27 um, while its
+head nets ran 648 to 1,537 um on met1. Balance overshoot: the latest actual
+sink may exceed the latest natural sink (its arrival less the cell delay of
+every pad on its path) by at most 10 ps, the load that pads change on a
+shared driver. The release 1.0 layout misses both rules, by ten nets and by
+0.459 ns. The bad cases are copies of the final DEF with a trunk net's met3
+moved to met1, and with a pad below an early gate swapped to
+``clkdlybuf4s50_2``.
 
 Resets
 ------
@@ -690,7 +740,7 @@ of about 0.45 mm. Vertically the stack is 4 x 416.54 um of macros plus
 channels of 60 (W0), 80 (R01), 80 (W12), 134.4 (R23) and 114.4 um (W3), which
 fills the core's 2.135 mm.
 
-Every ``core_clk`` unit stands within the trunk's reach of 3.5 mm from the
+Every ``core_clk`` unit stands within the trunk's reach of 3.6 mm from the
 ``core_clk`` pin (Clock trunk), which leaves the south-west corner to the link
 side of the ingress. The rows therefore hold the streams in the order 0, 3,
 2, 1 from the south, and the two southern rows turn their write sides east:
