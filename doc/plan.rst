@@ -535,8 +535,8 @@ delay that each cell adds between the tap and GCLK as the clock stage
 measures it (``clkdlybuf4s50_2`` 0.92 ns, ``clkdlybuf4s25_2`` 0.50 ns,
 ``clkdlybuf4s18_2`` 0.34 ns, ``clkbuf_2`` 0.19 ns), less than the cells' own
 delays because a pad sharpens the gate's input. Up to two pads a round fill
-a gap from below, and a set of pads must fit the headroom with a tenth more
-and 0.02 ns. What is left under the smallest pad goes to the gate's tap,
+a gap from below, and a set of pads must fit the headroom with 5% more
+and 0.01 ns. What is left under the smallest pad goes to the gate's tap,
 which may become a ``clkinv_1``, ``inv_1`` or ``clkinvlp_2`` (0.03, 0.08 and
 0.19 ns slower at the far heads' slew, none of them wider). Gates with a
 short tree get cells after GCLK, aimed only at 0.3 ns below the latest

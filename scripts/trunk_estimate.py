@@ -255,7 +255,7 @@ def local_tree(stages, graph, clone, slew, leaf_points):
 
 # BALANCE
 def pads_fit(masters, headroom):
-    return sum(1.1 * dict(PADS)[master] + 0.02 for master in masters) <= headroom
+    return sum(1.05 * dict(PADS)[master] + 0.01 for master in masters) <= headroom
 
 
 def best_pads(gap, headroom):

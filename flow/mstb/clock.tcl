@@ -493,7 +493,7 @@ foreach gate $gates {
 }
 repair_design
 set_case_analysis 0 $test_ports
-repair_timing -setup
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT-MODE HOLD

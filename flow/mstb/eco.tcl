@@ -82,6 +82,20 @@ proc stale_nets {before} {
   return $stale
 }
 
+# Detailed routing of a patch, again while violations are left: near the
+# R23 mouths one pass of the second final repair left 56 shorts.
+proc route_patch {} {
+  global stage_dir
+  for {set pass 0} {$pass < 3} {incr pass} {
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+    set violations [drc_count $stage_dir/drc.rpt]
+    puts "patch route pass $pass: $violations violations"
+    if {$violations == 0} {
+      return
+    }
+  }
+}
+
 set slow_rules [dict get $corner_rules slow]
 # Repairs slew and load, setup and then hold on extracted parasitics of both corners, with
 # the cells that were there before locked while the new ones are legalized,
@@ -133,7 +147,7 @@ proc repair_routed {label repairs} {
   puts "$label repair: [llength $stale] routed nets changed pins and are routed again"
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  route_patch
 }
 
 # LEAF SIZES
@@ -171,7 +185,7 @@ proc upsize_slow_leaves {limit} {
 }
 repair_routed leaves {{upsize_slow_leaves 0.24}}
 
-set eco_tolerance 0.02
+set eco_tolerance 0.005
 for {set round 0} {$round < 5} {incr round} {
   # TIMING AFTER THE BALANCE
   # Before the last round, setup and then hold are repaired on extracted parasitics of both
@@ -344,7 +358,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  route_patch
 }
 close $report
 

@@ -63,8 +63,11 @@ set channels [list \
   W12 [expr {$row_y(1) + $macro_height}] $row_y(2) \
   R23 [expr {$row_y(2) + $macro_height}] $row_y(3) \
   W3 [expr {$row_y(3) + $macro_height}] $core_y1]
+# R23's west mouth takes the buses between the bands, so its blockage
+# reaches 80 um into the west band.
 foreach {channel y0 y1} $channels {
-  set blockage [odb::dbBlockage_create $block [expr {round($block_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  set x0 [expr {$channel eq "R23" ? $block_x0 - 80.0 : $block_x0}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($block_x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
   puts [format "channel %-4s %7.2f um" $channel [expr {$y1 - $y0}]]

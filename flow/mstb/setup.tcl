@@ -100,7 +100,7 @@ set unit_regions {
   framer       {^u_framer\W}                         { 300 1260  640 1680}
   stream0      {^g_stream\W*0\W+u_(unpacker|fifo)\W} {2400   20 2830  370}
   stream3      {^g_stream\W*3\W+u_(unpacker|fifo)\W} {2400  720 2830 1070}
-  stream2      {^g_stream\W*2\W+u_(unpacker|fifo)\W} { 650 1050  940 1560}
+  stream2      {^g_stream\W*2\W+u_(unpacker|fifo)\W} { 650  880  940 1400}
   stream1      {^g_stream\W*1\W+u_(unpacker|fifo)\W} { 650 1620  940 2130}
   recovery     {^u_recovery\W}                       {2400 1640 2830 2120}
   config       {^u_config\W}                         { 200 1700  640 2130}
