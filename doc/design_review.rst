@@ -283,7 +283,7 @@ positions, the enable setup, the overlap of the resets in every order and the
    * - U4
      - The pad and trim delays were the cells' own delays at 0.4 to 0.6 ns of input slew. Ahead of CLK a pad sees the tap's sharp edge and also sharpens the gate's input, so each pad adds about 0.2 ns less.
      - serious
-     - The ladder is the added delay as measured at the clock stage (0.92, 0.50, 0.34 and 0.19 ns), pads fill a gap only from below, a pad must fit the headroom with 5% more and 0.01 ns, and the trims are taken at the far heads' slew. The ECO measures every pad on the routed design and takes out those that lift a gate over the ceiling.
+     - The ladder is the added delay as measured at the clock stage (0.92, 0.50, 0.34 and 0.19 ns), pads fill a gap only from below, a pad must fit the headroom with 5% more and 0.01 ns, and the trims are taken at the far heads' slew. The ECO measures every pad on the routed design and takes out those that lift a gate over the ceiling, and leaves the taps as the clock stage chose them.
      - ECO balance report, trunk report (balance overshoot)
    * - U5
      - The skew split (0.25 ns between gates, 0.35 ns within trees) leaves nothing for the 5% derate, about 0.21 ns between two sinks if skew is taken with OCV.

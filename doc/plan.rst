@@ -425,11 +425,12 @@ stage tables (run records ``clock-1``, ``clock-3``, ``route-2`` and
   and the inverter restores the polarity inside the wrapper.
 * A ``clkbuf_16`` root buffer after the mux took 0.48 ns and covered no
   distance. The root inverter now drives the heads directly.
-* Head nets ran up to 1.5 mm on met1. Double width on met3 and met4 left no
-  room to pass the power grid's via stacks, and the router fell back to met1.
-  The rule is now double spacing at single width, every trunk and
-  gate-level net is held to met3 and met4, and the trunk nets reach only
-  inverter inputs (below).
+* Head nets ran up to 1.5 mm on met1. Double width on met3 and met4 found no
+  room in the channels, whose met3 also carries the write and band buses,
+  and the router fell back to met1; double spacing on met3 did the same. The
+  rule is now double spacing on met4 only, every trunk and gate-level net is
+  held to met3 and met4, and the trunk nets reach only inverter inputs
+  (below).
 * Balance pads lifted the latest sink 0.45 ns above the latest natural path.
   Pads now stay under a ceiling, the latest sink of the unpadded trunk, and
   the pad delays are the cells' own delays at ss instead of thresholds
@@ -543,8 +544,10 @@ short tree get cells after GCLK, aimed only at 0.3 ns below the latest
 middle of sink arrivals, which is as far as the skew needs. The clock stage
 balances on placement estimates and lowers any gate that it lifted over the
 ceiling. The ECO measures the routed design at ss in five rounds, takes
-out the pads and then the trims of any gate over the ceiling, pads again
-under it, and in its last round only lowers. Setup and hold at both corners
+out the pads of any gate over the ceiling, pads again under it, and in its
+last round only lowers. It leaves the taps as the clock stage chose them,
+because a tap swapped on the routed design left li1 spacing faults against
+the unchanged routes beside it. Setup and hold at both corners
 are repaired after the balance, twice, and hold in shift mode last. Gate
 arrivals are held within 0.25 ns, and the 0.6 ns skew limit leaves 0.35 ns
 for the local trees. Skew is taken on late arrivals at ss, as the trunk
@@ -825,6 +828,12 @@ from the ``core_clk`` pin to the region's farthest corner:
    * - packer, clock unit
      - by connectivity, beside the container pins and the gates' enables
      - 
+
+Registers join their unit by name, and other cells join the unit that most
+of their neighbours belong to. The config registers' outputs take no part in
+that vote, because they hold values that change only on an AXI write. Gates
+on the stream enables had otherwise joined the config region and pulled the
+eastern unpackers' MSA capture 1.9 mm west and back.
 
 The farthest SRAM clock pin is ``clk1`` of stream 0's A macro at 3.53 mm,
 and its gate clone stands within 0.2 mm of it. The recovery now reads Mvid

@@ -240,6 +240,9 @@ set tap_trims {
 # Sets a gate's tap to the trim nearest its gap within the headroom, both
 # counted from the tap as it stands. Returns the tap if it changed.
 proc trim_tap {gate gap headroom} {
+  if {[info exists ::tap_trims_held] && $::tap_trims_held} {
+    return ""
+  }
   set tap [[ord::get_db_block] findInst "[$gate getName]_tap"]
   if {$tap eq "NULL"} {
     fail "gate [$gate getName] has no tap"

@@ -35,6 +35,11 @@ proc unit_members {unit_regions max_fanout rounds} {
         }
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
+          # A static unit's outputs pull nothing into its region.
+          if {[dict exists $unit_of $neighbour] && [dict get $unit_of $neighbour] in $::region_static_units \
+              && [$other isOutputSignal]} {
+            continue
+          }
           if {[dict exists $unit_of $neighbour]} {
             dict incr votes [dict get $unit_of $neighbour]
           }

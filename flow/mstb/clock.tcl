@@ -414,11 +414,12 @@ flush $report
 
 # TRUNK RULES
 # The trunk and the gate-level nets (each gate's output and its local
-# drivers' outputs) keep to met3 and met4 at double spacing. Double width as
-# well left no room to pass the power grid's via stacks in the channels, and
-# the router took 0.6 to 1.5 mm of head nets on met1 instead. No later step
-# may size, move or rebuffer the clock cells.
-create_ndr -name clock_trunk -spacing {met3:met4 *2}
+# drivers' outputs) keep to met3 and met4, at double spacing on met4. Double
+# width or double spacing on met3 found no room in the channels, which carry
+# the write and band buses on met3, and the router ran 0.45 to 1.5 mm of a
+# head net on met1 instead. No later step may size, move or rebuffer the
+# clock cells.
+create_ndr -name clock_trunk -spacing {met4 *2}
 set rule_nets $trunk_nets
 foreach gate $gates {
   lappend rule_nets [[$gate findITerm GCLK] getNet]

@@ -186,6 +186,9 @@ proc upsize_slow_leaves {limit} {
 repair_routed leaves {{upsize_slow_leaves 0.24}}
 
 set eco_tolerance 0.005
+# Taps keep the cells that the clock stage chose: a tap swapped on the routed
+# design left li1 spacing faults against the unchanged routes beside it.
+set tap_trims_held 1
 for {set round 0} {$round < 5} {incr round} {
   # TIMING AFTER THE BALANCE
   # Before the last round, setup and then hold are repaired on extracted parasitics of both
@@ -262,6 +265,19 @@ for {set round 0} {$round < 5} {incr round} {
     if {$round == 4} {
       continue
     }
+    # A gate that its pads carry well past the latest natural gate loses the
+    # last of them where that brings it nearer, which narrows the spread.
+    set late [expr {$arrival - $target_gate}]
+    set ahead_pads [gate_pads $gate ahead]
+    if {$late > 0.12 && [llength $ahead_pads] > 0} {
+      set pad [lindex $ahead_pads end]
+      set delay [pad_delay_now $pad core_clk]
+      if {$delay < 2.0 * $late} {
+        puts $report "  $name: [[$pad getMaster] getName] [$pad getName] taken out ($late ns past the latest natural gate)"
+        lappend touched {*}[remove_pad $pad]
+        continue
+      }
+    }
     set headroom [expr {$ceiling - $latest}]
     set masters [best_pads [expr {$target_gate - $arrival}] $headroom]
     if {[llength $masters] > 0} {
@@ -271,15 +287,18 @@ for {set round 0} {$round < 5} {incr round} {
       $source setDoNotTouch 0
       $gate setDoNotTouch 0
       set k 0
+      set added {}
       foreach master $masters {
         set cell [insert_clock_cell $master ${name}_eco_pad${round}_$k [list $input] {*}[inst_xy $gate]]
-        foreach held [list $cell [$input getNet]] {
-          $held setDoNotTouch 1
-        }
+        lappend added $cell
         lappend touched [$input getNet]
         puts $report "  $name: [[$cell getMaster] getName] ahead of CLK"
         set headroom [expr {$headroom - [pad_delay $master]}]
         incr k
+      }
+      foreach cell $added {
+        $cell setDoNotTouch 1
+        [[output_iterm $cell] getNet] setDoNotTouch 1
       }
       $source setDoNotTouch 1
       $gate setDoNotTouch 1
@@ -335,14 +354,17 @@ for {set round 0} {$round < 5} {incr round} {
       lappend touched $source
       $source setDoNotTouch 0
       set k 0
+      set added {}
       foreach master $masters {
         set cell [insert_clock_cell $master "${inst}_${pin}_eco_pad${round}_$k" [list $iterm] {*}[iterm_xy $iterm]]
-        foreach held [list $cell [$iterm getNet]] {
-          $held setDoNotTouch 1
-        }
+        lappend added $cell
         lappend touched [$iterm getNet]
         puts $report "  $sink: [[$cell getMaster] getName] ahead of the macro pin"
         incr k
+      }
+      foreach cell $added {
+        $cell setDoNotTouch 1
+        [[output_iterm $cell] getNet] setDoNotTouch 1
       }
       $source setDoNotTouch 1
     }
@@ -366,9 +388,10 @@ close $report
 # The last balance round moves gate arrivals by up to a clkbuf_2, so setup
 # and hold are repaired once more on the balanced clocks, twice, since the
 # first pass's buffers on long nets leave long wires ahead of them. Sign-off's
-# setup read about 0.1 ns below this stage's on the same design, hence the
-# setup margin, and its slews up to 7 % above, hence the slew margin.
-set final_repairs {{repair_design -slew_margin 10} {repair_timing -setup -setup_margin 0.15} {repair_timing -hold -hold_margin 0.1}}
+# setup read about 0.1 ns below this stage's on the same design, and the
+# new floorplan's builds ended the ECO 0.1 to 0.3 ns short, hence the 0.3 ns
+# setup margin. Its slews read up to 7 % above, hence the slew margin.
+set final_repairs {{repair_design -slew_margin 10} {repair_timing -setup -setup_margin 0.3} {repair_timing -hold -hold_margin 0.1}}
 repair_routed final $final_repairs
 repair_routed final $final_repairs
 

@@ -57,10 +57,7 @@ set_case_analysis 0 $test_ports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-# The buses between the bands and the eastern unpackers' status paths cost
-# about 1.3 ns between placement and routing, so placement repairs to half a
-# ns of setup margin.
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup
 estimate_parasitics -placement
 repair_design
 detailed_placement

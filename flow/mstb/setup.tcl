@@ -106,6 +106,11 @@ set unit_regions {
   config       {^u_config\W}                         { 200 1700  640 2130}
 }
 
+# The config registers hold values that change only on an AXI write, and a
+# gate that one of them drives joins the unit of its other neighbours. Voted
+# into the config region, the stream enable's gates pulled the eastern
+# unpackers' MSA capture 1.9 mm west and back (-0.81 ns at ss, routed).
+set region_static_units {config}
 set region_net_fanout 24
 set region_rounds 3
 
