@@ -190,3 +190,63 @@ no hold repair, so their hold column is empty.
      - 0 (KLayout deck)
      - 570,198 um2 of cells
      - `release-7.rst`
+   * - route-3 (W12 at 80 and 134.4 um)
+     - fbf9be1
+     - global route, routing
+     - 
+     - 
+     - 
+     - 0
+     - 0 router
+     - met4 570,865 and 571,841 on the tracks
+     - `route-3.rst`
+   * - clock-4, build B
+     - working tree after 1e302db
+     - ECO
+     - -0.120
+     - 
+     - 
+     - 0
+     - 0 router
+     - natural latest sink 3.242 ns routed
+     - `clock-4.rst`
+   * - clock-4, build F
+     - working tree after 6fb0d50
+     - ECO (stopped, 56 shorts)
+     - -0.242
+     - 
+     - 
+     - 0
+     - 56 router
+     - natural latest sink 2.975 ns routed
+     - `clock-4.rst`
+   * - release-8
+     - 412241d
+     - ECO (stopped, li1 faults)
+     - -0.810 routed
+     - -40.2 routed
+     - +0.607 routed
+     - 0
+     - 26 router
+     - no sign-off
+     - `clock-4.rst`
+   * - clock-4, build G
+     - working tree after 412241d
+     - ECO
+     - -0.272
+     - 
+     - 
+     - 0
+     - 0 router
+     - natural latest sink 3.664 ns routed, a head 1,228 um on met1
+     - `clock-4.rst`
+   * - clock-4, build H
+     - working tree after 412241d
+     - ECO (stopped in its final repair)
+     - -0.074 routed
+     - -0.074 routed
+     - +0.413 routed
+     - 0
+     - 22 router in a patch
+     - natural latest sink 3.374 ns routed, a head 387 um on met1
+     - `clock-4.rst`
