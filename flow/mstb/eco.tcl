@@ -82,16 +82,32 @@ proc stale_nets {before} {
   return $stale
 }
 
-# Detailed routing of a patch, again while violations are left: near the
-# R23 mouths one pass of the second final repair left 56 shorts.
+# Detailed routing of a patch, again while violations are left. Where they
+# stay, the nets that they name lose their wires and are routed afresh from
+# new guides: near the channel mouths a patch kept one met2 short through
+# three passes (release run 9), and extraction refuses such a layout.
 proc route_patch {} {
   global stage_dir
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
     set violations [drc_count $stage_dir/drc.rpt]
     puts "patch route pass $pass: $violations violations"
     if {$violations == 0} {
       return
+    }
+    if {$pass >= 1} {
+      set names [lsort -unique [regexp -all -inline {net:\S+} [read_report $stage_dir/drc.rpt]]]
+      global_route -start_incremental
+      set cleared 0
+      foreach name $names {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      global_route -end_incremental
+      puts "patch route pass $pass: $cleared nets routed afresh"
     }
   }
 }
