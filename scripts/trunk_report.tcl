@@ -279,7 +279,7 @@ lappend checks ""
 proc pad_delay {pad inversions} {
   set edge [expr {$inversions % 2 ? "fall" : "rise"}]
   set key "[$pad getName],$edge"
-  if {![info exists ::pad_delays($key)]} {
+  if {![info exists ::measured_pad_delays($key)]} {
     set input ""
     foreach iterm [$pad getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -297,9 +297,9 @@ proc pad_delay {pad inversions} {
       }
       lappend times $value
     }
-    set ::pad_delays($key) [expr {[lindex $times 0] - [lindex $times 1]}]
+    set ::measured_pad_delays($key) [expr {[lindex $times 0] - [lindex $times 1]}]
   }
-  return $::pad_delays($key)
+  return $::measured_pad_delays($key)
 }
 
 proc pads_delay {pads inversions} {
