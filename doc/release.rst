@@ -1,5 +1,66 @@
-Glenrock-MSTB release 1.0
-=========================
+Glenrock-MSTB releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``mstb`` rebuilds the floorplan and the ``core_clk`` trunk so
+that the block's clock insertion meets the specification's 3.5 ns. It is not
+released yet: its release runs 8 and 9 stopped in the ECO. Release 1.0 is
+commit 995499b and can be rebuilt from it with ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone.
+
+Changes against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+* The root clock mux is an inverting ``mux2i_4`` with its own ``clkinv_16``
+  (an RTL change inside ``mstb_clock_mux``; equivalence, the testbench and
+  the four-state simulation were run again), and the root buffer is gone.
+* The trunk gives every gate a ``clkinv_2`` tap and hangs each group of up
+  to ten taps from one head beside the root inverter, with a second root
+  inverter sharing the heads. The cfg gate is cloned like the others.
+* Trunk and gate-level clock nets are held to met3 and met4, at double
+  spacing on met4.
+* Balance pads stay under the latest sink of the unpadded trunk, in the
+  clock stage and in the ECO.
+* The floorplan moves the recovery and the unpackers of streams 0 and 3 into
+  the east band (rows 0 and 1 turned MY and R180), keeps the south-west
+  corner for the link side of the ingress, widens R23 and W3 and moves the
+  container pins up the east edge.
+* The core and front resets are built as buffer trees by location.
+* The timing models carry the OCV derate and time the AXI pins for a chip
+  that clocks the fabric from ``cfg_clk_out`` (integration notes, Using the
+  timing models).
+* The trunk report checks the clock layers and balance overshoot, and the
+  placement estimate models the new trunk, unfitted, with a spread rule that
+  can fail.
+
+Results
+~~~~~~~
+
+Release run 9 (commit 3832bc8) reached the ECO. On its routed design the
+trunk gives 3.392 ns of ``core_clk`` insertion at ss and the farthest gate
+clone stands 3.521 mm from the pin, within the 3.5 ns limit and the trunk's
+3.6 mm reach; after the ECO's balance rounds the latest sink is 3.374 ns,
+with no pad above the latest natural sink. ``link_clk`` gives 1.343 ns and
+0.088 ns. Routed setup at ss is -0.074 ns on one AXI read path, and hold at
+ff +0.011 ns before the ECO's repair. The record of release run 9 holds the
+figures.
+
+Open items
+~~~~~~~~~~
+
+* Release 1.1 has no finished, signed-off design: release run 9 stopped on a
+  met2 short that three patch routes did not clear, and the ECO now routes
+  such nets afresh.
+* The gate arrival spread is 0.282 ns against 0.25 ns after the ECO's
+  balance.
+* One head net runs 387 um on met1, over its pin-access allowance.
+* ``cfg_clk_out`` reaches its port 0.651 ns after the mean cfg register.
+* The SRAM timing rests on the kit's typical-only view, derated.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``mstb`` is the full-size block, RTL to GDS, at commit
 995499b, rebuilt and judged by release run 7 (``make signoff
@@ -7,7 +68,7 @@ SIGNOFF_ARGS=--record`` from a clean clone). The RTL is frozen at commit
 f95cb0e.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of the whole bridge: ingress and deskew, MTP framer, four stream
   unpackers with their SRAM FIFOs, the container packer, clock recovery, the
@@ -24,7 +85,7 @@ Contents
   checked.
 
 Results
--------
+~~~~~~~
 
 Release run 7 ends SIGNOFF PASS with 29 checks passed and none open: setup
 +0.666 ns at ss and hold +0.101 ns in both modes at every corner, clean DRC,
@@ -36,7 +97,7 @@ and report excerpts are in the record of release run 7 and in the README's
 targets table.
 
 Open items
-----------
+~~~~~~~~~~
 
 * ``core_clk`` insertion is 4.412 ns at ss against the project's 3.5 ns
   limit, and the farthest gate clone stands 4.157 mm from the clock pin

@@ -250,3 +250,13 @@ no hold repair, so their hold column is empty.
      - 22 router in a patch
      - natural latest sink 3.374 ns routed, a head 387 um on met1
      - `clock-4.rst`
+   * - release-9
+     - 3832bc8
+     - ECO (stopped, one met2 short)
+     - -0.074 routed
+     - -0.074 routed
+     - +0.011 ff routed
+     - 0
+     - 1 router after three patch passes
+     - insertion 3.392 ns routed, 3.374 ns after the ECO's balance
+     - `release-9.rst`

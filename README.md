@@ -13,103 +13,109 @@ macros, signed off in a functional and a scan-shift mode.
 ![Routed layout](doc/images/mstb_routed.png)
 
 The picture is the routed design with its placement density over the eight
-SRAMs, from release run 7 (`make signoff` at commit 995499b).
+SRAMs, from release run 7 (`make signoff` at commit 995499b, release 1.0);
+release 1.1 has no finished layout yet.
 
 ## Targets and results
 
-**The block is signed off.** Release run 7 (a clean clone at commit 995499b,
-`make signoff SIGNOFF_ARGS=--record`, figures in `runs/signoff.csv`) ends
-SIGNOFF PASS with 29 checks passed and none open. This is release 1.0
-(`doc/release.rst`). Two of the project's own limits on the clock trunk stay
-missed after three trunk designs: core_clk insertion (4.412 ns against
-3.5 ns) and the reach rule (farthest gate 4.157 mm against 3.0 mm). They are
-listed in `signoff/pending` with their causes. The RTL is frozen at commit
-f95cb0e.
+**Release 1.0 is the signed-off release.** Release run 7 (a clean clone at
+commit 995499b, `make signoff SIGNOFF_ARGS=--record`, figures in
+`runs/signoff.csv`) ends SIGNOFF PASS with 29 checks passed, but with
+core_clk insertion at 4.412 ns against 3.5 ns. Release 1.1 rebuilds the
+floorplan and the clock trunk for that limit (`doc/plan.rst`, Floorplan and
+Clock trunk). Its first release runs did not finish: release run 8 (commit
+412241d) and release run 9 (commit 3832bc8) stopped in the ECO on router
+faults that the ECO could not clear, so 1.1 is not signed off. On release
+run 9's routed design the rebuilt trunk gives 3.392 ns of insertion before
+the ECO and 3.374 ns after its balance rounds. Release run 10 was started at
+commit 6db9750 with both faults addressed; its result is not recorded here.
+The RTL is frozen at commit f95cb0e except the root clock mux.
 
-| target | limit | measured (release run 7) | from |
-|---|---|---|---|
-| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | testbench `+test=workload` |
-| testbench, RTL and both netlists | 12 runs pass | pass (bench, gatesim) | sign-off |
-| line and branch coverage | 90% | pass | sign-off |
-| mutants caught, all / control | 85% / 70% | pass | sign-off |
-| equivalence, final netlist to synthesis and to RTL | proved | pass (equiv, rtl) | sign-off |
-| clock-domain crossings | every one listed | pass | sign-off |
-| setup at ss_100C_1v60, both modes | >= 0 | +0.666 ns | sign-off |
-| hold at every corner, both modes | >= 0 | +0.101 ns | sign-off |
-| AXI pins against cfg_clk_out at its port | 13.3 ns both ways, hold 0.0 ns | met | sign-off slack |
-| clock-pin slew at tt, port-register skew | 150 ps; 2% or 300 ps | pass | sign-off clocks |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical |
-| antennas | clean | pass | sign-off |
-| core_clk insertion, pin to every flop and macro | 3.5 ns | **4.412 ns** | trunk report |
-| core_clk skew | 0.6 ns | 0.417 ns | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | trunk report |
-| farthest gate from the core_clk pin | 3.0 mm (reach of the trunk) | **4.157 mm** | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | trunk report |
-| placement estimate of the insertion | within 10% of the routed figure | 4.148 ns, -6.0% | trunk estimate |
-| gated core_clk flops | 85% | 97.0%, every enable met (worst +7.029 ns) | gated-share report |
-| static IR drop per rail | 2% | pass at 131.2 mW | sign-off |
-| DRC, LVS, routing | clean | clean | sign-off |
-| die area | at most 6,184,400 um2 | 6,184,400 um2 (frozen outline) | sign-off goals |
-| planned size | about 36,000 instances, 8 macros | 38,197 cells at synthesis, 8 macros | synthesis |
-| hand-off views | checked against the design | 6 checks pass, both bad cases refused | `make check-views` |
-| scan | 8 chains, within one clock tree each | shift simulation passes | own scan check |
+| target | limit | release 1.0 (release run 7, sign-off) | rebuilt design (release run 9, flow) | from |
+|---|---|---|---|---|
+| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 (testbench on the RTL, CI at 412241d) | testbench `+test=workload` |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (CI at 412241d) | sign-off |
+| equivalence, placed netlist to RTL | proved | pass | pass (CI at 412241d) | equivalence |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | -0.074 ns routed, -0.155 ns before the ECO's final repair | sign-off / flow |
+| hold at every corner | >= 0 | +0.101 ns | +0.011 ns routed at ff | sign-off / flow |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.392 ns routed, 3.374 ns after the ECO's balance | trunk report / ECO |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.780 ns routed, before the ECO's balance | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | **0.282 ns** after the ECO's balance | trunk report / ECO |
+| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.521 mm | trunk report |
+| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | **1 net over, 387 um** | trunk report |
+| balance pads above the latest natural sink | 10 ps | **0.459 ns** | 0 (held by the ECO) | trunk report / ECO |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.343 ns, 0.088 ns | trunk report |
+| placement estimate, insertion and each gate | within 10% of the routed figure | 4.148 ns, -6.0% | insertion 3.416 ns against 3.392 ns routed before the ECO, +0.7%; **7 of 9 gate arrivals 10 to 24% late** | trunk estimate |
+| gated core_clk flops | 85% | 97.0% | not run | gated-share report |
+| DRC, LVS, antennas, IR, electrical | clean | pass | not run | sign-off |
+| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,400 um2 (frozen outline) | sign-off goals |
+| hand-off views | checked against the design | 6 checks | 7 checks and 4 bad cases on the build of fbf9be1 | `make check-views` |
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
 estimates. The run records in `runs/` give the cause of each miss, and
-`runs/release-7.rst` holds the trunk report and the gated-flop share of the
-release run.
+`runs/release-9.rst` holds release run 9's stage figures and the trunk
+report of its routed design. Release 1.0 (release run 7, commit
+995499b) is described in `doc/release.rst` and `runs/release-7.rst`.
 
 ## Status
 
 Closed:
 
-- The interface specification, the plan with its derived sizes and the
-  rebuilt clock trunk, the design review table and the integration notes
-  (`doc/`), and the release note of 1.0.
-- The whole RTL at full size (`rtl/`), four streams, every unit; RTL frozen at
-  commit f95cb0e.
+- The interface specification, the plan with the rebuilt floorplan and
+  clock trunk (reviewed again, findings U1 to U14 in the design review),
+  the integration notes and the release notes of 1.0 and 1.1.
+- The whole RTL at full size (`rtl/`), four streams, every unit; frozen at
+  commit f95cb0e except the root clock mux, which became an inverting
+  `mux2i_4` with its own `clkinv_16` for 1.1 (equivalence, the testbench and
+  the four-state simulation run again).
 - The reference model, the generated cases and the twelve-run testbench,
   with coverage and mutants above their bars.
-- Constraints for both modes with the AXI pins timed against cfg_clk_out,
-  synthesis, the floorplan with a widened W12 write channel, power grid,
-  scan swap and stitch, placement, the inverter clock trunk with cloned gates
-  and leaf inverters, the scan_en tree, buffered SRAM inputs, routing, the
-  clock-balance and repair ECO (stale wires removed, slew repeaters, leaf
-  sizes, shift-mode hold), GDS and the checked hand-off views, all rebuilt
-  by `make signoff` from a clean checkout in about 40 minutes.
-- Every sign-off check: SIGNOFF PASS in release run 7.
-- The placement-stage trunk estimate models the rebuilt trunk and agrees
-  with the routed report within 10%; CI holds the reach rule and the gate
-  spread against it, with a bad case that must fail.
+- Constraints for both modes, synthesis, the floorplan with the eastern
+  unpackers and recovery, power grid, scan swap and stitch, placement, the
+  tap trunk with cloned gates and leaf inverters, reset and scan_en trees by
+  location, routing with the clock nets held to met3 and met4, the balance
+  and repair ECO, GDS and the checked hand-off views with the OCV derate and
+  the AXI timing for a chip that clocks the fabric from cfg_clk_out, all
+  rebuilt by `make signoff` from a clean checkout.
+- The rebuilt trunk: the natural latest sink fell from 3.97 ns to 3.37 ns
+  on the routed design, and the ECO keeps the pads under it
+  (`runs/clock-4.rst`).
+- The global router's met4 resource drop after widening W12, explained from
+  the router's own tables: an off-track fallback at 80 um, nothing lost
+  (`runs/route-3.rst`).
 
-Open (each in `signoff/pending`):
+Open:
 
-- core_clk insertion 4.412 ns against 3.5 ns after three trunk designs
-  (`runs/clock-1.rst` to `clock-3.rst`). The recovery and stream 0 gates
-  stand 3.5 to 4.2 mm from the pin, beyond the 3.0 mm that the trunk reaches
-  in time, and the latest branch's head net is routed 1.5 mm on met1 below
-  the clock layers (`runs/route-2.rst`). A floorplan that moves that logic
-  east was not tried.
-- The farthest gate clone at 4.157 mm against the 3.0 mm reach rule, for the
-  same reason.
+- Release 1.1 is not signed off (release runs 8 and 9 stopped in the ECO,
+  `runs/clock-4.rst`, `runs/release-9.rst`).
+- core_clk insertion is met on release run 9's routed design (3.392 ns)
+  but not yet on a finished and signed-off design.
+- The gate arrival spread, 0.282 ns against 0.25 ns after the ECO's
+  balance: the earliest gates, whose trees are longest, have no headroom
+  for a pad under the ceiling.
+- One head net (stream 2's western group) runs 387 um on met1, over its
+  pin-access allowance of 240 um.
+- cfg_clk_out reaches its port 0.651 ns after the mean cfg register
+  (0.377 ns in 1.0); the port's driver was not rebalanced against the cloned
+  config tree.
+
+Each open item stands in `signoff/pending` with its figure and cause.
 
 Known weaknesses of the project's own checks:
 
-- The placement-stage trunk estimate is calibrated on one routed run, so its
-  agreement on the insertion is partly by construction; its wire term per
-  mm is fitted to the latest branch, detours included.
-- With 0.20 ns as the smallest balance pad, the estimate's gate-spread rule
-  cannot fail; the routed trunk report holds the spread.
-- The listed-miss bounds that let CI pass the trunk misses leave only
-  0.05 ns of room on the estimated insertion, so a placement change that
-  moves the farthest sink out by about 0.2 mm fails CI.
-- The global router's met4 resources dropped by a third when the W12
-  channel was widened, which was not explained (overflow and router
-  violations stay at zero).
+- The placement estimate of the new trunk was compared with one routed
+  design, before the ECO, and not with a finished one. Its insertion came
+  within 0.7%, but 7 of the 9 regional gates' arrivals were 10 to 24% later
+  than routed, so its check fails there; the routed gates carry the clock
+  stage's pads, which the estimate's balance chooses differently.
+- The trunk report's two new rules were seen to fail on release 1.0's
+  layout and on their bad cases, but have not yet judged a finished design
+  of the new trunk.
+- The ECO's pad ladder and trim values are the clock stage's measurements
+  on one build.
 
-CI (`make ci`, 14 steps) passed on a clean clone with an empty HOME in
-6 minutes 17 seconds at commit 995499b, and again in 6 minutes 24 seconds at
-commit 21846e8, which adds only records and documents.
+CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME in
+9 minutes 51 seconds at commit 412241d.
 
 ## Building
 
@@ -130,7 +136,8 @@ Test command: `make ci`
 | `make finish`, `make views` | final DEF, netlist, GDS and picture; LEF, Liberty, SPEF, SDC |
 | `make trunk-report`, `make gated-share`, `make clock-stages` | clock reports on the routed design |
 | `make trunk-estimate`, `make trunk-estimate-routed` | trunk estimate at placement, alone and against the routed trunk report |
-| `make check-views`, `make check-views-bad` | checks the hand-off views against the final design and refuses a bad LEF and Liberty |
+| `make clock-reports-bad`, `make trunk-estimate-bad`, `make trunk-estimate-spread-bad` | bad cases that the clock reports and the estimate must refuse |
+| `make check-views`, `make check-views-bad` | checks the hand-off views against the final design and at a stand-in chip, and refuses bad views |
 | `make equivalence` | proves a netlist equal to the RTL |
 | `make fourstate`, `make scan-shift` | four-state and scan shift simulations |
 | `make signoff` | rebuilds everything and runs sign-off and the own checks |
