@@ -942,7 +942,8 @@ RTL freeze. The RTL was frozen at commit f95cb0e, after the last changes that
 the first routed runs called for (the container CRC beside the output
 register, the local Mvid and Nvid flops in the recovery unit, and the reset
 handling that the later review asked for). From here an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The one since is the root
+clock mux of release 1.1 (Clock trunk), whose stage table was its reason.
 
 Frozen outline. The die is 2867.18 x 2156.96 um (6,184,393 um2) and the core
 2846.94 x 2135.20 um (6,078,786 um2), 4:3 with the long side east-west. It was
@@ -955,6 +956,6 @@ whole, and flat timing across a hierarchy does not apply to it.
 
 The measured figures, the runs they come from and the items still open are in
 the run records and the README. The trunk latency figures above are the
-plan's budget. The routed trunk is slower than that budget (see the trunk
-report in the run records), and the AXI timing reference is measured there
+plan's budget. The routed trunk of release 1.1 gave 3.39 ns against the
+table's 3.25 ns (run records), and the AXI timing reference is measured there
 too (Glenrock-MSTB integration notes, section AXI timing reference).
