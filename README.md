@@ -33,9 +33,9 @@ The RTL is frozen at commit f95cb0e except the root clock mux.
 
 | target | limit | release 1.0 (release run 7, sign-off) | rebuilt design (release run 9, flow) | from |
 |---|---|---|---|---|
-| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 (testbench on the RTL, CI at 412241d) | testbench `+test=workload` |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (CI at 412241d) | sign-off |
-| equivalence, placed netlist to RTL | proved | pass | pass (CI at 412241d) | equivalence |
+| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 (testbench on the RTL, CI at 8c8b4b4) | testbench `+test=workload` |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (CI at 8c8b4b4) | sign-off |
+| equivalence, placed netlist to RTL | proved | pass | pass (CI at 8c8b4b4) | equivalence |
 | setup at ss_100C_1v60 | >= 0 | +0.666 ns | -0.074 ns routed, -0.155 ns before the ECO's final repair | sign-off / flow |
 | hold at every corner | >= 0 | +0.101 ns | +0.011 ns routed at ff | sign-off / flow |
 | core_clk insertion | 3.5 ns | **4.412 ns** | 3.392 ns routed, 3.374 ns after the ECO's balance | trunk report / ECO |
@@ -75,8 +75,10 @@ Closed:
   tap trunk with cloned gates and leaf inverters, reset and scan_en trees by
   location, routing with the clock nets held to met3 and met4, the balance
   and repair ECO, GDS and the checked hand-off views with the OCV derate and
-  the AXI timing for a chip that clocks the fabric from cfg_clk_out, all
-  rebuilt by `make signoff` from a clean checkout.
+  the AXI timing for a chip that clocks the fabric from cfg_clk_out. `make
+  signoff` rebuilds them from a clean checkout, but for 1.1 it has not yet
+  passed the ECO (release runs 8 and 9), and the view checks ran on the
+  build of commit fbf9be1.
 - The rebuilt trunk: the natural latest sink fell from 3.97 ns to 3.37 ns
   on the routed design, and the ECO keeps the pads under it
   (`runs/clock-4.rst`).
