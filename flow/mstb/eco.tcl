@@ -85,7 +85,9 @@ proc stale_nets {before} {
 # Detailed routing of a patch, again while violations are left. Where they
 # stay, the nets that they name lose their wires and are routed afresh from
 # new guides: near the channel mouths a patch kept one met2 short through
-# three passes (release run 9), and extraction refuses such a layout.
+# three passes (release run 9), and extraction refuses such a layout. The
+# last pass clears no wire, since no route follows it (release run 10 left
+# four nets open that way).
 proc route_patch {} {
   global stage_dir
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -95,7 +97,7 @@ proc route_patch {} {
     if {$violations == 0} {
       return
     }
-    if {$pass >= 1} {
+    if {$pass >= 1 && $pass < 3} {
       set names [lsort -unique [regexp -all -inline {net:\S+} [read_report $stage_dir/drc.rpt]]]
       global_route -start_incremental
       set cleared 0
