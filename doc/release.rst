@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 of ``mstb`` rebuilds the floorplan and the ``core_clk`` trunk so
 that the block's clock insertion meets the specification's 3.5 ns. It is not
-released yet: its release runs 8 and 9 stopped in the ECO. Release 1.0 is
+released yet: its release runs 8, 9 and 10 stopped in the ECO. Release 1.0 is
 commit 995499b and can be rebuilt from it with ``make signoff
 SIGNOFF_ARGS=--record`` from a clean clone.
 
@@ -50,9 +50,9 @@ figures.
 Open items
 ~~~~~~~~~~
 
-* Release 1.1 has no finished, signed-off design: release run 9 stopped on a
-  met2 short that three patch routes did not clear, and the ECO now routes
-  such nets afresh.
+* Release 1.1 has no finished, signed-off design: release runs 9 and 10
+  stopped on shorts that the final repair's patch routes leave at the west
+  mouth of W12, beside macro A2's corner, even with the nets routed afresh.
 * The gate arrival spread is 0.282 ns against 0.25 ns after the ECO's
   balance.
 * One head net runs 387 um on met1, over its pin-access allowance.

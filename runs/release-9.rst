@@ -1,5 +1,5 @@
-Release run 9
-=============
+Release runs 9 and 10
+=====================
 
 A whole ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at commit
 3832bc8, the first release attempt of the rebuilt floorplan and trunk after
@@ -104,3 +104,31 @@ Not checked
 No sign-off item, gated-flop share, clock stage table, view check or scan
 simulation ran on this design. The figures above are the flow's own, not
 sign-off's.
+
+Release run 10
+--------------
+
+A whole ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at commit
+6db9750, with the ECO's fresh routing of nets that keep a violation and the
+trunk report's fix. Synthesis, placement, the clock stage and routing gave
+the same figures as release run 9, and so did the ECO's balance rounds. The
+first final repair changed 180 routed nets, and its patch route kept
+violations at the same place, the west mouth of W12 beside macro A2's
+corner (x = 957 to 958 um, y = 978 to 983 um):
+
+::
+
+  patch route pass 0: 4 violations
+  patch route pass 1: 2 violations    (4 nets routed afresh)
+  patch route pass 2: 1 violations    (2 nets routed afresh)
+  patch route pass 3: 2 violations    (4 nets routed afresh)
+  violation type: Short   net15666 net15686 on met2 at (957.42, 980.26)
+  violation type: Short   net6964 net15625 on met4 at (957.87, 979.87)
+
+The last pass also cleared the wires of the four nets it named with no
+route after it, which left them open, and extraction refused the layout.
+That pass no longer clears wires (commit cae979c), but the shorts are the
+real fault: the final repair's buffers crowd the corner where W12's west
+mouth meets the macro block, and no patch route has cleared it in two
+release runs. Keeping that corner free of repair cells, as R23's mouth is,
+was not tried.

@@ -260,3 +260,13 @@ no hold repair, so their hold column is empty.
      - 1 router after three patch passes
      - insertion 3.392 ns routed, 3.374 ns after the ECO's balance
      - `release-9.rst`
+   * - release-10
+     - 6db9750
+     - ECO (stopped, two shorts at the W12 west mouth)
+     - -0.074 routed
+     - -0.074 routed
+     - +0.011 ff routed
+     - 0
+     - 2 router after four patch passes
+     - as release run 9 up to the ECO
+     - `release-9.rst`

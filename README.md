@@ -23,12 +23,12 @@ commit 995499b, `make signoff SIGNOFF_ARGS=--record`, figures in
 `runs/signoff.csv`) ends SIGNOFF PASS with 29 checks passed, but with
 core_clk insertion at 4.412 ns against 3.5 ns. Release 1.1 rebuilds the
 floorplan and the clock trunk for that limit (`doc/plan.rst`, Floorplan and
-Clock trunk). Its first release runs did not finish: release run 8 (commit
-412241d) and release run 9 (commit 3832bc8) stopped in the ECO on router
-faults that the ECO could not clear, so 1.1 is not signed off. On release
-run 9's routed design the rebuilt trunk gives 3.392 ns of insertion before
-the ECO and 3.374 ns after its balance rounds. Release run 10 was started at
-commit 6db9750 with both faults addressed; its result is not recorded here.
+Clock trunk). Its release runs did not finish: release run 8 (commit
+412241d), release run 9 (commit 3832bc8) and release run 10 (commit 6db9750)
+stopped in the ECO on router faults that its patch routes could not clear,
+so 1.1 is not signed off. On release run 9's routed design the rebuilt
+trunk gives 3.392 ns of insertion before the ECO and 3.374 ns after its
+balance rounds, and release run 10 repeated those figures.
 The RTL is frozen at commit f95cb0e except the root clock mux.
 
 | target | limit | release 1.0 (release run 7, sign-off) | rebuilt design (release run 9, flow) | from |
@@ -53,8 +53,8 @@ The RTL is frozen at commit f95cb0e except the root clock mux.
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
 estimates. The run records in `runs/` give the cause of each miss, and
-`runs/release-9.rst` holds release run 9's stage figures and the trunk
-report of its routed design. Release 1.0 (release run 7, commit
+`runs/release-9.rst` holds release run 9's stage figures, the trunk report
+of its routed design and the patch routes that stopped release run 10. Release 1.0 (release run 7, commit
 995499b) is described in `doc/release.rst` and `runs/release-7.rst`.
 
 ## Status
@@ -77,7 +77,7 @@ Closed:
   and repair ECO, GDS and the checked hand-off views with the OCV derate and
   the AXI timing for a chip that clocks the fabric from cfg_clk_out. `make
   signoff` rebuilds them from a clean checkout, but for 1.1 it has not yet
-  passed the ECO (release runs 8 and 9), and the view checks ran on the
+  passed the ECO (release runs 8 to 10), and the view checks ran on the
   build of commit fbf9be1.
 - The rebuilt trunk: the natural latest sink fell from 3.97 ns to 3.37 ns
   on the routed design, and the ECO keeps the pads under it
@@ -88,8 +88,10 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off (release runs 8 and 9 stopped in the ECO,
-  `runs/clock-4.rst`, `runs/release-9.rst`).
+- Release 1.1 is not signed off. Release runs 8, 9 and 10 stopped in the
+  ECO (`runs/clock-4.rst`, `runs/release-9.rst`): the last two on shorts
+  that the final repair's patch route leaves at the west mouth of W12,
+  beside macro A2's corner.
 - core_clk insertion is met on release run 9's routed design (3.392 ns)
   but not yet on a finished and signed-off design.
 - The gate arrival spread, 0.282 ns against 0.25 ns after the ECO's
