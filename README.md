@@ -119,8 +119,8 @@ Known weaknesses of the project's own checks:
   on one build.
 
 CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME in
-9 minutes 51 seconds at commit 412241d, and in 10 minutes 14 seconds at
-commit 8c8b4b4.
+9 minutes 51 seconds at commit 412241d, in 10 minutes 14 seconds at commit
+8c8b4b4, and in 11 minutes 18 seconds at commit e4b026a.
 
 ## Building
 
