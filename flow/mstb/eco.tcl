@@ -82,12 +82,46 @@ proc stale_nets {before} {
   return $stale
 }
 
+# Signal nets on the pins of every cell within the given distance in um of a
+# marker of the router's report. Routed afresh with the nets that the markers
+# name, they give the router the room around the fault as well: release run
+# 10's shorts stayed put while only the named nets were routed again.
+proc nets_near_markers {text margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+      {expr {round($value * $dbu)}}]
+  }
+  if {[llength $boxes] == 0 && [regexp {violation type} $text]} {
+    fail "no marker box could be read from the router's report"
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Detailed routing of a patch, again while violations are left. Where they
-# stay, the nets that they name lose their wires and are routed afresh from
-# new guides: near the channel mouths a patch kept one met2 short through
-# three passes (release run 9), and extraction refuses such a layout. The
-# last pass clears no wire, since no route follows it (release run 10 left
-# four nets open that way).
+# stay, the nets that they name and those of the cells beside them lose their
+# wires and are routed afresh from new guides: near the channel mouths a patch
+# kept one met2 short through three passes (release run 9), and extraction
+# refuses such a layout. The last pass clears no wire, since no route follows
+# it (release run 10 left four nets open that way).
 proc route_patch {} {
   global stage_dir
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -98,11 +132,15 @@ proc route_patch {} {
       return
     }
     if {$pass >= 1 && $pass < 3} {
-      set names [lsort -unique [regexp -all -inline {net:\S+} [read_report $stage_dir/drc.rpt]]]
+      set text [read_report $stage_dir/drc.rpt]
+      set nets {}
+      foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+        lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
+      }
+      lappend nets {*}[nets_near_markers $text 5.0]
       global_route -start_incremental
       set cleared 0
-      foreach name $names {
-        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+      foreach net [lsort -unique $nets] {
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr cleared
@@ -204,6 +242,10 @@ proc upsize_slow_leaves {limit} {
 repair_routed leaves {{upsize_slow_leaves 0.24}}
 
 set eco_tolerance 0.005
+# Gates stand within this of the latest natural gate: the trunk report's
+# 0.25 ns limit on the spread of gate arrivals, less 0.04 ns for what the
+# last reroute moves.
+set spread_aim 0.21
 # Taps keep the cells that the clock stage chose: a tap swapped on the routed
 # design left li1 spacing faults against the unchanged routes beside it.
 set tap_trims_held 1
@@ -279,25 +321,36 @@ for {set round 0} {$round < 5} {incr round} {
       continue
     }
 
-    # The last round only lowers what the one before it lifted too far.
-    if {$round == 4} {
-      continue
-    }
-    # A gate that its pads carry well past the latest natural gate loses the
-    # last of them where that brings it nearer, which narrows the spread.
+    # A gate that its pads carry past the latest natural gate loses the last
+    # of them where it still stands within the spread aim of that gate
+    # without it. Release run 9 ended at 0.282 ns of spread with five gates
+    # 0.08 to 0.12 ns past it on one clkbuf_2 pad each (0.25 to 0.28 ns as
+    # routed), which the earlier rule of 0.12 ns kept. It lowers the gate's
+    # sinks too, so it stops before the last two rounds, which leaves rounds
+    # for pads after GCLK to bring its tree back toward the local aim.
     set late [expr {$arrival - $target_gate}]
     set ahead_pads [gate_pads $gate ahead]
-    if {$late > 0.12 && [llength $ahead_pads] > 0} {
+    if {$round < 3 && $late > $eco_tolerance && [llength $ahead_pads] > 0} {
       set pad [lindex $ahead_pads end]
       set delay [pad_delay_now $pad core_clk]
-      if {$delay < 2.0 * $late} {
+      if {$arrival - $delay >= $target_gate - $spread_aim} {
         puts $report "  $name: [[$pad getMaster] getName] [$pad getName] taken out ($late ns past the latest natural gate)"
         lappend touched {*}[remove_pad $pad]
         continue
       }
     }
+
+    # The last round only lowers what the one before it lifted too far.
+    if {$round == 4} {
+      continue
+    }
+    # Pads ahead of CLK go only to gates below the spread aim, so that a
+    # gate whose pad was taken out above is not padded again.
     set headroom [expr {$ceiling - $latest}]
-    set masters [best_pads [expr {$target_gate - $arrival}] $headroom]
+    set masters {}
+    if {$target_gate - $arrival > $spread_aim} {
+      set masters [best_pads [expr {$target_gate - $arrival}] $headroom]
+    }
     if {[llength $masters] > 0} {
       set input [$gate findITerm CLK]
       set source [$input getNet]
