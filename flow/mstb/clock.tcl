@@ -480,7 +480,17 @@ detailed_placement
 # The core and front resets reach both bands, so they are built as trees by
 # location before the repair, which would buffer them as chains.
 file delete $stage_dir/reset_trees.rpt
+# Their drivers, held through placement, are freed first.
 foreach net {core_rst_sync_n front_rst_n} {
+  set found [$block findNet $net]
+  if {$found eq "NULL"} {
+    fail "no net $net"
+  }
+  foreach iterm [$found getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
   build_reset_tree $net $stage_dir/reset_trees.rpt
 }
 
