@@ -63,12 +63,10 @@ set channels [list \
   W12 [expr {$row_y(1) + $macro_height}] $row_y(2) \
   R23 [expr {$row_y(2) + $macro_height}] $row_y(3) \
   W3 [expr {$row_y(3) + $macro_height}] $core_y1]
-# The west mouths of R23 and W12 take the buses between the bands, so their
-# blockages reach 80 um into the west band. W12's did not until release runs
-# 9 and 10, whose final repairs legalized buffers beside its mouth and left
-# shorts there that the router could not clear.
+# R23's west mouth takes the buses between the bands, so its blockage
+# reaches 80 um into the west band.
 foreach {channel y0 y1} $channels {
-  set x0 [expr {$channel in {R23 W12} ? $block_x0 - 80.0 : $block_x0}]
+  set x0 [expr {$channel eq "R23" ? $block_x0 - 80.0 : $block_x0}]
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($block_x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
@@ -78,22 +76,6 @@ set blockage [odb::dbBlockage_create $block [expr {round(($column_x(a) + $macro_
   [expr {round($row_y(0) * $dbu)}] [expr {round($column_x(b) * $dbu)}] [expr {round(($row_y(3) + $macro_height) * $dbu)}]]
 $blockage setSoft
 puts [format "channel AB   %7.2f um" [expr {$column_x(b) - $column_x(a) - $macro_width}]]
-
-# MOUTH KEEPOUTS
-# The inner channels' west mouths turn the buses round the macro corners, where
-# met2 and met4 pass between the macro's obstruction and the cells' pins. A hard
-# blockage across each mouth, 10 um wide at the macro edge and 10 um past
-# either corner, keeps every cell (repair and ECO buffers too) out of it, so
-# that the wires there meet no pin. Release runs 9 and 10 left their last
-# shorts at W12's mouth, 2 to 3 um from the corner of its southern macro.
-set mouth_keepout 10.0
-foreach row {0 1 2} {
-  set y0 [expr {$row_y($row) + $macro_height - $mouth_keepout}]
-  set y1 [expr {$row_y([expr {$row + 1}]) + $mouth_keepout}]
-  odb::dbBlockage_create $block [expr {round(($column_x(a) - $mouth_keepout) * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($column_x(a) * $dbu)}] [expr {round($y1 * $dbu)}]
-  puts [format "mouth keepout west of row %d: %.2f to %.2f um" $row $y0 $y1]
-}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master \
