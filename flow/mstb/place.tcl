@@ -124,7 +124,7 @@ write_stage place
 write_verilog -remove_cells [list $tap_master] $stage_dir/$design.v
 
 # ROUTABILITY ESTIMATE
-tee -file $stage_dir/global_route.rpt {global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt}
+tee -file $stage_dir/global_route.rpt [list global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt]
 set routes [open $stage_dir/global_route.rpt]
 foreach line [split [read $routes] \n] {
   if {[regexp {^Total\s} $line]} {
