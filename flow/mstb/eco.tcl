@@ -152,6 +152,50 @@ proc route_patch {} {
   }
 }
 
+# MOUTH KEEPOUTS
+# Hard placement blockages, while the ECO legalizes its own cells, across the
+# mouths of the channels between vertically adjacent macros of the outer
+# columns: 10 um wide at the column's edge and 10 um past either macro
+# corner. Release runs 9 and 10 left their last shorts at W12's west mouth,
+# 2 to 3 um from the corner of its southern macro, where the final repair had
+# legalized buffers. Cells placed before the ECO are not moved; the
+# blockages are taken out again after each legalization.
+proc mouth_keepouts {width} {
+  set block [ord::get_db_block]
+  set reach [expr {round($width * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    fail "no macros to keep the channel mouths from"
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set keepouts {}
+  foreach {side edge} [list west $west east $east] {
+    set column {}
+    foreach box $boxes {
+      if {($side eq "west" && [$box xMin] == $edge) || ($side eq "east" && [$box xMax] == $edge)} {
+        lappend column [list [$box yMin] [$box yMax]]
+      }
+    }
+    set column [lsort -integer -index 0 $column]
+    for {set i 1} {$i < [llength $column]} {incr i} {
+      set y0 [expr {[lindex $column [expr {$i - 1}] 1] - $reach}]
+      set y1 [expr {[lindex $column $i 0] + $reach}]
+      set x0 [expr {$side eq "west" ? $edge - $reach : $edge}]
+      lappend keepouts [odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $reach}] $y1]
+    }
+  }
+  if {[llength $keepouts] == 0} {
+    fail "no channel mouth between the macros"
+  }
+  return $keepouts
+}
+
 set slow_rules [dict get $corner_rules slow]
 # Repairs slew and load, setup and then hold on extracted parasitics of both corners, with
 # the cells that were there before locked while the new ones are legalized,
@@ -182,7 +226,11 @@ proc repair_routed {label repairs} {
       $inst setPlacementStatus LOCKED
     }
   }
+  set keepouts [mouth_keepouts 10.0]
   detailed_placement
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
