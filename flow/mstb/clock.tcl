@@ -83,26 +83,6 @@ foreach gate $gates {
     lappend leaf_points [median_point [lmap sink $members {iterm_xy $sink}]]
   }
   set groups [split_points $leaf_points $clone_leaves $clone_radius]
-  # The cfg gate itself, which drives cfg_clk_out, keeps the group nearest
-  # that port, so that the forwarded clock leaves beside its registers. In
-  # release run 9 it kept a group 430 um from the port and cfg_clk_out came
-  # 0.651 ns after the mean cfg register.
-  if {[$gate getName] eq $cfg_gate_name} {
-    set port_point [port_xy cfg_clk_out]
-    set nearest 0
-    set best_distance Inf
-    set position 0
-    foreach group $groups {
-      set distance [manhattan $port_point [median_point [lmap index $group {lindex $leaf_points $index}]]]
-      if {$distance < $best_distance} {
-        set nearest $position
-        set best_distance $distance
-      }
-      incr position
-    }
-    set groups [linsert [lreplace $groups $nearest $nearest] 0 [lindex $groups $nearest]]
-    puts $report [format "%s keeps the group %.0f um from cfg_clk_out" $cfg_gate_name $best_distance]
-  }
   set k 0
   foreach group $groups {
     set group_sinks [concat {*}[lmap index $group {lindex $leaves $index}]]
@@ -480,17 +460,7 @@ detailed_placement
 # The core and front resets reach both bands, so they are built as trees by
 # location before the repair, which would buffer them as chains.
 file delete $stage_dir/reset_trees.rpt
-# Their drivers, held through placement, are freed first.
 foreach net {core_rst_sync_n front_rst_n} {
-  set found [$block findNet $net]
-  if {$found eq "NULL"} {
-    fail "no net $net"
-  }
-  foreach iterm [$found getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 0
-    }
-  }
   build_reset_tree $net $stage_dir/reset_trees.rpt
 }
 

@@ -46,28 +46,6 @@ unset_case_analysis $held_ports
 buffer_ports -inputs -outputs
 set_case_analysis 0 $held_ports
 
-# RESET NETS
-# The clock stage finds the core and front resets by name and rebuilds them
-# as trees. Their drivers are held through the placement's repairs, which
-# otherwise may merge a driver into a rebuffered path and lose the name with
-# it (release run 11: repair_timing took out core_rst_sync_n's inverter).
-foreach name {core_rst_sync_n front_rst_n} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    fail "no net $name to hold"
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  if {[llength $drivers] != 1} {
-    fail "$name has [llength $drivers] drivers"
-  }
-  [lindex $drivers 0] setDoNotTouch 1
-}
-
 # TEST NETS
 # scan_mode, scan_en and the chain heads are held by case analysis, so repair
 # leaves their nets alone. They are freed for one repair pass to get a buffer
