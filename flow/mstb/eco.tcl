@@ -287,6 +287,75 @@ proc upsize_slow_leaves {limit} {
     puts [format "leaf %s to %s (%.3f ns at ss)" [$inst getName] $master $worst]
   }
 }
+# CLOCK LAYERS
+# Routed length in um of a net's wire on met1 and met2.
+proc low_layer_length {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set length 0
+  set last ""
+  set layer ""
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+      set layer [[$decoder getLayer] getName]
+    } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $layer in {met1 met2}} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  return [to_um $length]
+}
+
+# Where the global router gave up a trunk net's rules under congestion, the
+# net may run far on met1 (release run 9: 387 um for the head of stream 2's
+# western group). Each clock net with a rule that runs more than 20 um of
+# met1 and met2 a pin is routed again on its held layers, before the balance
+# rounds measure it; in a trial on release run 10's routed design that head
+# went from 410 to 118 um. The scan clock's branch is no clock in the functional
+# mode, in which the router runs, so it is left as it is: routed again in a
+# trial on release run 10's design it went from 392 to 904 um of met1.
+proc clock_nets_low {} {
+  set low {}
+  foreach net [clock_rule_nets] {
+    if {[string match scan_clock_* [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      fail "clock net [$net getName] has no routed wire"
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set length [low_layer_length $net]
+    if {$length > 20.0 * $pins} {
+      lappend low [list $net $length $pins]
+    }
+  }
+  return $low
+}
+set low [clock_nets_low]
+foreach entry $low {
+  lassign $entry net length pins
+  puts [format "clock layers: %s runs %.0f um on met1 and met2 for %d pins, routed again" [$net getName] $length $pins]
+}
+if {[llength $low] > 0} {
+  global_route -start_incremental
+  foreach entry $low {
+    odb::dbWire_destroy [[lindex $entry 0] getWire]
+  }
+  global_route -end_incremental
+  route_patch
+  foreach entry [clock_nets_low] {
+    lassign $entry net length pins
+    puts [format "clock layers: %s still runs %.0f um on met1 and met2 for %d pins" [$net getName] $length $pins]
+  }
+}
+
 repair_routed leaves {{upsize_slow_leaves 0.24}}
 
 set eco_tolerance 0.005
