@@ -359,10 +359,13 @@ if {[llength $low] > 0} {
 repair_routed leaves {{upsize_slow_leaves 0.24}}
 
 set eco_tolerance 0.005
-# Gates stand within this of the latest natural gate: the trunk report's
-# 0.25 ns limit on the spread of gate arrivals, less 0.04 ns for what the
-# last reroute moves.
-set spread_aim 0.21
+# Gates stand from the spread aim before the latest natural gate to the late
+# allowance after it: 0.22 ns against the trunk report's limit of 0.25 ns on
+# the spread of gate arrivals, with 0.03 ns for what the last reroute moves.
+# Pads are chosen by their delays as routed, which fill a gap to within
+# 0.03 ns and leave at most the ladder's widest step, about 0.17 ns, unfilled.
+set spread_aim 0.19
+set late_allowance 0.03
 # Taps keep the cells that the clock stage chose: a tap swapped on the routed
 # design left li1 spacing faults against the unchanged routes beside it.
 set tap_trims_held 1
@@ -409,6 +412,24 @@ for {set round 0} {$round < 5} {incr round} {
     # Short trees are lifted only as far as the skew needs, 0.3 ns below the
     # latest middle, so that no local pad works against the ceiling.
     set local_aim [expr {$latest_middle - 0.3}]
+    # The pad ladder takes the median delay of each cell as routed ahead of
+    # the gates, where it has three or more: clkbuf_2 pads measured 0.25 to
+    # 0.30 ns in release run 10 against the clock stage's 0.19 ns.
+    set samples [dict create]
+    foreach gate $gates {
+      foreach pad [gate_pads $gate ahead] {
+        dict lappend samples [[$pad getMaster] getName] [pad_delay_now $pad core_clk]
+      }
+    }
+    dict for {master values} $samples {
+      if {[llength $values] >= 3 && [dict exists $::pad_delays $master]} {
+        set sorted [lsort -real $values]
+        set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+        puts $report [format "pad %s: %.3f ns as routed (median of %d), %.3f ns in the clock stage" $master $median \
+          [llength $values] [dict get $::pad_delays $master]]
+        dict set ::pad_delays $master $median
+      }
+    }
     puts $report [format "natural latest sink %.3f ns, latest natural gate %.3f ns, latest middle %.3f ns" \
       $natural_latest $target_gate $latest_middle]
   }
@@ -438,31 +459,29 @@ for {set round 0} {$round < 5} {incr round} {
       continue
     }
 
-    # A gate that its pads carry past the latest natural gate loses the last
-    # of them where it still stands within the spread aim of that gate
-    # without it. Release run 9 ended at 0.282 ns of spread with five gates
-    # 0.08 to 0.12 ns past it on one clkbuf_2 pad each (0.25 to 0.28 ns as
-    # routed), which the earlier rule of 0.12 ns kept. It lowers the gate's
-    # sinks too, so it stops before the last two rounds, which leaves rounds
-    # for pads after GCLK to bring its tree back toward the local aim.
-    set late [expr {$arrival - $target_gate}]
+    # A gate that its pads carry more than the late allowance past the
+    # latest natural gate loses the last of them; where that leaves it under
+    # the spread aim, the next round pads it again by the measured delays.
+    # Release run 9 ended at 0.282 ns of spread with gates 0.08 to 0.12 ns
+    # late on one clkbuf_2 pad each (0.25 to 0.28 ns as routed), which a rule
+    # of 0.12 ns kept. It lowers the gate's sinks too, so it stops before the
+    # last two rounds, which leaves rounds for pads after GCLK to bring its
+    # tree back toward the local aim.
     set ahead_pads [gate_pads $gate ahead]
-    if {$round < 3 && $late > $eco_tolerance && [llength $ahead_pads] > 0} {
+    if {$round < 3 && $arrival - $target_gate > $late_allowance && [llength $ahead_pads] > 0} {
       set pad [lindex $ahead_pads end]
-      set delay [pad_delay_now $pad core_clk]
-      if {$arrival - $delay >= $target_gate - $spread_aim} {
-        puts $report "  $name: [[$pad getMaster] getName] [$pad getName] taken out ($late ns past the latest natural gate)"
-        lappend touched {*}[remove_pad $pad]
-        continue
-      }
+      puts $report [format "  %s: %s %s taken out (%.3f ns past the latest natural gate)" $name \
+        [[$pad getMaster] getName] [$pad getName] [expr {$arrival - $target_gate}]]
+      lappend touched {*}[remove_pad $pad]
+      continue
     }
 
     # The last round only lowers what the one before it lifted too far.
     if {$round == 4} {
       continue
     }
-    # Pads ahead of CLK go only to gates below the spread aim, so that a
-    # gate whose pad was taken out above is not padded again.
+    # Pads ahead of CLK go only to gates below the spread aim; gates within
+    # it are left as they stand.
     set headroom [expr {$ceiling - $latest}]
     set masters {}
     if {$target_gate - $arrival > $spread_aim} {
