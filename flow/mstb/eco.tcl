@@ -128,6 +128,11 @@ proc route_patch {} {
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
     set violations [drc_count $stage_dir/drc.rpt]
     puts "patch route pass $pass: $violations violations"
+    foreach entry [lrange [split [string map {"violation type:" \x01} [read_report $stage_dir/drc.rpt]] \x01] 1 end] {
+      if {[regexp {^\s*([^\n]+).*bbox = \(([-\d.]+), ([-\d.]+)\)[^\n]* on Layer (\S+)} $entry -> kind x0 y0 layer]} {
+        puts "patch route pass $pass: $kind on $layer at ($x0, $y0)"
+      }
+    }
     if {$violations == 0} {
       return
     }
@@ -356,7 +361,33 @@ if {[llength $low] > 0} {
   }
 }
 
-repair_routed leaves {{upsize_slow_leaves 0.24}}
+# FORWARDED CLOCK
+# cfg_clk_out leaves the cfg gate through its own clkbuf_8, 560 um of wire
+# and the port's buf_1. On release run 15's routed design that took 0.51 and
+# 0.57 ns at ss, and the port came 0.89 ns after the cfg registers of the
+# worst AXI read path; since the AXI inputs are timed from cfg_clk_out as it
+# leaves the block, that lateness set the routed setup miss (-0.07 ns) that
+# the final repairs then chased with hundreds of buffers. The driver becomes
+# a clkbuf_16 and the port buffer a clkbuf_4.
+proc speed_forwarded_clock {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm cfg_clk_out] getNet]
+  set port_buffer [net_driver $port_net]
+  set driver [$block findInst cfg_clk_out_driver]
+  if {$port_buffer eq "" || $driver eq "NULL"} {
+    fail "cfg_clk_out has no port buffer or no driver"
+  }
+  foreach {inst master} [list $driver sky130_fd_sc_hd__clkbuf_16 $port_buffer sky130_fd_sc_hd__clkbuf_4] {
+    set before [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend ::resized_cells $inst
+    puts "forwarded clock: [$inst getName] from $before to $master"
+  }
+}
+
+repair_routed leaves {{upsize_slow_leaves 0.24} speed_forwarded_clock}
 
 set eco_tolerance 0.005
 # Gates stand from the spread aim before the latest natural gate to the late
