@@ -517,7 +517,10 @@ with its inverter on the free site next to the pin, because the wire into an
 SRAM pin must stay within the antenna limit that holds where the pin's own
 diffusion is not counted. The cfg gate is cloned like the others, and
 ``cfg_clk`` is defined on the output of every copy. ``cfg_clk_out`` keeps a
-``clkbuf_8`` of its own beside the first copy.
+driver of its own beside the first copy, which the ECO makes a ``clkbuf_16``
+with a ``clkbuf_4`` as the port's buffer: the AXI inputs are timed from the
+port, and with a ``clkbuf_8`` and the ``buf_1`` that port buffering gives,
+the port came 0.89 ns after the cfg registers of the worst AXI read path.
 
 Reach. The stages cost about 0.2 ns per mm: a gate at 1 mm gives 2.72 ns at
 its latest sink, at 3 mm 3.15 ns and at 4 mm 3.35 ns. The head's slew binds
@@ -543,9 +546,16 @@ which may become a ``clkinv_1``, ``inv_1`` or ``clkinvlp_2`` (0.03, 0.08 and
 short tree get cells after GCLK, aimed only at 0.3 ns below the latest
 middle of sink arrivals, which is as far as the skew needs. The clock stage
 balances on placement estimates and lowers any gate that it lifted over the
-ceiling. The ECO measures the routed design at ss in five rounds, takes
-out the pads of any gate over the ceiling, pads again under it, and in its
-last round only lowers. It leaves the taps as the clock stage chose them,
+ceiling. The ECO first routes again every clock net with a rule that runs
+more than 20 um of met1 and met2 a pin, since the global router may give
+up a trunk net's rules under congestion. It then measures the routed design
+at ss in up to five rounds. The ladder is replaced by each pad cell's median
+delay as routed ahead of the gates. A gate over the ceiling loses pads; a
+gate more than 0.03 ns past the latest natural gate loses its last pad; a
+gate more than 0.19 ns before it is padded up to it, under the ceiling;
+gates in that window are left as they stand, which holds the spread to
+about 0.22 ns with 0.03 ns for the last reroute. The last round only
+lowers. It leaves the taps as the clock stage chose them,
 because a tap swapped on the routed design left li1 spacing faults against
 the unchanged routes beside it. Setup and hold at both corners
 are repaired after the balance, twice, and hold in shift mode last. Gate
