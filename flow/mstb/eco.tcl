@@ -201,56 +201,6 @@ proc mouth_keepouts {width} {
   return $keepouts
 }
 
-# MOUTH CORNERS
-# The router found more nets than tracks beside the macro corners of W12's
-# mouths in every ECO patch that failed (release run 16: 23 markers, all
-# within 4 um of a corner), where the global router had counted free gcell
-# edges. Its capacity in the gcells round each corner of every mouth of the
-# outer columns is halved on every layer, so that the ECO's reroutes pass
-# the corners by where there is room. Routes already there stay.
-proc mouth_corner_adjustments {share} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set gcell 6.9
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  set west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set count 0
-  foreach {side edge} [list west $west east $east] {
-    set column {}
-    foreach box $boxes {
-      if {($side eq "west" && [$box xMin] == $edge) || ($side eq "east" && [$box xMax] == $edge)} {
-        lappend column [list [$box yMin] [$box yMax]]
-      }
-    }
-    set column [lsort -integer -index 0 $column]
-    set x [expr {double($edge) / $dbu}]
-    set x0 [expr {$side eq "west" ? $x - 2 * $gcell : $x - $gcell}]
-    set x1 [expr {$side eq "west" ? $x + $gcell : $x + 2 * $gcell}]
-    for {set i 1} {$i < [llength $column]} {incr i} {
-      set top [expr {double([lindex $column [expr {$i - 1}] 1]) / $dbu}]
-      set bottom [expr {double([lindex $column $i 0]) / $dbu}]
-      foreach {y0 y1} [list [expr {$top - $gcell}] [expr {$top + 2 * $gcell}] \
-          [expr {$bottom - 2 * $gcell}] [expr {$bottom + $gcell}]] {
-        foreach layer {met1 met2 met3 met4} {
-          set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $share
-        }
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    fail "no channel mouth corner to adjust"
-  }
-  puts "mouth corners: routing capacity cut by $share in $count corners"
-}
-mouth_corner_adjustments 0.5
-
 set slow_rules [dict get $corner_rules slow]
 # Repairs slew and load, setup and then hold on extracted parasitics of both corners, with
 # the cells that were there before locked while the new ones are legalized,
