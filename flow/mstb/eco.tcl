@@ -122,6 +122,77 @@ proc nets_near_markers {text margin} {
 # kept one met2 short through three passes (release run 9), and extraction
 # refuses such a layout. The last pass clears no wire, since no route follows
 # it (release run 10 left four nets open that way).
+# Nets whose routed wire passes within the given distance in um of a marker,
+# found from their segments; nets whose pins all stand more than 300 um from
+# every marker are passed over unread. The detailed router can then use the
+# tracks round the fault as freely as in the full route, which left those
+# places clean: where the markers said more nets than tracks at W12's mouth,
+# routing afresh only the nets named and those of the cells beside them
+# left as many faults as before.
+proc nets_through_markers {text margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set near [expr {round(300.0 * $dbu)}]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+      {expr {round($value * $dbu)}}]
+  }
+  if {[llength $boxes] == 0} {
+    return {}
+  }
+  set lx [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 0] - $near}}]]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 1] - $near}}]]
+  set ux [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 2] + $near}}]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 3] + $near}}]]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set close 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+        set close 1
+        break
+      }
+    }
+    if {!$close} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set last ""
+    set hit 0
+    while {!$hit && [set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+        set last ""
+      } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set from [expr {$last eq "" ? $point : $last}]
+        set sx0 [expr {min([lindex $from 0], [lindex $point 0])}]
+        set sx1 [expr {max([lindex $from 0], [lindex $point 0])}]
+        set sy0 [expr {min([lindex $from 1], [lindex $point 1])}]
+        set sy1 [expr {max([lindex $from 1], [lindex $point 1])}]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$sx1 >= $bx0 && $sx0 <= $bx1 && $sy1 >= $by0 && $sy0 <= $by1} {
+            set hit 1
+            break
+          }
+        }
+        set last $point
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 proc route_patch {} {
   global stage_dir
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -143,6 +214,9 @@ proc route_patch {} {
         lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
       }
       lappend nets {*}[nets_near_markers $text 5.0]
+      set through [nets_through_markers $text 3.0]
+      puts "patch route pass $pass: [llength $through] nets pass within 3 um of a marker"
+      lappend nets {*}$through
       global_route -start_incremental
       set cleared 0
       foreach net [lsort -unique $nets] {
