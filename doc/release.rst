@@ -6,9 +6,10 @@ Release 1.1
 
 Release 1.1 of ``mstb`` rebuilds the floorplan and the ``core_clk`` trunk so
 that the block's clock insertion meets the specification's 3.5 ns. It is not
-released yet: its release runs 8, 9 and 10 stopped in the ECO. Release 1.0 is
-commit 995499b and can be rebuilt from it with ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone.
+released yet: release run 18 (commit 3eaa580) is the first of its release
+runs to reach sign-off, and ends SIGNOFF FAIL on placement, slack and
+electrical. Release 1.0 is commit 995499b and can be rebuilt from it with
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone.
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -38,25 +39,29 @@ Changes against 1.0
 Results
 ~~~~~~~
 
-Release run 9 (commit 3832bc8) reached the ECO. On its routed design the
-trunk gives 3.392 ns of ``core_clk`` insertion at ss and the farthest gate
-clone stands 3.521 mm from the pin, within the 3.5 ns limit and the trunk's
-3.6 mm reach; after the ECO's balance rounds the latest sink is 3.374 ns,
-with no pad above the latest natural sink. ``link_clk`` gives 1.343 ns and
-0.088 ns. Routed setup at ss is -0.074 ns on one AXI read path, and hold at
-ff +0.011 ns before the ECO's repair. The record of release run 9 holds the
-figures.
+On release run 18's finished design the trunk report meets every limit at
+ss: ``core_clk`` insertion 3.258 ns, skew 0.468 ns, gate arrivals within
+0.223 ns, farthest gate clone 3.521 mm, ``link_clk`` 1.343 ns and 0.087 ns,
+no clock net beyond its pin access and no pad above the natural latest
+sink. The gated-flop share is 97.0%. Sign-off passes 26 checks, among them
+clocks, DRC, LVS, antennas, IR drop, power, the bench, coverage, mutants
+and equivalence; hold is +0.077 ns. The ECO changes that got there are in
+the run records of release runs 11 to 18.
 
 Open items
 ~~~~~~~~~~
 
-* Release 1.1 has no finished, signed-off design: release runs 9 and 10
-  stopped on shorts that the final repair's patch routes leave at the west
-  mouth of W12, beside macro A2's corner, even with the nets routed afresh.
-* The gate arrival spread is 0.282 ns against 0.25 ns after the ECO's
-  balance.
-* One head net runs 387 um on met1, over its pin-access allowance.
-* ``cfg_clk_out`` reaches its port 0.651 ns after the mean cfg register.
+* Sign-off's placement check refuses 381 cells of stream 2 that stand in
+  the overlap of its region with the ingress_core region.
+* Setup misses by 0.248 ns at ss on the AXI read paths, which are timed
+  from ``cfg_clk_out``'s late latency; the flow's ECO read them 0.55 ns
+  better with both corners in one session.
+* 81 pins miss the slew limit and 4 the capacitance limit at ss.
+* ``make check-views`` fails: the written functional SDC defines
+  ``cfg_clk`` on no pin.
+* The floorplan's routability at W12's west mouth is fragile to small
+  upstream changes.
+* The placement estimate misses five gate arrivals by 10 to 13%.
 * The SRAM timing rests on the kit's typical-only view, derated.
 
 Release 1.0

@@ -270,3 +270,83 @@ no hold repair, so their hold column is empty.
      - 2 router after four patch passes
      - as release run 9 up to the ECO
      - `release-9.rst`
+   * - release-11
+     - 62288b7
+     - clock stage (stopped: no net ``core_rst_sync_n``)
+     - +1.724 placed
+     - 0 placed
+     -
+     - 1,737 edges in the placement's estimate
+     -
+     - W12 blockage extended, mouth keepouts
+     - `release-11.rst`
+   * - release-12
+     - 9dca4c4
+     - route stage (stopped: global route left 1,303 edges over)
+     - +0.319 after the clock stage's repair
+     - 0
+     - +0.150 ff after the clock stage's repair
+     - 1,303 edges
+     -
+     - as release run 11, reset drivers held
+     - `release-11.rst`
+   * - release-13
+     - 8c600ee
+     - route stage (stopped: global route left 2,117 edges over)
+     - -1.235 after the clock stage's repair
+     - -5.959
+     - +0.150 ff after the clock stage's repair
+     - 2,117 edges
+     -
+     - release run 10's floorplan, reset drivers held
+     - `release-11.rst`
+   * - release-14
+     - bcf1cb8
+     - route stage (stopped by hand for the next ECO)
+     - +1.618 placed
+     - 0 placed
+     -
+     - 0 edges
+     -
+     - release run 10's flow up to the ECO
+     - `release-11.rst`
+   * - release-15
+     - d4a1885
+     - ECO (stopped: 53 markers after the second final repair)
+     - -0.086 after the first final repair
+     - -0.111
+     - +0.101 ff after the first final repair
+     - 0
+     - 53 router in a patch
+     - gate arrivals 2.102 to 2.320 ns, natural latest sink 3.253 ns
+     - `release-11.rst`
+   * - release-16
+     - b7aa954
+     - ECO (stopped: its trial ended with 14 shorts after the second final repair)
+     - +0.056 after the first final repair
+     - 0
+     - +0.101 ff after the first final repair
+     - 0
+     - 23 router in a patch, 14 at the end of the trial
+     - as release run 15, cfg_clk_out upsized
+     - `release-11.rst`
+   * - release-17
+     - ff2633c
+     - ECO (stopped: its trial left 5 shorts after the first final repair)
+     - +0.199 before the final repairs
+     - 0
+     - +0.083 ff before the final repairs
+     - 0
+     - 5 router in a patch
+     - mouth corners' capacity halved, taken back in fd15d24
+     - `release-11.rst`
+   * - release-18
+     - 3eaa580
+     - sign-off (SIGNOFF FAIL: placement, slack, electrical)
+     - -0.248 sign-off
+     - -0.579
+     - +0.077 sign-off
+     - 0
+     - 0 router, DRC clean
+     - insertion 3.258 ns, every trunk target met, gated share 97.0%
+     - `release-18.rst`

@@ -10,52 +10,61 @@ serializer at one per 75 MHz core clock. An AXI4-Lite slave on the divided
 one flat level, `mstb`, on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, signed off in a functional and a scan-shift mode.
 
-![Routed layout](doc/images/mstb_routed.png)
+![Routed layout, release run 18](doc/images/mstb_routed_release18.png)
 
-The picture is the routed design with its placement density over the eight
-SRAMs, from release run 7 (`make signoff` at commit 995499b, release 1.0);
-release 1.1 has no finished layout yet.
+The picture is the routed design of release 1.1 with its placement density
+over the eight SRAMs, from release run 18 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone at commit 3eaa580), which is not
+signed off. Release 1.0's picture (release run 7, commit 995499b) is
+`doc/images/mstb_routed.png`.
 
 ## Targets and results
 
-**Release 1.0 is the signed-off release.** Release run 7 (a clean clone at
-commit 995499b, `make signoff SIGNOFF_ARGS=--record`, figures in
-`runs/signoff.csv`) ends SIGNOFF PASS with 29 checks passed, but with
-core_clk insertion at 4.412 ns against 3.5 ns. Release 1.1 rebuilds the
-floorplan and the clock trunk for that limit (`doc/plan.rst`, Floorplan and
-Clock trunk). Its release runs did not finish: release run 8 (commit
-412241d), release run 9 (commit 3832bc8) and release run 10 (commit 6db9750)
-stopped in the ECO on router faults that its patch routes could not clear,
-so 1.1 is not signed off. On release run 9's routed design the rebuilt
-trunk gives 3.392 ns of insertion before the ECO and 3.374 ns after its
-balance rounds, and release run 10 repeated those figures.
-The RTL is frozen at commit f95cb0e except the root clock mux.
+**Release 1.0 (commit 995499b, release run 7) is the signed-off release**,
+with core_clk insertion at 4.412 ns against the specification's 3.5 ns.
+**Release 1.1 is not signed off.** Its floorplan and clock trunk are rebuilt
+for the 3.5 ns limit (`doc/plan.rst`, Floorplan and Clock trunk), and release
+run 18 is the first of its release runs to reach sign-off: every clock
+target is met on its finished design (trunk report: insertion 3.258 ns,
+skew 0.468 ns, gate spread 0.223 ns, farthest gate 3.521 mm, link_clk
+1.343/0.087 ns, no clock net beyond its pin access, no pad over the natural
+latest sink) and the gated-flop share passes (97.0%), but the sign-off
+command ends SIGNOFF FAIL with 26 checks passed and three failed:
+placement (381 cells of stream 2 in the overlap of its region with the
+ingress's), slack (one AXI read path, -0.248 ns at ss) and electrical
+(81 pins over the slew limit at ss, worst 4.386 ns, and four over their
+capacitance). The sign-off figures of release run 18 are in
+`runs/signoff-release-18.csv` (written by `--record`); `runs/signoff.csv`
+keeps release run 7's. The RTL is frozen at commit f95cb0e except the root
+clock mux.
 
-| target | limit | release 1.0 (release run 7, sign-off) | rebuilt design (release run 9, flow) | from |
+| target | limit | release 1.0 (release run 7, sign-off) | release 1.1 (release run 18, commit 3eaa580) | from |
 |---|---|---|---|---|
-| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 (testbench on the RTL, CI at 8c8b4b4) | testbench `+test=workload` |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (CI at 8c8b4b4) | sign-off |
-| equivalence, placed netlist to RTL | proved | pass | pass (CI at 8c8b4b4) | equivalence |
-| setup at ss_100C_1v60 | >= 0 | +0.666 ns | -0.074 ns routed, -0.155 ns before the ECO's final repair | sign-off / flow |
-| hold at every corner | >= 0 | +0.101 ns | +0.011 ns routed at ff | sign-off / flow |
-| core_clk insertion | 3.5 ns | **4.412 ns** | 3.392 ns routed, 3.374 ns after the ECO's balance | trunk report / ECO |
-| core_clk skew | 0.6 ns | 0.417 ns | 0.780 ns routed, before the ECO's balance | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | **0.282 ns** after the ECO's balance | trunk report / ECO |
+| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | sign-off (bench) |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass | sign-off |
+| equivalence, netlist to RTL | proved | pass | pass | sign-off |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | **-0.248 ns** (AXI read into `u_config`; 5 endpoints, -0.579 ns in all) | sign-off |
+| hold at every corner | >= 0 | +0.101 ns | +0.077 ns | sign-off |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.258 ns (1.228 ns at ff) | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.468 ns | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.223 ns | trunk report |
 | farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.521 mm | trunk report |
-| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | **1 net over, 387 um** | trunk report |
-| balance pads above the latest natural sink | 10 ps | **0.459 ns** | 0 (held by the ECO) | trunk report / ECO |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.343 ns, 0.088 ns | trunk report |
-| placement estimate, insertion and each gate | within 10% of the routed figure | 4.148 ns, -6.0% | insertion 3.416 ns against 3.392 ns routed before the ECO, +0.7%; **7 of 9 gate arrivals 10 to 24% late** | trunk estimate |
-| gated core_clk flops | 85% | 97.0% | not run | gated-share report |
-| DRC, LVS, antennas, IR, electrical | clean | pass | not run | sign-off |
-| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,400 um2 (frozen outline) | sign-off goals |
-| hand-off views | checked against the design | 6 checks | 7 checks and 4 bad cases on the build of fbf9be1 | `make check-views` |
+| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over | trunk report |
+| balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | trunk report |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.343 ns, 0.087 ns | trunk report |
+| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.343 ns | trunk report |
+| placement estimate, insertion and each gate | within 10% of the routed figure | 4.148 ns, -6.0% | insertion +4.8%; **5 of 9 gate arrivals 10.2 to 12.7% late** | trunk estimate |
+| gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | gated-share report |
+| clocks, DRC, LVS, antennas, IR, power | clean | pass | pass | sign-off |
+| legal placement | clean | pass | **381 cells in two regions' overlap** | sign-off |
+| electrical (slew, capacitance) | clean | pass | **81 slew and 4 capacitance pins at ss** | sign-off |
+| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6.18439e6 um2 (as recorded) | sign-off |
+| hand-off views | checked against the design | 6 checks | **fail**: the written functional SDC defines cfg_clk on no pin; the chip check passes (18 figures within 20 ps) | `make check-views` |
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
-estimates. The run records in `runs/` give the cause of each miss, and
-`runs/release-9.rst` holds release run 9's stage figures, the trunk report
-of its routed design and the patch routes that stopped release run 10. Release 1.0 (release run 7, commit
-995499b) is described in `doc/release.rst` and `runs/release-7.rst`.
+estimates. `runs/release-18.rst` holds release run 18's stage figures,
+trunk report and sign-off summary; `runs/release-11.rst` the runs and trials
+before it; `doc/release.rst` both releases.
 
 ## Status
 
@@ -74,53 +83,62 @@ Closed:
   unpackers and recovery, power grid, scan swap and stitch, placement, the
   tap trunk with cloned gates and leaf inverters, reset and scan_en trees by
   location, routing with the clock nets held to met3 and met4, the balance
-  and repair ECO, GDS and the checked hand-off views with the OCV derate and
-  the AXI timing for a chip that clocks the fabric from cfg_clk_out. `make
-  signoff` rebuilds them from a clean checkout, but for 1.1 it has not yet
-  passed the ECO (release runs 8 to 10), and the view checks ran on the
-  build of commit fbf9be1.
-- The rebuilt trunk: the natural latest sink fell from 3.97 ns to 3.37 ns
-  on the routed design, and the ECO keeps the pads under it
-  (`runs/clock-4.rst`).
+  and repair ECO, GDS and the hand-off views. `make signoff` rebuilds them
+  from a clean checkout and ran through in release run 18.
+- The clock targets of release 1.1 on a finished design (release run 18):
+  core_clk insertion 3.258 ns against 3.5 ns, with every other clock target
+  and the gated-flop share met. On the way the ECO gained the rerouting of
+  clock nets that the global router had pushed onto met1 (the head that ran
+  410 um there cost 0.12 ns), pads chosen by their routed delays with a
+  window for the gate spread, a faster cfg_clk_out driver and port buffer,
+  keepouts across the channel mouths and patch routes that free the nets
+  round a stuck marker (`runs/release-11.rst`).
 - The global router's met4 resource drop after widening W12, explained from
-  the router's own tables: an off-track fallback at 80 um, nothing lost
-  (`runs/route-3.rst`).
+  the router's own tables (`runs/route-3.rst`).
 
 Open:
 
-- Release 1.1 is not signed off. Release runs 8, 9 and 10 stopped in the
-  ECO (`runs/clock-4.rst`, `runs/release-9.rst`): the last two on shorts
-  that the final repair's patch route leaves at the west mouth of W12,
-  beside macro A2's corner.
-- core_clk insertion is met on release run 9's routed design (3.392 ns)
-  but not yet on a finished and signed-off design.
-- The gate arrival spread, 0.282 ns against 0.25 ns after the ECO's
-  balance: the earliest gates, whose trees are longest, have no headroom
-  for a pad under the ceiling.
-- One head net (stream 2's western group) runs 387 um on met1, over its
-  pin-access allowance of 240 um.
-- cfg_clk_out reaches its port 0.651 ns after the mean cfg register
-  (0.377 ns in 1.0); the port's driver was not rebalanced against the cloned
-  config tree.
+- Release 1.1 is not signed off: release run 18 fails placement, slack and
+  electrical (above). The causes found so far: the ingress_core region
+  (x up to 710 um) overlaps stream 2's (from 660 um); the AXI read paths are
+  timed from cfg_clk_out's late latency at sign-off (3.546 ns at ss) while
+  the flow's ECO, with both corners loaded, read +0.303 ns on them; the slew
+  misses sit on repair buffers (`load_slew32276`, `load_slew32286`), whose
+  nets have not yet been read for a cause, and one SRAM output
+  (`g_stream[2]` B, `dout1[16]`) drives 30 fF against 27.6 fF. None of these
+  was fixed in a finished run.
+- The floorplan's routability is fragile at W12's west mouth: release run
+  10's placement routes clean and repeats exactly, but each of the six small
+  upstream changes tried gave 810 to 2,117 gcell edges over, in the
+  placement's estimate or the global route (`runs/release-11.rst`).
+  Release runs 11 to 13 stopped there, and the routed design of release runs
+  14 to 18 is release run 10's.
+- The ECO's patch routes at W12's mouth corners needed the nets passing a
+  marker routed afresh to close (release run 18). Commit ad8975d, after the
+  release commit, routes every net again along its guides when a patch
+  leaves markers (163 s, clean, in a trial on release run 10's routed
+  design); it has not yet been through a release run.
+- The hand-off views' functional SDC defines cfg_clk on no pin of the
+  written netlist, so `make check-views` fails on release run 18; the
+  chip-level check passes.
+- The placement estimate misses five gate arrivals by 10.2 to 12.7%; it is
+  recorded, not refitted.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
 Known weaknesses of the project's own checks:
 
-- The placement estimate of the new trunk was compared with one routed
-  design, before the ECO, and not with a finished one. Its insertion came
-  within 0.7%, but 7 of the 9 regional gates' arrivals were 10 to 24% later
-  than routed, so its check fails there; the routed gates carry the clock
-  stage's pads, which the estimate's balance chooses differently.
-- The trunk report's two new rules were seen to fail on release 1.0's
-  layout and on their bad cases, but have not yet judged a finished design
-  of the new trunk.
-- The ECO's pad ladder and trim values are the clock stage's measurements
-  on one build.
+- The flow's own timing, with both corners loaded in one session, read the
+  AXI read paths 0.55 ns better than sign-off on release run 18 (the
+  generated cfg_clk_out's latency mixes the corners); its repairs therefore
+  did not see that miss.
+- The flow's legality check did not flag the overlap of two regions that
+  sign-off's placement check found.
+- The ECO's pad ladder comes from one routed design's pads.
 
-CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME in
-9 minutes 51 seconds at commit 412241d, in 10 minutes 14 seconds at commit
-8c8b4b4, and in 11 minutes 18 seconds at commit e4b026a.
+CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
+commits 412241d, 8c8b4b4, e4b026a and, in 10 minutes 39 seconds, at commit
+3eaa580, the commit of release run 18.
 
 ## Building
 
