@@ -116,6 +116,12 @@ proc nets_near_markers {text margin} {
   return [lsort -unique $nets]
 }
 
+# Detailed routing of a patch, again while violations are left. Where they
+# stay, the nets that they name and those of the cells beside them lose their
+# wires and are routed afresh from new guides: near the channel mouths a patch
+# kept one met2 short through three passes (release run 9), and extraction
+# refuses such a layout. The last pass clears no wire, since no route follows
+# it (release run 10 left four nets open that way).
 # Nets whose routed wire passes within the given distance in um of a marker,
 # found from their segments; nets whose pins all stand more than 300 um from
 # every marker are passed over unread. The detailed router can then use the
@@ -187,17 +193,6 @@ proc nets_through_markers {text margin} {
   return $found
 }
 
-# Detailed routing of a patch, again while violations are left. Near the
-# channel mouths a patch kept shorts through every pass of release runs 9 and
-# 10 and of the trials after them, whether the nets that the markers name,
-# those of the cells beside them or those whose wires pass them were routed
-# afresh; extraction refuses such a layout. Where the first pass leaves
-# markers, every wire is therefore taken out and the router lays all nets
-# again along their guides, as in the route stage: on release run 10's routed
-# design that took 163 s with four threads and left no marker. Markers left
-# after that pass send their own nets, those of the cells beside them and
-# those passing them back to the global router. The last pass clears no wire,
-# since no route follows it (release run 10 left four nets open that way).
 proc route_patch {} {
   global stage_dir
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -212,18 +207,7 @@ proc route_patch {} {
     if {$violations == 0} {
       return
     }
-    if {$pass == 0} {
-      # Every net's wire goes and the router lays them all again along their
-      # guides, as in the route stage, whose full route left no marker.
-      set cleared 0
-      foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      puts "patch route pass $pass: all $cleared wires taken out, routed again along their guides"
-    } elseif {$pass == 1} {
+    if {$pass >= 1 && $pass < 3} {
       set text [read_report $stage_dir/drc.rpt]
       set nets {}
       foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
