@@ -114,10 +114,12 @@ Open:
   Release runs 11 to 13 stopped there, and the routed design of release runs
   14 to 18 is release run 10's.
 - The ECO's patch routes at W12's mouth corners needed the nets passing a
-  marker routed afresh to close (release run 18). Commit ad8975d, after the
-  release commit, routes every net again along its guides when a patch
-  leaves markers (163 s, clean, in a trial on release run 10's routed
-  design); it has not yet been through a release run.
+  marker routed afresh to close (release run 18). A full reroute along the
+  guides instead (commit ad8975d, taken back in the next commit) cleared the
+  markers in a trial but left -1.878 ns of setup and an SRAM antenna fault.
+- Making the two regions disjoint (ingress_core up to x = 640 um) was tried
+  in placement only: the estimate gave 1,977 gcell edges over and the clock
+  stage stopped on the lost `core_rst_sync_n` (`runs/release-18.rst`).
 - The hand-off views' functional SDC defines cfg_clk on no pin of the
   written netlist, so `make check-views` fails on release run 18; the
   chip-level check passes.
