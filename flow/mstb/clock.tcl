@@ -459,9 +459,33 @@ detailed_placement
 # RESET TREES
 # The core and front resets reach both bands, so they are built as trees by
 # location before the repair, which would buffer them as chains.
+# Each reset net is found by its name or, where repair in placement has
+# passed the name to a buffered branch or dropped it, from the reset pin of a
+# register that the net reaches; the tree builder then goes up from that net
+# to its source. Two placements from disjoint regions lost core_rst_sync_n.
+proc reset_net_by_anchor {name anchor} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    return $name
+  }
+  foreach inst [$block getInsts] {
+    if {[string equal -length [string length $anchor] $anchor [$inst getName]]} {
+      set pin [$inst findITerm RESET_B]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        set found [[$pin getNet] getName]
+        puts "reset net $name: no net of that name, found as $found from [$inst getName]"
+        return $found
+      }
+    }
+  }
+  fail "no net $name, and no register $anchor* with a reset pin"
+}
 file delete $stage_dir/reset_trees.rpt
-foreach net {core_rst_sync_n front_rst_n} {
-  build_reset_tree $net $stage_dir/reset_trees.rpt
+foreach {net anchor} {
+  core_rst_sync_n {g_stream[0].u_unpacker.u_msa.mvid[0]}
+  front_rst_n     {u_framer.u_lock.phase[0]}
+} {
+  build_reset_tree [reset_net_by_anchor $net $anchor] $stage_dir/reset_trees.rpt
 }
 
 # REPAIR AFTER THE TREE
