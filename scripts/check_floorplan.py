@@ -13,10 +13,10 @@ UTILIZATION_TOLERANCE = 3.0
 ASPECT = 4.0 / 3.0
 ASPECT_TOLERANCE = 0.02
 COLUMN_CHANNEL = (55.0, 70.0)
-INNER_CHANNEL = (70.0, 95.0)
-WIDE_CHANNEL = (125.0, 140.0)   # R23, which also carries the buses between the bands
-OUTER_CHANNEL = (55.0, 70.0)
-NORTH_CHANNEL = (105.0, 120.0)  # W3, which also carries the trunk to the west band
+# Channels above rows 0, 1 and 2 (R01, W12, R23), sized by routed demand.
+INNER_CHANNELS = [(70.0, 95.0), (100.0, 120.0), (140.0, 165.0)]
+OUTER_CHANNEL = (45.0, 70.0)
+NORTH_CHANNEL = (75.0, 95.0)  # W3, which also carries the trunk to the west band
 ROW_ORIENTATIONS = ["FN", "S", "N", "FS"]
 ROW_STREAMS = [0, 3, 2, 1]
 KEEP_OUT = 1.0
@@ -132,7 +132,7 @@ def check_macros(design, masters, args):
             raise Fault("column %s is not aligned" % column)
         for row in range(3):
             gap = found[(row + 1, column)][2] - (found[(row, column)][2] + height)
-            low, high = WIDE_CHANNEL if row == 2 else INNER_CHANNEL
+            low, high = INNER_CHANNELS[row]
             if not low <= gap <= high:
                 raise Fault("channel above row %d is %.2f um" % (row, gap))
     core, row_height = core_box(design)

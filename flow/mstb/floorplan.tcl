@@ -58,7 +58,7 @@ if {$placed != $macro_count} {
 set block_x0 $column_x(a)
 set block_x1 [expr {$column_x(b) + $macro_width}]
 set channels [list \
-  W0 [expr {$row_y(0) - $outer_channel}] $row_y(0) \
+  W0 [expr {max($core_y0, $row_y(0) - $outer_channel)}] $row_y(0) \
   R01 [expr {$row_y(0) + $macro_height}] $row_y(1) \
   W12 [expr {$row_y(1) + $macro_height}] $row_y(2) \
   R23 [expr {$row_y(2) + $macro_height}] $row_y(3) \

@@ -68,16 +68,23 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 set west_band 950.0
 set column_channel 60.0
 set outer_channel 60.0
-# W3 also carries the trunk's heads from the core clock pin to the west band,
-# which ran on met1 where they shared an 80 um channel with row 3's write
-# edge, so it is one met5 strap pitch wider.
-set north_channel 114.4
-# Channels below rows 3, 2 and 1 (R23, W12, R01). R23 also carries the
-# buses between the west band and the east band (the far stream bus, the
-# stream timing values into the recovery and the status into the config), so
-# it is one met5 strap pitch wider than the others. W12 needs no more since
-# its two write edges open to opposite bands.
-set inner_channels {134.4 80.0 80.0}
+# Channel widths follow the routed demand of release run 18, counted as
+# horizontal met1 and met3 wires across each channel at eight points along the
+# block: W12 carried about 170 and 110 of its 238 and 119 tracks at every point
+# and R23 about 280 and 190 of 398 and 199 in its west third, where global
+# routes of other placements overflowed by up to 34 and 45 tracks, while W3
+# carried at most 51 and 65 of 342 and 171, W0 38 and 50 of 159 and 79, and
+# R01 121 and 87 of 238 and 119. W3 gives up 38 um and R01 5 um, so that W12
+# gains 30 um and R23 16 um. W3 still carries the trunk's heads to the west
+# band on met3 and met4, which the clock stage and the ECO hold there.
+set north_channel 78.0
+# Channels below rows 3, 2 and 1 (R23, W12, R01). R23 carries the read edges
+# of rows 2 and 3 and the buses between the west band and the east band (the
+# far stream bus, the stream timing values into the recovery and the status
+# into the config); W12 carries the write edges of rows 1 and 2, whose
+# unpackers sit in opposite bands, so each write bus runs the length of the
+# other column.
+set inner_channels {150.0 110.0 75.0}
 set macro_halo 2.0
 set row_orient {MY R180 R0 MX}
 set row_streams {0 3 2 1}   ;# stream held by each row, from the south
@@ -94,7 +101,7 @@ set row_streams {0 3 2 1}   ;# stream held by each row, from the south
 # 3 rounds. The framer's far copy of the stream bus belongs to no unit, so that
 # it settles between the framer and the eastern unpackers.
 set unit_regions {
-  ingress_core {^u_ingress\.(read_|in_|aligned_before|u_aligned_sync|g_pointer_sync\W+\d+\W+u_write_to_core)} { 420 1100  700 1250}
+  ingress_core {^u_ingress\.(read_|in_|aligned_before|u_aligned_sync|g_pointer_sync\W+\d+\W+u_write_to_core)} { 420 1100  650 1250}
   ingress      {^u_ingress\W}                        {  20  420  550  900}
   framer_far   {^u_framer\.st_far_}                  {}
   framer       {^u_framer\W}                         { 300 1260  640 1680}
