@@ -320,17 +320,18 @@ proc sink_path {sink} {
 
 # GATES AND SINKS
 set core_root [root_mux core_clk]
-set root_net [[output_iterm $core_root] getNet]
 set trunk_loads 0
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-    incr trunk_loads
+foreach root_net [root_nets core_clk] {
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      incr trunk_loads
+    }
   }
 }
 if {$trunk_loads == 0} {
   fail "no clock tree below [$core_root getName]"
 }
-set gates [gates_below $root_net]
+set gates [gates_below_nets [root_nets core_clk]]
 if {[llength $gates] == 0} {
   fail "no clock gate below [$core_root getName]"
 }

@@ -44,7 +44,7 @@ proc is_flop {pin} {
 }
 
 set core_root [root_mux core_clk]
-set gates [gates_below [[output_iterm $core_root] getNet]]
+set gates [gates_below_nets [root_nets core_clk]]
 if {[llength $gates] == 0} {
   fail "no clock gate below [$core_root getName]"
 }

@@ -42,7 +42,7 @@ proc is_cfg_gate_name {name} {
 
 # GATES
 set core_root [root_mux core_clk]
-set gates [gates_below [[output_iterm $core_root] getNet]]
+set gates [gates_below_nets [root_nets core_clk]]
 if {[llength $gates] == 0} {
   fail "no clock gate below [$core_root getName]"
 }
@@ -191,7 +191,11 @@ proc walk_clock {start} {
   return [list $nets $ends]
 }
 
-set trunk_walk [walk_clock [[output_iterm $core_root] getNet]]
+set trunk_walk {{} {}}
+foreach root_net [root_nets core_clk] {
+  lassign [walk_clock $root_net] walk_nets walk_ends
+  set trunk_walk [list [concat [lindex $trunk_walk 0] $walk_nets] [concat [lindex $trunk_walk 1] $walk_ends]]
+}
 set local_walks [dict create]
 foreach gate $gates {
   dict set local_walks [$gate getName] [walk_clock [[$gate findITerm GCLK] getNet]]

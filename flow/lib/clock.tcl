@@ -143,6 +143,34 @@ proc root_mux {port} {
   fail "$port reaches no root mux"
 }
 
+# Output nets of every root mux on a clock port. The clock stage may copy the
+# core root mux, so that each copy drives one root inverter.
+proc root_nets {port} {
+  root_mux $port
+  set nets {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *mux2* [[$inst getMaster] getName]] && [output_iterm $inst] ne "NULL"} {
+      set net [[output_iterm $inst] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Gates below any of the given nets, each once, by name.
+proc gates_below_nets {nets} {
+  set found [dict create]
+  foreach net $nets {
+    foreach gate [gates_below $net] {
+      dict set found [$gate getName] $gate
+    }
+  }
+  return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
+}
+
 # The inverter that the root mux drives; the trunk starts at its output.
 proc root_inverter {mux} {
   set loads {}

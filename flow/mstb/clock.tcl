@@ -155,6 +155,29 @@ set wire_pf_per_um 0.00018
 set tap_pin_pf 0.0052
 set head_sizes {sky130_fd_sc_hd__clkinv_4 0.15 sky130_fd_sc_hd__clkinv_8 0.32}
 set root_point [clear_point $root_xy $keepouts]
+# LONG BRANCHES
+# A clkinv_16 head holds the tap slew near 0.8 ns up to about 0.6 pF. The
+# far heads of release run 18 carried 0.64 to 0.85 pF over 2.3 to 3.4 mm, and
+# their taps saw 1.0 to 1.24 ns at ss in sign-off, against the 1.0 ns limit.
+# A branch above 0.6 pF gets a clkbuf_16 halfway along its route, which halves
+# each wire's length and quarters its RC delay: at ss the head and repeater
+# take about 0.25 ns less than the single head (0.60 ns cell and 0.36 ns wire
+# into 0.67 pF) and leave the taps near 0.5 ns. The halfway point lies on the
+# path that leaves the root westward, along the north channel, as the heads
+# were routed.
+set repeat_load 0.6
+proc west_first_midpoint {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set half [expr {([manhattan $from $to]) / 2.0}]
+  set dx [expr {abs($x1 - $x0)}]
+  set sx [expr {$x1 < $x0 ? -1.0 : 1.0}]
+  set sy [expr {$y1 < $y0 ? -1.0 : 1.0}]
+  if {$half <= $dx} {
+    return [list [expr {$x0 + $sx * $half}] $y0]
+  }
+  return [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]
+}
 set head_list {}
 set branch 0
 foreach group [group_points $tap_points 10 200.0 $root_xy] {
@@ -175,19 +198,30 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
   }
   set head_net [new_clock_net clock_trunk_head${branch}_out]
   set head [new_clock_cell $head_master clock_trunk_head$branch $root_net $head_net $root_point]
+  set branch_net $head_net
+  set repeated ""
+  if {$load > $repeat_load} {
+    set branch_net [new_clock_net clock_trunk_head${branch}_rep_out]
+    set rep_point [clear_point [west_first_midpoint $root_xy $middle] $keepouts]
+    set rep [new_clock_cell sky130_fd_sc_hd__clkbuf_16 clock_trunk_head${branch}_rep $head_net $branch_net $rep_point]
+    lappend trunk_cells $rep
+    lappend trunk_nets $branch_net
+    set repeated [format ", clkbuf_16 at %.0f %.0f" {*}[inst_xy $rep]]
+  }
   foreach tap $members {
     [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $head_net
+    [$tap findITerm A] connect $branch_net
   }
   lappend trunk_cells $head
   lappend trunk_nets $head_net
   lappend head_list [list $head $distance]
-  puts $report [format "branch %2d: %2d gates around %7.1f %7.1f, %6.0f um from the root, %5.3f pF, head %s" \
-    $branch [llength $group] {*}$middle $distance $load [string range $head_master 16 end]]
+  puts $report [format "branch %2d: %2d gates around %7.1f %7.1f, %6.0f um from the root, %5.3f pF, head %s%s" \
+    $branch [llength $group] {*}$middle $distance $load [string range $head_master 16 end] $repeated]
   incr branch
 }
 
 # ROOT SPLIT
+set root_copies {}
 # With most heads a clkinv_16 the root inverter would drive about 0.9 pF and
 # take 0.75 ns. A second clkinv_16 beside it on the mux output then takes
 # every other head by distance, so that each drives under half of that, for
@@ -213,6 +247,23 @@ if {$root_load > 0.45} {
   lappend trunk_cells $split
   lappend trunk_nets $split_net
   puts $report [format "root split: %.3f pF of heads shared by two inverters" $root_load]
+
+  # ROOT MUX COPY
+  # The inverting mux pulls its output up slowly: into both root inverters
+  # (0.074 pF) it rose in 1.02 ns at ss in release run 18, over the 1.0 ns
+  # limit, where the Liberty gives about 0.55 ns into one. A copy of the mux
+  # beside it, on the same three inputs, drives the second inverter alone.
+  set copy [odb::dbInst_create $block [$root_mux getMaster] [$root_mux getName]_copy]
+  foreach pin {A0 A1 S} {
+    [$copy findITerm $pin] connect [[$root_mux findITerm $pin] getNet]
+  }
+  set copy_net [new_clock_net [$root_mux getName]_copy_out]
+  [output_iterm $copy] connect $copy_net
+  [$split findITerm A] disconnect
+  [$split findITerm A] connect $copy_net
+  place_at $copy [clear_point [list [expr {[lindex $root_point 0] - 8.0}] [lindex $root_point 1]] $keepouts]
+  lappend root_copies $copy
+  puts $report "root mux copy: [$copy getName] drives [$split getName]"
 }
 
 # SCAN CLOCK
@@ -437,7 +488,10 @@ hold_clock_layers $rule_nets $clock_layers
 # once took the whole gain of the inverting mux.
 set root_mux_net [[output_iterm $root_mux] getNet]
 lappend trunk_nets $root_mux_net
-foreach cell [concat [list $root_mux $root] $trunk_cells $gates $local_cells $pad_cells] {
+foreach copy $root_copies {
+  lappend trunk_nets [[output_iterm $copy] getNet]
+}
+foreach cell [concat [list $root_mux $root] $root_copies $trunk_cells $gates $local_cells $pad_cells] {
   $cell setDoNotTouch 1
 }
 foreach net $trunk_nets {
@@ -469,7 +523,8 @@ proc reset_net_by_anchor {name anchor} {
     return $name
   }
   foreach inst [$block getInsts] {
-    if {[string equal -length [string length $anchor] $anchor [$inst getName]]} {
+    # Names read from the netlist keep a backslash before each bracket.
+    if {[string equal -length [string length $anchor] $anchor [string map {\\ {}} [$inst getName]]]} {
       set pin [$inst findITerm RESET_B]
       if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
         set found [[$pin getNet] getName]
