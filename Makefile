@@ -197,12 +197,24 @@ $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
+# SLOW-CORNER REPAIR
+# Setup, slew and load at the slow corner alone, as sign-off times them; see
+# the stage's script for why one corner a session.
+$(BUILD)/eco_slow/$(DESIGN).odb: PNR_THREADS = 8
+$(eval $(call content_stamp,eco_slow,$(BUILD)/eco/$(DESIGN).odb flow/mstb/eco_slow.tcl $(SDC) constraints/common.sdc $(FLOW_LIB)))
+$(BUILD)/eco_slow/$(DESIGN).odb: $(STAMPS)/eco_slow
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) $(PNR) flow/mstb/eco_slow.tcl > $(@D)/eco_slow.log 2>&1 || (tail -20 $(@D)/eco_slow.log; exit 1)
+	cat $(@D)/summary.rpt
+
+eco-slow: $(BUILD)/eco_slow/$(DESIGN).odb
+
 # FINISHING
 FINAL = $(BUILD)/final/$(DESIGN)
 KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
-$(eval $(call content_stamp,final,$(BUILD)/eco/$(DESIGN).odb flow/mstb/finish.tcl $(FLOW_LIB)))
+$(eval $(call content_stamp,final,$(BUILD)/eco_slow/$(DESIGN).odb flow/mstb/finish.tcl $(FLOW_LIB)))
 $(FINAL).odb: $(STAMPS)/final
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(PNR) flow/mstb/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)

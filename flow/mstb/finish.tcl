@@ -9,7 +9,7 @@ file mkdir $stage_dir $views_dir
 
 file delete $stage_dir/summary.rpt
 read_corner_views
-read_db $build_dir/eco/$design.odb
+read_db $build_dir/eco_slow/$design.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

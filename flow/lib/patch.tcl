@@ -1,0 +1,240 @@
+# PATCH ROUTING
+# Steps shared by the ECO stages that change a routed design: the pins of
+# routed nets, the nets whose pins changed, detailed routing of a patch with
+# its faults routed afresh, and keepouts across the channel mouths while new
+# cells are legalized.
+
+# Pins of every routed net: instance, pin, cell, position and orientation.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc routed_net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  if {[dict size $pins] == 0} {
+    fail "no routed net to compare"
+  }
+  return $pins
+}
+
+# Nets that still carry a wire but whose pins differ from the snapshot.
+proc stale_nets {before} {
+  set stale {}
+  dict for {name pins} $before {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[net_pins $net] ne $pins} {
+      lappend stale $net
+    }
+  }
+  return $stale
+}
+
+# Signal nets on the pins of every cell within the given distance in um of a
+# marker of the router's report. Routed afresh with the nets that the markers
+# name, they give the router the room around the fault as well: release run
+# 10's shorts stayed put while only the named nets were routed again.
+proc nets_near_markers {text margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+      {expr {round($value * $dbu)}}]
+  }
+  if {[llength $boxes] == 0 && [regexp {violation type} $text]} {
+    fail "no marker box could be read from the router's report"
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Detailed routing of a patch, again while violations are left. Where they
+# stay, the nets that they name and those of the cells beside them lose their
+# wires and are routed afresh from new guides: near the channel mouths a patch
+# kept one met2 short through three passes (release run 9), and extraction
+# refuses such a layout. The last pass clears no wire, since no route follows
+# it (release run 10 left four nets open that way).
+# Nets whose routed wire passes within the given distance in um of a marker,
+# found from their segments; nets whose pins all stand more than 300 um from
+# every marker are passed over unread. The detailed router can then use the
+# tracks round the fault as freely as in the full route, which left those
+# places clean: where the markers said more nets than tracks at W12's mouth,
+# routing afresh only the nets named and those of the cells beside them
+# left as many faults as before.
+proc nets_through_markers {text margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set near [expr {round(300.0 * $dbu)}]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+      {expr {round($value * $dbu)}}]
+  }
+  if {[llength $boxes] == 0} {
+    return {}
+  }
+  set lx [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 0] - $near}}]]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 1] - $near}}]]
+  set ux [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 2] + $near}}]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 3] + $near}}]]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set close 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+        set close 1
+        break
+      }
+    }
+    if {!$close} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set last ""
+    set hit 0
+    while {!$hit && [set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+        set last ""
+      } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set from [expr {$last eq "" ? $point : $last}]
+        set sx0 [expr {min([lindex $from 0], [lindex $point 0])}]
+        set sx1 [expr {max([lindex $from 0], [lindex $point 0])}]
+        set sy0 [expr {min([lindex $from 1], [lindex $point 1])}]
+        set sy1 [expr {max([lindex $from 1], [lindex $point 1])}]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$sx1 >= $bx0 && $sx0 <= $bx1 && $sy1 >= $by0 && $sy0 <= $by1} {
+            set hit 1
+            break
+          }
+        }
+        set last $point
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc route_patch {} {
+  global stage_dir
+  for {set pass 0} {$pass < 4} {incr pass} {
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+    set violations [drc_count $stage_dir/drc.rpt]
+    puts "patch route pass $pass: $violations violations"
+    foreach entry [lrange [split [string map {"violation type:" \x01} [read_report $stage_dir/drc.rpt]] \x01] 1 end] {
+      if {[regexp {^\s*([^\n]+).*bbox = \(([-\d.]+), ([-\d.]+)\)[^\n]* on Layer (\S+)} $entry -> kind x0 y0 layer]} {
+        puts "patch route pass $pass: $kind on $layer at ($x0, $y0)"
+      }
+    }
+    if {$violations == 0} {
+      return
+    }
+    if {$pass >= 1 && $pass < 3} {
+      set text [read_report $stage_dir/drc.rpt]
+      set nets {}
+      foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+        lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
+      }
+      lappend nets {*}[nets_near_markers $text 5.0]
+      set through [nets_through_markers $text 3.0]
+      puts "patch route pass $pass: [llength $through] nets pass within 3 um of a marker"
+      lappend nets {*}$through
+      global_route -start_incremental
+      set cleared 0
+      foreach net [lsort -unique $nets] {
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      global_route -end_incremental
+      puts "patch route pass $pass: $cleared nets routed afresh"
+    }
+  }
+}
+
+# MOUTH KEEPOUTS
+# Hard placement blockages, while the ECO legalizes its own cells, across the
+# mouths of the channels between vertically adjacent macros of the outer
+# columns: 10 um wide at the column's edge and 10 um past either macro
+# corner. Release runs 9 and 10 left their last shorts at W12's west mouth,
+# 2 to 3 um from the corner of its southern macro, where the final repair had
+# legalized buffers. Cells placed before the ECO are not moved; the
+# blockages are taken out again after each legalization.
+proc mouth_keepouts {width} {
+  set block [ord::get_db_block]
+  set reach [expr {round($width * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    fail "no macros to keep the channel mouths from"
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set keepouts {}
+  foreach {side edge} [list west $west east $east] {
+    set column {}
+    foreach box $boxes {
+      if {($side eq "west" && [$box xMin] == $edge) || ($side eq "east" && [$box xMax] == $edge)} {
+        lappend column [list [$box yMin] [$box yMax]]
+      }
+    }
+    set column [lsort -integer -index 0 $column]
+    for {set i 1} {$i < [llength $column]} {incr i} {
+      set y0 [expr {[lindex $column [expr {$i - 1}] 1] - $reach}]
+      set y1 [expr {[lindex $column $i 0] + $reach}]
+      set x0 [expr {$side eq "west" ? $edge - $reach : $edge}]
+      lappend keepouts [odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $reach}] $y1]
+    }
+  }
+  if {[llength $keepouts] == 0} {
+    fail "no channel mouth between the macros"
+  }
+  return $keepouts
+}

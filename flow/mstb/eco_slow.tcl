@@ -1,0 +1,135 @@
+source flow/mstb/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+source flow/lib/antenna.tcl
+source flow/lib/patch.tcl
+set stage_dir $build_dir/eco_slow
+file mkdir $stage_dir
+file delete $stage_dir/summary.rpt $stage_dir/drc.rpt
+
+# SLOW CORNER ALONE
+# With both corners in one session a generated clock's latency mixes them.
+# The AXI ports are timed from cfg_clk_out as it leaves the block, and the
+# ECO, with both corners loaded, read the worst AXI read path of release run
+# 18 at +0.303 ns where sign-off, one corner a session, read -0.248 ns
+# (axi_araddr[10] to u_config.axi_rdata[8]); the ECO's repairs never saw the
+# miss. This stage reads the slow corner alone, as sign-off does, and repairs
+# setup, slew and load there on the routed design. Slew and load are repaired
+# with 15% in hand, since sign-off's extraction read up to 10% more load on an
+# SRAM output (dout1[16], 30.3 fF against 27.6 fF) and on the long nets.
+# Hold is not timed here: the finishing stage reports both corners.
+set corner_libs [dict create slow [dict get $corner_libs slow]]
+set corner_rules [dict create slow [dict get $corner_rules slow]]
+read_corner_views
+read_db $build_dir/eco/$design.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set block [ord::get_db_block]
+hold_clock_layers [clock_rule_nets] $clock_layers
+
+proc extract_slow {} {
+  global stage_dir design corner_rules
+  extract_parasitics -ext_model_file [dict get $corner_rules slow]
+  write_spef $stage_dir/$design.slow.spef
+  read_spef -corner slow $stage_dir/$design.slow.spef
+}
+
+# Pins over the slew or load limit, from the timer's own check report.
+proc limit_violations {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  return [regexp -all -line {\(VIOLATED\)} [read_report $file]]
+}
+
+set setup_margin 0.15
+# Sign-off's extraction read the AXI read path of release run 18, 12 ns of
+# cells and wire from axi_araddr into the config's read register, 0.56 ns
+# (4.7%) slower than this flow's extraction. The cfg_clk and cfg_clk_out
+# paths, the longest in the block, are judged and repaired with that much
+# more setup uncertainty, and the constraints are read again after the repair.
+set cfg_allowance 0.6
+set cfg_clocks [get_clocks {cfg_clk cfg_clk_out}]
+if {[llength $cfg_clocks] != 2} {
+  fail "cfg_clk and cfg_clk_out are not both defined"
+}
+extract_slow
+timing_summary $stage_dir/summary.rpt "eco"
+for {set round 0} {$round < 3} {incr round} {
+  set_clock_uncertainty -setup [expr {0.4 + $cfg_allowance}] $cfg_clocks
+  set wns [slow_setup_wns]
+  set over [limit_violations $stage_dir/limits_$round.rpt]
+  set line [format "round %d: slow setup wns %.3f ns with %.2f ns more on cfg_clk and cfg_clk_out, %d pins over slew or load limits" \
+    $round $wns $cfg_allowance $over]
+  puts $line
+  set report [open $stage_dir/summary.rpt a]
+  puts $report $line
+  close $report
+  if {$wns >= $setup_margin && $over == 0} {
+    read_sdc $sdc_file
+    break
+  }
+  set before [routed_net_pins]
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin $setup_margin
+  read_sdc $sdc_file
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set keepouts [mouth_keepouts 10.0]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  set stale [stale_nets $before]
+  foreach net $stale {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "slow round $round: [llength $stale] routed nets changed pins and are routed again"
+  global_connect
+  global_route -end_incremental
+  route_patch
+  extract_slow
+  timing_summary $stage_dir/summary.rpt "slow $round"
+}
+set over [limit_violations $stage_dir/limits.rpt]
+
+# CHECKS
+# Without a round the routes are those of the ECO, and so is its report.
+if {![file exists $stage_dir/drc.rpt]} {
+  file copy $build_dir/eco/drc.rpt $stage_dir/drc.rpt
+}
+check_legal_placement $stage_dir/check_placement.rpt
+check_supply_pins
+set violations [drc_count $stage_dir/drc.rpt]
+tee -file $stage_dir/antenna.rpt check_antennas
+set antennas [antenna_count $stage_dir/antenna.rpt]
+set summary [open $stage_dir/summary.rpt a]
+puts $summary [format "slow setup wns %.3f ns" [slow_setup_wns]]
+puts $summary "pins over slew or load limits $over"
+puts $summary "router violations $violations"
+puts $summary "antenna violations $antennas"
+close $summary
+write_stage eco_slow
+if {$violations > 0} {
+  fail "the router leaves $violations violations"
+}
+if {$antennas > 0} {
+  fail "$antennas nets break the antenna rules"
+}
