@@ -408,6 +408,7 @@ class Model:
 
 # SDC
 OBJECTS = r"\[get_(ports|pins)\s+(?:\{([^}]*)\}|([^\s\]]+))\]"
+OBJECT_NO_GROUPS = r"\[get_(?:ports|pins)\s+(?:\{[^}]*\}|[^\s\]]+)\]"
 
 
 def objects(match, first):
@@ -426,10 +427,20 @@ def sdc_clocks(path):
         if not name:
             raise Fault("%s: a clock without -name: %s" % (path, line[:80]))
         source = re.search(r"-source\s+" + OBJECTS, line)
-        target = re.search(OBJECTS + r"\s*$", line)
-        if not target:
-            raise Fault("%s: clock %s is on no port or pin" % (path, name.group(1)))
-        clocks[name.group(1)] = {"source": objects(source, 1) if source else None, "target": objects(target, 1)}
+        # A clock on several pins is written as [list [get_pins a] [get_pins b] ...].
+        group = re.search(r"\[list((?:\s*" + OBJECT_NO_GROUPS + r")+)\s*\]\s*$", line)
+        if group:
+            members = [objects(member, 1) for member in re.finditer(OBJECTS, group.group(1))]
+            kinds = {kind for kind, _ in members}
+            if len(kinds) != 1:
+                raise Fault("%s: clock %s is on both ports and pins" % (path, name.group(1)))
+            target = (kinds.pop(), " ".join(names for _, names in members))
+        else:
+            single = re.search(OBJECTS + r"\s*$", line)
+            if not single:
+                raise Fault("%s: clock %s is on no port or pin" % (path, name.group(1)))
+            target = objects(single, 1)
+        clocks[name.group(1)] = {"source": objects(source, 1) if source else None, "target": target}
     if not clocks:
         raise Fault("%s creates no clock" % path)
     return clocks
@@ -462,7 +473,8 @@ def root_port(clocks, name):
         kind, source = clock["source"]
         if kind == "ports":
             return source
-        owners = [other for other, value in clocks.items() if value["target"] == ("pins", source)]
+        owners = [other for other, value in clocks.items()
+                  if value["target"][0] == "pins" and source in value["target"][1].split()]
         if len(owners) != 1:
             raise Fault("the source %s of clock %s carries %d clocks" % (source, name, len(owners)))
         name = owners[0]
