@@ -451,6 +451,20 @@ the taps) keeps the slew at the taps near 0.8 ns: ``clkinv_4`` up to 0.15 pF,
 output takes every other head by distance, and each root inverter drives
 about 0.45 pF.
 
+Two changes followed release run 18, whose sign-off found slews over the
+1.0 ns limit at ss on the trunk. The inverting mux pulls its output up slowly
+and rose in 1.02 ns into both root inverters (0.074 pF); a copy of the mux
+beside it, on the same three inputs, now drives the second inverter alone,
+for about 0.55 ns each by the Liberty. The far heads carried 0.64 to 0.85 pF
+over 2.3 to 3.4 mm, and their taps saw 1.0 to 1.24 ns in sign-off: a branch
+whose head would carry more than 0.6 pF gets a ``clkbuf_16`` halfway along the
+route that leaves the root westward. On the trial placement's routed design
+this took the worst tap input from 1.04 to 0.73 ns at ss in the flow's own
+extraction, and the routed insertion before the ECO from 3.180 to 3.295 ns;
+the table below is the plan before these changes, and
+``scripts/trunk_plan.py`` and the placement estimate do not model the
+repeaters.
+
 The latest sink is that of a gate 3.5 mm from the pin. Delays are from the
 kit's ss_100C_1v60 Liberty with the 5% late derate, for the rising edge at
 the sinks, with wire at 0.18 pF/mm (met3 and met4 from the platform's layer
@@ -750,8 +764,16 @@ The macros form two columns (A holds bits 31:0, B bits 63:32) and four rows,
 one row a stream, east of centre. The macro block is 2 x 683.1 um plus a 60 um
 column channel, 1.426 mm, with a west band of about 0.95 mm and an east band
 of about 0.45 mm. Vertically the stack is 4 x 416.54 um of macros plus
-channels of 60 (W0), 80 (R01), 80 (W12), 134.4 (R23) and 114.4 um (W3), which
-fills the core's 2.135 mm.
+channels of 51.7 (W0), 75.8 (R01), 111.1 (W12), 151.9 (R23) and 78.5 um (W3)
+as placed, which fills the core's 2.135 mm. The first layout had 54.4, 81.2,
+81.2, 135.6 and 116.6 um. Counted as horizontal met1 and met3 wires across
+each channel at eight points along the block on release run 18's routed
+design, W12 used about 170 of 238 met1 and 110 of 119 met3 tracks at every
+point, and R23 about 280 of 398 and 190 of 199 in its west third, while W3
+used at most 51 and 65 of 342 and 171, W0 38 and 50 of 159 and 79, and R01
+121 and 87 of 238 and 119. Placements from slightly different regions then
+overflowed W12 and R23 by up to 34 and 45 tracks. W3 and R01 gave way to W12
+and R23; the placement that followed routed with no overflow.
 
 Every ``core_clk`` unit stands within the trunk's reach of 3.6 mm from the
 ``core_clk`` pin (Clock trunk), which leaves the south-west corner to the link
@@ -812,7 +834,8 @@ from the ``core_clk`` pin to the region's farthest corner:
      - 20 to 550, 420 to 900
      - link domain only
    * - ingress, core side (read pointer, read data, pointer synchronizers)
-     - 420 to 700, 1100 to 1250
+     - 420 to 650, 1100 to 1250 (clear of unpacker 2's since release run 18, whose
+       placement check refused the overlap)
      - 3.46
    * - framer (its far copy of the stream bus is left free)
      - 300 to 640, 1260 to 1680
@@ -821,17 +844,17 @@ from the ``core_clk`` pin to the region's farthest corner:
      - 200 to 640, 1700 to 2130
      - 3.08
    * - unpacker and FIFO 2
-     - 650 to 940, 1050 to 1560
-     - 3.28
+     - 650 to 940, 880 to 1400
+     - 3.45
    * - unpacker and FIFO 1
      - 650 to 940, 1620 to 2130
      - 2.71
    * - unpacker and FIFO 0
-     - 2400 to 2830, 20 to 540
+     - 2400 to 2830, 20 to 370
      - 2.56
    * - unpacker and FIFO 3
-     - 2400 to 2830, 560 to 1100
-     - 2.02
+     - 2400 to 2830, 720 to 1070
+     - 1.86
    * - recovery
      - 2400 to 2830, 1640 to 2120
      - 0.94
@@ -848,10 +871,10 @@ eastern unpackers' MSA capture 1.9 mm west and back.
 The farthest SRAM clock pin is ``clk1`` of stream 0's A macro at 3.53 mm,
 and its gate clone stands within 0.2 mm of it. The recovery now reads Mvid
 and Nvid from the western unpackers across R23, and the config reads the
-eastern unpackers' stream timing across it. R23 is therefore one met5 strap
-pitch (54.4 um) wider than the other inner channels. W3 carries the trunk's
-western heads beside row 3's write edge, and at 60 um those heads ran on
-met1, so it is one pitch wider too. These paths are pipelined only where the
+eastern unpackers' stream timing across it. R23 is therefore the widest channel. W3 carries the trunk's western heads
+beside row 3's write edge; at 60 um those heads once ran on met1, but they are
+now held to met3 and met4 from the clock stage on, and W3 at 78.5 um is still
+the least used channel. These paths are pipelined only where the
 placed timing calls for it.
 
 Pins per edge:
