@@ -89,8 +89,13 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   set keepouts [mouth_keepouts 10.0]
+  # The tie cells keep a site clear on either side of new cells only; the
+  # padding is taken off again, since the check would also hold it against the
+  # locked cells that the ECO placed beside them (release run 20: 33 feeds
+  # and ties of the SRAM inputs).
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   foreach blockage $keepouts {
     odb::dbBlockage_destroy $blockage
   }
