@@ -6,29 +6,38 @@ Release 1.1
 
 Release 1.1 of ``mstb`` rebuilds the floorplan and the ``core_clk`` trunk so
 that the block's clock insertion meets the specification's 3.5 ns. It is not
-released yet: release run 18 (commit 3eaa580) is the first of its release
-runs to reach sign-off, and ends SIGNOFF FAIL on placement, slack and
-electrical. Release 1.0 is commit 995499b and can be rebuilt from it with
-``make signoff SIGNOFF_ARGS=--record`` from a clean clone.
+released yet. Its best run is release run 20 (commit bdf6b12, resumed at
+1c7c89a), which passes 28 of the sign-off command's 29 checks and fails
+electrical on its port-buffer item alone. Release 1.0 is commit 995499b and
+can be rebuilt from it with ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone.
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
 
 * The root clock mux is an inverting ``mux2i_4`` with its own ``clkinv_16``
-  (an RTL change inside ``mstb_clock_mux``; equivalence, the testbench and
-  the four-state simulation were run again), and the root buffer is gone.
+  (an RTL change inside ``mstb_clock_mux``), and the root buffer is gone. The
+  clock stage adds a copy of the mux for the second root inverter.
+* The AXI read address is registered at the handshake and the register is
+  read a cfg cycle later (an RTL change in ``mstb_config``, from sign-off's
+  report of release run 18).
 * The trunk gives every gate a ``clkinv_2`` tap and hangs each group of up
   to ten taps from one head beside the root inverter, with a second root
-  inverter sharing the heads. The cfg gate is cloned like the others.
+  inverter sharing the heads, and a ``clkbuf_16`` halfway along each branch
+  whose head would carry more than 0.6 pF. The cfg gate is cloned like the
+  others.
 * Trunk and gate-level clock nets are held to met3 and met4, at double
   spacing on met4.
 * Balance pads stay under the latest sink of the unpadded trunk, in the
   clock stage and in the ECO.
 * The floorplan moves the recovery and the unpackers of streams 0 and 3 into
   the east band (rows 0 and 1 turned MY and R180), keeps the south-west
-  corner for the link side of the ingress, widens R23 and W3 and moves the
-  container pins up the east edge.
+  corner for the link side of the ingress, sizes the channels by routed
+  demand (W0 51.7, R01 75.8, W12 111.1, R23 151.9 and W3 78.5 um), keeps the
+  unit regions disjoint and moves the container pins up the east edge.
 * The core and front resets are built as buffer trees by location.
+* A slow-corner stage after the ECO repairs setup, slew and load with the
+  slow corner alone, as sign-off times them.
 * The timing models carry the OCV derate and time the AXI pins for a chip
   that clocks the fabric from ``cfg_clk_out`` (integration notes, Using the
   timing models).
@@ -39,29 +48,24 @@ Changes against 1.0
 Results
 ~~~~~~~
 
-On release run 18's finished design the trunk report meets every limit at
-ss: ``core_clk`` insertion 3.258 ns, skew 0.468 ns, gate arrivals within
-0.223 ns, farthest gate clone 3.521 mm, ``link_clk`` 1.343 ns and 0.087 ns,
-no clock net beyond its pin access and no pad above the natural latest
-sink. The gated-flop share is 97.0%. Sign-off passes 26 checks, among them
-clocks, DRC, LVS, antennas, IR drop, power, the bench, coverage, mutants
-and equivalence; hold is +0.077 ns. The ECO changes that got there are in
-the run records of release runs 11 to 18.
+Release run 20: setup +0.241 ns at ss and hold +0.090 ns, placement, clocks,
+DRC, LVS, antennas, IR drop (0.56%), power (132.3 mW), slew, load and
+fanout, the bench, coverage, mutants and equivalence pass. The trunk report
+meets ``core_clk`` insertion (3.281 ns), skew (0.447 ns), reach (3.526 mm)
+and ``link_clk`` (1.969 and 0.495 ns), with no pad above the natural latest
+sink. The gated-flop share is 97.0%. The run records of release runs 11 to
+20 hold the changes that got there.
 
 Open items
 ~~~~~~~~~~
 
-* Sign-off's placement check refuses 381 cells of stream 2 that stand in
-  the overlap of its region with the ingress_core region.
-* Setup misses by 0.248 ns at ss on the AXI read paths, which are timed
-  from ``cfg_clk_out``'s late latency; the flow's ECO read them 0.55 ns
-  better with both corners in one session.
-* 81 pins miss the slew limit and 4 the capacitance limit at ss.
-* ``make check-views`` fails: the written functional SDC defines
-  ``cfg_clk`` on no pin.
-* The floorplan's routability at W12's west mouth is fragile to small
-  upstream changes.
-* The placement estimate misses five gate arrivals by 10 to 13%.
+* Sign-off's electrical check refuses the core_clk port, which meets the
+  root mux and its copy with no buffer between.
+* The gate arrivals spread over 0.322 ns against 0.25 ns.
+* One repeater net runs 1.8 mm on met2 down the column channel.
+* ``make check-views`` fails its timing item (two link-side hold
+  constraints 23 ps under the routed design's).
+* The placement estimate misses five gate arrivals by 10 to 14%.
 * The SRAM timing rests on the kit's typical-only view, derated.
 
 Release 1.0

@@ -350,3 +350,23 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean
      - insertion 3.258 ns, every trunk target met, gated share 97.0%
      - `release-18.rst`
+   * - release-19
+     - d7a8bab
+     - sign-off (SIGNOFF FAIL: slack, electrical)
+     - -0.674 sign-off
+     - -7.458
+     - +0.072 sign-off
+     - 0
+     - 0 router, DRC clean
+     - placement check passes; insertion 3.240 ns, gate spread 0.265 ns missed
+     - `release-19.rst`
+   * - release-20
+     - bdf6b12, resumed at 1c7c89a
+     - sign-off (SIGNOFF FAIL: electrical, port buffer on core_clk)
+     - +0.241 sign-off
+     - 0
+     - +0.090 sign-off
+     - 0
+     - 0 router, DRC clean
+     - 28 of 29 sign-off checks; insertion 3.281 ns, gate spread 0.322 ns missed
+     - `release-20.rst`

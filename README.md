@@ -10,61 +10,58 @@ serializer at one per 75 MHz core clock. An AXI4-Lite slave on the divided
 one flat level, `mstb`, on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, signed off in a functional and a scan-shift mode.
 
-![Routed layout, release run 18](doc/images/mstb_routed_release18.png)
+![Routed layout, release run 20](doc/images/mstb_routed_release20.png)
 
 The picture is the routed design of release 1.1 with its placement density
-over the eight SRAMs, from release run 18 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone at commit 3eaa580), which is not
-signed off. Release 1.0's picture (release run 7, commit 995499b) is
-`doc/images/mstb_routed.png`.
+over the eight SRAMs, from release run 20 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone at commit bdf6b12, resumed at
+commit 1c7c89a; `runs/release-20.rst`), which is not signed off. Release
+1.0's picture (release run 7, commit 995499b) is `doc/images/mstb_routed.png`.
 
 ## Targets and results
 
 **Release 1.0 (commit 995499b, release run 7) is the signed-off release**,
 with core_clk insertion at 4.412 ns against the specification's 3.5 ns.
 **Release 1.1 is not signed off.** Its floorplan and clock trunk are rebuilt
-for the 3.5 ns limit (`doc/plan.rst`, Floorplan and Clock trunk), and release
-run 18 is the first of its release runs to reach sign-off: every clock
-target is met on its finished design (trunk report: insertion 3.258 ns,
-skew 0.468 ns, gate spread 0.223 ns, farthest gate 3.521 mm, link_clk
-1.343/0.087 ns, no clock net beyond its pin access, no pad over the natural
-latest sink) and the gated-flop share passes (97.0%), but the sign-off
-command ends SIGNOFF FAIL with 26 checks passed and three failed:
-placement (381 cells of stream 2 in the overlap of its region with the
-ingress's), slack (one AXI read path, -0.248 ns at ss) and electrical
-(81 pins over the slew limit at ss, worst 4.386 ns, and four over their
-capacitance). The sign-off figures of release run 18 are in
-`runs/signoff-release-18.csv` (written by `--record`); `runs/signoff.csv`
-keeps release run 7's. The RTL is frozen at commit f95cb0e except the root
-clock mux.
+for the 3.5 ns limit (`doc/plan.rst`, Floorplan and Clock trunk). Its best
+run, release run 20, passes 28 of the sign-off command's 29 checks, setup
+and hold included, and fails electrical on one item: the core_clk port meets
+the root mux and its copy with no buffer between. On the same design the
+trunk report meets insertion (3.281 ns), skew, reach and link_clk but misses
+the gate arrival spread (0.322 ns against 0.25 ns) and one clock net's pin
+access; the gated-flop share passes. The sign-off figures of release runs
+18, 19 and 20 are in `runs/signoff-release-18.csv`, `-19.csv` and `-20.csv`
+(written by `--record`); `runs/signoff.csv` keeps release run 7's. The RTL
+is frozen at commit f95cb0e except the root clock mux and, since commit
+bdf6b12, the AXI read address register.
 
-| target | limit | release 1.0 (release run 7, sign-off) | release 1.1 (release run 18, commit 3eaa580) | from |
+| target | limit | release 1.0 (release run 7, sign-off) | release 1.1 (release run 20, commit 1c7c89a) | from |
 |---|---|---|---|---|
 | link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | sign-off (bench) |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass | sign-off |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 90% mutants) | sign-off |
 | equivalence, netlist to RTL | proved | pass | pass | sign-off |
-| setup at ss_100C_1v60 | >= 0 | +0.666 ns | **-0.248 ns** (AXI read into `u_config`; 5 endpoints, -0.579 ns in all) | sign-off |
-| hold at every corner | >= 0 | +0.101 ns | +0.077 ns | sign-off |
-| core_clk insertion | 3.5 ns | **4.412 ns** | 3.258 ns (1.228 ns at ff) | trunk report |
-| core_clk skew | 0.6 ns | 0.417 ns | 0.468 ns | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.223 ns | trunk report |
-| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.521 mm | trunk report |
-| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over | trunk report |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.241 ns | sign-off |
+| hold at every corner, both modes | >= 0 | +0.101 ns | +0.090 ns | sign-off |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.281 ns | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.447 ns | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | **0.322 ns** | trunk report |
+| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | trunk report |
+| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | **1 net over** (a repeater's net, 1,793 um on met2) | trunk report |
 | balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.343 ns, 0.087 ns | trunk report |
-| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.343 ns | trunk report |
-| placement estimate, insertion and each gate | within 10% of the routed figure | 4.148 ns, -6.0% | insertion +4.8%; **5 of 9 gate arrivals 10.2 to 12.7% late** | trunk estimate |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.969 ns, 0.495 ns | trunk report |
+| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.513 ns | trunk report |
+| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **5 of 9 gate arrivals 10.2 to 14.1% late** | trunk estimate |
 | gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | gated-share report |
-| clocks, DRC, LVS, antennas, IR, power | clean | pass | pass | sign-off |
-| legal placement | clean | pass | **381 cells in two regions' overlap** | sign-off |
-| electrical (slew, capacitance) | clean | pass | **81 slew and 4 capacitance pins at ss** | sign-off |
+| placement, clocks, DRC, LVS, antennas, IR, power | clean | pass | pass | sign-off |
+| electrical (slew, capacitance, fanout, port buffers) | clean | pass | **port buffer: core_clk meets two root muxes**; slew, load and fanout pass | sign-off |
 | die area | at most 6,184,400 um2 | 6,184,400 um2 | 6.18439e6 um2 (as recorded) | sign-off |
-| hand-off views | checked against the design | 6 checks | **fail**: the written functional SDC defines cfg_clk on no pin; the chip check passes (18 figures within 20 ps) | `make check-views` |
+| hand-off views | checked against the design | 6 checks | **fail** (timing): the ss model's hold constraints on `phy_data[0]` and `phy_k[7]` lie 23 ps under the routed design's; LEF, Liberty, corners, SDC and the chip check (18 figures within 20 ps) pass | `make check-views` |
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
-estimates. `runs/release-18.rst` holds release run 18's stage figures,
-trunk report and sign-off summary; `runs/release-11.rst` the runs and trials
-before it; `doc/release.rst` both releases.
+estimates. `runs/release-18.rst`, `runs/release-19.rst` and
+`runs/release-20.rst` hold the stage figures, trunk reports, sign-off
+summaries and the trials beside them; `runs/release-11.rst` the runs before;
+`doc/release.rst` both releases.
 
 ## Status
 
@@ -74,73 +71,80 @@ Closed:
   clock trunk (reviewed again, findings U1 to U14 in the design review),
   the integration notes and the release notes of 1.0 and 1.1.
 - The whole RTL at full size (`rtl/`), four streams, every unit; frozen at
-  commit f95cb0e except the root clock mux, which became an inverting
-  `mux2i_4` with its own `clkinv_16` for 1.1 (equivalence, the testbench and
-  the four-state simulation run again).
+  commit f95cb0e except the root clock mux (an inverting `mux2i_4` with its
+  own `clkinv_16`) and the AXI read address, which is registered at the
+  handshake since commit bdf6b12, so that the status mux has a full cfg
+  period (sign-off of release run 18 read the path from the port at
+  -0.248 ns). The testbench, equivalence and the four-state simulation ran
+  again after each.
 - The reference model, the generated cases and the twelve-run testbench,
   with coverage and mutants above their bars.
-- Constraints for both modes, synthesis, the floorplan with the eastern
-  unpackers and recovery, power grid, scan swap and stitch, placement, the
-  tap trunk with cloned gates and leaf inverters, reset and scan_en trees by
-  location, routing with the clock nets held to met3 and met4, the balance
-  and repair ECO, GDS and the hand-off views. `make signoff` rebuilds them
-  from a clean checkout and ran through in release run 18.
-- The clock targets of release 1.1 on a finished design (release run 18):
-  core_clk insertion 3.258 ns against 3.5 ns, with every other clock target
-  and the gated-flop share met. On the way the ECO gained the rerouting of
-  clock nets that the global router had pushed onto met1 (the head that ran
-  410 um there cost 0.12 ns), pads chosen by their routed delays with a
-  window for the gate spread, a faster cfg_clk_out driver and port buffer,
-  keepouts across the channel mouths and patch routes that free the nets
-  round a stuck marker (`runs/release-11.rst`).
+- Constraints for both modes, synthesis, the floorplan, power grid, scan
+  swap and stitch, placement, the tap trunk with cloned gates and leaf
+  inverters, reset and scan_en trees by location, routing with the clock
+  nets held to met3 and met4, the balance and repair ECO, a slow-corner
+  repair stage, GDS and the hand-off views. `make signoff` rebuilds them
+  from a clean checkout.
+- Floorplan routability: the channels are sized by the routed demand of
+  release run 18 (W12 111 um, R23 152 um, W3 78.5 um; `doc/plan.rst`,
+  Floorplan), and the ingress_core region is clear of stream 2's. Two
+  different placements (release runs 19 and 20, whose netlists differ)
+  then routed with no overflow, no router violation and no antenna fault;
+  before, six of six small upstream changes had overflowed.
+- Setup at ss: met in release run 20 (+0.241 ns), after the AXI read
+  register; sign-off's placement check passes since release run 19.
+- Slew and load at every corner (release runs 19 and 20), after a copy of the
+  root mux, repeaters on the long trunk branches and the slow-corner repair
+  with 15% in hand.
 - The global router's met4 resource drop after widening W12, explained from
   the router's own tables (`runs/route-3.rst`).
 
 Open:
 
-- Release 1.1 is not signed off: release run 18 fails placement, slack and
-  electrical (above). The causes found so far: the ingress_core region
-  (x up to 710 um) overlaps stream 2's (from 660 um); the AXI read paths are
-  timed from cfg_clk_out's late latency at sign-off (3.546 ns at ss) while
-  the flow's ECO, with both corners loaded, read +0.303 ns on them; the slew
-  misses sit on repair buffers (`load_slew32276`, `load_slew32286`), whose
-  nets have not yet been read for a cause, and one SRAM output
-  (`g_stream[2]` B, `dout1[16]`) drives 30 fF against 27.6 fF. None of these
-  was fixed in a finished run.
-- The floorplan's routability is fragile at W12's west mouth: release run
-  10's placement routes clean and repeats exactly, but each of the six small
-  upstream changes tried gave 810 to 2,117 gcell edges over, in the
-  placement's estimate or the global route (`runs/release-11.rst`).
-  Release runs 11 to 13 stopped there, and the routed design of release runs
-  14 to 18 is release run 10's.
-- The ECO's patch routes at W12's mouth corners needed the nets passing a
-  marker routed afresh to close (release run 18). A full reroute along the
-  guides instead (commit ad8975d, taken back in the next commit) cleared the
-  markers in a trial but left -1.878 ns of setup and an SRAM antenna fault.
-- Making the two regions disjoint (ingress_core up to x = 640 um) was tried
-  in placement only: the estimate gave 1,977 gcell edges over and the clock
-  stage stopped on the lost `core_rst_sync_n` (`runs/release-18.rst`).
-- The hand-off views' functional SDC defines cfg_clk on no pin of the
-  written netlist, so `make check-views` fails on release run 18; the
-  chip-level check passes.
-- The placement estimate misses five gate arrivals by 10.2 to 12.7%; it is
-  recorded, not refitted.
+- Release 1.1 is not signed off. Release run 20 fails sign-off's electrical
+  check on the port-buffer item: core_clk meets the root mux and its copy.
+  Taking the copy out brings back the mux's slow rise (1.02 ns at ss into two
+  root inverters, release run 18), and two other root splits estimated the
+  latest sink at 3.54 and 3.58 ns (`runs/release-20.rst`).
+  A port buffer ahead of both muxes (a trial after release run 20) routed
+  clean but cost about 0.22 ns of insertion (3.503 ns before the ECO). Not
+  yet tried: smaller heads on the repeated branches, which now drive half
+  their wire, so that one root inverter could take every head and the mux
+  drive it alone.
+- `make check-views` fails its timing item on release run 20: the ss
+  model's hold constraints on `phy_data[0]` and `phy_k[7]` are 23 ps under
+  the routed design's (release run 19 failed its chip item instead, on four
+  hold figures 25 to 42 ps off). The SDC item, which failed on release run
+  18, passes.
+- The trunk report misses the gate arrival spread (0.322 ns against
+  0.25 ns): the ECO cannot pad the earliest gates without lifting their own
+  latest sinks over the ceiling of the natural latest sink. It also finds
+  one repeater net that runs 1.8 mm on met2 down the column channel; with
+  the repeater at the route's corner instead (the port-buffer trial) it still
+  ran 715 um there before the ECO, and that change is not committed.
+- The placement estimate does not model the repeaters or the mux copy and
+  misses five gate arrivals by 10.2 to 14.1%; it is recorded, not refitted.
+- link_clk skew is 0.495 ns against 0.5 ns in release run 20.
+- The integration notes still carry release 1.0's clock and pin figures,
+  since 1.1 is not released.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
 Known weaknesses of the project's own checks:
 
-- The flow's own timing, with both corners loaded in one session, read the
-  AXI read paths 0.55 ns better than sign-off on release run 18 (the
-  generated cfg_clk_out's latency mixes the corners); its repairs therefore
-  did not see that miss.
+- The flow's extraction reads the long AXI read path about 4.7% faster than
+  sign-off's; the slow-corner stage adds 0.6 ns of setup uncertainty on the
+  cfg clocks for that, a figure taken from one run.
 - The flow's legality check did not flag the overlap of two regions that
-  sign-off's placement check found.
+  sign-off's placement check found (release run 18).
+- The slow-corner stage's rounds stop only on a met target or after three;
+  in release run 19 its later rounds made setup worse (+0.096 to +0.005 ns).
 - The ECO's pad ladder comes from one routed design's pads.
 
 CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
-commits 412241d, 8c8b4b4, e4b026a and, in 10 minutes 39 seconds, at commit
-3eaa580, the commit of release run 18.
+commits 412241d, 8c8b4b4, e4b026a, 3eaa580 (10 minutes 39 seconds) and
+1c7c89a, the commit of release run 20 (10 minutes 4 seconds). Later commits
+change only records and documents.
 
 ## Building
 
