@@ -421,8 +421,10 @@ AXI4-Lite handshake. The slave raises ``axi_awready`` and ``axi_wready``
 together, in a cycle in which both ``axi_awvalid`` and ``axi_wvalid`` are high
 and no write response is waiting. ``axi_bvalid`` follows one cycle later and
 holds until ``axi_bready``. A read address is taken when no read response is
-waiting and no write is taken in the same cycle. ``axi_rvalid`` follows one
-cycle later and holds, with ``axi_rdata``, until ``axi_rready``. Every ready
+waiting and no write is taken in the same cycle. The address is registered
+at that handshake and the register is read in the next cycle, so
+``axi_rvalid`` follows two cycles later (one in release 1.0) and holds, with
+``axi_rdata``, until ``axi_rready``. Every ready
 stays low while cfg or core logic is in reset.
 
 Requests that meet
