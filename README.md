@@ -161,7 +161,7 @@ Test command: `make ci`
 | `make synth` | synthesizes the RTL to `build/mstb/synth/mstb.v` |
 | `make floorplan` | outline, macros, channels, pins, taps, power grid, scan swap |
 | `make place` | placement, scan stitch, port buffers, repair, stage checks |
-| `make cts`, `make route`, `make eco` | clock trunk and trees, routing, clock-balance ECO |
+| `make cts`, `make route`, `make eco`, `make eco-slow` | clock trunk and trees, routing, clock-balance ECO, slow-corner repair |
 | `make finish`, `make views` | final DEF, netlist, GDS and picture; LEF, Liberty, SPEF, SDC |
 | `make trunk-report`, `make gated-share`, `make clock-stages` | clock reports on the routed design |
 | `make trunk-estimate`, `make trunk-estimate-routed` | trunk estimate at placement, alone and against the routed trunk report |
