@@ -143,8 +143,8 @@ proc root_mux {port} {
   fail "$port reaches no root mux"
 }
 
-# Output nets of every root mux on a clock port. The clock stage may copy the
-# core root mux, so that each copy drives one root inverter.
+# Output nets of every root mux on a clock port (release runs 19 and 20 had a
+# copy of the core root mux beside it, each driving one root inverter).
 proc root_nets {port} {
   root_mux $port
   set nets {}

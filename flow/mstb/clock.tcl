@@ -166,6 +166,16 @@ set root_point [clear_point $root_xy $keepouts]
 # path that leaves the root westward, along the north channel, as the heads
 # were routed.
 set repeat_load 0.6
+# FALLING STAGES
+# At the active edge (core_clk rising) the mux output falls, the root
+# inverter's rises, the head's falls and the repeater's falls. A plain inv_16
+# falls in 0.33 ns into 0.45 pF at ss, where the clkinv_16 takes 0.48 ns
+# (its balanced pull-up is the slower edge there), and a buf_16 falls in
+# 0.58 ns where the clkbuf_16 takes 0.69 ns. The long branches, which hold
+# the latest sinks, take the plain cells; their slower rise (0.61 and 0.69
+# ns into 0.45 pF) is the inactive edge and stays inside the 1.0 ns limit.
+set repeated_head sky130_fd_sc_hd__inv_16
+set repeater_master sky130_fd_sc_hd__buf_16
 proc west_first_midpoint {from to} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -196,6 +206,9 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
       break
     }
   }
+  if {$load > $repeat_load} {
+    set head_master $repeated_head
+  }
   set head_net [new_clock_net clock_trunk_head${branch}_out]
   set head [new_clock_cell $head_master clock_trunk_head$branch $root_net $head_net $root_point]
   set branch_net $head_net
@@ -203,10 +216,10 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
   if {$load > $repeat_load} {
     set branch_net [new_clock_net clock_trunk_head${branch}_rep_out]
     set rep_point [clear_point [west_first_midpoint $root_xy $middle] $keepouts]
-    set rep [new_clock_cell sky130_fd_sc_hd__clkbuf_16 clock_trunk_head${branch}_rep $head_net $branch_net $rep_point]
+    set rep [new_clock_cell $repeater_master clock_trunk_head${branch}_rep $head_net $branch_net $rep_point]
     lappend trunk_cells $rep
     lappend trunk_nets $branch_net
-    set repeated [format ", clkbuf_16 at %.0f %.0f" {*}[inst_xy $rep]]
+    set repeated [format ", %s at %.0f %.0f" [string range $repeater_master 16 end] {*}[inst_xy $rep]]
   }
   foreach tap $members {
     [$tap findITerm A] disconnect
@@ -221,49 +234,42 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
 }
 
 # ROOT SPLIT
-set root_copies {}
-# With most heads a clkinv_16 the root inverter would drive about 0.9 pF and
-# take 0.75 ns. A second clkinv_16 beside it on the mux output then takes
-# every other head by distance, so that each drives under half of that, for
-# about 0.15 ns more in the mux.
-set head_pin_pf {sky130_fd_sc_hd__clkinv_16 0.0383 sky130_fd_sc_hd__clkinv_8 0.0204 sky130_fd_sc_hd__clkinv_4 0.0103}
+# The core_clk pin may meet one cell only (sign-off's port-buffer rule), so
+# one root mux drives both root inverters. The inverting mux pulls its output
+# up slowly: into two clkinv_16 (0.082 pF with the wire) it rose in 1.02 ns
+# at ss, over the 1.0 ns limit; into a clkinv_16 and a clkinv_8 (0.064 pF) the
+# Liberty gives 0.82 ns, and its falling output, the active edge, 0.39 ns
+# against 0.33 ns into the clkinv_16 alone. The root inverter (clkinv_16)
+# takes the heads of the farthest branches, which hold the latest sinks, up
+# to 0.45 pF; the clkinv_8 beside it takes the nearer heads, whose gates
+# arrive early and are padded later in any case.
+set head_pin_pf {sky130_fd_sc_hd__clkinv_16 0.0383 sky130_fd_sc_hd__inv_16 0.0336 sky130_fd_sc_hd__clkinv_8 0.0204 sky130_fd_sc_hd__clkinv_4 0.0103}
+set root_most 0.45
 set root_load 0.02
-foreach entry $head_list {
-  set root_load [expr {$root_load + [dict get $head_pin_pf [[[lindex $entry 0] getMaster] getName]]}]
+set near_heads {}
+foreach entry [lsort -real -decreasing -index 1 $head_list] {
+  set pin_pf [dict get $head_pin_pf [[[lindex $entry 0] getMaster] getName]]
+  if {[llength $near_heads] == 0 && $root_load + $pin_pf <= $root_most} {
+    set root_load [expr {$root_load + $pin_pf}]
+  } else {
+    lappend near_heads [lindex $entry 0]
+  }
 }
-if {$root_load > 0.45} {
+if {[llength $near_heads] > 0} {
   set split_net [new_clock_net clock_trunk_root_split_out]
-  set split [new_clock_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_root_split [[output_iterm $root_mux] getNet] \
+  set split [new_clock_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_root_split [[output_iterm $root_mux] getNet] \
     $split_net $root_point]
-  set moved 0
-  foreach entry [lsort -real -decreasing -index 1 $head_list] {
-    if {$moved % 2 == 1} {
-      set iterm [[lindex $entry 0] findITerm A]
-      $iterm disconnect
-      $iterm connect $split_net
-    }
-    incr moved
+  set split_load 0.02
+  foreach head $near_heads {
+    set iterm [$head findITerm A]
+    $iterm disconnect
+    $iterm connect $split_net
+    set split_load [expr {$split_load + [dict get $head_pin_pf [[$head getMaster] getName]]}]
   }
   lappend trunk_cells $split
   lappend trunk_nets $split_net
-  puts $report [format "root split: %.3f pF of heads shared by two inverters" $root_load]
-
-  # ROOT MUX COPY
-  # The inverting mux pulls its output up slowly: into both root inverters
-  # (0.074 pF) it rose in 1.02 ns at ss in release run 18, over the 1.0 ns
-  # limit, where the Liberty gives about 0.55 ns into one. A copy of the mux
-  # beside it, on the same three inputs, drives the second inverter alone.
-  set copy [odb::dbInst_create $block [$root_mux getMaster] [$root_mux getName]_copy]
-  foreach pin {A0 A1 S} {
-    [$copy findITerm $pin] connect [[$root_mux findITerm $pin] getNet]
-  }
-  set copy_net [new_clock_net [$root_mux getName]_copy_out]
-  [output_iterm $copy] connect $copy_net
-  [$split findITerm A] disconnect
-  [$split findITerm A] connect $copy_net
-  place_at $copy [clear_point [list [expr {[lindex $root_point 0] - 8.0}] [lindex $root_point 1]] $keepouts]
-  lappend root_copies $copy
-  puts $report "root mux copy: [$copy getName] drives [$split getName]"
+  puts $report [format "root split: root inverter %.3f pF of %d far heads, clkinv_8 %.3f pF of %d near heads" \
+    $root_load [expr {[llength $head_list] - [llength $near_heads]}] $split_load [llength $near_heads]]
 }
 
 # SCAN CLOCK
@@ -488,10 +494,7 @@ hold_clock_layers $rule_nets $clock_layers
 # once took the whole gain of the inverting mux.
 set root_mux_net [[output_iterm $root_mux] getNet]
 lappend trunk_nets $root_mux_net
-foreach copy $root_copies {
-  lappend trunk_nets [[output_iterm $copy] getNet]
-}
-foreach cell [concat [list $root_mux $root] $root_copies $trunk_cells $gates $local_cells $pad_cells] {
+foreach cell [concat [list $root_mux $root] $trunk_cells $gates $local_cells $pad_cells] {
   $cell setDoNotTouch 1
 }
 foreach net $trunk_nets {
