@@ -238,8 +238,35 @@ set eco_tolerance 0.005
 set spread_aim 0.19
 set late_allowance 0.03
 # Taps keep the cells that the clock stage chose: a tap swapped on the routed
-# design left li1 spacing faults against the unchanged routes beside it.
+# design left li1 spacing faults against the unchanged routes beside it
+# (release run 8, and again in a trial after release run 20, where the patch
+# route could not clear them).
 set tap_trims_held 1
+# A gate that no pad fits under the ceiling, and that lacks less than 0.12 ns
+# of headroom for the smallest pad, has its tree's drivers made faster: a
+# clkinv_16 beside the gate becomes an inv_16, narrower at the same origin,
+# whose fall (the active edge there) takes 0.21 to 0.26 ns into 0.15 to
+# 0.25 pF at ss against the clkinv_16's 0.27 to 0.36 ns. The next round pads
+# the gate under the lowered sinks.
+set quick_driver sky130_fd_sc_hd__inv_16
+set quick_shortfall 0.12
+proc quicken_tree {gate report} {
+  set touched {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {_mid\d+$} [$inst getName]] \
+        || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16"} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $::quick_driver]
+    $inst setDoNotTouch $held
+    lappend touched [$iterm getNet] [[output_iterm $inst] getNet]
+    puts $report "  [$gate getName]: [$inst getName] now [string range $::quick_driver 16 end]"
+  }
+  return $touched
+}
 for {set round 0} {$round < 5} {incr round} {
   # TIMING AFTER THE BALANCE
   # Before the last round, setup and then hold are repaired on extracted parasitics of both
@@ -335,11 +362,17 @@ for {set round 0} {$round < 5} {incr round} {
     # the spread aim, the next round pads it again by the measured delays.
     # Release run 9 ended at 0.282 ns of spread with gates 0.08 to 0.12 ns
     # late on one clkbuf_2 pad each (0.25 to 0.28 ns as routed), which a rule
-    # of 0.12 ns kept. It lowers the gate's sinks too, so it stops before the
-    # last two rounds, which leaves rounds for pads after GCLK to bring its
-    # tree back toward the local aim.
+    # of 0.12 ns kept. It lowers the gate's sinks too. Round 3, whose pads
+    # follow the repair, takes none out; the last round, which only lowers,
+    # takes one out only where the gate then stays inside the spread aim
+    # (the first trial of the single root mux ended with its latest gates,
+    # padded, 0.03 to 0.04 ns past the latest natural gate).
     set ahead_pads [gate_pads $gate ahead]
-    if {$round < 3 && $arrival - $target_gate > $late_allowance && [llength $ahead_pads] > 0} {
+    set late_pad [expr {$arrival - $target_gate > $late_allowance && [llength $ahead_pads] > 0}]
+    if {$late_pad && $round == 4} {
+      set late_pad [expr {$arrival - [pad_delay_now [lindex $ahead_pads end] core_clk] >= $target_gate - $spread_aim}]
+    }
+    if {$round != 3 && $late_pad} {
       set pad [lindex $ahead_pads end]
       puts $report [format "  %s: %s %s taken out (%.3f ns past the latest natural gate)" $name \
         [[$pad getMaster] getName] [$pad getName] [expr {$arrival - $target_gate}]]
@@ -357,6 +390,17 @@ for {set round 0} {$round < 5} {incr round} {
     set masters {}
     if {$target_gate - $arrival > $spread_aim} {
       set masters [best_pads [expr {$target_gate - $arrival}] $headroom]
+    }
+    if {[llength $masters] == 0 && $round < 3 && $target_gate - $arrival > $spread_aim} {
+      set smallest [lindex [lsort -real [dict values $::pad_delays]] 0]
+      set shortfall [expr {1.05 * $smallest + 0.01 - $headroom}]
+      if {$shortfall > 0.0 && $shortfall <= $quick_shortfall} {
+        set quickened [quicken_tree $gate $report]
+        if {[llength $quickened] > 0} {
+          lappend touched {*}$quickened
+          continue
+        }
+      }
     }
     if {[llength $masters] > 0} {
       set input [$gate findITerm CLK]
