@@ -460,10 +460,39 @@ over 2.3 to 3.4 mm, and their taps saw 1.0 to 1.24 ns in sign-off: a branch
 whose head would carry more than 0.6 pF gets a ``clkbuf_16`` halfway along the
 route that leaves the root westward. On the trial placement's routed design
 this took the worst tap input from 1.04 to 0.73 ns at ss in the flow's own
-extraction, and the routed insertion before the ECO from 3.180 to 3.295 ns;
-the table below is the plan before these changes, and
-``scripts/trunk_plan.py`` and the placement estimate do not model the
-repeaters.
+extraction, and the routed insertion before the ECO from 3.180 to 3.295 ns.
+
+Release run 20's sign-off then failed the port-buffer rule on the mux copy:
+the core_clk pin met two cells. The copy is gone again, and the active edge
+sets the cells. When core_clk rises the mux output falls, the root inverter's
+output rises, and the heads' and repeaters' outputs fall. A plain ``inv_16``
+falls in 0.33 ns into 0.45 pF at ss where the ``clkinv_16`` takes 0.48 ns, and
+a ``buf_16`` falls in 0.58 ns where the ``clkbuf_16`` takes 0.69 ns; their
+slower rise is the inactive edge and stays under the 1.0 ns limit. The
+repeated branches, which hold the latest sinks, take the plain cells. The
+root inverter (``clkinv_16``) takes the heads of the farthest branches up to
+0.45 pF, and a ``clkinv_8`` beside it on the same mux output takes the nearer
+heads, whose gates come early and are padded in any case: the mux then
+drives 0.064 pF and rises in 0.82 ns by the Liberty. On release run 20's
+placement the clock stage's latest sink fell from 3.256 to 3.010 ns, and the
+routed trunk before the ECO read 3.036 ns. The table below is the plan
+before these changes, and ``scripts/trunk_plan.py`` and the placement
+estimate model neither the repeaters nor the plain cells.
+
+A repeater stands halfway along the route that leaves the root westward,
+unless that route's turn south would fall in or beside a column channel (a
+gap under 100 um between two macros side by side): then it stands halfway
+along the route that leaves southward, down the east band and west along
+the row channel. The repeater net of the two gates below the A-B column
+channel ran 430 to 1,790 um on met2 there in release runs 19 and 20 and the
+trials after them; south first it ran within its pin access.
+
+In the ECO, a gate that lies under the spread aim but that no pad fits under
+the ceiling, short of less than 0.12 ns of headroom, has the ``clkinv_16``
+beside it swapped for an ``inv_16``, narrower at the same origin, whose fall
+(the active edge there) is 0.06 to 0.1 ns faster; the next round pads it.
+Tap trims stay held on the routed design, where they left li1 spacing
+faults.
 
 The latest sink is that of a gate 3.5 mm from the pin. Delays are from the
 kit's ss_100C_1v60 Liberty with the 5% late derate, for the rising edge at
@@ -604,7 +633,16 @@ because the clock stage places every gate among its own sinks.
 ``link_clk`` drives only the ingress write side near its pin, through the
 same root cells and a local tree built by the tree builder with clusters of
 20 within 60 um. Its insertion is about 1.6 ns against 3.0 ns and its skew
-under 0.3 ns. The trunk report measures ``core_clk`` insertion and skew from
+under 0.3 ns. The tree builder keeps its new cells clear of the unit
+regions, whose groups they do not join, and spends skew on timing unless a
+limit bounds it. With the regions of release runs 19 and 20 the ingress leaf
+buffers stood on the region's edge, up to 200 um from their sinks, the
+builder's own estimate read 463 ps of skew, and the routed skew was 0.495
+to 0.505 ns against 0.5 ns. The clock stage now takes the regions away
+while the tree is built and puts them back after it, each new cell inside a
+region joining its group, and bounds the tree's skew at 0.2 ns: on release
+run 20's placement the builder's estimate read 15 ps of skew and 11.3 mm of
+wire (17.2 mm before). The trunk report measures ``core_clk`` insertion and skew from
 the ``core_clk`` port, the gate arrivals and their distances, ``link_clk`` and
 ``cfg_clk_out`` on the routed design, lists every trunk and gate-level net's
 length on each layer, and compares the latest sink with the latest sink

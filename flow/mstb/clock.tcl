@@ -188,6 +188,45 @@ proc west_first_midpoint {from to} {
   }
   return [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]
 }
+# A branch whose turn down from the north channel would fall in or beside a
+# column channel (a gap under 100 um between two macros side by side) takes
+# its repeater on the path that leaves the root southward instead, down the
+# east band and then west along its row channel: in release runs 19 and 20
+# and the trial of the single root mux, the repeater net of the two gates
+# below the A-B column channel ran 430 to 1,790 um on met2 there.
+proc south_first_midpoint {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set half [expr {([manhattan $from $to]) / 2.0}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 < $x0 ? -1.0 : 1.0}]
+  set sy [expr {$y1 < $y0 ? -1.0 : 1.0}]
+  if {$half <= $dy} {
+    return [list $x0 [expr {$y0 + $sy * $half}]]
+  }
+  return [list [expr {$x0 + $sx * ($half - $dy)}] $y1]
+}
+set column_channels {}
+set macro_boxes [macro_keepouts 0.0]
+foreach left $macro_boxes {
+  lassign $left lx0 ly0 lx1 ly1
+  foreach right $macro_boxes {
+    lassign $right rx0 ry0 rx1 ry1
+    set gap [expr {$rx0 - $lx1}]
+    if {$gap > 0.0 && $gap < 100.0 && min($ly1, $ry1) > max($ly0, $ry0)} {
+      lappend column_channels [list $lx1 $rx0]
+    }
+  }
+}
+proc beside_column_channel {x} {
+  foreach channel $::column_channels {
+    lassign $channel x0 x1
+    if {$x > $x0 - 60.0 && $x < $x1 + 60.0} {
+      return 1
+    }
+  }
+  return 0
+}
 set head_list {}
 set branch 0
 foreach group [group_points $tap_points 10 200.0 $root_xy] {
@@ -215,7 +254,11 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
   set repeated ""
   if {$load > $repeat_load} {
     set branch_net [new_clock_net clock_trunk_head${branch}_rep_out]
-    set rep_point [clear_point [west_first_midpoint $root_xy $middle] $keepouts]
+    if {[beside_column_channel [lindex $middle 0]]} {
+      set rep_point [clear_point [south_first_midpoint $root_xy $middle] $keepouts]
+    } else {
+      set rep_point [clear_point [west_first_midpoint $root_xy $middle] $keepouts]
+    }
     set rep [new_clock_cell $repeater_master clock_trunk_head${branch}_rep $head_net $branch_net $rep_point]
     lappend trunk_cells $rep
     lappend trunk_nets $branch_net
@@ -509,7 +552,69 @@ foreach gate $gates {
 
 # LINK TREE
 set link_nets [list [[[output_iterm [root_inverter [root_mux link_clk]]] getNet] getName]]
-clock_tree_synthesis -clk_nets $link_nets -apply_ndr none -sink_clustering_size 20 -sink_clustering_max_diameter 60
+# The tree builder keeps its new cells clear of the unit regions, whose
+# groups they do not join: in release runs 19 and 20 and the trials after
+# them the leaf buffers of the ingress registers stood on the region's edge,
+# up to 200 um from their sinks, and its own estimate read 463 ps of skew
+# (link_clk 0.495 to 0.505 ns routed, against 0.5 ns). The regions lose their
+# boxes while the tree is built and get them back after it, and each new
+# cell that stands inside a region joins its group. The builder also spends
+# skew on timing unless a limit bounds it: -max_skew 0.2.
+set saved_regions {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set group [$block findGroup [$region getName]]
+  set members [expr {$group eq "NULL" ? {} : [$group getInsts]}]
+  lappend saved_regions [list [$region getName] [$region getRegionType] $boxes $members]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  if {$group ne "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+set before_link_tree [dict create]
+foreach inst [$block getInsts] {
+  dict set before_link_tree [$inst getName] 1
+}
+clock_tree_synthesis -clk_nets $link_nets -apply_ndr none -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -max_skew 0.2
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_link_tree [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set joined 0
+foreach entry $saved_regions {
+  lassign $entry name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  foreach inst $new_cells {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [inst_xy $inst] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= [to_um $x0] && $x <= [to_um $x1] && $y >= [to_um $y0] && $y <= [to_um $y1]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+}
+puts $report "link tree: $joined new cells joined the group of the region that holds them"
+flush $report
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
