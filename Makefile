@@ -108,9 +108,11 @@ trunk-estimate-bad: place
 
 # Each SRAM clock pin gets a clone whose tree is one inverter, about 0.3 ns
 # shorter than a full clone's. With stream 3's A macro moved to the
-# south-west corner, its clk1 clone comes last on the trunk and sets both the
-# aim and the ceiling, so the full clones cannot be padded up to it and the
-# spread must fail. The reach rule fails there as well.
+# south-west corner, its clk1 clone comes last on the trunk and sets the aim,
+# and a full clone that the ceiling holds early cannot be padded up to it, so
+# the spread must fail. With the repeaters the moved clone leads by about
+# 0.04 ns only, and the case fails by 7 ps. The reach rule fails there as
+# well.
 trunk-estimate-spread-bad: place
 	! $(TRUNK_ESTIMATE) --move-instance 'g_stream[3].u_fifo.u_ram.u_sram_a' 10.12 10.88 \
 	  --report $(BUILD)/place/trunk_estimate_spread_bad.rpt > $(BUILD)/trunk_estimate_spread_bad.log 2>&1

@@ -476,8 +476,8 @@ heads, whose gates come early and are padded in any case: the mux then
 drives 0.064 pF and rises in 0.82 ns by the Liberty. On release run 20's
 placement the clock stage's latest sink fell from 3.256 to 3.010 ns, and the
 routed trunk before the ECO read 3.036 ns. The table below is the plan
-before these changes, and ``scripts/trunk_plan.py`` and the placement
-estimate model neither the repeaters nor the plain cells.
+before these changes, and ``scripts/trunk_plan.py`` models neither the
+repeaters nor the plain cells; the placement estimate models both.
 
 A repeater stands halfway along the route that leaves the root westward,
 unless that route's turn south would fall in or beside a column channel (a

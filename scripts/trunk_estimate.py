@@ -19,7 +19,10 @@ ROOT_INVERTER = "clkinv_16"
 TAP = "clkinv_2"
 GATE = "sdlclkp_4"
 LOCAL_DRIVER = "clkinv_16"
+ROOT_SPLIT = "clkinv_8"
 HEAD_SIZES = (("clkinv_4", 0.15), ("clkinv_8", 0.32))    # pF, else clkinv_16
+REPEATED_HEAD = "inv_16"
+REPEATER = "buf_16"
 SRAM_CLOCK_PF = 0.00689                                  # clk0 and clk1, SRAM typical view
 
 # WIRES
@@ -45,9 +48,18 @@ LOCAL_DRIVER_STEP = 8.0     # um east of its gate
 # each tap cell over the clkinv_2.
 PADS = (("clkdlybuf4s50_2", 0.92), ("clkdlybuf4s25_2", 0.50), ("clkdlybuf4s18_2", 0.34), ("clkbuf_2", 0.19))
 TRIMS = (("clkinv_2", 0.00), ("clkinv_1", 0.03), ("inv_1", 0.08), ("clkinvlp_2", 0.19))
-ROOT_SPLIT_PF = 0.45        # above this the heads share a second root inverter
 PAD_ROUNDS = 2
 BALANCE_MARGIN = 0.02
+
+# LONG BRANCHES AND ROOT SPLIT
+# The split counts the clock stage's own pin figures, rounded to 0.1 fF, so
+# that a head at the 0.45 pF edge goes to the same root inverter as there.
+REPEAT_LOAD = 0.6           # pF of the head's sizing load
+COLUMN_GAP = 100.0          # um between two macros side by side
+COLUMN_SIDE = 60.0          # um either side of a column channel
+ROOT_SPLIT_PF = 0.45
+ROOT_SPLIT_BASE_PF = 0.02
+HEAD_PIN_PF = {"clkinv_16": 0.0383, "inv_16": 0.0336, "clkinv_8": 0.0204, "clkinv_4": 0.0103}
 
 # LIMITS
 GATE_REACH_MM = 3.6
@@ -171,6 +183,37 @@ def clear_point(point, boxes, core):
         if x0 < x < x1 and y0 < y < y1:
             _, x, y = min((x - x0, x0, y), (x1 - x, x1, y), (y - y0, x, y0), (y1 - y, x, y1), key=lambda move: move[0])
     return min(max(x, core[0] + 5.0), core[2] - 15.0), min(max(y, core[1] + 5.0), core[3] - 5.0)
+
+
+# REPEATER POINTS
+def west_first_midpoint(start, end):
+    half = manhattan(start, end) / 2.0
+    dx = abs(end[0] - start[0])
+    sx = -1.0 if end[0] < start[0] else 1.0
+    sy = -1.0 if end[1] < start[1] else 1.0
+    if half <= dx:
+        return start[0] + sx * half, start[1]
+    return end[0], start[1] + sy * (half - dx)
+
+
+def south_first_midpoint(start, end):
+    half = manhattan(start, end) / 2.0
+    dy = abs(end[1] - start[1])
+    sx = -1.0 if end[0] < start[0] else 1.0
+    sy = -1.0 if end[1] < start[1] else 1.0
+    if half <= dy:
+        return start[0], start[1] + sy * half
+    return start[0] + sx * (half - dy), end[1]
+
+
+def column_channels(boxes):
+    channels = []
+    for left in boxes:
+        for right in boxes:
+            gap = right[0] - left[2]
+            if 0.0 < gap < COLUMN_GAP and min(left[3], right[3]) > max(left[1], right[1]):
+                channels.append((left[2], right[0]))
+    return channels
 
 
 # WIRE TREES
@@ -535,11 +578,17 @@ def main():
             leaves.append({"sinks": group, "point": median_point([position for _, position in group])})
 
         gate = {"name": inst, "sinks": len(sinks), "clones": [], "cfg": inst == CFG_GATE}
+        gate_cell = masters[graph.master(inst)]
         for k, members in enumerate(split_points([leaf["point"] for leaf in leaves], CLONE_LEAVES, CLONE_RADIUS)):
             group = [leaves[i] for i in members]
             point = clear_point(median_point([leaf["point"] for leaf in group]), cell_keepouts, core)
             reach = max(manhattan(point, position) for leaf in group for _, position in leaf["sinks"])
+            # The clock stage puts the gate's corner on the point and the tap
+            # at the gate's centre, and groups the branches by the taps.
+            tap_point = clear_point((point[0] + gate_cell.width / 2, point[1] + gate_cell.height / 2), cell_keepouts,
+                                    core)
             clone = {"name": inst if k == 0 else "%s_clone%d" % (inst, k), "gate": gate, "point": point,
+                     "tap_point": tap_point,
                      "pin_mm": manhattan(clock_pin, point) / 1000.0, "reach_mm": reach / 1000.0,
                      "leaves": group, "sinks": sum(len(leaf["sinks"]) for leaf in group), "cfg": gate["cfg"]}
             gate["clones"].append(clone)
@@ -553,46 +602,73 @@ def main():
     # BRANCHES
     root_xy = centre(design, masters, root)
     root_point = clear_point(root_xy, cell_keepouts, core)
+    channels = column_channels(macro_boxes)
     branches = []
-    for members in group_points([clone["point"] for clone in clones], BRANCH_TAPS, BRANCH_RADIUS, root_xy):
+    for members in group_points([clone["tap_point"] for clone in clones], BRANCH_TAPS, BRANCH_RADIUS, root_xy):
         group = [clones[i] for i in members]
-        middle = median_point([clone["point"] for clone in group])
-        spread = sum(manhattan(clone["point"], middle) for clone in group)
+        middle = median_point([clone["tap_point"] for clone in group])
+        distance = manhattan(root_xy, middle)
+        spread = sum(manhattan(clone["tap_point"], middle) for clone in group)
         # Head sizes follow the clock stage's own load estimate.
-        sizing_load = ((DETOUR * manhattan(root_xy, middle) + 0.7 * spread) * WIRE_PF_PER_MM / 1000.0
-                       + len(group) * 0.0052)
+        sizing_load = (DETOUR * distance + 0.7 * spread) * WIRE_PF_PER_MM / 1000.0 + len(group) * 0.0052
         head = next((cell for cell, most in HEAD_SIZES if sizing_load <= most), "clkinv_16")
-        branch = {"head": head, "clones": group, "index": len(branches),
-                  "middle_mm": manhattan(root_xy, middle) / 1000.0}
+        repeater_point, route = None, ""
+        if sizing_load > REPEAT_LOAD:
+            head = REPEATED_HEAD
+            if any(x0 - COLUMN_SIDE < middle[0] < x1 + COLUMN_SIDE for x0, x1 in channels):
+                repeater_point, route = clear_point(south_first_midpoint(root_xy, middle), cell_keepouts, core), "S"
+            else:
+                repeater_point, route = clear_point(west_first_midpoint(root_xy, middle), cell_keepouts, core), "W"
+        branch = {"head": head, "clones": group, "index": len(branches), "distance": distance,
+                  "middle_mm": distance / 1000.0, "repeater_point": repeater_point, "route": route}
         for clone in group:
             clone["branch"] = branch
         branches.append(branch)
 
+    # ROOT SPLIT
+    split_load = ROOT_SPLIT_BASE_PF
+    split = False
+    for branch in sorted(branches, key=lambda branch: -branch["distance"]):
+        pin = HEAD_PIN_PF[branch["head"]]
+        split = split or split_load + pin > ROOT_SPLIT_PF
+        if not split:
+            split_load += pin
+        branch["driver"] = ROOT_SPLIT if split else ROOT_INVERTER
+
     # NATURAL ARRIVALS
     try:
         mux_point = centre(design, masters, mux)
-        # The clock stage gives the heads a second root inverter once they load
-        # the first with more than 0.45 pF, every other head by distance.
-        root_load = sum(stages.cap(branch["head"], "A") for branch in branches) + ROOT_WIRE_PF
-        root_inverters = 2 if root_load > ROOT_SPLIT_PF else 1
-        if root_inverters == 2:
-            ordered = sorted(branches, key=lambda branch: -branch["middle_mm"])
-            halves = [ordered[0::2], ordered[1::2]]
-            root_load = max(sum(stages.cap(branch["head"], "A") for branch in half) for half in halves) + ROOT_WIRE_PF
-        load, _ = wire_tree(mux_point, [(root_xy, stages.cap(ROOT_INVERTER, "A"))] * root_inverters)
-        mux_delay, slew = stages.arc(ROOT_MUX, mux_pin, "Y", PORT_SLEW, load, "fall")
-        root_delay, root_slew = stages.arc(ROOT_INVERTER, "A", "Y", slew, root_load, "rise")
-        root_arrival = mux_delay + root_delay
+        inverter_points = [(root_xy, ROOT_INVERTER)] + ([(root_point, ROOT_SPLIT)] if split else [])
+        load, _ = wire_tree(mux_point, [(point, stages.cap(cell, "A")) for point, cell in inverter_points])
+        mux_delay, mux_slew = stages.arc(ROOT_MUX, mux_pin, "Y", PORT_SLEW, load, "fall")
+        drivers = {}
+        for _, cell in inverter_points:
+            heads = [branch for branch in branches if branch["driver"] == cell]
+            load = sum(stages.cap(branch["head"], "A") for branch in heads) + ROOT_WIRE_PF
+            delay, slew = stages.arc(cell, "A", "Y", mux_slew, load, "rise")
+            drivers[cell] = {"load": load, "heads": len(heads), "delay": delay, "slew": slew}
 
         for branch in branches:
-            load, wires = wire_tree(root_point, [(clone["point"], stages.cap(TAP, "A")) for clone in branch["clones"]])
-            head_delay, head_slew = stages.arc(branch["head"], "A", "Y", root_slew, load, "fall")
+            driver = drivers[branch["driver"]]
+            tap_loads = [(clone["tap_point"], stages.cap(TAP, "A")) for clone in branch["clones"]]
+            if branch["repeater_point"]:
+                load, (wire,) = wire_tree(root_point, [(branch["repeater_point"], stages.cap(REPEATER, "A"))])
+                head_delay, slew = stages.arc(branch["head"], "A", "Y", driver["slew"], load, "fall")
+                branch["repeater_load"], wires = wire_tree(branch["repeater_point"], tap_loads)
+                repeater_delay, slew = stages.arc(REPEATER, "A", "X", far_slew(slew, wire), branch["repeater_load"],
+                                                  "fall")
+                branch["repeater_delay"] = wire + repeater_delay
+            else:
+                load, wires = wire_tree(root_point, tap_loads)
+                head_delay, slew = stages.arc(branch["head"], "A", "Y", driver["slew"], load, "fall")
+                branch["repeater_delay"] = 0.0
             branch["load"], branch["delay"] = load, head_delay
+            branch_arrival = mux_delay + driver["delay"] + head_delay + branch["repeater_delay"]
             for clone, wire in zip(branch["clones"], wires):
                 tap_load = stages.cap(GATE, "CLK") + BESIDE_UM * DETOUR * WIRE_PF_PER_MM / 1000.0
-                clone["tap_slew"] = far_slew(head_slew, wire)
+                clone["tap_slew"] = far_slew(slew, wire)
                 tap_delay, tap_slew = stages.arc(TAP, "A", "Y", clone["tap_slew"], tap_load, "rise")
-                clone["trunk"] = root_arrival + head_delay + wire
+                clone["trunk"] = branch_arrival + wire
                 clone["natural"] = clone["trunk"] + tap_delay
 
                 leaf_points = [clear_point(leaf["point"], cell_keepouts, core) for leaf in clone["leaves"]]
@@ -642,16 +718,27 @@ def main():
         lines.append("the cfg gate and its clones clock cfg_clk, so they are padded with the others "
                      "but set neither insertion nor spread")
     lines.append("")
-    header = "%-6s %-10s %5s %9s %8s %8s %8s" % ("branch", "head", "taps", "middle mm", "load pF", "head ns", "taps ns")
+    header = "%-6s %-10s %-9s %5s %9s %8s %8s %-16s %8s %8s %s" % (
+        "branch", "head", "driver", "taps", "middle mm", "load pF", "head ns", "repeater um", "load pF", "rep ns",
+        "taps ns")
     lines.append(header)
     lines.append("-" * len(header))
     for branch in branches:
         taps = [clone["trunk"] for clone in branch["clones"]]
-        lines.append("%-6d %-10s %5d %9.3f %8.3f %8.3f %s" % (
-            branch["index"], branch["head"], len(branch["clones"]), branch["middle_mm"], branch["load"],
-            branch["delay"], "%.3f to %.3f" % (min(taps), max(taps))))
-    lines.append("root %s drives %.3f pF (%d heads) in %.3f ns after the %s at %.3f ns"
-                 % (ROOT_INVERTER, root_load, len(branches), root_delay, ROOT_MUX, mux_delay))
+        if branch["repeater_point"]:
+            repeater = "%-16s %8.3f %8.3f" % ("%.0f,%.0f %s" % (branch["repeater_point"] + (branch["route"],)),
+                                             branch["repeater_load"], branch["repeater_delay"])
+        else:
+            repeater = "%-16s %8s %8s" % ("-", "-", "-")
+        lines.append("%-6d %-10s %-9s %5d %9.3f %8.3f %8.3f %s %s" % (
+            branch["index"], branch["head"], branch["driver"], len(branch["clones"]), branch["middle_mm"],
+            branch["load"], branch["delay"], repeater, "%.3f to %.3f" % (min(taps), max(taps))))
+    lines.append("repeaters are %s, placed halfway along the route that leaves the root westward (W) or, "
+                 "beside a column channel, southward (S); rep ns includes the wire into the repeater" % REPEATER)
+    for cell, driver in drivers.items():
+        lines.append("root %s%s drives %.3f pF (%d heads) in %.3f ns after the %s at %.3f ns"
+                     % ("split " if cell == ROOT_SPLIT else "", cell, driver["load"], driver["heads"], driver["delay"],
+                        ROOT_MUX, mux_delay))
     lines.append("")
     lines.append("%d gates in %d clones on %d branches; natural gate arrivals %.3f to %.3f ns, latest sink %.3f ns"
                  % (len(gates), len(clones), len(branches), natural_early, target, natural_late))

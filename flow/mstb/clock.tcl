@@ -159,12 +159,13 @@ set root_point [clear_point $root_xy $keepouts]
 # A clkinv_16 head holds the tap slew near 0.8 ns up to about 0.6 pF. The
 # far heads of release run 18 carried 0.64 to 0.85 pF over 2.3 to 3.4 mm, and
 # their taps saw 1.0 to 1.24 ns at ss in sign-off, against the 1.0 ns limit.
-# A branch above 0.6 pF gets a clkbuf_16 halfway along its route, which halves
-# each wire's length and quarters its RC delay: at ss the head and repeater
-# take about 0.25 ns less than the single head (0.60 ns cell and 0.36 ns wire
-# into 0.67 pF) and leave the taps near 0.5 ns. The halfway point lies on the
-# path that leaves the root westward, along the north channel, as the heads
-# were routed.
+# A branch above 0.6 pF gets a repeater halfway along its route, which halves
+# each wire's length and quarters its RC delay: at ss a clkinv_16 head and a
+# clkbuf_16 repeater took about 0.25 ns less than the single head (0.60 ns
+# cell and 0.36 ns wire into 0.67 pF) and left the taps near 0.5 ns. The
+# halfway point lies on the path that leaves the root westward, along the
+# north channel, as the heads were routed, or southward beside a column
+# channel (below).
 set repeat_load 0.6
 # FALLING STAGES
 # At the active edge (core_clk rising) the mux output falls, the root
@@ -284,8 +285,7 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
 # Liberty gives 0.82 ns, and its falling output, the active edge, 0.39 ns
 # against 0.33 ns into the clkinv_16 alone. The root inverter (clkinv_16)
 # takes the heads of the farthest branches, which hold the latest sinks, up
-# to 0.45 pF; the clkinv_8 beside it takes the nearer heads, whose gates
-# arrive early and are padded later in any case.
+# to 0.45 pF, and the clkinv_8 beside it takes the nearer heads.
 set head_pin_pf {sky130_fd_sc_hd__clkinv_16 0.0383 sky130_fd_sc_hd__inv_16 0.0336 sky130_fd_sc_hd__clkinv_8 0.0204 sky130_fd_sc_hd__clkinv_4 0.0103}
 set root_most 0.45
 set root_load 0.02
