@@ -268,7 +268,7 @@ positions, the enable setup, the overlap of the resets in every order and the
    * - U1
      - Heads sized by distance alone (``clkinv_4`` under 1 mm, ``clkinv_8`` under 2 mm) give 1.07 to 1.15 ns of slew at the taps of a full group at 0.94 mm, over the 1.0 ns limit, and make the near gates the latest.
      - serious
-     - Each head is the smallest inverter whose estimated load (routed wire at 1.15 times the distance, the group's wire and the taps) keeps the taps near 0.8 ns. Most heads then become ``clkinv_16``, and a second root inverter on the mux output takes every other head, so that neither drives more than about 0.46 pF.
+     - Each head is the smallest inverter whose estimated load (routed wire at 1.15 times the distance, the group's wire and the taps) keeps the taps near 0.8 ns. Most heads then become ``clkinv_16``. The root inverter takes the farthest heads up to 0.45 pF and a ``clkinv_8`` on the same mux output the rest, and a branch over 0.6 pF gets a plain ``inv_16`` head and a ``buf_16`` repeater halfway along its route.
      - clock stage report (head loads), sign-off electrical, trunk report
    * - U2
      - The 0.55 ns margin at the reach distance leaves out the routed wire's length and resistance and the real root load; with them the latest sink of a gate at 3.5 mm is 3.2 to 3.45 ns.
