@@ -317,14 +317,14 @@ check-views: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	$(CHECK_VIEWS)
 
 # A LEF without container_valid and an ss model whose container_valid arcs
-# start 10 ns later must each be refused for that reason. The ss model cannot
-# be finished from constraints with unit derates, since its early arcs would
-# pass the late ones, and the ss model as the timer writes it must fail the
-# chip check on both AXI pins.
+# start 10 ns later must each be refused for that reason. A raw ss model whose
+# early container_valid rise starts 10 ns later cannot be finished, since its
+# early arc then passes the late one, and the ss model as the timer writes it
+# must fail the chip check on both AXI pins.
 VIEW_FAULTS = $(BUILD)/views/faults
 
 check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
-	mkdir -p $(VIEW_FAULTS)/sdc
+	mkdir -p $(VIEW_FAULTS)
 	sed '/^  PIN container_valid$$/,/^  END container_valid$$/d' $(VIEWS).lef > $(VIEW_FAULTS)/$(DESIGN).lef
 	! cmp -s $(VIEWS).lef $(VIEW_FAULTS)/$(DESIGN).lef
 	! $(CHECK_VIEWS) --lef $(VIEW_FAULTS)/$(DESIGN).lef --only lef > $(VIEW_FAULTS)/lef.log 2>&1
@@ -333,13 +333,12 @@ check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).ss.lib
 	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).ss.lib --only timing > $(VIEW_FAULTS)/liberty.log 2>&1
 	grep 'FAIL timing: container_valid clock to output' $(VIEW_FAULTS)/liberty.log
-	for file in $(BUILD)/views/sdc/*.sdc; do \
-	  sed -E 's/^(set_timing_derate -(early|late)) [0-9.]+ (-(cell|net)_delay)$$/\1 1.0 \3/' $$file > $(VIEW_FAULTS)/sdc/$$(basename $$file); \
-	done
-	! diff -rq $(BUILD)/views/sdc $(VIEW_FAULTS)/sdc > /dev/null
-	! $(PYTHON) scripts/finish_model.py --model $(RAW_MODEL).ss.lib --figures $(RAW_MODEL).ss.forwarded \
-	  --constraints $(VIEW_FAULTS)/sdc --out $(VIEW_FAULTS)/$(DESIGN).no_derate.ss.lib > $(VIEW_FAULTS)/no_derate.log 2>&1
-	grep 'FAIL: the early cell_.* exceeds the late one' $(VIEW_FAULTS)/no_derate.log
+	sed '/^    pin("container_valid")/,/rise_transition/s/^ values("\([0-9]\)/ values("1\1/' $(RAW_MODEL).ss.lib \
+	  > $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
+	! cmp -s $(RAW_MODEL).ss.lib $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
+	! $(PYTHON) scripts/finish_model.py --model $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib --figures $(RAW_MODEL).ss.forwarded \
+	  --constraints $(BUILD)/views/sdc --out $(VIEW_FAULTS)/$(DESIGN).early.ss.lib > $(VIEW_FAULTS)/early.log 2>&1
+	grep 'FAIL: the early cell_rise of container_valid exceeds the late one' $(VIEW_FAULTS)/early.log
 	$(call chip_session,ss,$(RAW_MODEL).ss.lib,$(VIEW_FAULTS)/chip_raw_ss.rpt)
 	! $(CHECK_VIEWS) --only chip --corners ss --chip-pins $(VIEW_FAULTS)/chip_raw_{corner}.rpt > $(VIEW_FAULTS)/raw.log 2>&1
 	grep 'FAIL chip: .*ss axi_wdata\[0\] setup slack' $(VIEW_FAULTS)/raw.log
