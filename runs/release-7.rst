@@ -5,7 +5,7 @@ A whole ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at commit
 995499b, with the wider W12 channel, the balance clones' own tie cells and
 the ECO steps of ``route-2``. Layout took about 17 minutes and the sign-off
 command 17 minutes on this machine; the own steps took 6 more.
-``runs/signoff.csv`` holds its figures. This is the run of release 1.0.
+``runs/signoff-release-7.csv`` holds its figures. This is the run of release 1.0.
 
 Sign-off
 --------

@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of release run 7. Slacks are core_clk setup at
+SIGNOFF_ARGS=--record``) and holds the figures of release run 21, release
+1.1; ``signoff-release-7.csv`` holds those of release run 7, release 1.0. Slacks are core_clk setup at
 ss_100C_1v60 in func mode unless noted. Placement runs have ideal clocks and
 no hold repair, so their hold column is empty.
 
@@ -370,3 +371,13 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean
      - 28 of 29 sign-off checks; insertion 3.281 ns, gate spread 0.322 ns missed
      - `release-20.rst`
+   * - release-21
+     - ba9e6d2
+     - sign-off (SIGNOFF PASS)
+     - +0.297 sign-off
+     - 0
+     - +0.158 sign-off
+     - 0
+     - 0 router, DRC clean
+     - 29 of 29 sign-off checks; insertion 3.008 ns, every trunk limit met, gated share 97.0%; release 1.1
+     - `release-21.rst`
