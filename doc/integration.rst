@@ -9,7 +9,7 @@ registers are specified in the interface specification, and the pin sides
 and counts in the Glenrock-MSTB plan, section Floorplan.
 
 These notes give what the chip needs to place, route and time the block.
-Measured figures are from release run 7 (commit 995499b, release 1.0) and are marked so.
+Measured figures are from release run 21 (commit ba9e6d2, release 1.1) and are marked so.
 
 Clocks
 ------
@@ -34,13 +34,13 @@ Clocks
      - tester, 25 MHz
      - used in scan shift only, and may stop in functional use
    * - ``cfg_clk_out`` (output)
-     - north edge, x = 416.99 um, with the AXI pins
+     - north edge, x = 771.19 um, with the AXI pins
      - ``core_clk`` divided by two in the block, 37.5 MHz, 25% duty cycle
      - the reference clock of the AXI pins, used on its rising edges only
 
 The trunk report measures the clocks on the routed design, from the clock
 pin to every flop and macro clock pin, with the extracted parasitics of each
-corner. These are release run 7 figures:
+corner. These are release run 21 figures:
 
 .. list-table::
    :header-rows: 1
@@ -50,32 +50,33 @@ corner. These are release run 7 figures:
      - ff_n40C_1v95, min RC
      - limit
    * - ``core_clk`` insertion, earliest to latest sink (7,259 pins)
-     - 3.995 to 4.412 ns
-     - 1.459 to 1.693 ns
+     - 2.617 to 3.008 ns
+     - 0.945 to 1.130 ns
      - 3.5 ns
    * - ``core_clk`` skew
-     - 0.417 ns
-     - 0.235 ns
+     - 0.391 ns
+     - 0.184 ns
      - 0.6 ns
    * - ``link_clk`` insertion (801 pins)
-     - 1.551 ns
-     - 0.562 ns
+     - 1.363 ns
+     - 0.508 ns
      - 3.0 ns
    * - ``link_clk`` skew
-     - 0.186 ns
-     - 0.063 ns
+     - 0.057 ns
+     - 0.022 ns
      - 0.5 ns
    * - ``cfg_clk_out`` at its port, after the ``core_clk`` edge at its pin
-     - 4.822 ns
-     - 1.768 ns
+     - 3.400 ns
+     - 1.253 ns
      -
    * - mean arrival at the cfg registers
-     - 4.445 ns
-     - 1.652 ns
+     - 2.864 ns
+     - 1.064 ns
      -
 
-The ``core_clk`` insertion is 0.91 ns over the 3.5 ns limit at ss (see Open
-items). The serializer's output timing must use the measured insertion.
+The ``core_clk`` insertion meets the 3.5 ns limit at ss with 0.49 ns to
+spare. The serializer's output timing can use either the limit or the
+measured insertion.
 
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
@@ -112,9 +113,9 @@ cfg period of 13.3 ns on each side is the specification's split.
 The block's own timing of these pins credits the common path that
 ``cfg_clk_out`` shares with the cfg registers, from the ``core_clk`` pin
 through the trunk to the cfg divider gate. The credit is the difference
-between the late and early latency of that path, 0.36 ns at ss in the build
-of commit fbf9be1. A chip timer sees the block as one cell and cannot find
-that path, so the timing models carry the credit in their AXI arcs, and the
+between the late and early latency of that path, 0.092 ns at ss in release
+run 21 (0.36 ns in the build of commit fbf9be1, with release 1.0's trunk).
+A chip timer sees the block as one cell and cannot find that path, so the timing models carry the credit in their AXI arcs, and the
 chip adds the generated clock and multicycles given in Using the timing
 models.
 
@@ -331,7 +332,7 @@ routed design.
    * - ``mstb.gds``
      - the routed block merged with the cell and SRAM layouts, pin shapes also on the drawing datatype
      - assembly, DRC and LVS
-     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 7
+     - sign-off's drc (the GDS is the database's, the kit's deck is clean) and lvs; clean in release run 21
    * - ``mstb.lef``
      - class BLOCK, 2867.18 x 2156.96 um, 333 signal pins on met2 and met3 at their planned edges, VPWR and VGND on met5, obstructions from li1 to met5
      - floorplan and routing
@@ -339,11 +340,11 @@ routed design.
    * - ``mstb.v``
      - final netlist without taps and fill, scan chains stitched
      - LVS, gate-level simulation, flat timing
-     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 7
+     - sign-off's equiv (final netlist to synthesis) and rtl (final netlist to RTL); proved in release run 21
    * - ``mstb.slow.spef``, ``mstb.typical.spef``, ``mstb.fast.spef``
      - parasitics of the routed block with maximum, nominal and minimum RC
      - flat timing with the netlist
-     - the same 51,094 nets in each, total capacitance rising from minimum to maximum RC
+     - the same 53,001 nets in each, total capacitance rising from minimum to maximum RC
    * - ``mstb.ss.lib``, ``mstb.tt.lib``, ``mstb.ff.lib``
      - timing models at ss_100C_1v60 (max RC), tt_025C_1v80 (nominal RC) and ff_n40C_1v95 (min RC), with the clock latency and the block's derates inside
      - chip timing with the block as a cell
@@ -361,12 +362,19 @@ routed design.
      - idle power budget
      - at least 85%
 
-At ss the model's arcs agree with the routed design to within 6 ps, on
+At ss the model's arcs agree with the routed design to within 18 ps on
 ``container_data[0]``, ``container_data[127]`` and ``container_valid``
-(clock-to-output, early and late), ``container_ready``, ``phy_data[0]`` and
-``phy_k[7]`` (setup and hold), and the ``cfg_clk_out`` arc against the mean of
-its early and late latency. That check allows 3% or 20 ps. The AXI arcs are
-checked at the chip instead (Checking the models at the chip).
+(clock-to-output, early and late), ``container_ready`` (setup and hold), the
+setup of ``phy_data[0]`` and ``phy_k[7]``, and the ``cfg_clk_out`` arc against
+the mean of its early and late latency. That check allows 3% or 20 ps. The
+hold constraints of ``phy_data[0]`` and ``phy_k[7]`` lie 22 ps under the
+routed design's (0.0771 against 0.0991 ns, 0.2069 against 0.2295 ns), and
+``container_ready``'s 17 ps under, so the models are optimistic on hold at
+the block's inputs. The chip must add 25 ps to the hold requirement of every
+block input, at every corner (for example as hold uncertainty on the paths
+that end at ``u_mstb``'s input pins). Only ss was compared arc by arc. The
+AXI arcs are checked at the chip instead (Checking the models at the
+chip).
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,8 +448,7 @@ no valid endpoints.
 
 Chip paths between ``cfg_clk_out`` and ``core_clk`` that do not pass the
 block's AXI pins see no spread on the ``cfg_clk_out`` arc. They should get
-half the spread as extra uncertainty. In the build of commit fbf9be1 the
-figures are:
+half the spread as extra uncertainty. In release run 21 the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -451,17 +458,17 @@ figures are:
      - arc value (ns)
      - half the spread (ns)
    * - ss_100C_1v60
-     - 4.317 / 4.771
-     - 4.544
-     - 0.227
+     - 2.987 / 3.302
+     - 3.145
+     - 0.157
    * - tt_025C_1v80
-     - 2.337 / 2.583
-     - 2.460
-     - 0.123
+     - 1.639 / 1.812
+     - 1.726
+     - 0.086
    * - ff_n40C_1v95
-     - 1.585 / 1.752
-     - 1.669
-     - 0.083
+     - 1.097 / 1.213
+     - 1.155
+     - 0.058
 
 The container and link pins need nothing more. Their arcs count from the
 clock edge at the block's pin, and the chip's own latency to the serializer
@@ -482,7 +489,7 @@ counted from the ``core_clk`` edge at the pin, because the block counts its
 budget from its own mean register arrival, which the chip does not see. The
 check allows 20 ps.
 
-The figures are from the build of commit fbf9be1 (ns):
+The figures are from release run 21 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -498,138 +505,137 @@ The figures are from the build of commit fbf9be1 (ns):
      - setup
      - slack
      - ss
-     - 10.0059
-     - 10.0007
-     - -0.0053
+     - 9.4028
+     - 9.4012
+     - -0.0016
    * - ``axi_wdata[0]``
      - hold
      - slack
      - ss
-     - 1.4530
-     - 1.4541
-     - +0.0012
-   * - ``axi_rdata[0]``
-     - setup
-     - slack
-     - ss
-     - 11.1140
-     - 11.1085
-     - -0.0055
-   * - ``axi_rdata[0]``
-     - hold
-     - slack
-     - ss
-     - 1.3208
-     - 1.3153
-     - -0.0055
-   * - ``container_ready``
-     - setup
-     - required time
-     - ss
-     - 12.5558
-     - 12.5567
-     - +0.0009
-   * - ``container_ready``
-     - hold
-     - required time
-     - ss
-     - 2.4533
-     - 2.4534
-     - +0.0001
-   * - ``axi_wdata[0]``
-     - setup
-     - slack
-     - tt
-     - 11.4851
-     - 11.4836
-     - -0.0015
-   * - ``axi_wdata[0]``
-     - hold
-     - slack
-     - tt
-     - 0.7199
-     - 0.7199
+     - 1.4692
+     - 1.4692
      - +0.0001
    * - ``axi_rdata[0]``
      - setup
      - slack
-     - tt
-     - 12.0020
-     - 11.9975
-     - -0.0045
+     - ss
+     - 10.8208
+     - 10.8142
+     - -0.0066
    * - ``axi_rdata[0]``
      - hold
      - slack
-     - tt
-     - 0.6319
-     - 0.6296
+     - ss
+     - 1.2323
+     - 1.2276
+     - -0.0046
+   * - ``container_ready``
+     - setup
+     - required time
+     - ss
+     - 10.7274
+     - 10.7251
      - -0.0023
    * - ``container_ready``
+     - hold
+     - required time
+     - ss
+     - 0.9599
+     - 0.9435
+     - -0.0165
+   * - ``axi_wdata[0]``
+     - setup
+     - slack
+     - tt
+     - 11.1498
+     - 11.1487
+     - -0.0011
+   * - ``axi_wdata[0]``
+     - hold
+     - slack
+     - tt
+     - 0.7496
+     - 0.7496
+     - -0.0001
+   * - ``axi_rdata[0]``
+     - setup
+     - slack
+     - tt
+     - 11.8464
+     - 11.8425
+     - -0.0039
+   * - ``axi_rdata[0]``
+     - hold
+     - slack
+     - tt
+     - 0.5776
+     - 0.5745
+     - -0.0031
+   * - ``container_ready``
      - setup
      - required time
      - tt
-     - 12.7576
-     - 12.7567
+     - 11.7431
+     - 11.7409
+     - -0.0022
+   * - ``container_ready``
+     - hold
+     - required time
+     - tt
+     - 0.5612
+     - 0.5486
+     - -0.0127
+   * - ``axi_wdata[0]``
+     - setup
+     - slack
+     - ff
+     - 11.8396
+     - 11.8387
      - -0.0009
-   * - ``container_ready``
-     - hold
-     - required time
-     - tt
-     - 1.3558
-     - 1.3552
-     - -0.0007
-   * - ``axi_wdata[0]``
-     - setup
-     - slack
-     - ff
-     - 12.0566
-     - 12.0561
-     - -0.0006
    * - ``axi_wdata[0]``
      - hold
      - slack
      - ff
-     - 0.4288
-     - 0.4291
-     - +0.0003
+     - 0.4379
+     - 0.4381
+     - +0.0002
    * - ``axi_rdata[0]``
      - setup
      - slack
      - ff
-     - 12.3414
-     - 12.3397
-     - -0.0016
+     - 12.2475
+     - 12.2446
+     - -0.0029
    * - ``axi_rdata[0]``
      - hold
      - slack
      - ff
-     - 0.3921
-     - 0.3904
-     - -0.0017
+     - 0.3446
+     - 0.3418
+     - -0.0027
    * - ``container_ready``
      - setup
      - required time
      - ff
-     - 12.8941
-     - 12.8935
-     - -0.0006
+     - 12.1867
+     - 12.1866
+     - -0.0001
    * - ``container_ready``
      - hold
      - required time
      - ff
-     - 0.9565
-     - 0.9563
-     - -0.0002
+     - 0.4003
+     - 0.3882
+     - -0.0121
 
 ``make check-views-bad`` times the ss model as the timer writes it, which is
 how release 1.0's models were made, and the check refuses it: the
-``axi_wdata[0]`` setup slack is 0.13 ns short of the routed design's and the
-``axi_rdata[0]`` setup slack 0.18 ns over it. The views step also refuses
-to finish a model from constraints with unit derates, whose early AXI arcs
-would exceed the late ones.
+``axi_rdata[0]`` setup slack is 0.33 ns over the routed design's and its
+hold slack 0.32 ns over it (release run 21). The views step also refuses to
+finish a model in which an early arc exceeds its late one.
 
 The models and the check use the SPEF views, while sign-off extracts the
-layout afresh. A sign-off slack run on the same build gives ``axi_rdata[0]``
+layout afresh. In the build of commit fbf9be1 a sign-off slack run gave ``axi_rdata[0]``
 a setup slack of 11.173 ns and a hold slack of 1.265 ns at ss, against
 11.114 ns and 1.321 ns on the SPEF views, and within 0.025 ns of them at tt
 and ff. That difference stays between the models and sign-off.
@@ -640,6 +646,8 @@ Open items
 The items still open are listed in the README, section Status. Those that
 touch the chip are:
 
-* ``core_clk`` insertion (4.412 ns against 3.5 ns at ss) and the farthest
-  gate (4.157 mm against the trunk's 3.0 mm reach). The serializer's latency
-  assumption must follow the measured figure.
+* The timing models' hold constraints at the block's inputs read up to
+  22 ps under the routed design's at ss (Hand-off views); the chip adds
+  25 ps.
+* The SRAM timing inside the block rests on the kit's typical-only view,
+  derated by 10%.

@@ -5,31 +5,34 @@ Release 1.1
 -----------
 
 Release 1.1 of ``mstb`` rebuilds the floorplan and the ``core_clk`` trunk so
-that the block's clock insertion meets the specification's 3.5 ns. It is not
-released yet. Its best run is release run 20 (commit bdf6b12, resumed at
-1c7c89a), which passes 28 of the sign-off command's 29 checks and fails
-electrical on its port-buffer item alone. Release 1.0 is commit 995499b and
-can be rebuilt from it with ``make signoff SIGNOFF_ARGS=--record`` from a
-clean clone.
+that the block's clock insertion meets the specification's 3.5 ns. It is
+commit ba9e6d2, built and judged by release run 21 (``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone), which ends SIGNOFF PASS.
+Release 1.0 is commit 995499b and can be rebuilt from it the same way.
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
 
 * The root clock mux is an inverting ``mux2i_4`` with its own ``clkinv_16``
-  (an RTL change inside ``mstb_clock_mux``), and the root buffer is gone. The
-  clock stage adds a copy of the mux for the second root inverter.
+  (an RTL change inside ``mstb_clock_mux``), and the root buffer is gone.
+  The ``core_clk`` pin meets the mux alone.
 * The AXI read address is registered at the handshake and the register is
   read a cfg cycle later (an RTL change in ``mstb_config``, from sign-off's
   report of release run 18).
 * The trunk gives every gate a ``clkinv_2`` tap and hangs each group of up
-  to ten taps from one head beside the root inverter, with a second root
-  inverter sharing the heads, and a ``clkbuf_16`` halfway along each branch
-  whose head would carry more than 0.6 pF. The cfg gate is cloned like the
-  others.
+  to ten taps from one head beside the root inverter. A branch whose head
+  would carry more than 0.6 pF gets a plain ``inv_16`` head and a
+  ``buf_16`` repeater halfway along its route (south first beside the A-B
+  column channel), since their falling output is the active edge. The root
+  inverter takes the farthest heads up to 0.45 pF and a ``clkinv_8`` the
+  rest. The cfg gate is cloned like the others.
 * Trunk and gate-level clock nets are held to met3 and met4, at double
   spacing on met4.
 * Balance pads stay under the latest sink of the unpadded trunk, in the
-  clock stage and in the ECO.
+  clock stage and in the ECO, and the ECO gives a gate that no pad fits a
+  faster local driver.
+* The ``link_clk`` tree is built without the unit regions and with a bound
+  on its skew.
 * The floorplan moves the recovery and the unpackers of streams 0 and 3 into
   the east band (rows 0 and 1 turned MY and R180), keeps the south-west
   corner for the link side of the ingress, sizes the channels by routed
@@ -48,25 +51,24 @@ Changes against 1.0
 Results
 ~~~~~~~
 
-Release run 20: setup +0.241 ns at ss and hold +0.090 ns, placement, clocks,
-DRC, LVS, antennas, IR drop (0.56%), power (132.3 mW), slew, load and
-fanout, the bench, coverage, mutants and equivalence pass. The trunk report
-meets ``core_clk`` insertion (3.281 ns), skew (0.447 ns), reach (3.526 mm)
-and ``link_clk`` (1.969 and 0.495 ns), with no pad above the natural latest
-sink. The gated-flop share is 97.0%. The run records of release runs 11 to
-20 hold the changes that got there.
+Release run 21: SIGNOFF PASS, every one of the 29 judged checks passed.
+Setup +0.297 ns at ss and hold +0.158 ns. The trunk report meets every
+limit: ``core_clk`` insertion 3.008 ns (4.412 ns in 1.0), skew 0.391 ns,
+gate arrivals within 0.212 ns, farthest gate 3.526 mm, no clock net beyond
+its pin access, no pad above the natural latest sink, and ``link_clk`` 1.363
+and 0.057 ns. The gated-flop share is 97.0% with every enable met. The run
+records of release runs 11 to 21 hold the changes that got there.
 
 Open items
 ~~~~~~~~~~
 
-* Sign-off's electrical check refuses the core_clk port, which meets the
-  root mux and its copy with no buffer between.
-* The gate arrivals spread over 0.322 ns against 0.25 ns.
-* One repeater net runs 1.8 mm on met2 down the column channel.
-* ``make check-views`` fails its timing item (two link-side hold
-  constraints 23 ps under the routed design's).
-* The placement estimate misses five gate arrivals by 10 to 14%.
+* ``make check-views`` fails its timing item: the ss model's hold
+  constraints on two link inputs lie 22 ps under the routed design's. The
+  integration notes give the margin that the chip adds.
+* The placement estimate puts two gate arrivals 10.2 and 11.1% after the
+  routed trunk.
 * The SRAM timing rests on the kit's typical-only view, derated.
+* Seven mutants survive the locked testbench (README).
 
 Release 1.0
 -----------

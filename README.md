@@ -10,73 +10,74 @@ serializer at one per 75 MHz core clock. An AXI4-Lite slave on the divided
 one flat level, `mstb`, on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, signed off in a functional and a scan-shift mode.
 
-![Routed layout, release run 20](doc/images/mstb_routed_release20.png)
+![Routed layout, release run 21](doc/images/mstb_routed_release21.png)
 
 The picture is the routed design of release 1.1 with its placement density
-over the eight SRAMs, from release run 20 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone at commit bdf6b12, resumed at
-commit 1c7c89a; `runs/release-20.rst`), which is not signed off. Release
-1.0's picture (release run 7, commit 995499b) is `doc/images/mstb_routed.png`.
+over the eight SRAMs, from release run 21 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone at commit ba9e6d2;
+`runs/release-21.rst`). Release 1.0's picture (release run 7, commit
+995499b) is `doc/images/mstb_routed.png`.
 
 ## Targets and results
 
-**Release 1.0 (commit 995499b, release run 7) is the signed-off release**,
-with core_clk insertion at 4.412 ns against the specification's 3.5 ns.
-**Release 1.1 is not signed off.** Its floorplan and clock trunk are rebuilt
-for the 3.5 ns limit (`doc/plan.rst`, Floorplan and Clock trunk). Its best
-run, release run 20, passes 28 of the sign-off command's 29 checks, setup
-and hold included, and fails electrical on one item: the core_clk port meets
-the root mux and its copy with no buffer between. On the same design the
-trunk report meets insertion (3.281 ns), skew, reach and link_clk but misses
-the gate arrival spread (0.322 ns against 0.25 ns) and one clock net's pin
-access; the gated-flop share passes. The sign-off figures of release runs
-18, 19 and 20 are in `runs/signoff-release-18.csv`, `-19.csv` and `-20.csv`
-(written by `--record`); `runs/signoff.csv` keeps release run 7's. The RTL
-is frozen at commit f95cb0e except the root clock mux and, since commit
-bdf6b12, the AXI read address register.
+**Release 1.1 (commit ba9e6d2, release run 21) is signed off**: SIGNOFF PASS
+with all 29 judged checks passed, and on the same routed design the trunk
+report meets every clock limit, core_clk insertion 3.008 ns against the
+specification's 3.5 ns included, and the gated-flop share passes. Release
+1.0 (commit 995499b, release run 7) was signed off with 4.412 ns of
+insertion. The figures below come from release run 21 unless a column says
+otherwise; later commits change the bad case of `make check-views-bad`
+(47fe3da), records and documents only. The sign-off figures are in
+`runs/signoff.csv` (release run 21) and `runs/signoff-release-7.csv`
+(release run 7), written by `--record`. The RTL is frozen at commit f95cb0e
+except the root clock mux and, since commit bdf6b12, the AXI read address
+register.
 
-| target | limit | release 1.0 (release run 7, sign-off) | release 1.1 (release run 20, commit 1c7c89a) | from |
+| target | limit | release 1.0 (release run 7, sign-off) | release 1.1 (release run 21, commit ba9e6d2) | from |
 |---|---|---|---|---|
 | link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | sign-off (bench) |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 90% mutants) | sign-off |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | sign-off |
 | equivalence, netlist to RTL | proved | pass | pass | sign-off |
-| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.241 ns | sign-off |
-| hold at every corner, both modes | >= 0 | +0.101 ns | +0.090 ns | sign-off |
-| core_clk insertion | 3.5 ns | **4.412 ns** | 3.281 ns | trunk report |
-| core_clk skew | 0.6 ns | 0.417 ns | 0.447 ns | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | **0.322 ns** | trunk report |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | sign-off |
+| hold at every corner, both modes | >= 0 | +0.101 ns | +0.158 ns | sign-off |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.212 ns | trunk report |
 | farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | trunk report |
-| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | **1 net over** (a repeater's net, 1,793 um on met2) | trunk report |
+| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over (635 nets) | trunk report |
 | balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.969 ns, 0.495 ns | trunk report |
-| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.513 ns | trunk report |
-| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **5 of 9 gate arrivals 10.2 to 14.1% late** | trunk estimate |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.363 ns, 0.057 ns | trunk report |
+| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.536 ns | trunk report |
+| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **2 of 9 gate arrivals 10.2 and 11.1% late**; insertion and 7 gates within 10% | trunk estimate |
 | gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | gated-share report |
-| placement, clocks, DRC, LVS, antennas, IR, power | clean | pass | pass | sign-off |
-| electrical (slew, capacitance, fanout, port buffers) | clean | pass | **port buffer: core_clk meets two root muxes**; slew, load and fanout pass | sign-off |
-| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6.18439e6 um2 (as recorded) | sign-off |
-| hand-off views | checked against the design | 6 checks | **fail** (timing): the ss model's hold constraints on `phy_data[0]` and `phy_k[7]` lie 23 ps under the routed design's; LEF, Liberty, corners, SDC and the chip check (18 figures within 20 ps) pass | `make check-views` |
+| placement, clocks, DRC, LVS, antennas, IR, power | clean | pass | pass (IR 0.56%, 131.3 mW) | sign-off |
+| electrical (slew, capacitance, fanout, port buffers) | clean | pass | pass | sign-off |
+| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,393 um2 | sign-off |
+| hand-off views | checked against the design | 6 checks | **fail** (timing): the ss model's hold constraints on `phy_data[0]` and `phy_k[7]` lie 22 ps under the routed design's; LEF, Liberty, corners, SDC, SPEF and the chip check (18 figures within 20 ps) pass | `make check-views` |
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
-estimates. `runs/release-18.rst`, `runs/release-19.rst` and
-`runs/release-20.rst` hold the stage figures, trunk reports, sign-off
-summaries and the trials beside them; `runs/release-11.rst` the runs before;
-`doc/release.rst` both releases.
+estimates. `runs/release-21.rst` holds the stage figures, the clock stage
+table against release run 20, the own steps and the trials before the run;
+`runs/release-18.rst` to `release-20.rst` and `runs/release-11.rst` the runs
+before; `doc/release.rst` both releases.
 
 ## Status
 
 Closed:
 
+- Release 1.1: one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+  at commit ba9e6d2 gives SIGNOFF PASS, and on the same routed database the
+  trunk report (insertion 3.008 ns, skew, gate spread, reach, pin access,
+  balance overshoot, link_clk) and the gated-flop share pass.
 - The interface specification, the plan with the rebuilt floorplan and
   clock trunk (reviewed again, findings U1 to U14 in the design review),
-  the integration notes and the release notes of 1.0 and 1.1.
+  the integration notes with release run 21's clock and pin figures, and the
+  release notes of 1.0 and 1.1.
 - The whole RTL at full size (`rtl/`), four streams, every unit; frozen at
   commit f95cb0e except the root clock mux (an inverting `mux2i_4` with its
   own `clkinv_16`) and the AXI read address, which is registered at the
-  handshake since commit bdf6b12, so that the status mux has a full cfg
-  period (sign-off of release run 18 read the path from the port at
-  -0.248 ns). The testbench, equivalence and the four-state simulation ran
-  again after each.
+  handshake since commit bdf6b12. The testbench, equivalence and the
+  four-state simulation ran again after each.
 - The reference model, the generated cases and the twelve-run testbench,
   with coverage and mutants above their bars.
 - Constraints for both modes, synthesis, the floorplan, power grid, scan
@@ -85,53 +86,43 @@ Closed:
   nets held to met3 and met4, the balance and repair ECO, a slow-corner
   repair stage, GDS and the hand-off views. `make signoff` rebuilds them
   from a clean checkout.
-- Floorplan routability: the channels are sized by the routed demand of
-  release run 18 (W12 111 um, R23 152 um, W3 78.5 um; `doc/plan.rst`,
-  Floorplan), and the ingress_core region is clear of stream 2's. Two
-  different placements (release runs 19 and 20, whose netlists differ)
-  then routed with no overflow, no router violation and no antenna fault;
-  before, six of six small upstream changes had overflowed.
-- Setup at ss: met in release run 20 (+0.241 ns), after the AXI read
-  register; sign-off's placement check passes since release run 19.
-- Slew and load at every corner (release runs 19 and 20), after a copy of the
-  root mux, repeaters on the long trunk branches and the slow-corner repair
-  with 15% in hand.
+- The clock trunk of release 1.1 (`doc/plan.rst`, Clock trunk): the
+  core_clk pin meets one root mux, plain `inv_16` heads
+  and `buf_16` repeaters on the long branches (their falling output is the
+  active edge), the heads split by distance between the root `clkinv_16` and
+  a `clkinv_8`, the repeater beside the A-B column channel on the
+  south-first route, and a link tree built without the unit regions.
+- Floorplan routability: the channels are sized by routed demand
+  (`doc/plan.rst`, Floorplan); two different placements (release runs 19
+  and 20, whose netlists differ) routed with no overflow, router violation
+  or antenna fault, and release run 21 routed release run 20's placement
+  with its new clock trees as cleanly.
 - The global router's met4 resource drop after widening W12, explained from
   the router's own tables (`runs/route-3.rst`).
 
 Open:
 
-- Release 1.1 is not signed off. Release run 20 fails sign-off's electrical
-  check on the port-buffer item: core_clk meets the root mux and its copy.
-  Taking the copy out brings back the mux's slow rise (1.02 ns at ss into two
-  root inverters, release run 18), and two other root splits estimated the
-  latest sink at 3.54 and 3.58 ns (`runs/release-20.rst`).
-  A port buffer ahead of both muxes (a trial after release run 20) routed
-  clean but cost about 0.22 ns of insertion (3.503 ns before the ECO). Not
-  yet tried: smaller heads on the repeated branches, which now drive half
-  their wire, so that one root inverter could take every head and the mux
-  drive it alone.
-- `make check-views` fails its timing item on release run 20: the ss
-  model's hold constraints on `phy_data[0]` and `phy_k[7]` are 23 ps under
-  the routed design's (release run 19 failed its chip item instead, on four
-  hold figures 25 to 42 ps off). The SDC item, which failed on release run
-  18, passes.
-- The trunk report misses the gate arrival spread (0.322 ns against
-  0.25 ns): the ECO cannot pad the earliest gates without lifting their own
-  latest sinks over the ceiling of the natural latest sink. It also finds
-  one repeater net that runs 1.8 mm on met2 down the column channel; with
-  the repeater at the route's corner instead (the port-buffer trial) it still
-  ran 715 um there before the ECO, and that change is not committed.
-- The placement estimate does not model the repeaters or the mux copy and
-  misses five gate arrivals by 10.2 to 14.1%; it is recorded, not refitted.
-- link_clk skew is 0.495 ns against 0.5 ns in release run 20.
-- The integration notes still carry release 1.0's clock and pin figures,
-  since 1.1 is not released.
+- `make check-views` fails its timing item: the ss model's hold constraints
+  on `phy_data[0]` and `phy_k[7]` lie 22 ps under the routed design's, while
+  setup agrees within 1 ps and the chip check passes. The offset was the
+  same (23 ps) with release run 20's link tree, whose latencies and input
+  delay cells differ, and a model written by the open timer on the same
+  design was no closer (its hold arc is a scalar 1 ps). The integration
+  notes tell the chip to add 25 ps to the hold requirement of every block
+  input.
+- `make trunk-estimate-routed` fails: the placement estimate, which now
+  models the repeaters, the plain heads and the root split, puts two gates'
+  arrivals 10.2 and 11.1% later than the routed trunk. It is recorded, not
+  refitted.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
 Known weaknesses of the project's own checks:
 
+- The spread bad case of the placement estimate
+  (`make trunk-estimate-spread-bad`) now fails by 7 ps only (0.257 ns
+  against 0.25 ns): with the repeaters the moved SRAM clone leads the trunk
+  by about 0.04 ns instead of 0.3 ns.
 - The flow's extraction reads the long AXI read path about 4.7% faster than
   sign-off's; the slow-corner stage adds 0.6 ns of setup uncertainty on the
   cfg clocks for that, a figure taken from one run.
@@ -139,12 +130,18 @@ Known weaknesses of the project's own checks:
   sign-off's placement check found (release run 18).
 - The slow-corner stage's rounds stop only on a met target or after three;
   in release run 19 its later rounds made setup worse (+0.096 to +0.005 ns).
-- The ECO's pad ladder comes from one routed design's pads.
+- The ECO's pad ladder comes from one routed design's pads. Tap trims stay
+  held on the routed design, where a trial left li1 spacing faults.
+- Sign-off's mutants item passes, but seven mutants survive the locked
+  testbench, which this release does not change: in `mstb_unpacker_queue`
+  line 86 (bit 1 of `take` stuck at 1 in stream 1, and the drop condition
+  stuck at 0 in stream 3), `mstb_clocks` line 144 (`core_hold` stuck at 0),
+  `mstb_clock_mux` line 20 (the root inverter's input inverted),
+  `mstb_packer` line 83 (`read_pending` never reset), `mstb_recovery` line
+  48 (`nvid_changed[0]` stuck at 1) and `mstb_framer` line 264 (`locked &&
+  !in_aligned` stuck at 0). Each needs a better test in the bench.
 
-CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
-commits 412241d, 8c8b4b4, e4b026a, 3eaa580 (10 minutes 39 seconds) and
-1c7c89a, the commit of release run 20 (10 minutes 4 seconds). Later commits
-change only records and documents.
+CI_LINE
 
 ## Building
 
