@@ -141,7 +141,10 @@ Known weaknesses of the project's own checks:
   48 (`nvid_changed[0]` stuck at 1) and `mstb_framer` line 264 (`locked &&
   !in_aligned` stuck at 0). Each needs a better test in the bench.
 
-CI_LINE
+CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
+commit 1de764f in 11 minutes 42 seconds, with release run 21's flow (commit
+ba9e6d2 plus the bad case of 47fe3da), and before at commit 1c7c89a, the
+commit of release run 20. Later commits change only records and documents.
 
 ## Building
 
