@@ -104,12 +104,14 @@ Open:
 
 - `make check-views` fails its timing item: the ss model's hold constraints
   on `phy_data[0]` and `phy_k[7]` lie 22 ps under the routed design's, while
-  setup agrees within 1 ps and the chip check passes. The offset was the
-  same (23 ps) with release run 20's link tree, whose latencies and input
-  delay cells differ, and a model written by the open timer on the same
-  design was no closer (its hold arc is a scalar 1 ps). The integration
-  notes tell the chip to add 25 ps to the hold requirement of every block
-  input.
+  setup agrees within 1 ps and the chip check passes. The layout tool's own
+  timer, which writes the models, puts the late capture clock of those
+  registers 22 ps earlier than OpenROAD, in which the check and sign-off
+  time the routed design (`tools/README.rst`, Log excerpts); the offset was
+  23 ps with release run 20's link tree. A model written by OpenROAD on the
+  same design was no closer (its hold arc is a scalar 1 ps). The
+  integration notes tell the chip to add 25 ps to the hold requirement of
+  every block input.
 - `make trunk-estimate-routed` fails: the placement estimate, which now
   models the repeaters, the plain heads and the root split, puts two gates'
   arrivals 10.2 and 11.1% later than the routed trunk. It is recorded, not
