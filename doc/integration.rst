@@ -371,7 +371,8 @@ hold constraints of ``phy_data[0]`` and ``phy_k[7]`` lie 22 ps under the
 routed design's (0.0771 against 0.0991 ns, 0.2069 against 0.2295 ns), and
 ``container_ready``'s 17 ps under, so the models are optimistic on hold at
 the block's inputs. The timer that writes them puts the late capture clock
-of those registers about 22 ps earlier than the sign-off timer does. The chip must add 25 ps to the hold requirement of every
+of those registers about 22 ps earlier than OpenROAD, in which the check
+times the routed design. The chip must add 25 ps to the hold requirement of every
 block input, at every corner (for example as hold uncertainty on the paths
 that end at ``u_mstb``'s input pins). Only ss was compared arc by arc. The
 AXI arcs are checked at the chip instead (Checking the models at the

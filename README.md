@@ -106,8 +106,8 @@ Open:
   on `phy_data[0]` and `phy_k[7]` lie 22 ps under the routed design's, while
   setup agrees within 1 ps and the chip check passes. The layout tool's own
   timer, which writes the models, puts the late capture clock of those
-  registers 22 ps earlier than OpenROAD, in which the check and sign-off
-  time the routed design (`tools/README.rst`, Log excerpts); the offset was
+  registers 22 ps earlier than OpenROAD, in which the check times the
+  routed design (`tools/README.rst`, Log excerpts); the offset was
   23 ps with release run 20's link tree. A model written by OpenROAD on the
   same design was no closer (its hold arc is a scalar 1 ps). The
   integration notes tell the chip to add 25 ps to the hold requirement of
