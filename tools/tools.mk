@@ -60,3 +60,21 @@ equivalence: eqcheck
 .PHONY: synth eqcheck equivalence
 
 include tools/poppy.mk
+
+# ECO SYNTHESIS
+# The patched copy of the RTL is synthesized with the same script and settings as the frozen design.
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/mstb.v
+
+$(eval $(call content_stamp,eco1_synth,$(ECO_BUILD)/design.json $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(SRAM_LIB)))
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco1_synth
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(SRAM_LIB) constraints/func.sdc $(ECO_RTL_FILES) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -h 'FLOW-040\|FLOW-046' $(ECO_SYNTH_DIR)/synth.log
+	cp constraints/func.sdc constraints/common.sdc $(ECO_SYNTH_DIR)/
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+.PHONY: eco-synth
