@@ -13,6 +13,14 @@ endef
 
 FORCE:
 
+# The functional ECO of release 1.2 (STATUS busy bits) is built on a patched
+# copy of the sources, in a folder of its own.
+ECO = mstb_eco1
+ECO_BUILD = build/$(ECO)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
+
 include tools/tools.mk
 
 DESIGN = mstb
@@ -434,3 +442,22 @@ signoff-fourstate: finish
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL).v
 
 .PHONY: signoff signoff-run signoff-scan signoff-fourstate
+
+# ECO 1: STREAM BUSY IN STATUS
+# The frozen design's sources and scripts stay as they are. The ECO's RTL and
+# bench changes are patches that apply to a copy, which is synthesized again;
+# only the changed registers' input cones are carried into release 1.1's final
+# database. Views, clock reports and sign-off then run on the ECO's layout
+# through the rules above, with BUILD pointing at its folder.
+ECO_COPY_INPUTS = design.json $(RTL_FILES) tb/mstb_tb.sv model/mstb_model.py $(ECO_PATCHES) scripts/eco_copy.py
+
+$(eval $(call content_stamp,eco1_src,$(ECO_COPY_INPUTS)))
+$(ECO_BUILD)/design.json: $(STAMPS)/eco1_src
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_copy.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES)) --design-out $@
+
+$(ECO_RTL_FILES): $(ECO_BUILD)/design.json
+
+eco-src: $(ECO_BUILD)/design.json
+
+.PHONY: eco-src
