@@ -24,11 +24,14 @@ ECO_RTL_FILES = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
 include tools/tools.mk
 
 DESIGN = mstb
-BUILD = build/$(DESIGN)
+# LAYOUT=mstb_eco1 points the finishing, view and report rules at the ECO's
+# layout, whose final database the ECO stage writes.
+LAYOUT ?= $(DESIGN)
+BUILD = build/$(LAYOUT)
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_LEF = $(BUILD)/views/$(SRAM).lef
+SRAM_LEF = build/$(DESIGN)/views/$(SRAM).lef
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB)
@@ -224,11 +227,13 @@ FINAL = $(BUILD)/final/$(DESIGN)
 KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
+ifeq ($(LAYOUT),$(DESIGN))
 $(eval $(call content_stamp,final,$(BUILD)/eco_slow/$(DESIGN).odb flow/mstb/finish.tcl $(FLOW_LIB)))
 $(FINAL).odb: $(STAMPS)/final
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) $(PNR) flow/mstb/finish.tcl > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 	cat $(@D)/summary.rpt
+endif
 
 $(FINAL).gds: $(FINAL).odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py --def $(FINAL).def --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
@@ -460,4 +465,40 @@ $(ECO_RTL_FILES): $(ECO_BUILD)/design.json
 
 eco-src: $(ECO_BUILD)/design.json
 
-.PHONY: eco-src
+# The plan lists the new cones' cells and the registers' pins that they read.
+# A cone stops at the nets that synthesis keeps with their own drivers.
+ECO_PLAN = $(ECO_BUILD)/plan/cones.tcl
+ECO_KEEP_NETS = cfg_clear core_rst_sync_n front_rst_n link_side_rst_n
+ECO_CONES = $(PYTHON) scripts/eco_cones.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) --macro $(SRAM) \
+  $(addprefix --keep-net ,$(ECO_KEEP_NETS)) --targets eco/changed_registers.txt
+
+$(eval $(call content_stamp,eco1_plan,build/$(DESIGN)/synth/$(DESIGN).v $(ECO_SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_cones.py))
+$(ECO_PLAN): $(STAMPS)/eco1_plan
+	mkdir -p $(@D)
+	$(ECO_CONES) --old build/$(DESIGN)/synth/$(DESIGN).v --new $(ECO_SYNTH_NETLIST) --plan $@ --report $(@D)/cones.rpt
+
+# The stage starts from release 1.1's final database, carries the cones in,
+# places, routes and repairs them, fills, and writes the final database,
+# netlist and slow and fast parasitics.
+ECO_START = build/$(DESIGN)/final/$(DESIGN).odb
+ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN)
+ECO_LAYOUT_ENV = BUILD_DIR=$(ECO_BUILD) SDC_FILE=$(SDC) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+  ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN)
+
+$(ECO_FINAL).odb: PNR_THREADS = 8
+$(eval $(call content_stamp,eco1_layout,$(ECO_START) $(ECO_PLAN) flow/mstb/eco1.tcl $(SDC) constraints/common.sdc $(FLOW_LIB)))
+$(ECO_FINAL).odb: $(STAMPS)/eco1_layout
+	mkdir -p $(ECO_BUILD)/patch $(@D)
+	$(ECO_LAYOUT_ENV) $(PNR) flow/mstb/eco1.tcl > $(ECO_BUILD)/patch/eco1.log 2>&1 || (tail -20 $(ECO_BUILD)/patch/eco1.log; exit 1)
+	cat $(ECO_BUILD)/patch/summary.rpt $(@D)/summary.rpt
+	cmp $(ECO_BUILD)/patch/frozen_except.toml signoff/mstb_eco1_removed.toml \
+	  || (rm -f $@; echo "FAIL: the removed cells differ from signoff/mstb_eco1_removed.toml; see make eco-frozen-except"; exit 1)
+
+# The sign-off configuration lists the removed cells, which only the ECO
+# stage knows; this copies its list after a change to the plan or the stage.
+eco-frozen-except:
+	cp $(ECO_BUILD)/patch/frozen_except.toml signoff/mstb_eco1_removed.toml
+
+eco-layout: $(ECO_FINAL).odb
+
+.PHONY: eco-src eco-layout eco-frozen-except
