@@ -92,6 +92,30 @@ def read_figures(path):
     return clocks, arcs
 
 
+# INPUT HOLD FIGURES
+# The views session in openroad writes, for each input timed against a clock
+# of the block, its hold and setup constraint at zero transitions, related to
+# the clock port that the clock comes from.
+def read_holds(path):
+    figures = {"hold": {}, "setup": {}}
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            words = line.split()
+            where = "%s:%d" % (path, line_number)
+            if not words:
+                continue
+            if len(words) != 5 or words[0] not in figures or words[3] not in ("rise", "fall"):
+                raise Fault("%s: unparsed line" % where)
+            kind, port, related, edge = words[:4]
+            key = (port, related, edge)
+            if key in figures[kind]:
+                raise Fault("%s: a second %s figure for %s" % (where, kind, " ".join(key)))
+            figures[kind][key] = number(words[4], where)
+    if not figures["hold"]:
+        raise Fault("%s holds no hold figure" % path)
+    return figures
+
+
 # LIBERTY
 def strings(text):
     return re.findall(r'"([^"]*)"', text)
@@ -288,6 +312,76 @@ def read_model(path):
 # Each table keeps its own slopes and is shifted to that value at the point
 # where it was measured: zero transitions for a check, and the session's load
 # for a delay, where the derated table meets the measured arrival.
+# HOLD AT THE INPUTS
+# The layout tool's timer, which writes the raw model, puts the late clock
+# behind the root clock muxes earlier than openroad, which times the routed
+# design for sign-off and the views check, so its hold constraints would lie
+# under the routed design's. Each hold table of an input that openroad times
+# is therefore shifted, slopes kept, to openroad's figure at zero transitions.
+# An input with hold arcs in the model but no hold path in the block's own
+# timing (an asynchronous reset) takes the largest raise of its related clock,
+# never less than nothing. The setup tables stay as written; both timers take
+# the same early capture clock, and a setup figure further apart than
+# SETUP_TOLERANCE means that the two sessions did not time the same design.
+SETUP_TOLERANCE = 0.005
+
+
+def finish_holds(by_pin, templates, arcs, figures):
+    timed = {key[0] for key in figures["hold"]}
+    used = set()
+    raises = {}
+    stand_ins = []
+    setup_gap = 0.0
+    for pin, groups in by_pin.items():
+        if any(other[0] == pin for other in arcs):
+            continue
+        for group in groups:
+            if group.type not in CHECK_TYPES:
+                continue
+            for table in group.tables(CHECK_TABLES):
+                key = (pin, group.related, CHECK_TABLES[table.kind])
+                if CHECK_TYPES[group.type] == "max":
+                    if pin in timed:
+                        if key not in figures["setup"]:
+                            raise Fault("%s %s %s has no setup figure from the routed design" % (pin, group.type, table.kind))
+                        gap = table.value_at_zero_slew(templates) - figures["setup"][key]
+                        if abs(gap) > SETUP_TOLERANCE:
+                            raise Fault("the %s of %s from %s is %.4f ns in the model and %.4f ns on the routed design"
+                                        % (table.kind, pin, group.related, table.value_at_zero_slew(templates),
+                                           figures["setup"][key]))
+                        setup_gap = max(setup_gap, abs(gap))
+                    continue
+                if group.type != "hold_rising":
+                    raise Fault("%s has a %s arc, which the hold figures do not cover" % (pin, group.type))
+                if key in figures["hold"]:
+                    before = table.value_at_zero_slew(templates)
+                    shift = figures["hold"][key] - before
+                    table.set_rows([[value + shift for value in row] for row in table.rows])
+                    raises.setdefault(group.related, []).append((shift, pin, key[2]))
+                    used.add(key)
+                elif pin in timed:
+                    raise Fault("%s %s %s from %s has no hold figure from the routed design"
+                                % (pin, group.type, table.kind, group.related))
+                else:
+                    stand_ins.append((table, pin, group.related))
+    missing = sorted(set(figures["hold"]) - used)
+    if missing:
+        raise Fault("%d hold figures found no arc in the model, first %s" % (len(missing), " ".join(missing[0])))
+    for table, pin, related in stand_ins:
+        if related not in raises:
+            raise Fault("%s holds from %s, which no input with a hold figure shares" % (pin, related))
+        shift = max(0.0, max(raises[related])[0])
+        table.set_rows([[value + shift for value in row] for row in table.rows])
+    lines = []
+    for related in sorted(raises):
+        top, low = max(raises[related]), min(raises[related])
+        lines.append("hold from %s on %d tables: %+.4f ns (%s %s) to %+.4f ns (%s %s)"
+                     % (related, len(raises[related]), low[0], low[1], low[2], top[0], top[1], top[2]))
+    lines.append("setup within %.4f ns of the routed design; %d hold tables without a hold path raised by their clock's largest"
+                 % (setup_gap, len(stand_ins)))
+    return len(used), lines
+
+
 def finish(segments, templates, derates, clocks, arcs):
     forwarded_pins = {clock["port"]: name for name, clock in clocks.items()}
     used = set()
@@ -371,21 +465,24 @@ def finish(segments, templates, derates, clocks, arcs):
     for pin in forwarded_pins:
         if pin not in by_pin:
             raise Fault("the model has no arc to forwarded clock pin %s" % pin)
-    return len(used)
+    return len(used), by_pin
 
 
 def main():
     parser = argparse.ArgumentParser(description="Puts the derates and the forwarded-clock timing into a timing model.")
     parser.add_argument("--model", required=True, help="model as the timer wrote it")
     parser.add_argument("--figures", required=True, help="forwarded-clock figures of the same session")
+    parser.add_argument("--holds", required=True, help="input hold and setup figures of the routed design in openroad")
     parser.add_argument("--constraints", required=True, help="folder of the constraints that the model was written from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         derates = design_derates(args.constraints)
         clocks, arcs = read_figures(args.figures)
+        figures = read_holds(args.holds)
         segments, templates = read_model(args.model)
-        count = finish(segments, templates, derates, clocks, arcs)
+        count, by_pin = finish(segments, templates, derates, clocks, arcs)
+        held, hold_lines = finish_holds(by_pin, templates, arcs, figures)
     except (Fault, OSError) as fault:
         print("FAIL: %s" % fault)
         return 1
@@ -393,8 +490,10 @@ def main():
         for segment in segments:
             handle.writelines(segment.text() if isinstance(segment, Timing) else [segment])
     os.replace(args.out + ".next", args.out)
-    print("%s: derates %.2f early and %.2f late on the delay arcs, %d arcs against %s" % (
-        args.out, derates["early"], derates["late"], count, " ".join(sorted(clocks))))
+    print("%s: derates %.2f early and %.2f late on the delay arcs, %d arcs against %s, %d hold figures of the routed design" % (
+        args.out, derates["early"], derates["late"], count, " ".join(sorted(clocks)), held))
+    for line in hold_lines:
+        print("  " + line)
     return 0
 
 

@@ -20,6 +20,9 @@ set view_corners [dict create \
 if {[regexp {^(ss|tt|ff)\.lib$} $view all corner]} {
   set kind model
   lassign [dict get $view_corners $corner] extraction libs
+} elseif {[regexp {^(ss|tt|ff)\.holds$} $view all corner]} {
+  set kind holds
+  lassign [dict get $view_corners $corner] extraction libs
 } elseif {[regexp {^(func|shift)\.sdc$} $view all mode]} {
   set kind sdc
   set corner ss
@@ -28,7 +31,7 @@ if {[regexp {^(ss|tt|ff)\.lib$} $view all corner]} {
   set kind $view
   set libs {}
 } else {
-  fail "VIEW must be ss.lib, tt.lib, ff.lib, func.sdc, shift.sdc, lef or typical.spef, not '$view'"
+  fail "VIEW must be ss.lib, tt.lib, ff.lib, ss.holds, tt.holds, ff.holds, func.sdc, shift.sdc, lef or typical.spef, not '$view'"
 }
 
 # DESIGN
@@ -40,8 +43,15 @@ foreach lib $libs {
   require_file $lib
   read_liberty $lib
 }
-require_file $final_dir/$design.odb
-read_db $final_dir/$design.odb
+# The hold figures are taken in openroad, which reads the DEF that was written
+# beside the database.
+if {$kind eq "holds"} {
+  require_file $final_dir/$design.def
+  read_def $final_dir/$design.def
+} else {
+  require_file $final_dir/$design.odb
+  read_db $final_dir/$design.odb
+}
 
 # ABSTRACT
 if {$kind eq "lef"} {
@@ -74,6 +84,133 @@ if {$kind eq "sdc"} {
   exit
 }
 
+# INPUT HOLD FIGURES
+# openroad, in which sign-off and the views check time the routed design, takes
+# a later late slew than the layout tool's timer at the outputs of the root
+# clock muxes: it also counts the arcs from the scan select and the scan clock,
+# which case analysis holds off. Every late clock arrival behind those muxes is
+# then about 20 ps later at ss, and the model's hold constraints, which count
+# the late capture clock, would lie that much under the routed design's. This
+# session, run in openroad on the same database, parasitics and constraints as
+# the model, times each input from an ideal edge of its clock at the clock port
+# with zero port delays and uncertainty. Less the slack, a hold path gives the
+# hold constraint at zero transitions; the setup figure is the capture period
+# less the slack. scripts/finish_model.py sets each hold table to that figure
+# and holds the setup tables against theirs, which both timers agree on.
+if {$kind eq "holds"} {
+  set model_sdc $views_dir/sdc/[file tail $sdc_file]
+  require_file $model_sdc
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+
+  # Clocks on input ports, and the port each other clock is generated from.
+  set root_clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port] && [get_property $source direction] eq "input"} {
+        dict set root_clocks [get_full_name $source] [get_name $clock]
+      }
+    }
+  }
+  proc clock_root {clock} {
+    global root_clocks clock_roots
+    if {[info exists clock_roots($clock)]} {
+      return $clock_roots($clock)
+    }
+    set roots {}
+    foreach source [get_property [get_clocks $clock] sources] {
+      if {[get_property $source is_port] && [dict exists $root_clocks [get_full_name $source]]} {
+        lappend roots [get_full_name $source]
+        continue
+      }
+      foreach start [get_fanin -to $source -startpoints_only] {
+        if {[get_property $start is_port] && [dict exists $root_clocks [get_full_name $start]]} {
+          lappend roots [get_full_name $start]
+        }
+      }
+    }
+    set roots [lsort -unique $roots]
+    if {[llength $roots] != 1} {
+      fail "clock $clock comes from the clock ports '$roots', not from one"
+    }
+    set clock_roots($clock) [lindex $roots 0]
+    return $clock_roots($clock)
+  }
+
+  # Inputs timed against a clock of the block; the AXI inputs, timed against
+  # the forwarded clock, are finished from the model session's own figures.
+  set timed {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $root_clocks $name]} {
+      continue
+    }
+    set launches {}
+    foreach path [find_timing_paths -from $port -path_delay max] {
+      set clock [get_property $path startpoint_clock]
+      if {$clock ne "" && $clock ne "NULL"} {
+        lappend launches [get_name $clock]
+      }
+    }
+    set launches [lsort -unique $launches]
+    if {[llength $launches] == 0} {
+      continue
+    }
+    if {[llength $launches] != 1} {
+      fail "input $name is timed against $launches, not one clock"
+    }
+    set launch [lindex $launches 0]
+    if {![dict exists $root_clocks [clock_root $launch]] || [dict get $root_clocks [clock_root $launch]] ne $launch} {
+      continue
+    }
+    dict set timed $name $launch
+  }
+  if {[dict size $timed] == 0} {
+    fail "no input is timed against a clock port"
+  }
+  set_clock_uncertainty 0.0 [all_clocks]
+  dict for {name launch} $timed {
+    unset_input_delay [get_ports $name]
+    set_input_delay 0.0 -clock $launch [get_ports $name]
+  }
+
+  set figures [open $views_dir/raw/$design.$corner.holds w]
+  set held 0
+  dict for {name launch} $timed {
+    set root [clock_root $launch]
+    foreach edge {rise fall} {
+      foreach delay {min max} {
+        set worst ""
+        foreach path [find_timing_paths -${edge}_from [get_ports $name] -path_delay $delay \
+                        -group_path_count 100 -endpoint_path_count 1] {
+          set capture [get_property $path endpoint_clock]
+          if {$capture eq "" || $capture eq "NULL" || [clock_root [get_name $capture]] ne $root} {
+            continue
+          }
+          set start [lindex [get_property $path points] 0]
+          if {[get_full_name [get_property $start pin]] ne $name || abs([get_property $start arrival]) > 1e-6} {
+            fail "the $delay path from $name does not leave the port at the ideal clock edge"
+          }
+          set slack [get_property $path slack]
+          set figure [expr {$delay eq "min" ? -$slack : [get_property $capture period] - $slack}]
+          if {$worst eq "" || $figure > $worst} {
+            set worst $figure
+          }
+        }
+        if {$worst ne ""} {
+          puts $figures [format "%s %s %s %s %.6f" [expr {$delay eq "min" ? "hold" : "setup"}] $name $root $edge $worst]
+          if {$delay eq "min"} {
+            incr held
+          }
+        }
+      }
+    }
+  }
+  close $figures
+  puts "wrote $views_dir/raw/$design.$corner.holds: $held hold figures on [dict size $timed] inputs"
+  exit
+}
+
 # MODEL CONSTRAINTS
 # The models read a copy of the constraints without set_driving_cell, because
 # the model would otherwise count the driver of the clock port into every arc.
@@ -96,9 +233,13 @@ foreach file [glob -nocomplain [file dirname $sdc_file]/*.sdc] {
   if {[regexp {set_driving_cell} [join $kept \n]]} {
     fail "$file keeps a set_driving_cell that the copy cannot take out"
   }
-  set target [open $model_sdc_dir/[file tail $file] w]
+  # Sessions of other corners may read the copy meanwhile, so it is renamed
+  # into place whole.
+  set next $model_sdc_dir/[file tail $file].[pid]
+  set target [open $next w]
   puts -nonewline $target [join $kept \n]
   close $target
+  file rename -force $next $model_sdc_dir/[file tail $file]
 }
 
 # TIMING MODEL
