@@ -291,7 +291,8 @@ views: $(VIEW_FILES)
 # The reference paths come from the routed design at ss in openroad, with the
 # constraints that the timing models were written from. The chip check times
 # a stand-in top with each corner's model in sta, and the routed design at the
-# same corner with the sign-off constraints.
+# same corner with the sign-off constraints. Both refuse a model that is
+# optimistic on hold against the routed design by more than the rounding.
 VIEW_REFERENCE = $(BUILD)/views/check_views_ss.rpt
 VIEW_CORNERS = ss tt ff
 BLOCK_PINS = $(patsubst %,$(BUILD)/views/check_block_%.rpt,$(VIEW_CORNERS))

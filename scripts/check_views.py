@@ -13,6 +13,11 @@ OBSTRUCTED_LAYERS = ["met1", "met2", "met3", "met4"]
 TIMING_SHARE = 0.03
 TIMING_FLOOR = 0.02
 CHIP_TOLERANCE = 0.02
+# A model must never be optimistic on hold against the routed design: a hold
+# constraint may not lie under the design's, an early clock-to-output not over
+# it, and at the chip a hold slack not over the design's nor a hold required
+# time under it, by more than the rounding of the reports.
+HOLD_ROUNDING = 0.001
 CORNER_VOLTAGES = {"ss": 1.60, "tt": 1.80, "ff": 1.95}
 CHECKS = ["lef", "liberty", "timing", "corners", "sdc", "spef", "chip"]
 
@@ -547,12 +552,18 @@ def clock_of(edge_row):
     return re.match(r"clock (\S+) ", edge_row[3]).group(1)
 
 
-def compare(label, reference, model, faults, lines):
+def compare(label, reference, model, faults, lines, optimistic=0):
+    # optimistic is -1 where a model value under the design's is optimistic on
+    # hold, +1 where one over it is, and 0 where only the tolerance counts.
     allowed = max(TIMING_SHARE * abs(reference), TIMING_FLOOR)
     state = "ok" if abs(model - reference) <= allowed else "off"
+    if state == "ok" and optimistic * (model - reference) > HOLD_ROUNDING:
+        state = "optimistic"
     lines.append("  %-44s design %8.4f  model %8.4f  %s" % (label, reference, model, state))
-    if state != "ok":
+    if state == "off":
         faults.append("%s: model %.4f ns against %.4f ns on the routed design" % (label, model, reference))
+    elif state == "optimistic":
+        faults.append("%s: model %.4f ns against %.4f ns on the routed design, optimistic on hold" % (label, model, reference))
 
 
 def output_point(model, port, loads):
@@ -581,7 +592,8 @@ def check_timing(args, views):
             table = "cell_rise" if row[2] == "^" else "cell_fall"
             value = model.arc(port, related, "rising_edge", table, early=path["type"] == "min", slew=0.0,
                               other=output_point(model, port, loads))
-            compare("%s clock to output, %s (%s)" % (port, path["type"], table), row[1] - launch[1], value, faults, lines)
+            compare("%s clock to output, %s (%s)" % (port, path["type"], table), row[1] - launch[1], value, faults, lines,
+                    optimistic=1 if path["type"] == "min" else 0)
         elif path["input"]:
             port = path["start"]
             row = port_row(path, port, "in")
@@ -598,7 +610,7 @@ def check_timing(args, views):
                 compare("%s setup (%s)" % (port, table), data - window, value, faults, lines)
             else:
                 value = model.arc(port, related, "hold_rising", table)
-                compare("%s hold (%s)" % (port, table), window - data, value, faults, lines)
+                compare("%s hold (%s)" % (port, table), window - data, value, faults, lines, optimistic=-1)
         else:
             raise Fault("path %s to %s starts or ends at no port" % (path["start"], path["end"]))
     # The forwarded clock's arc carries the mean of its early and late latency.
@@ -609,7 +621,8 @@ def check_timing(args, views):
     print("\n".join(lines))
     if faults:
         raise Fault("; ".join(faults))
-    return "%d arcs within %.0f%% or %.0f ps of the routed design at ss" % (len(lines), 100 * TIMING_SHARE, 1000 * TIMING_FLOOR)
+    return "%d arcs within %.0f%% or %.0f ps of the routed design at ss, none optimistic on hold" % (
+        len(lines), 100 * TIMING_SHARE, 1000 * TIMING_FLOOR)
 
 
 # CHIP TIMING
@@ -653,15 +666,21 @@ def check_chip(args, views):
             check = "setup" if delay == "max" else "hold"
             difference = theirs[figure] - ours[figure]
             state = "ok" if abs(difference) <= CHIP_TOLERANCE else "off"
+            # On hold a larger slack or a smaller required time at the chip is optimistic.
+            optimistic = 0 if check == "setup" else (1 if figure == "slack" else -1)
+            if state == "ok" and optimistic * difference > HOLD_ROUNDING:
+                state = "optimistic"
             lines.append("  %s %-16s %-6s %-9s design %8.4f  chip %8.4f  %+7.4f  %s"
                          % (corner, name, check, figure, ours[figure], theirs[figure], difference, state))
             if state != "ok":
-                faults.append("%s %s %s %s: %.4f ns at the chip against %.4f ns on the routed design"
-                              % (corner, name, check, figure, theirs[figure], ours[figure]))
+                faults.append("%s %s %s %s: %.4f ns at the chip against %.4f ns on the routed design%s"
+                              % (corner, name, check, figure, theirs[figure], ours[figure],
+                                 ", optimistic on hold" if state == "optimistic" else ""))
     print("\n".join(lines))
     if faults:
         raise Fault("; ".join(faults))
-    return "%d figures at %s within %.0f ps of the routed design" % (len(lines), ", ".join(corners), 1000 * CHIP_TOLERANCE)
+    return "%d figures at %s within %.0f ps of the routed design, none optimistic on hold" % (
+        len(lines), ", ".join(corners), 1000 * CHIP_TOLERANCE)
 
 
 def check_liberty(args, views):
