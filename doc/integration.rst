@@ -348,7 +348,7 @@ routed design.
    * - ``mstb.ss.lib``, ``mstb.tt.lib``, ``mstb.ff.lib``
      - timing models at ss_100C_1v60 (max RC), tt_025C_1v80 (nominal RC) and ff_n40C_1v95 (min RC), with the clock latency and the block's derates inside
      - chip timing with the block as a cell
-     - pins and directions against the DEF in each; at ss, 13 arcs against the routed design; at each corner, an AXI input, an AXI output and ``container_ready`` timed at a stand-in chip against the routed design; clock-to-output rising from ff to tt to ss
+     - pins and directions against the DEF in each; at ss, 13 arcs against the routed design; at each corner, an AXI input, an AXI output and ``container_ready`` timed at a stand-in chip against the routed design; none optimistic on hold; clock-to-output rising from ff to tt to ss
    * - ``mstb.func.sdc``, ``mstb.shift.sdc``
      - the constraints of each mode as the timer read them, with propagated clocks
      - budgets and flat timing
@@ -362,21 +362,59 @@ routed design.
      - idle power budget
      - at least 85%
 
-At ss the model's arcs agree with the routed design to within 18 ps on
+At ss the model's arcs agree with the routed design to within 15 ps on
 ``container_data[0]``, ``container_data[127]`` and ``container_valid``
-(clock-to-output, early and late), ``container_ready`` (setup and hold), the
-setup of ``phy_data[0]`` and ``phy_k[7]``, and the ``cfg_clk_out`` arc against
-the mean of its early and late latency. That check allows 3% or 20 ps. The
-hold constraints of ``phy_data[0]`` and ``phy_k[7]`` lie 22 ps under the
-routed design's (0.0771 against 0.0991 ns, 0.2069 against 0.2295 ns), and
-``container_ready``'s 17 ps under, so the models are optimistic on hold at
-the block's inputs. The timer that writes them puts the late capture clock
-of those registers about 22 ps earlier than OpenROAD, in which the check
-times the routed design. The chip must add 25 ps to the hold requirement of every
-block input, at every corner (for example as hold uncertainty on the paths
-that end at ``u_mstb``'s input pins). Only ss was compared arc by arc. The
-AXI arcs are checked at the chip instead (Checking the models at the
-chip).
+(clock-to-output, early and late), ``container_ready``, ``phy_data[0]`` and
+``phy_k[7]`` (setup and hold), and the ``cfg_clk_out`` arc against the mean
+of its early and late latency. That check allows 3% or 20 ps, and it refuses
+a model that is optimistic on hold by more than 1 ps, the rounding of the
+reports: a hold constraint under the routed design's, or an early
+clock-to-output over it. The chip check refuses the same at every corner.
+Only ss is compared arc by arc; the AXI arcs are checked at the chip instead
+(Checking the models at the chip).
+
+The hold constraints of the block's inputs come from OpenROAD, in which
+sign-off and the views check time the routed design, and not from the timer
+that writes the models. That timer puts the late clock behind the two root
+clock muxes earlier than OpenROAD does. OpenROAD takes the late slew at a mux
+output as the worst over all the mux's arcs, those from the scan select and
+the scan clock included, which case analysis holds off in ``func``; that
+timer takes it from the selected clock input alone. At ss the link mux output
+then has a late falling slew of 0.248 ns against 0.207 ns, the clock inverter
+behind it a late delay 19 ps longer, and the late capture clock of the link
+registers arrives 22 ps later. Taken from that timer, the hold constraints of
+release run 21 lay under the routed design's by 22 ps on ``phy_data[0]`` and
+``phy_k[7]`` and 17 ps on ``container_ready`` at ss, 17 and 13 ps at tt, and
+14 and 12 ps at ff.
+
+``make views`` therefore times each input of every corner's model once more
+in OpenROAD, on the same database (its DEF), parasitics and constraints,
+from an ideal edge of its clock at the clock port, with no port delay and no
+uncertainty. Less its worst hold slack this is the input's hold constraint
+at zero transitions, and each hold table is shifted, slopes kept, to that
+value. With the chip's own clock transition the mux output's own slew grows
+over that of the held-off arcs and the gap narrows, so the shift errs on the
+safe side. The three reset inputs, which have no hold check in the block's
+own timing, take the largest raise of their clock. In release run 21's
+routed design the hold tables rose by 21.4 to 22.9 ps on the link inputs
+and 15.6 to 17.3 ps on ``container_ready`` at ss, 16.7 to 17.7 and 12.2 to
+12.7 ps at tt, and 13.5 to 14.6 and 11.4 to 12.0 ps at ff. The figures are measured again in every
+build, so they follow a changed or ECO database. The setup tables stay as
+the timer writes them: both timers take the same early capture clock, and
+the step fails where a setup figure of the two differs by more than 5 ps (at
+most 3 ps in release run 21), since that would also mean that they did not
+time the same design. The chip needs no hold margin of its own at the
+block's inputs.
+
+The late clock-to-output arcs lie under the routed design's by the same
+cause, since the late launch clock also passes a root mux: by 9 to 14 ps on
+``container_data[0]``, ``container_data[127]`` and ``container_valid`` at ss,
+10 to 12 ps at tt and 10 to 11 ps at ff, and the ``cfg_clk_out`` arc by 6 to
+9 ps. They bear on the chip's setup, not its hold, and stay as the timer
+writes them; they lie within the check's tolerance, and the chip should keep
+15 ps of setup margin on paths from the block's outputs. The early arcs, which
+the chip's hold takes, lie at most 2.5 ps under the routed design's, which
+is on the safe side.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,6 +432,8 @@ conventions:
   derate the block's instance again, so it sets 1.0 on it. Its own derates
   on the wires up to the pins stay.
 * Setup and hold leave the clock uncertainty to the chip.
+* The hold constraints of the inputs are OpenROAD's on the routed design (see
+  above), so the chip adds no hold margin of its own at the block's inputs.
 * Each delay arc comes in two groups, and the one with an ``sdf_cond`` holds
   the early values. A chip timer takes the larger group for late paths, so
   the views step refuses a model in which an early value exceeds its late
@@ -489,9 +529,13 @@ are compared by their slack, with the budgets of the AXI timing reference on
 both sides. ``container_ready`` is compared by its required time at the port,
 counted from the ``core_clk`` edge at the pin, because the block counts its
 budget from its own mean register arrival, which the chip does not see. The
-check allows 20 ps.
+check allows 20 ps, and on hold no more than 1 ps to the optimistic side (a
+larger slack or a smaller required time at the chip).
 
-The figures are from release run 21 (ns):
+The figures are from release run 21's routed design, with the models that
+``make views`` writes at this commit (ns); with the hold constraints as the
+timer wrote them, ``container_ready``'s hold required time at the chip lay
+16.5, 12.7 and 12.1 ps under the routed design's at ss, tt and ff:
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +587,8 @@ The figures are from release run 21 (ns):
      - required time
      - ss
      - 0.9599
-     - 0.9435
-     - -0.0165
+     - 0.9608
+     - +0.0009
    * - ``axi_wdata[0]``
      - setup
      - slack
@@ -585,8 +629,8 @@ The figures are from release run 21 (ns):
      - required time
      - tt
      - 0.5612
-     - 0.5486
-     - -0.0127
+     - 0.5613
+     - +0.0001
    * - ``axi_wdata[0]``
      - setup
      - slack
@@ -627,8 +671,8 @@ The figures are from release run 21 (ns):
      - required time
      - ff
      - 0.4003
-     - 0.3882
-     - -0.0121
+     - 0.4002
+     - -0.0001
 
 ``make check-views-bad`` times the ss model as the timer writes it, which is
 how release 1.0's models were made, and the check refuses it: the
@@ -648,8 +692,8 @@ Open items
 The items still open are listed in the README, section Status. Those that
 touch the chip are:
 
-* The timing models' hold constraints at the block's inputs read up to
-  22 ps under the routed design's at ss (Hand-off views); the chip adds
-  25 ps.
+* The timing models' late clock-to-output arcs read up to 14 ps under the
+  routed design's at ss (Hand-off views); the chip keeps 15 ps of setup
+  margin on paths from the block's outputs.
 * The SRAM timing inside the block rests on the kit's typical-only view,
   derated by 10%.
