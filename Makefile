@@ -237,21 +237,22 @@ finish: $(FINAL).gds $(FINAL).png
 # Each view comes from a session of its own on the final database. The
 # finishing step writes the slow and fast SPEF beside the views. A timing
 # model is written first as the timer gives it, into raw/, and finished with
-# the derates, the AXI timing against cfg_clk_out and the hold constraints of
-# the other inputs as openroad times them on the same design, parasitics and
-# constraints (the hold session reads the DEF written beside the database).
+# the derates, the AXI timing against cfg_clk_out, and the hold constraints of
+# the other inputs, the clock-to-output of the other outputs and the arrival of
+# cfg_clk_out as openroad times them on the same design, parasitics and
+# constraints (that session reads the DEF written beside the database).
 VIEWS = $(BUILD)/views/$(DESIGN)
 RAW_MODEL = $(BUILD)/views/raw/$(DESIGN)
 VIEW_INPUTS = $(FINAL).odb $(SRAM_LEF) $(SRAM_LIB) flow/mstb/views.tcl flow/mstb/setup.tcl $(FLOW_LIB)
 VIEW_RUN = $(LAYOUT_ENV) $(PNR) flow/mstb/views.tcl
-HOLD_RUN = $(LAYOUT_ENV) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/mstb/views.tcl
+ROUTED_RUN = $(LAYOUT_ENV) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/mstb/views.tcl
 
 define view_session
 VIEW=$(1) $(VIEW_RUN) > $(BUILD)/views/views_$(1).log 2>&1 || (tail -20 $(BUILD)/views/views_$(1).log; exit 1)
 endef
 
-define hold_session
-VIEW=$(1).holds $(HOLD_RUN) > $(BUILD)/views/views_$(1).holds.log 2>&1 || (tail -20 $(BUILD)/views/views_$(1).holds.log; exit 1)
+define routed_session
+VIEW=$(1).routed $(ROUTED_RUN) > $(BUILD)/views/views_$(1).routed.log 2>&1 || (tail -20 $(BUILD)/views/views_$(1).routed.log; exit 1)
 endef
 
 $(VIEWS).slow.spef $(VIEWS).fast.spef: $(FINAL).odb
@@ -267,9 +268,9 @@ $(VIEWS).tt.lib: $(VIEWS).typical.spef
 $(VIEWS).ff.lib: $(VIEWS).fast.spef
 $(VIEWS).%.lib: $(VIEW_INPUTS) $(SDC) constraints/common.sdc scripts/finish_model.py
 	$(call view_session,$*.lib)
-	$(call hold_session,$*)
+	$(call routed_session,$*)
 	$(PYTHON) scripts/finish_model.py --model $(RAW_MODEL).$*.lib --figures $(RAW_MODEL).$*.forwarded \
-	  --holds $(RAW_MODEL).$*.holds --constraints $(BUILD)/views/sdc --out $@
+	  --routed $(RAW_MODEL).$*.routed --constraints $(BUILD)/views/sdc --out $@
 
 $(VIEWS).func.sdc: $(SDC)
 $(VIEWS).shift.sdc: $(dir $(SDC))shift.sdc
@@ -346,7 +347,7 @@ check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	  > $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
 	! cmp -s $(RAW_MODEL).ss.lib $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
 	! $(PYTHON) scripts/finish_model.py --model $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib --figures $(RAW_MODEL).ss.forwarded \
-	  --holds $(RAW_MODEL).ss.holds --constraints $(BUILD)/views/sdc --out $(VIEW_FAULTS)/$(DESIGN).early.ss.lib \
+	  --routed $(RAW_MODEL).ss.routed --constraints $(BUILD)/views/sdc --out $(VIEW_FAULTS)/$(DESIGN).early.ss.lib \
 	  > $(VIEW_FAULTS)/early.log 2>&1
 	grep 'FAIL: the early cell_rise of container_valid exceeds the late one' $(VIEW_FAULTS)/early.log
 	$(call chip_session,ss,$(RAW_MODEL).ss.lib,$(VIEW_FAULTS)/chip_raw_ss.rpt)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -64,6 +65,40 @@ def design_derates(folder):
     return derates
 
 
+# Port loads, as the model's own output capacitance counts them. The last
+# set_load that names a port wins, as in the timer.
+LOAD = re.compile(r"set_load\s+(?:-pin_load\s+)?(\S+)\s+\[get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))\]\s*$")
+
+
+def design_loads(folder):
+    found = []
+    for path in sorted(glob.glob(os.path.join(folder, "*.sdc"))):
+        with open(path) as handle:
+            text = handle.read().replace("\\\n", " ")
+        for line in text.splitlines():
+            line = line.split("#")[0].strip()
+            if not line.startswith("set_load"):
+                continue
+            match = LOAD.match(line)
+            if not match:
+                raise Fault("%s: load '%s' is not one value on a list of ports" % (path, line))
+            patterns = (match.group(2) or match.group(3)).split()
+            found.append((number(match.group(1), path), [pattern.replace("[", "[[]") for pattern in patterns]))
+    if not found:
+        raise Fault("the constraints in %s set no port load" % folder)
+    return found
+
+
+def port_load(loads, port):
+    value = None
+    for load, patterns in loads:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            value = load
+    if value is None:
+        raise Fault("the constraints give %s no load" % port)
+    return value
+
+
 # FIGURES OF THE VIEWS SESSION
 def read_figures(path):
     clocks, arcs = {}, {}
@@ -92,17 +127,23 @@ def read_figures(path):
     return clocks, arcs
 
 
-# INPUT HOLD FIGURES
+# FIGURES OF THE ROUTED DESIGN
 # The views session in openroad writes, for each input timed against a clock
-# of the block, its hold and setup constraint at zero transitions, related to
-# the clock port that the clock comes from.
-def read_holds(path):
-    figures = {"hold": {}, "setup": {}}
+# of the block, its hold and setup constraint at zero transitions, for each
+# output launched by one its late and early clock-to-output, each related to
+# the clock port that the clock comes from, and the arrival of each forwarded
+# clock at its port.
+def read_routed(path):
+    figures = {"hold": {}, "setup": {}, "late": {}, "early": {}, "clocks": {}}
     with open(path) as handle:
         for line_number, line in enumerate(handle, 1):
             words = line.split()
             where = "%s:%d" % (path, line_number)
             if not words:
+                continue
+            if words[0] == "clock" and len(words) == 10:
+                figures["clocks"][words[1]] = {"port": words[3], "root": words[5], "early": number(words[7], where),
+                                               "late": number(words[9], where)}
                 continue
             if len(words) != 5 or words[0] not in figures or words[3] not in ("rise", "fall"):
                 raise Fault("%s: unparsed line" % where)
@@ -111,8 +152,9 @@ def read_holds(path):
             if key in figures[kind]:
                 raise Fault("%s: a second %s figure for %s" % (where, kind, " ".join(key)))
             figures[kind][key] = number(words[4], where)
-    if not figures["hold"]:
-        raise Fault("%s holds no hold figure" % path)
+    for kind in ("hold", "late", "early"):
+        if not figures[kind]:
+            raise Fault("%s holds no %s figure" % (path, kind))
     return figures
 
 
@@ -180,18 +222,30 @@ class Table:
                 axes.append((template[index][0], values))
         return axes
 
-    def value_at_zero_slew(self, templates):
+    def value_at(self, templates, load=None):
+        # Transitions are taken at zero and an output capacitance at the load.
         axes = self.axes(templates)
-        if len(axes) != 2 or not all(variable.endswith("transition") for variable, values in axes):
-            raise Fault("%s: a %s table is not indexed by two transitions" % (self.path, self.kind))
+        points = []
+        for variable, values in axes:
+            if variable.endswith("transition"):
+                points.append(0.0)
+            elif variable == "total_output_net_capacitance" and load is not None:
+                points.append(load)
+            else:
+                raise Fault("%s: a %s table is indexed by %s" % (self.path, self.kind, variable))
+        if len(axes) != 2:
+            raise Fault("%s: a %s table has %d indexes, not two" % (self.path, self.kind, len(axes)))
         (_, first), (_, second) = axes
         if len(self.rows) != len(first) or any(len(row) != len(second) for row in self.rows):
             raise Fault("%s: a %s table does not fit its template" % (self.path, self.kind))
-        i0, i1, t = bracket(first, 0.0)
-        j0, j1, u = bracket(second, 0.0)
+        i0, i1, t = bracket(first, points[0])
+        j0, j1, u = bracket(second, points[1])
         low = self.rows[i0][j0] + (self.rows[i0][j1] - self.rows[i0][j0]) * u
         high = self.rows[i1][j0] + (self.rows[i1][j1] - self.rows[i1][j0]) * u
         return low + (high - low) * t
+
+    def shift(self, amount):
+        self.set_rows([[value + amount for value in row] for row in self.rows])
 
     def set_rows(self, rows):
         self.rows = rows
@@ -267,6 +321,7 @@ def read_model(path):
         raise Fault("%s is no Liberty library" % path)
     segments = []
     pins = []
+    capacitances = {}
     depth = 0
     index = 0
     while index < len(lines):
@@ -286,6 +341,9 @@ def read_model(path):
         match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
         if match:
             pins.append((match.group(1), depth))
+        capacitance = re.match(r"\s*capacitance\s*:\s*(\S+?)\s*;", line)
+        if capacitance and pins and depth == pins[-1][1] + 1:
+            capacitances[pins[-1][0]] = number(capacitance.group(1), path)
         depth += braces(line)
         while pins and depth <= pins[-1][1]:
             pins.pop()
@@ -293,7 +351,7 @@ def read_model(path):
         index += 1
     if depth != 0:
         raise Fault("%s: unbalanced braces" % path)
-    return segments, read_templates("".join(lines), path)
+    return segments, read_templates("".join(lines), path), capacitances
 
 
 # ARCS
@@ -344,17 +402,17 @@ def finish_holds(by_pin, templates, arcs, figures):
                     if pin in timed:
                         if key not in figures["setup"]:
                             raise Fault("%s %s %s has no setup figure from the routed design" % (pin, group.type, table.kind))
-                        gap = table.value_at_zero_slew(templates) - figures["setup"][key]
+                        gap = table.value_at(templates) - figures["setup"][key]
                         if abs(gap) > SETUP_TOLERANCE:
                             raise Fault("the %s of %s from %s is %.4f ns in the model and %.4f ns on the routed design"
-                                        % (table.kind, pin, group.related, table.value_at_zero_slew(templates),
+                                        % (table.kind, pin, group.related, table.value_at(templates),
                                            figures["setup"][key]))
                         setup_gap = max(setup_gap, abs(gap))
                     continue
                 if group.type != "hold_rising":
                     raise Fault("%s has a %s arc, which the hold figures do not cover" % (pin, group.type))
                 if key in figures["hold"]:
-                    before = table.value_at_zero_slew(templates)
+                    before = table.value_at(templates)
                     shift = figures["hold"][key] - before
                     table.set_rows([[value + shift for value in row] for row in table.rows])
                     raises.setdefault(group.related, []).append((shift, pin, key[2]))
@@ -382,8 +440,52 @@ def finish_holds(by_pin, templates, arcs, figures):
     return len(used), lines
 
 
-def finish(segments, templates, derates, clocks, arcs):
+# CLOCK TO OUTPUT
+# For the same reason the raw model's late clock-to-output arcs lie under the
+# routed design's. Each late table of an output that openroad times is raised,
+# slopes kept, to openroad's figure at zero clock transition and the port's
+# load, and never lowered. An early table may only come down to it, since an
+# early arc above the design's would be optimistic on hold at the chip.
+def finish_outputs(by_pin, templates, arcs, figures, loads, capacitances):
+    timed = {key[0] for side in ("late", "early") for key in figures[side]}
+    used = set()
+    moves = {"late": [], "early": []}
+    for pin, groups in by_pin.items():
+        if any(other[0] == pin for other in arcs):
+            continue
+        for group in groups:
+            if group.type not in ("rising_edge", "falling_edge"):
+                continue
+            side = "early" if group.early else "late"
+            for table in group.tables(DELAY_TABLES):
+                key = (pin, group.related, DELAY_TABLES[table.kind])
+                if key not in figures[side]:
+                    raise Fault("%s %s %s from %s has no %s figure from the routed design"
+                                % (pin, group.type, table.kind, group.related, side))
+                if group.type != "rising_edge":
+                    raise Fault("%s has a %s arc, which the routed figures do not cover" % (pin, group.type))
+                before = table.value_at(templates, port_load(loads, pin) + capacitances.get(pin, 0.0))
+                gap = figures[side][key] - before
+                shift = max(gap, 0.0) if side == "late" else min(gap, 0.0)
+                table.shift(shift)
+                moves[side].append((shift, gap, pin, key[2]))
+                used.add((side, key))
+    missing = sorted({(side, key) for side in ("late", "early") for key in figures[side]} - used)
+    if missing:
+        raise Fault("%d clock-to-output figures found no arc in the model, first %s %s"
+                    % (len(missing), missing[0][0], " ".join(missing[0][1])))
+    lines = []
+    for side, verb in (("late", "raised"), ("early", "lowered")):
+        moved = [move for move in moves[side] if move[0] != 0.0]
+        low, top = min(moves[side], key=lambda move: move[1]), max(moves[side], key=lambda move: move[1])
+        lines.append("%s clock to output on %d tables, %d %s: routed design %+.4f ns (%s %s) to %+.4f ns (%s %s) from the model"
+                     % (side, len(moves[side]), len(moved), verb, low[1], low[2], low[3], top[1], top[2], top[3]))
+    return len(used), lines, len(timed)
+
+
+def finish(segments, templates, derates, clocks, arcs, loads, capacitances):
     forwarded_pins = {clock["port"]: name for name, clock in clocks.items()}
+    forwarded_shifts = {}
     used = set()
     by_pin = {}
     for segment in segments:
@@ -407,6 +509,15 @@ def finish(segments, templates, derates, clocks, arcs):
                         for row_early, row_late in zip(first[0].rows, second[0].rows)]
                 first[0].set_rows([list(row) for row in mean])
                 second[0].set_rows([list(row) for row in mean])
+            # The mean is set to the routed design's at the port's load, and
+            # the fall table follows the rise table's shift.
+            load = port_load(loads, pin) + capacitances.get(pin, 0.0)
+            target = (clock["early"] + clock["late"]) / 2
+            shift = target - late[0].tables({"cell_rise"})[0].value_at(templates, load)
+            for group in (early[0], late[0]):
+                for table in group.tables(DELAY_TABLES):
+                    table.shift(shift)
+            forwarded_shifts[pin] = shift
             continue
 
         for group in groups:
@@ -439,7 +550,7 @@ def finish(segments, templates, derates, clocks, arcs):
                     clock = clocks[arc["clock"]]
                     middle = (clock["early"] + clock["late"]) / 2
                     target = clock["period"] - middle - arc["slack"] if key[2] == "max" else middle - arc["slack"]
-                    shift = target - table.value_at_zero_slew(templates)
+                    shift = target - table.value_at(templates)
                     table.set_rows([[value + shift for value in row] for row in table.rows])
                     used.add(key)
 
@@ -465,24 +576,34 @@ def finish(segments, templates, derates, clocks, arcs):
     for pin in forwarded_pins:
         if pin not in by_pin:
             raise Fault("the model has no arc to forwarded clock pin %s" % pin)
-    return len(used), by_pin
+    return len(used), by_pin, forwarded_shifts
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Puts the derates and the forwarded-clock timing into a timing model.")
+    parser = argparse.ArgumentParser(description="Puts the derates, the forwarded-clock timing and the routed design's figures into a timing model.")
     parser.add_argument("--model", required=True, help="model as the timer wrote it")
     parser.add_argument("--figures", required=True, help="forwarded-clock figures of the same session")
-    parser.add_argument("--holds", required=True, help="input hold and setup figures of the routed design in openroad")
+    parser.add_argument("--routed", required=True, help="figures of the routed design in openroad")
     parser.add_argument("--constraints", required=True, help="folder of the constraints that the model was written from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         derates = design_derates(args.constraints)
+        loads = design_loads(args.constraints)
         clocks, arcs = read_figures(args.figures)
-        figures = read_holds(args.holds)
-        segments, templates = read_model(args.model)
-        count, by_pin = finish(segments, templates, derates, clocks, arcs)
+        figures = read_routed(args.routed)
+        # The AXI arcs count from the routed design's mean arrival of the
+        # forwarded clock, which the arc to its port also carries.
+        for name, clock in clocks.items():
+            routed = figures["clocks"].get(name)
+            if routed is None or routed["port"] != clock["port"]:
+                raise Fault("the routed design gives no arrival of %s at %s" % (name, clock["port"]))
+            clock["model"] = (clock["early"] + clock["late"]) / 2
+            clock["early"], clock["late"] = routed["early"], routed["late"]
+        segments, templates, capacitances = read_model(args.model)
+        count, by_pin, forwarded_shifts = finish(segments, templates, derates, clocks, arcs, loads, capacitances)
         held, hold_lines = finish_holds(by_pin, templates, arcs, figures)
+        timed, output_lines, outputs = finish_outputs(by_pin, templates, arcs, figures, loads, capacitances)
     except (Fault, OSError) as fault:
         print("FAIL: %s" % fault)
         return 1
@@ -490,9 +611,12 @@ def main():
         for segment in segments:
             handle.writelines(segment.text() if isinstance(segment, Timing) else [segment])
     os.replace(args.out + ".next", args.out)
-    print("%s: derates %.2f early and %.2f late on the delay arcs, %d arcs against %s, %d hold figures of the routed design" % (
-        args.out, derates["early"], derates["late"], count, " ".join(sorted(clocks)), held))
-    for line in hold_lines:
+    print("%s: derates %.2f early and %.2f late on the delay arcs, %d arcs against %s, %d hold figures and %d clock-to-output figures on %d outputs of the routed design" % (
+        args.out, derates["early"], derates["late"], count, " ".join(sorted(clocks)), held, timed, outputs))
+    for name, clock in sorted(clocks.items()):
+        print("  %s mean arrival %.4f ns from the routed design, %.4f ns in the model session, arc shifted %+.4f ns"
+              % (name, (clock["early"] + clock["late"]) / 2, clock["model"], forwarded_shifts[clock["port"]]))
+    for line in hold_lines + output_lines:
         print("  " + line)
     return 0
 

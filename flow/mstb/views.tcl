@@ -20,8 +20,8 @@ set view_corners [dict create \
 if {[regexp {^(ss|tt|ff)\.lib$} $view all corner]} {
   set kind model
   lassign [dict get $view_corners $corner] extraction libs
-} elseif {[regexp {^(ss|tt|ff)\.holds$} $view all corner]} {
-  set kind holds
+} elseif {[regexp {^(ss|tt|ff)\.routed$} $view all corner]} {
+  set kind routed
   lassign [dict get $view_corners $corner] extraction libs
 } elseif {[regexp {^(func|shift)\.sdc$} $view all mode]} {
   set kind sdc
@@ -31,7 +31,7 @@ if {[regexp {^(ss|tt|ff)\.lib$} $view all corner]} {
   set kind $view
   set libs {}
 } else {
-  fail "VIEW must be ss.lib, tt.lib, ff.lib, ss.holds, tt.holds, ff.holds, func.sdc, shift.sdc, lef or typical.spef, not '$view'"
+  fail "VIEW must be ss.lib, tt.lib, ff.lib, ss.routed, tt.routed, ff.routed, func.sdc, shift.sdc, lef or typical.spef, not '$view'"
 }
 
 # DESIGN
@@ -43,9 +43,9 @@ foreach lib $libs {
   require_file $lib
   read_liberty $lib
 }
-# The hold figures are taken in openroad, which reads the DEF that was written
-# beside the database.
-if {$kind eq "holds"} {
+# The routed design's own figures are taken in openroad, which reads the DEF
+# that was written beside the database.
+if {$kind eq "routed"} {
   require_file $final_dir/$design.def
   read_def $final_dir/$design.def
 } else {
@@ -84,31 +84,36 @@ if {$kind eq "sdc"} {
   exit
 }
 
-# INPUT HOLD FIGURES
+# FIGURES OF THE ROUTED DESIGN
 # openroad, in which sign-off and the views check time the routed design, takes
 # a later late slew than the layout tool's timer at the outputs of the root
 # clock muxes: it also counts the arcs from the scan select and the scan clock,
 # which case analysis holds off. Every late clock arrival behind those muxes is
-# then about 20 ps later at ss, and the model's hold constraints, which count
-# the late capture clock, would lie that much under the routed design's. This
-# session, run in openroad on the same database, parasitics and constraints as
-# the model, times each input from an ideal edge of its clock at the clock port
-# with zero port delays and uncertainty. Less the slack, a hold path gives the
-# hold constraint at zero transitions; the setup figure is the capture period
-# less the slack. scripts/finish_model.py sets each hold table to that figure
-# and holds the setup tables against theirs, which both timers agree on.
-if {$kind eq "holds"} {
+# then about 20 ps later at ss, so the model's hold constraints would lie that
+# much under the routed design's and its late clock-to-output arcs about 10 ps
+# under. This session, run in openroad on the same database, parasitics and
+# constraints as the model, times each port from an ideal edge of its clock at
+# the clock port, with zero port delays and uncertainty, and writes the figures
+# that scripts/finish_model.py holds the model to.
+if {$kind eq "routed"} {
   set model_sdc $views_dir/sdc/[file tail $sdc_file]
   require_file $model_sdc
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
 
-  # Clocks on input ports, and the port each other clock is generated from.
+  # Clocks on input ports and forwarded on outputs, and the port each other
+  # clock is generated from.
   set root_clocks {}
+  set forwarded {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      if {[get_property $source is_port] && [get_property $source direction] eq "input"} {
+      if {![get_property $source is_port]} {
+        continue
+      }
+      if {[get_property $source direction] eq "input"} {
         dict set root_clocks [get_full_name $source] [get_name $clock]
+      } else {
+        dict set forwarded [get_name $clock] [get_full_name $source]
       }
     }
   }
@@ -137,6 +142,14 @@ if {$kind eq "holds"} {
     return $clock_roots($clock)
   }
 
+  proc path_clock {path side} {
+    set clock [get_property $path ${side}_clock]
+    if {$clock eq "" || $clock eq "NULL"} {
+      return ""
+    }
+    return [get_name $clock]
+  }
+
   # Inputs timed against a clock of the block; the AXI inputs, timed against
   # the forwarded clock, are finished from the model session's own figures.
   set timed {}
@@ -147,9 +160,9 @@ if {$kind eq "holds"} {
     }
     set launches {}
     foreach path [find_timing_paths -from $port -path_delay max] {
-      set clock [get_property $path startpoint_clock]
-      if {$clock ne "" && $clock ne "NULL"} {
-        lappend launches [get_name $clock]
+      set clock [path_clock $path startpoint]
+      if {$clock ne ""} {
+        lappend launches $clock
       }
     }
     set launches [lsort -unique $launches]
@@ -168,13 +181,54 @@ if {$kind eq "holds"} {
   if {[dict size $timed] == 0} {
     fail "no input is timed against a clock port"
   }
+
+  # Outputs launched by clocks of the block; the AXI outputs, timed against the
+  # forwarded clock, are also left to the model session's figures.
+  set launched {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {$name in [dict values $forwarded]} {
+      continue
+    }
+    set roots {}
+    set against_forwarded 0
+    foreach path [find_timing_paths -to $port -path_delay max] {
+      if {[dict exists $forwarded [path_clock $path endpoint]]} {
+        set against_forwarded 1
+      }
+      set clock [path_clock $path startpoint]
+      if {$clock ne ""} {
+        lappend roots [clock_root $clock]
+      }
+    }
+    set roots [lsort -unique $roots]
+    if {$against_forwarded || [llength $roots] == 0} {
+      continue
+    }
+    if {[llength $roots] != 1} {
+      fail "output $name is launched from the clock ports $roots, not from one"
+    }
+    dict set launched $name [lindex $roots 0]
+  }
+  if {[dict size $launched] == 0} {
+    fail "no output is launched by a clock of the block"
+  }
+
   set_clock_uncertainty 0.0 [all_clocks]
   dict for {name launch} $timed {
     unset_input_delay [get_ports $name]
     set_input_delay 0.0 -clock $launch [get_ports $name]
   }
+  dict for {name root} $launched {
+    unset_output_delay [get_ports $name]
+    set_output_delay 0.0 -clock [dict get $root_clocks $root] [get_ports $name]
+  }
 
-  set figures [open $views_dir/raw/$design.$corner.holds w]
+  set figures [open $views_dir/raw/$design.$corner.routed w]
+
+  # Input hold and setup
+  # Less the slack, a hold path gives the hold constraint at zero transitions,
+  # and the setup figure is the capture period less the slack.
   set held 0
   dict for {name launch} $timed {
     set root [clock_root $launch]
@@ -183,8 +237,8 @@ if {$kind eq "holds"} {
         set worst ""
         foreach path [find_timing_paths -${edge}_from [get_ports $name] -path_delay $delay \
                         -group_path_count 100 -endpoint_path_count 1] {
-          set capture [get_property $path endpoint_clock]
-          if {$capture eq "" || $capture eq "NULL" || [clock_root [get_name $capture]] ne $root} {
+          set capture [path_clock $path endpoint]
+          if {$capture eq "" || [clock_root $capture] ne $root} {
             continue
           }
           set start [lindex [get_property $path points] 0]
@@ -192,7 +246,7 @@ if {$kind eq "holds"} {
             fail "the $delay path from $name does not leave the port at the ideal clock edge"
           }
           set slack [get_property $path slack]
-          set figure [expr {$delay eq "min" ? -$slack : [get_property $capture period] - $slack}]
+          set figure [expr {$delay eq "min" ? -$slack : [get_property [get_clocks $capture] period] - $slack}]
           if {$worst eq "" || $figure > $worst} {
             set worst $figure
           }
@@ -206,8 +260,49 @@ if {$kind eq "holds"} {
       }
     }
   }
+
+  # Clock to output
+  # The arrival at the port is the clock-to-output from the launching edge at
+  # time zero. The required time, one period of the port's clock for a late
+  # path and zero for an early one, shows that the path launched there.
+  set arrivals 0
+  dict for {name root} $launched {
+    set period [get_property [get_clocks [dict get $root_clocks $root]] period]
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        set worst ""
+        foreach path [find_timing_paths -${edge}_to [get_ports $name] -path_delay $delay \
+                        -group_path_count 100 -endpoint_path_count 10] {
+          set arrival [get_property [lindex [get_property $path points] end] arrival]
+          set slack [get_property $path slack]
+          set required [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+          if {abs($required - ($delay eq "max" ? $period : 0.0)) > 1e-5} {
+            fail "the $delay path to $name is not launched at the clock edge at time zero (required $required)"
+          }
+          if {$worst eq "" || ($delay eq "max" ? $arrival > $worst : $arrival < $worst)} {
+            set worst $arrival
+          }
+        }
+        if {$worst ne ""} {
+          puts $figures [format "%s %s %s %s %.6f" [expr {$delay eq "max" ? "late" : "early"}] $name $root $edge $worst]
+          incr arrivals
+        }
+      }
+    }
+  }
+
+  # Forwarded clocks at their ports
+  dict for {clock port} $forwarded {
+    tee -quiet -variable arrival_text [list report_arrival -digits 6 $port]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival_text all early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "no rising arrival of $clock at $port"
+    }
+    puts $figures [format "clock %s port %s root %s early %.6f late %.6f" $clock $port [clock_root $clock] $early $late]
+  }
   close $figures
-  puts "wrote $views_dir/raw/$design.$corner.holds: $held hold figures on [dict size $timed] inputs"
+  puts "wrote $views_dir/raw/$design.$corner.routed: $held hold figures on [dict size $timed] inputs,\
+    $arrivals clock-to-output figures on [dict size $launched] outputs, [dict size $forwarded] forwarded clocks"
   exit
 }
 
