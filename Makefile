@@ -327,11 +327,18 @@ check-views: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	$(CHECK_VIEWS)
 
 # A LEF without container_valid and an ss model whose container_valid arcs
-# start 10 ns later must each be refused for that reason. A raw ss model whose
+# start 10 ns later must each be refused for that reason, and so must an ss
+# model whose container_valid tables all lie 15 ps lower, since its late
+# clock-to-output is then under the routed design's. A raw ss model whose
 # early container_valid rise starts 10 ns later cannot be finished, since its
 # early arc then passes the late one, and the ss model as the timer writes it
 # must fail the chip check on both AXI pins.
 VIEW_FAULTS = $(BUILD)/views/faults
+LOWER_CONTAINER_VALID = awk '/^    pin\("container_valid"\)/ { inside = 1 } \
+  inside && /^ (values\()?"/ { match($$0, /"[^"]*"/); head = substr($$0, 1, RSTART); tail = substr($$0, RSTART + RLENGTH - 1); \
+    count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); body = ""; \
+    for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") sprintf("%.5f", values[i] - 0.015); $$0 = head body tail } \
+  inside && /^    }$$/ { inside = 0 } { print }'
 
 check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	mkdir -p $(VIEW_FAULTS)
@@ -343,6 +350,10 @@ check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).ss.lib
 	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).ss.lib --only timing > $(VIEW_FAULTS)/liberty.log 2>&1
 	grep 'FAIL timing: container_valid clock to output' $(VIEW_FAULTS)/liberty.log
+	$(LOWER_CONTAINER_VALID) $(VIEWS).ss.lib > $(VIEW_FAULTS)/$(DESIGN).lower.ss.lib
+	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).lower.ss.lib
+	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).lower.ss.lib --only timing > $(VIEW_FAULTS)/lower.log 2>&1
+	grep 'FAIL timing: container_valid clock to output, max (cell_[a-z]*): .* optimistic' $(VIEW_FAULTS)/lower.log
 	sed '/^    pin("container_valid")/,/rise_transition/s/^ values("\([0-9]\)/ values("1\1/' $(RAW_MODEL).ss.lib \
 	  > $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
 	! cmp -s $(RAW_MODEL).ss.lib $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib

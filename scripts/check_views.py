@@ -13,11 +13,15 @@ OBSTRUCTED_LAYERS = ["met1", "met2", "met3", "met4"]
 TIMING_SHARE = 0.03
 TIMING_FLOOR = 0.02
 CHIP_TOLERANCE = 0.02
-# A model must never be optimistic on hold against the routed design: a hold
-# constraint may not lie under the design's, an early clock-to-output not over
-# it, and at the chip a hold slack not over the design's nor a hold required
-# time under it, by more than the rounding of the reports.
-HOLD_ROUNDING = 0.001
+# A model must never be optimistic against the routed design by more than the
+# rounding of the reports: a hold constraint may not lie under the design's, a
+# late clock-to-output under it nor an early one over it, and at the chip no
+# slack may lie over the design's, nor an arrival or required time on the
+# optimistic side of it.
+ROUNDING = 0.001
+# Sign of a chip figure's difference from the design's that is optimistic
+CHIP_OPTIMISTIC = {("setup", "slack"): 1, ("setup", "required"): 1, ("setup", "arrival"): -1,
+                   ("hold", "slack"): 1, ("hold", "required"): -1, ("hold", "arrival"): 1}
 CORNER_VOLTAGES = {"ss": 1.60, "tt": 1.80, "ff": 1.95}
 CHECKS = ["lef", "liberty", "timing", "corners", "sdc", "spef", "chip"]
 
@@ -552,18 +556,18 @@ def clock_of(edge_row):
     return re.match(r"clock (\S+) ", edge_row[3]).group(1)
 
 
-def compare(label, reference, model, faults, lines, optimistic=0):
-    # optimistic is -1 where a model value under the design's is optimistic on
-    # hold, +1 where one over it is, and 0 where only the tolerance counts.
+def compare(label, reference, model, faults, lines, optimistic):
+    # optimistic is -1 where a model value under the design's is optimistic,
+    # and +1 where one over it is.
     allowed = max(TIMING_SHARE * abs(reference), TIMING_FLOOR)
     state = "ok" if abs(model - reference) <= allowed else "off"
-    if state == "ok" and optimistic * (model - reference) > HOLD_ROUNDING:
+    if state == "ok" and optimistic * (model - reference) > ROUNDING:
         state = "optimistic"
-    lines.append("  %-44s design %8.4f  model %8.4f  %s" % (label, reference, model, state))
+    lines.append("  %-44s design %8.4f  model %8.4f  %+7.4f  %s" % (label, reference, model, model - reference, state))
     if state == "off":
         faults.append("%s: model %.4f ns against %.4f ns on the routed design" % (label, model, reference))
     elif state == "optimistic":
-        faults.append("%s: model %.4f ns against %.4f ns on the routed design, optimistic on hold" % (label, model, reference))
+        faults.append("%s: model %.4f ns against %.4f ns on the routed design, optimistic" % (label, model, reference))
 
 
 def output_point(model, port, loads):
@@ -593,7 +597,7 @@ def check_timing(args, views):
             value = model.arc(port, related, "rising_edge", table, early=path["type"] == "min", slew=0.0,
                               other=output_point(model, port, loads))
             compare("%s clock to output, %s (%s)" % (port, path["type"], table), row[1] - launch[1], value, faults, lines,
-                    optimistic=1 if path["type"] == "min" else 0)
+                    optimistic=1 if path["type"] == "min" else -1)
         elif path["input"]:
             port = path["start"]
             row = port_row(path, port, "in")
@@ -607,7 +611,7 @@ def check_timing(args, views):
             table = "rise_constraint" if row[2] == "^" else "fall_constraint"
             if path["type"] == "max":
                 value = model.arc(port, related, "setup_rising", table)
-                compare("%s setup (%s)" % (port, table), data - window, value, faults, lines)
+                compare("%s setup (%s)" % (port, table), data - window, value, faults, lines, optimistic=-1)
             else:
                 value = model.arc(port, related, "hold_rising", table)
                 compare("%s hold (%s)" % (port, table), window - data, value, faults, lines, optimistic=-1)
@@ -617,16 +621,16 @@ def check_timing(args, views):
     related = root_port(clocks, "cfg_clk_out")
     value = model.arc("cfg_clk_out", related, "combinational", "cell_rise", slew=0.0,
                       other=output_point(model, "cfg_clk_out", loads))
-    compare("cfg_clk_out from %s, mean (cell_rise)" % related, sum(forwarded) / 2, value, faults, lines)
+    compare("cfg_clk_out from %s, mean (cell_rise)" % related, sum(forwarded) / 2, value, faults, lines, optimistic=-1)
     print("\n".join(lines))
     if faults:
         raise Fault("; ".join(faults))
-    return "%d arcs within %.0f%% or %.0f ps of the routed design at ss, none optimistic on hold" % (
+    return "%d arcs within %.0f%% or %.0f ps of the routed design at ss, none optimistic" % (
         len(lines), 100 * TIMING_SHARE, 1000 * TIMING_FLOOR)
 
 
 # CHIP TIMING
-PIN_LINE = re.compile(r"^pin (\S+) (input|output) (max|min) (slack|required) slack (-?\d+\.\d+) "
+PIN_LINE = re.compile(r"^pin (\S+) (input|output) (max|min) (slack|required|arrival) slack (-?\d+\.\d+) "
                       r"arrival (-?\d+\.\d+) required (-?\d+\.\d+)$")
 
 
@@ -666,20 +670,18 @@ def check_chip(args, views):
             check = "setup" if delay == "max" else "hold"
             difference = theirs[figure] - ours[figure]
             state = "ok" if abs(difference) <= CHIP_TOLERANCE else "off"
-            # On hold a larger slack or a smaller required time at the chip is optimistic.
-            optimistic = 0 if check == "setup" else (1 if figure == "slack" else -1)
-            if state == "ok" and optimistic * difference > HOLD_ROUNDING:
+            if state == "ok" and CHIP_OPTIMISTIC[(check, figure)] * difference > ROUNDING:
                 state = "optimistic"
             lines.append("  %s %-16s %-6s %-9s design %8.4f  chip %8.4f  %+7.4f  %s"
                          % (corner, name, check, figure, ours[figure], theirs[figure], difference, state))
             if state != "ok":
                 faults.append("%s %s %s %s: %.4f ns at the chip against %.4f ns on the routed design%s"
                               % (corner, name, check, figure, theirs[figure], ours[figure],
-                                 ", optimistic on hold" if state == "optimistic" else ""))
+                                 ", optimistic" if state == "optimistic" else ""))
     print("\n".join(lines))
     if faults:
         raise Fault("; ".join(faults))
-    return "%d figures at %s within %.0f ps of the routed design, none optimistic on hold" % (
+    return "%d figures at %s within %.0f ps of the routed design, none optimistic" % (
         len(lines), ", ".join(corners), 1000 * CHIP_TOLERANCE)
 
 

@@ -17,9 +17,10 @@ lassign [dict get $view_corners $corner] extraction libs
 
 # PINS AT THE CHIP
 # Each pin is compared by its slack where the chip can set the same port
-# delays as the block, and by its required time where the block counts them
-# from its own clock arrival.
-set chip_pins {axi_wdata[0] slack axi_rdata[0] slack container_ready required}
+# delays as the block, by its required time where the block counts them from
+# its own clock arrival, and an output launched by the block's clock by its
+# arrival, which is the clock-to-output.
+set chip_pins {axi_wdata[0] slack axi_rdata[0] slack container_ready required container_data[0] arrival}
 
 proc pin_figures {channel name figure instance} {
   set block_pin [expr {$instance eq "" ? $name : "$instance/$name"}]
