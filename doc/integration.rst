@@ -348,7 +348,7 @@ routed design.
    * - ``mstb.ss.lib``, ``mstb.tt.lib``, ``mstb.ff.lib``
      - timing models at ss_100C_1v60 (max RC), tt_025C_1v80 (nominal RC) and ff_n40C_1v95 (min RC), with the clock latency and the block's derates inside
      - chip timing with the block as a cell
-     - pins and directions against the DEF in each; at ss, 13 arcs against the routed design; at each corner, an AXI input, an AXI output and ``container_ready`` timed at a stand-in chip against the routed design; none optimistic on hold; clock-to-output rising from ff to tt to ss
+     - pins and directions against the DEF in each; at ss, 13 arcs against the routed design; at each corner, an AXI input, an AXI output, ``container_ready`` and ``container_data[0]`` timed at a stand-in chip against the routed design; none optimistic; clock-to-output rising from ff to tt to ss
    * - ``mstb.func.sdc``, ``mstb.shift.sdc``
      - the constraints of each mode as the timer read them, with propagated clocks
      - budgets and flat timing
@@ -367,9 +367,12 @@ At ss the model's arcs agree with the routed design to within 15 ps on
 (clock-to-output, early and late), ``container_ready``, ``phy_data[0]`` and
 ``phy_k[7]`` (setup and hold), and the ``cfg_clk_out`` arc against the mean
 of its early and late latency. That check allows 3% or 20 ps, and it refuses
-a model that is optimistic on hold by more than 1 ps, the rounding of the
-reports: a hold constraint under the routed design's, or an early
-clock-to-output over it. The chip check refuses the same at every corner.
+a model that is optimistic by more than 1 ps, the rounding of the reports: a
+setup or hold constraint under the routed design's, a late clock-to-output or
+``cfg_clk_out`` arc under it, or an early clock-to-output over it. The chip
+check refuses the same at every corner, where a slack over the design's, a
+late arrival at ``container_data[0]`` under it or an early one over it is
+optimistic.
 Only ss is compared arc by arc; the AXI arcs are checked at the chip instead
 (Checking the models at the chip).
 
@@ -406,15 +409,48 @@ most 3 ps in release run 21), since that would also mean that they did not
 time the same design. The chip needs no hold margin of its own at the
 block's inputs.
 
-The late clock-to-output arcs lie under the routed design's by the same
-cause, since the late launch clock also passes a root mux: by 9 to 14 ps on
-``container_data[0]``, ``container_data[127]`` and ``container_valid`` at ss,
-10 to 12 ps at tt and 10 to 11 ps at ff, and the ``cfg_clk_out`` arc by 6 to
-9 ps. They bear on the chip's setup, not its hold, and stay as the timer
-writes them; they lie within the check's tolerance, and the chip should keep
-15 ps of setup margin on paths from the block's outputs. The early arcs, which
-the chip's hold takes, lie at most 2.5 ps under the routed design's, which
-is on the safe side.
+The late clock-to-output arcs lay under the routed design's by the same
+cause, since the late launch clock also passes a root mux. The same OpenROAD
+session therefore times every output that a clock of the block launches,
+from the ideal clock edge with no output delay, and writes its latest and
+earliest arrival at the port. Each late table is raised, slopes kept, to the
+latest arrival at zero clock transition and the port's load, and never
+lowered. An early table is lowered to the earliest arrival where it lies
+above it, and is otherwise left alone, since an early arc over the design's
+would be optimistic on hold. The ``cfg_clk_out`` arc is set to OpenROAD's
+mean arrival at the port, and the AXI arcs count from that mean, so that the
+chip's AXI slacks stay the block's own. In release run 21's routed design the
+changes were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - ss
+     - tt
+     - ff
+   * - late, ``container_data[*]``
+     - raised 11.2 to 15.2 ps
+     - raised 10.3 to 12.6 ps
+     - raised 9.5 to 11.5 ps
+   * - late, ``container_valid``
+     - raised 9.0 to 12.0 ps
+     - raised 10.0 to 11.6 ps
+     - raised 9.5 to 11.0 ps
+   * - late, ``scan_out[*]``
+     - raised 11.5 to 21.4 ps
+     - raised 10.3 to 16.9 ps
+     - raised 9.6 to 13.1 ps
+   * - early, all 137 outputs
+     - 133 tables lowered, at most 2.7 ps
+     - 13 tables lowered, by under 0.1 ps
+     - none lowered
+   * - ``cfg_clk_out``
+     - raised 8.9 ps
+     - raised 6.5 ps
+     - raised 6.0 ps
+
+The chip needs no setup margin of its own at the block's outputs.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,8 +468,9 @@ conventions:
   derate the block's instance again, so it sets 1.0 on it. Its own derates
   on the wires up to the pins stay.
 * Setup and hold leave the clock uncertainty to the chip.
-* The hold constraints of the inputs are OpenROAD's on the routed design (see
-  above), so the chip adds no hold margin of its own at the block's inputs.
+* The hold constraints of the inputs and the late clock-to-output of the
+  outputs are OpenROAD's on the routed design (see above), so the chip adds
+  no margin of its own at the block's pins.
 * Each delay arc comes in two groups, and the one with an ``sdf_cond`` holds
   the early values. A chip timer takes the larger group for late paths, so
   the views step refuses a model in which an early value exceeds its late
@@ -689,11 +726,6 @@ and ff. That difference stays between the models and sign-off.
 Open items
 ----------
 
-The items still open are listed in the README, section Status. Those that
-touch the chip are:
-
-* The timing models' late clock-to-output arcs read up to 14 ps under the
-  routed design's at ss (Hand-off views); the chip keeps 15 ps of setup
-  margin on paths from the block's outputs.
-* The SRAM timing inside the block rests on the kit's typical-only view,
-  derated by 10%.
+The items still open are listed in the README, section Status. The one that
+touches the chip is that the SRAM timing inside the block rests on the kit's
+typical-only view, derated by 10%.

@@ -53,7 +53,7 @@ register.
 | placement, clocks, DRC, LVS, antennas, IR, power | clean | pass | pass (IR 0.56%, 131.3 mW) | sign-off |
 | electrical (slew, capacitance, fanout, port buffers) | clean | pass | pass | sign-off |
 | die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,393 um2 | sign-off |
-| hand-off views | checked against the design, none optimistic on hold | 6 checks | **fail** in release run 21 (timing: the ss model's hold constraints on `phy_data[0]` and `phy_k[7]` 22 ps under the routed design's); all 7 checks pass in trial on release run 21's routed design with the hold constraints taken from OpenROAD: hold at ss 0.0991 / 0.0991 ns on `phy_data[0]`, 0.2296 / 0.2295 ns on `phy_k[7]`, 0.9256 / 0.9256 ns on `container_ready` (model / design), and the chip check's 18 figures within 20 ps, none optimistic on hold | `make check-views` |
+| hand-off views | checked against the design, none optimistic | 6 checks | **fail** in release run 21 (timing: the ss model's hold constraints on `phy_data[0]` and `phy_k[7]` 22 ps under the routed design's); all 7 checks pass in trial on release run 21's routed design with the hold constraints and clock-to-output taken from OpenROAD: hold at ss 0.0991 / 0.0991 ns on `phy_data[0]`, 0.2296 / 0.2295 ns on `phy_k[7]`, 0.9256 / 0.9256 ns on `container_ready`, late clock-to-output 4.2676 / 4.2676 ns on `container_data[0]` and 6.7264 / 6.7264 ns on `container_valid`, `cfg_clk_out` 3.1538 / 3.1538 ns (model / design), and the chip check's 24 figures within 20 ps, none optimistic | `make check-views` |
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
 estimates. `runs/release-21.rst` holds the stage figures, the clock stage
@@ -108,14 +108,12 @@ Open:
   earlier than OpenROAD, which takes the late slew at a mux output over the
   scan select and scan clock arcs that case analysis holds off; the models'
   hold constraints lay up to 22 ps under the routed design's at ss, 17 at tt
-  and 14 at ff. The views step now takes every input's hold constraint, at
-  each corner, from OpenROAD on the same database: at ss 0.0991 against
-  0.0991 ns on `phy_data[0]`, 0.2296 against 0.2295 ns on `phy_k[7]` and
-  0.9256 against 0.9256 ns on `container_ready` (model against design), and
-  the check now refuses a model optimistic on hold by more than 1 ps. The
-  late clock-to-output arcs stay up to 14 ps under the routed design's by
-  the same cause, within the check's tolerance; the integration notes
-  (Hand-off views) give the chip 15 ps of setup margin on them.
+  and 14 at ff, and their late clock-to-output arcs up to 21 ps at ss, 17 at
+  tt and 13 at ff. The views step now takes every input's hold constraint,
+  every output's clock-to-output and the `cfg_clk_out` arrival, at each
+  corner, from OpenROAD on the same database, and the check refuses a model
+  optimistic by more than 1 ps. The chip keeps no margin of its own at the
+  block's pins (integration notes, Hand-off views).
 - `make trunk-estimate-routed` fails: the placement estimate, which now
   models the repeaters, the plain heads and the root split, puts two gates'
   arrivals 10.2 and 11.1% later than the routed trunk. It is recorded, not
