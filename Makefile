@@ -250,14 +250,22 @@ finish: $(FINAL).gds $(FINAL).png
 # Each view comes from a session of its own on the final database. The
 # finishing step writes the slow and fast SPEF beside the views. A timing
 # model is written first as the timer gives it, into raw/, and finished with
-# the derates and the AXI timing against cfg_clk_out.
+# the derates, the AXI timing against cfg_clk_out, and the hold constraints of
+# the other inputs, the clock-to-output of the other outputs and the arrival of
+# cfg_clk_out as openroad times them on the same design, parasitics and
+# constraints (that session reads the DEF written beside the database).
 VIEWS = $(BUILD)/views/$(DESIGN)
 RAW_MODEL = $(BUILD)/views/raw/$(DESIGN)
 VIEW_INPUTS = $(FINAL).odb $(SRAM_LEF) $(SRAM_LIB) flow/mstb/views.tcl flow/mstb/setup.tcl $(FLOW_LIB)
 VIEW_RUN = $(LAYOUT_ENV) $(PNR) flow/mstb/views.tcl
+ROUTED_RUN = $(LAYOUT_ENV) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/mstb/views.tcl
 
 define view_session
 VIEW=$(1) $(VIEW_RUN) > $(BUILD)/views/views_$(1).log 2>&1 || (tail -20 $(BUILD)/views/views_$(1).log; exit 1)
+endef
+
+define routed_session
+VIEW=$(1).routed $(ROUTED_RUN) > $(BUILD)/views/views_$(1).routed.log 2>&1 || (tail -20 $(BUILD)/views/views_$(1).routed.log; exit 1)
 endef
 
 $(VIEWS).slow.spef $(VIEWS).fast.spef: $(FINAL).odb
@@ -273,8 +281,9 @@ $(VIEWS).tt.lib: $(VIEWS).typical.spef
 $(VIEWS).ff.lib: $(VIEWS).fast.spef
 $(VIEWS).%.lib: $(VIEW_INPUTS) $(SDC) constraints/common.sdc scripts/finish_model.py
 	$(call view_session,$*.lib)
+	$(call routed_session,$*)
 	$(PYTHON) scripts/finish_model.py --model $(RAW_MODEL).$*.lib --figures $(RAW_MODEL).$*.forwarded \
-	  --constraints $(BUILD)/views/sdc --out $@
+	  --routed $(RAW_MODEL).$*.routed --constraints $(BUILD)/views/sdc --out $@
 
 $(VIEWS).func.sdc: $(SDC)
 $(VIEWS).shift.sdc: $(dir $(SDC))shift.sdc
@@ -296,7 +305,8 @@ views: $(VIEW_FILES)
 # The reference paths come from the routed design at ss in openroad, with the
 # constraints that the timing models were written from. The chip check times
 # a stand-in top with each corner's model in sta, and the routed design at the
-# same corner with the sign-off constraints.
+# same corner with the sign-off constraints. Both refuse a model that is
+# optimistic on hold against the routed design by more than the rounding.
 VIEW_REFERENCE = $(BUILD)/views/check_views_ss.rpt
 VIEW_CORNERS = ss tt ff
 BLOCK_PINS = $(patsubst %,$(BUILD)/views/check_block_%.rpt,$(VIEW_CORNERS))
@@ -330,11 +340,18 @@ check-views: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	$(CHECK_VIEWS)
 
 # A LEF without container_valid and an ss model whose container_valid arcs
-# start 10 ns later must each be refused for that reason. A raw ss model whose
+# start 10 ns later must each be refused for that reason, and so must an ss
+# model whose container_valid tables all lie 15 ps lower, since its late
+# clock-to-output is then under the routed design's. A raw ss model whose
 # early container_valid rise starts 10 ns later cannot be finished, since its
 # early arc then passes the late one, and the ss model as the timer writes it
 # must fail the chip check on both AXI pins.
 VIEW_FAULTS = $(BUILD)/views/faults
+LOWER_CONTAINER_VALID = awk '/^    pin\("container_valid"\)/ { inside = 1 } \
+  inside && /^ (values\()?"/ { match($$0, /"[^"]*"/); head = substr($$0, 1, RSTART); tail = substr($$0, RSTART + RLENGTH - 1); \
+    count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); body = ""; \
+    for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") sprintf("%.5f", values[i] - 0.015); $$0 = head body tail } \
+  inside && /^    }$$/ { inside = 0 } { print }'
 
 check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	mkdir -p $(VIEW_FAULTS)
@@ -346,11 +363,16 @@ check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).ss.lib
 	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).ss.lib --only timing > $(VIEW_FAULTS)/liberty.log 2>&1
 	grep 'FAIL timing: container_valid clock to output' $(VIEW_FAULTS)/liberty.log
+	$(LOWER_CONTAINER_VALID) $(VIEWS).ss.lib > $(VIEW_FAULTS)/$(DESIGN).lower.ss.lib
+	! cmp -s $(VIEWS).ss.lib $(VIEW_FAULTS)/$(DESIGN).lower.ss.lib
+	! $(CHECK_VIEWS) --liberty $(VIEW_FAULTS)/$(DESIGN).lower.ss.lib --only timing > $(VIEW_FAULTS)/lower.log 2>&1
+	grep 'FAIL timing: container_valid clock to output, max (cell_[a-z]*): .* optimistic' $(VIEW_FAULTS)/lower.log
 	sed '/^    pin("container_valid")/,/rise_transition/s/^ values("\([0-9]\)/ values("1\1/' $(RAW_MODEL).ss.lib \
 	  > $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
 	! cmp -s $(RAW_MODEL).ss.lib $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib
 	! $(PYTHON) scripts/finish_model.py --model $(VIEW_FAULTS)/$(DESIGN).early.raw.ss.lib --figures $(RAW_MODEL).ss.forwarded \
-	  --constraints $(BUILD)/views/sdc --out $(VIEW_FAULTS)/$(DESIGN).early.ss.lib > $(VIEW_FAULTS)/early.log 2>&1
+	  --routed $(RAW_MODEL).ss.routed --constraints $(BUILD)/views/sdc --out $(VIEW_FAULTS)/$(DESIGN).early.ss.lib \
+	  > $(VIEW_FAULTS)/early.log 2>&1
 	grep 'FAIL: the early cell_rise of container_valid exceeds the late one' $(VIEW_FAULTS)/early.log
 	$(call chip_session,ss,$(RAW_MODEL).ss.lib,$(VIEW_FAULTS)/chip_raw_ss.rpt)
 	! $(CHECK_VIEWS) --only chip --corners ss --chip-pins $(VIEW_FAULTS)/chip_raw_{corner}.rpt > $(VIEW_FAULTS)/raw.log 2>&1
