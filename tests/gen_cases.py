@@ -295,6 +295,10 @@ LARGE_RATE = (0x3FFFFF, 0xC00000)
 WIDE_RATE = (0x555555, 0xFFFFFF)
 NARROW_RATE = (0x000001, 0x000003)
 
+# a slow stream: 4 * Mvid / Nvid is about 0.027 pixels per link word, so its pixel count is made of
+# carried remainders alone, about one step every 37 words
+SLOW_RATE = (0x001A2B, 0x0F4240)
+
 
 def make_sources(rng, bpps, lines, rates=None, **options):
     rates = rates or list(zip(MVID, NVID))
@@ -406,10 +410,11 @@ def test_link_stop(rng):
 
 def test_blanking(rng):
     link = Link()
+    link.rates[0] = SLOW_RATE
     bpps = (24, 30, 30, 24)
     lines = [any_length(9, 260) for _ in range(NUM_STREAMS)]
-    sources = make_sources(rng, bpps, lines, frame_lines=3, blank_fill=(0, 5), stuffing=0.08,
-                           short_msa=0.3, unnamed=0.03, trailing_packet=True)
+    sources = make_sources(rng, bpps, lines, rates=link.rates, frame_lines=3, blank_fill=(0, 5),
+                           stuffing=0.08, short_msa=0.3, unnamed=0.03, trailing_packet=True)
     sources[0].bare = 0.15
     table = interleaved()
     start(link, table, sources)
