@@ -601,6 +601,34 @@ def test_overflow(rng):
     link.marker(1)              # container_ready low again
     for _ in range(100):
         link.mtp(sources)
+
+    # Bursts with container_ready high: all 63 slots go to stream 1 and then to stream 3, which
+    # send 9-byte lines with a bare BS and BE, 12 symbols a line. That is two FIFO words for every
+    # 12 symbols, about 1.2 words a core cycle against one container a cycle, so the stream falls
+    # behind until it overflows, several times in each burst.
+    link.marker(2)              # bursts follow: overflow gaps on streams 1 and 3
+    for s in (1, 3):
+        burst = [0] + [s + 1] * (MTP_SLOTS - 1)
+        link.write_table(burst)
+        for _ in range(2):
+            link.mtp(sources)
+        line_bytes = sources[s].line_bytes
+        sources[s].line_bytes = any_length(9, 10)
+        sources[s].bare = 1.0
+        link.table = burst
+        link.act(sources)
+        for _ in range(10):
+            link.mtp(sources)
+        sources[s].line_bytes = line_bytes
+        sources[s].bare = 0.0
+    link.write_table(table)
+    for _ in range(2):
+        link.mtp(sources)
+    link.table = table
+    link.act(sources)
+    link.marker(3)              # bursts over
+    for _ in range(40):
+        link.mtp(sources)
     finish(link, sources)
     return link, table, (0, 0, 0, 0), 0xF
 
