@@ -134,14 +134,65 @@ Known weaknesses of the project's own checks:
   in release run 19 its later rounds made setup worse (+0.096 to +0.005 ns).
 - The ECO's pad ladder comes from one routed design's pads. Tap trims stay
   held on the routed design, where a trial left li1 spacing faults.
-- Sign-off's mutants item passes, but seven mutants survive the locked
-  testbench, which this release does not change: in `mstb_unpacker_queue`
-  line 86 (bit 1 of `take` stuck at 1 in stream 1, and the drop condition
-  stuck at 0 in stream 3), `mstb_clocks` line 144 (`core_hold` stuck at 0),
-  `mstb_clock_mux` line 20 (the root inverter's input inverted),
-  `mstb_packer` line 83 (`read_pending` never reset), `mstb_recovery` line
-  48 (`nvid_changed[0]` stuck at 1) and `mstb_framer` line 264 (`locked &&
-  !in_aligned` stuck at 0). Each needs a better test in the bench.
+- Sign-off's mutants item passes. Of the seven mutants that survived release
+  run 21's bench, three now fail it: the root inverter's input inverted
+  (`mstb_clock_mux` line 20) fails every run with containers on the
+  container port's timing check (its outputs change at the falling edge of
+  `core_clk`); `nvid_changed[0]` stuck at 1 (`mstb_recovery` line 48) fails
+  `blanking` on stream 0's timestamps (its slow rate is all carried
+  remainder, which the mutant restarts at every division, about every 26
+  words); bit 1 of `taken` stuck at 1 in stream 1 (`mstb_unpacker_queue`
+  line 86) fails `overflow` in the stream 1 burst (stale queue entries are
+  sent). The other four change nothing at the ports, so no test can catch
+  them:
+  - `mstb_unpacker_queue` line 86, the drop condition `next_drop_in &&
+    !offer_marker[w].line_start` stuck at 0 in stream 3. The queue holds at
+    most four entries and one leaves in every cycle in which one is held, so
+    `room` is at least 1 for a cycle's first push, and only the second push
+    can be lost. A cycle pushes two words only at a line end (the pack holds
+    every word until the next byte or the BS), and the second is the line's
+    last word. The stream's next push is then the first word of a later line,
+    with its line start set, because the pack pushes nothing between a line
+    end and the next BE, and after a resync it takes bytes only from the next
+    BE; a disable or reset clears the dropping state. So the condition is
+    false in every cycle; the burst in `overflow`
+    loses line ends at stream 3 in just this way and passes on the mutant.
+  - `mstb_clocks` line 144, `core_hold` stuck at 0 for the stream gates.
+    The hold keeps the stream gates open from the third core edge after a
+    core reset is asserted to the third after it is released. Every stream
+    register that is read later is reset asynchronously by the core reset,
+    and the others load only with a valid word or a write, which the reset
+    rules out, so closed gates change nothing there; a cfg clear still opens
+    them through its own term. The one register that the first open edge
+    after the release changes is the unpacker's `flushed` (reset to 1, loaded
+    with `~enable`), and it only asks for a flush edge at a disable. With the
+    mutant it stays 1 until the stream's first edge, which the first word
+    after lock gives every stream; a disable before that finds the unit in
+    its reset state, which the flush would restore. The SRAM's write port
+    sees only edges with chip select off.
+  - `mstb_packer` line 83, `read_pending` never reset. `read_pending` is
+    loaded with `read_issue` at every packer edge, and the packer gate's
+    enable is registered from a need that includes `read_issue`, so the gate
+    passes the edge after any edge that sets `read_pending`. A core reset
+    empties the stream FIFOs asynchronously, so `read_issue` is 0 from the
+    assertion, and the core reset synchronizer holds the packer in reset
+    until the second core edge after the pin rises. The first core edge
+    after the assertion therefore loads `read_pending` with 0 while the skid
+    entries and the output register are still in reset, for any reset length
+    while `core_clk` runs. Only scan mode, whose synchronizers are bypassed
+    and which the bench cannot run, could release the reset before an edge.
+  - `mstb_framer` line 264, `locked && !in_aligned` stuck at 0 in the front
+    gate's need. `in_aligned` is the deskew's aligned flag through two
+    `clk_core_ao` flops. The deskew clears it at the link edge of the second
+    missed header, and at that same edge it still writes a word into the
+    ingress FIFO, since the write looks at the flag before the edge. The
+    write pointer crosses through two `clk_core_ao` flops as well, so
+    `in_pending` rises at the core edge at which `in_aligned` falls. The
+    next edge registers the front need and the one after passes the pop, and
+    at that front edge the framer clears `locked` (it does so at any front
+    edge without alignment); until then `in_pending` holds the need, so the
+    gate's enable is the same in every cycle. Link and core resets clear
+    `locked` asynchronously through the front reset.
 
 CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
 commit 1de764f in 11 minutes 42 seconds, with release run 21's flow (commit
