@@ -194,6 +194,13 @@ Known weaknesses of the project's own checks:
     gate's enable is the same in every cycle. Link and core resets clear
     `locked` asynchronously through the front reset.
 
+  With these, sign-off's mutants item gives 96.7% of the general draw and 85%
+  of the control draw (release run 21: 90% and 80%), with lines and
+  branches covered at 99.7% and 98.8%. The proof that sets `act_count`
+  never reset (`mstb_framer_lock` line 66) aside as equivalent takes 16 to
+  18 s of its 22 s CPU limit; on a loaded machine it once ran out, and that
+  run counted the mutant a survivor (80% of the control draw).
+
 CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
 commit 1de764f in 11 minutes 42 seconds, with release run 21's flow (commit
 ba9e6d2 plus the bad case of 47fe3da), and before at commit 1c7c89a, the
