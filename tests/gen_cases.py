@@ -295,6 +295,10 @@ LARGE_RATE = (0x3FFFFF, 0xC00000)
 WIDE_RATE = (0x555555, 0xFFFFFF)
 NARROW_RATE = (0x000001, 0x000003)
 
+# a slow stream: 4 * Mvid / Nvid is about 0.027 pixels per link word, so its pixel count is made of
+# carried remainders alone, about one step every 37 words
+SLOW_RATE = (0x001A2B, 0x0F4240)
+
 
 def make_sources(rng, bpps, lines, rates=None, **options):
     rates = rates or list(zip(MVID, NVID))
@@ -406,10 +410,11 @@ def test_link_stop(rng):
 
 def test_blanking(rng):
     link = Link()
+    link.rates[0] = SLOW_RATE
     bpps = (24, 30, 30, 24)
     lines = [any_length(9, 260) for _ in range(NUM_STREAMS)]
-    sources = make_sources(rng, bpps, lines, frame_lines=3, blank_fill=(0, 5), stuffing=0.08,
-                           short_msa=0.3, unnamed=0.03, trailing_packet=True)
+    sources = make_sources(rng, bpps, lines, rates=link.rates, frame_lines=3, blank_fill=(0, 5),
+                           stuffing=0.08, short_msa=0.3, unnamed=0.03, trailing_packet=True)
     sources[0].bare = 0.15
     table = interleaved()
     start(link, table, sources)
@@ -595,6 +600,34 @@ def test_overflow(rng):
     stream.line_bytes = scripted([8] + [48] * 7 + [240, 240], any_length(40, 64))
     link.marker(1)              # container_ready low again
     for _ in range(100):
+        link.mtp(sources)
+
+    # Bursts with container_ready high: all 63 slots go to stream 1 and then to stream 3, which
+    # send 9-byte lines with a bare BS and BE, 12 symbols a line. That is two FIFO words for every
+    # 12 symbols, about 1.2 words a core cycle against one container a cycle, so the stream falls
+    # behind until it overflows, several times in each burst.
+    link.marker(2)              # bursts follow: overflow gaps on streams 1 and 3
+    for s in (1, 3):
+        burst = [0] + [s + 1] * (MTP_SLOTS - 1)
+        link.write_table(burst)
+        for _ in range(2):
+            link.mtp(sources)
+        line_bytes = sources[s].line_bytes
+        sources[s].line_bytes = any_length(9, 10)
+        sources[s].bare = 1.0
+        link.table = burst
+        link.act(sources)
+        for _ in range(10):
+            link.mtp(sources)
+        sources[s].line_bytes = line_bytes
+        sources[s].bare = 0.0
+    link.write_table(table)
+    for _ in range(2):
+        link.mtp(sources)
+    link.table = table
+    link.act(sources)
+    link.marker(3)              # bursts over
+    for _ in range(40):
         link.mtp(sources)
     finish(link, sources)
     return link, table, (0, 0, 0, 0), 0xF
