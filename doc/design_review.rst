@@ -14,15 +14,55 @@ floorplan and the trunk for release 1.1 was reviewed the same way, by a
 reader who had only the requirements and the new Floorplan and Clock trunk
 sections, and gave U1 to U14. No requirement was eased for any of them.
 
-A test named ``+test=NAME`` is a run of the top-level testbench. The other
-covering items are:
+A test named ``+test=NAME`` is a run of the top-level testbench. The twelve
+runs are items of sign-off's bench check, which passed in every release run
+that reached sign-off (release runs 2 to 7 and 18 to 21). CI runs the same
+check in its ``ci-function`` step, and CI passed at commits 1c7c89a and
+1de764f (README, Status). The own steps of ``make signoff`` run on the final
+design after the sign-off command, and each release run record gives their
+results. The other covering items, and the runs that recorded them, are:
 
-* the estimated trunk report at placement (``scripts/trunk_estimate.py``)
-* the trunk report on the routed design (planned)
-* the floorplan check in CI (``scripts/check_floorplan.py``)
-* the first-synthesis run record in ``runs/``
-* sign-off's ir check
-* the global-route overflow at the channel mouths (planned)
+* the estimated trunk report at placement (``scripts/trunk_estimate.py``,
+  ``make trunk-estimate``), a CI step, first recorded in run place-2. Its
+  comparison with the routed trunk (``make trunk-estimate-routed``) is an
+  own step, recorded in release runs 7, 9 and 18 to 21.
+* the trunk report on the routed design (``scripts/trunk_report.tcl``,
+  ``make trunk-report``), committed with the routing flow in bbb0114 and an
+  own step since. Its results on the final design are recorded for run
+  route-1 and release runs 3 to 7 and 18 to 21, and on the routed design
+  before the ECO for release run 9 (``runs/route-1.rst``,
+  ``runs/release-3.rst`` to ``runs/release-7.rst``, ``runs/release-9.rst``,
+  ``runs/release-18.rst`` to ``runs/release-21.rst``). The result of
+  release run 2 is not recorded. Release run 1's sign-off was stopped, and
+  release runs 8 and 10 to 17 stopped before the final design.
+* the clock stage report (``scripts/clock_stages.tcl``, ``make
+  clock-stages``), from run clock-1 on, and the gated-flop share report
+  (``scripts/gated_share.tcl``, ``make gated-share``). Both are own steps,
+  recorded in release runs 5 to 7 and 18 to 21, the share also in release
+  runs 3 and 4.
+* the ECO balance report, recorded in release runs 9, 15, 16 and 18
+  (``runs/release-9.rst``, ``runs/release-11.rst``, ``runs/release-18.rst``)
+* the floorplan check (``scripts/check_floorplan.py``, ``make
+  check-floorplan``), a CI step and an own step, passed in release runs 3
+  to 7, 18, 19 and 21. Its results in release runs 2 and 20 are not
+  recorded.
+* the four-state and scan shift simulations, CI steps that also run as own
+  steps on the final netlist, passed in release runs 3 to 7, 18, 19 and 21
+* the first-synthesis run record (``runs/synth-1.rst``), run synth-1
+* sign-off's checks, by name (ir, slack, clocks, electrical, antenna,
+  routing, drc, sdc). The whole sign-off ran in run signoff-1 and release
+  runs 2 to 7 and 18 to 21, and each release run record gives its summary.
+* the global-route overflow check in the route stage
+  (``flow/mstb/route.tcl``, also from bbb0114), which stops the stage on any
+  overflow and keeps the router's congestion report. Every run in the runs
+  table that got through the route stage shows no overflow, and the check
+  stopped release runs 12 and 13 with 1,303 and 2,117 gcell edges over. The
+  channel mouths are followed in ``runs/route-1.rst`` (W12's mouth near
+  140% of what detailed routing can fill), ``runs/route-2.rst`` (W12
+  widened to 134.4 um), ``runs/route-3.rst`` (R23's west mouth at 256% at
+  placement, then widened, and 133 to 140% when routed),
+  ``runs/release-9.rst`` and ``runs/release-11.rst`` (shorts left by the
+  ECO at W12's mouths).
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +77,17 @@ covering items are:
      - At ss with maximum RC a ``clkbuf_16`` driving 1 mm of trunk takes 0.41 to 0.45 ns, not 0.30 to 0.35. The 4.4 mm trunk then costs 1.9 to 2.1 ns, and ``core_clk`` insertion reaches 3.64 to 4.0 ns against 3.5.
      - serious
      - Trunk stages about 2 mm apart with a ``clkbuf_4`` ahead of each gate, a 3.20 ns budget with the derate, gates within 3.7 mm of the pin and sinks within about 0.9 mm of their gate. The south-west corner holds only link-domain logic.
-     - estimated trunk report at placement, trunk report on the routed design
+     - Estimated trunk report in run place-2, which put six of nine regions outside the budget. Trunk report on the routed design, whose insertion was missed in run route-1 and release runs 3 to 7 (4.412 ns in release run 7) and met in release runs 18 to 21 (3.008 ns in release run 21).
    * - R2
      - Always-on flops without a gate cell arrive about 0.40 ns before the gated ones. With the allowed 0.25 ns trunk spread the skew is 0.65 ns, and 0.85 ns where a short local tree serves about 60 sinks. Hold from always-on to gated flops grows by the same amount.
      - serious
      - A balance gate with its enable tied high on the always-on branch, budgeted like a region and left out of the gated share.
-     - trunk report on the routed design (latency and skew per region)
+     - Trunk report on the routed design, which gives latency and skew per gate. In release run 7 the balance gate's region reached 4.310 ns against 4.180 to 4.488 ns for the other regions. ``core_clk`` skew was missed in run route-1 (1.325 ns) and met in release runs 3 to 7 and 18 to 21 (0.391 ns in release run 21).
    * - R3
      - The rule "nearest 36,000 cells" picks five streams whenever four give under about 33,600 cells. Ten macros at 45% give a 3.13 x 2.35 mm core, and five macro rows need 2.52 mm of height. Three streams leave 1.04 mm beside the macros for 1.4 mm of bands.
      - serious
      - The planned size is 36,000 instances and eight macros, and the count is chosen by the sum of the relative misses in both. That keeps four streams unless one stream costs more than 9,000 cells. Another count gets a floorplan of its own before the outline is frozen.
-     - first-synthesis run record
+     - Run synth-1, which kept four streams at 38,238 cells.
    * - R4
      - With the packer idle, a word written at edge W sets the enable only for W+2. The read empties the FIFO, the enable taken from present state closes the gate at W+4 while ``container_valid`` is high, and the serializer takes the same container at W+4 and W+5. The front region loses its first pop after an idle spell in the same way.
      - serious
@@ -92,17 +132,17 @@ covering items are:
      - The SRAM LEF puts ``addr1[8:7]`` on the south edge at x = 616 um, beside ``din0``. In each row 16 read-address nets open into a write channel, and the pins' 0.04 ns slew limit needs their drivers close by.
      - minor
      - Pin sides are taken from the LEF, and the write channels carry these nets and their drivers.
-     - floorplan check in CI, global-route overflow
+     - Floorplan check, CI step ``check-floorplan`` and release runs 3 to 7, 18, 19 and 21. Global-route overflow in the route stage, none in release runs 18 to 21. The 0.04 ns pin slew is not covered. No cell meets it, so the sign-off configuration holds these pins to the 1.0 ns limit of the constraints.
    * - R13
      - 2% of 1.60 V is 32 mV. A grid that just meets 36 mV reads 2.25% at the slow corner.
      - minor
      - The straps are sized for 32 mV at 1.60 V, with at least 60 um of met5 per rail.
-     - sign-off's ir check
+     - Sign-off's ir check, 11.2 mV (0.62%) in run signoff-1 and 10.1 mV (0.56%) in release run 21, and passed in every release run that reached sign-off.
    * - R14
      - The unit table sums to 34,700 cells and 5,300 flops, not 34,000 and 4,900. Taps (about 0.06 mm2) were left out, and bands of 1.0 + 1.426 + 0.4 mm exceeded the core width.
      - minor
      - Totals corrected and taps included, giving a 2.85 x 2.14 mm core with a 0.95 mm west band and a 0.45 mm east band, to be re-derived at first synthesis.
-     - first-synthesis run record, floorplan check in CI
+     - Run synth-1, and the floorplan check (CI step ``check-floorplan``, release runs 3 to 7, 18, 19 and 21).
    * - S1
      - AXI writes to the pending slot table arrive while the link is stopped or in reset and the front gate is closed. A table held in a gated region would lose them.
      - serious
@@ -127,7 +167,7 @@ covering items are:
      - The AXI ports are signed off against the mean ``cfg_clk`` arrival at the cfg registers, but the fabric times them against ``cfg_clk_out``. Any difference between the two comes out of the fabric's margin.
      - serious
      - ``cfg_clk_out`` is tapped from the cfg clock tree and leaves with the cfg registers' latency. The difference between its port arrival and the mean cfg register arrival is measured by the trunk report on the routed design: +0.500 ns at ss in release runs 3 and 4. The AXI budgets are not yet tightened by it, so the case stays open.
-     - trunk report on the routed design (open, listed in the open sign-off items)
+     - Trunk report on the routed design, which put ``cfg_clk_out`` 0.500 ns after the mean cfg register at ss in release run 3, 0.377 ns in release run 7 and 0.536 ns in release run 21. By release run 5 the AXI pins were timed against ``cfg_clk_out`` at its port (T6), and the case left the open sign-off items. Sign-off's slack check then passed in release runs 5 to 7, 20 and 21, and failed in release runs 18 and 19 on the AXI read path.
    * - S6
      - An ACT sent during a reset or before relock is missed, and the old table keeps steering the new allocation.
      - serious
@@ -184,12 +224,12 @@ positions, the enable setup, the overlap of the resets in every order and the
      - The asynchronous core reset reached the gate-enable registers and the cfg divider. A reset landing just before a core edge could change a gate enable inside the clock-gate latch's window and send a runt pulse on ``clk_front`` or ``clk_cfg`` to the active table or the cfg registers, which a core reset must keep. None of these paths were timed.
      - serious
      - The enable registers and the divider now take the core reset on clock edges, from a two-flop copy of it, so the gates change on timed paths. The readys still drop asynchronously, as the interface specification asks. The unit flops that drive the needs are reset asynchronously and may change a need input near an edge; the enable register then resolves within a half period before its latch opens.
-     - ``+test=reset_core``, ``+test=reset_min``, four-state check, sign-off gating checks
+     - ``+test=reset_core``, ``+test=reset_min``, the four-state check (CI steps ``fourstate`` and ``ci-fourstate-netlist``, release runs 3 to 7, 18, 19 and 21), and sign-off's slack check, which includes gating slack and passed in release runs 7 and 21.
    * - L3
      - The plan did not say how arrivals at gates 1.9 mm and 3.2 mm from the pin are kept within 0.25 ns. The near branch arrives about 0.4 to 0.5 ns early.
      - minor
      - The clock stage balances the gate arrivals by adding delay on the near branches, and the trunk report measures the spread on the routed design.
-     - trunk report on the routed design
+     - Trunk report on the routed design. The gate arrival spread was met in release runs 3, 5 to 7, 18 and 21 (0.212 ns in release run 21), and missed in run route-1 (1.045 ns) and release runs 4, 19 and 20 (0.252, 0.265 and 0.322 ns).
    * - L4
      - Every gate stays open for the whole of a cfg reset and of a core reset, so a block held in reset at boot burns close to full clock power with every stream disabled.
      - minor
@@ -209,129 +249,129 @@ positions, the enable setup, the overlap of the resets in every order and the
      - The trunk stage table summed to 3.70 ns at its worst figures, not the 3.60 stated, and a gate at the 3.0 mm reach limit meets 3.5 ns with no margin. Gates at 4.2 mm reach 3.6 to 3.7 ns.
      - serious
      - Not fixed. The table now gives the measured range of each stage, and the routed design misses the 3.5 ns cap (about 3.9 to 4.1 ns). The recovery and stream 0 gates stand 3.5 to 4.2 mm from the pin, beyond the reach rule, and stay listed as open.
-     - trunk report, clock stage report (``make clock-stages``)
+     - Trunk report, which missed the insertion (4.412 ns) and the farthest gate (4.157 mm) in release run 7 and met both in release runs 18 to 21 (3.008 ns and 3.526 mm in release run 21). Clock stage report (``make clock-stages``) in run clock-1 and release runs 5 to 7 and 18 to 21.
    * - T2
      - A pad that aims a gate at the latest gate arrival, on a gate whose own tree is slow, makes a new latest sink above the natural one, as in release run 4.
      - serious
      - The ECO now pads trees only up to the latest middle of sink arrivals and never delays the latest natural path. Pads ahead of CLK still aim at the latest gate, and on the routed design the balanced insertion exceeds the natural one by 0.15 ns.
-     - clock stage report (insertion and the latest path without pads)
+     - Clock stage report, which gave the latest path without pads in runs clock-2 and clock-3 (3.966 ns against 4.116 ns of insertion in clock-3). The trunk report's balance overshoot, a limit added for release 1.1, is 0.459 ns on release run 7's layout (README, Targets and results). It was within its limit in release run 18 and absent in release runs 19 to 21.
    * - T3
      - The smallest delay cell is 0.25 to 0.30 ns at ss, so a gap of 0.27 ns cannot be corrected and the gate spread could reach 0.27 ns.
      - minor
      - Accepted. The routed gate spread is 0.22 ns, and the trunk report fails if it passes 0.25 ns.
-     - trunk report
+     - Trunk report. The gate arrival spread was 0.220 ns in release run 7 and 0.212 ns in release run 21, and it failed release runs 19 and 20 (0.265 and 0.322 ns).
    * - T4
      - Delay cells scale 2.3 to 2.8 times from ff to ss and inverters 1.6 to 1.8 times, so a pad matched at ss leaves its gate 0.10 to 0.13 ns early at ff, which eats hold margin between regions.
      - minor
      - Hold is repaired at both corners on extracted parasitics in the ECO, and the trunk report is written at ff for information.
-     - sign-off slack (hold at ff), trunk report at ff
+     - Sign-off's slack check, with hold at ff of +0.101 ns in release run 7 and +0.158 ns in release run 21. Trunk report at ff in release runs 7 and 18 (gate spread 0.161 and 0.118 ns). The ff figures of release run 21 are not recorded.
    * - T5
      - The cfg gate is not cloned. With more than 176 flops it drives two or more ``clkinv_16`` and a ``clkbuf_8`` and takes 0.7 to 0.96 ns, so cfg sinks land about 0.45 ns after the core sinks.
      - minor
      - Accepted. ``cfg_clk`` has its own cap-free latency, and every path between core and cfg is timed as one synchronous family. Cloning it needs ``cfg_clk`` on every clone's output and is left for later.
-     - sign-off slack (cfg and core paths)
+     - Sign-off's slack check, passed in release runs 5 to 7, 20 and 21.
    * - T6
      - The plan gave neither the port load nor the shift behaviour of ``cfg_clk_out``.
      - minor
      - ``cfg_clk_out`` is a generated clock with edges 1, 2 and 5 of ``core_clk`` in func and follows ``scan_clk`` in shift, with clock limits in the sign-off configuration. The AXI pins are timed against it at the port, hold included.
-     - sign-off slack and sdc
+     - Sign-off's slack and sdc checks, both passed in release runs 5 to 7, 20 and 21. Slack failed release runs 18 and 19 on the AXI read path.
    * - T7
      - The plan did not say how ``scan_clk`` reaches the link tree. Its insertion of 1.8 ns against about 3.6 ns for core gives chain hops between domains 1.8 ns of skew.
      - serious
      - The chains stay within one tree each. The ``scan_clk`` branch to the link mux was a repair chain of small inverters that made the link tree 1.5 ns late in shift (port skew 1.58 ns, input hold -0.14 ns). It is rebuilt as ``clkbuf_16`` repeaters.
-     - sign-off clocks (port skew in shift) and slack (hold in shift), scan shift simulation
+     - Sign-off's clocks and slack checks in shift. Shift hold failed release run 3 (-0.112 ns) and passed from release run 4 on (+0.158 ns in release run 21), and the clocks check passed in release runs 5 to 7 and 18 to 21. Scan shift simulation, CI step ``scan-shift`` and release runs 3 to 7, 18, 19 and 21.
    * - T8
      - If synthesis adds clock gates inside a region, their sinks pass two gate cells and break the two-stage rule.
      - minor
      - Checked: the synthesis netlist holds exactly the nine gate cells of ``mstb_clocks``. The plan text that suggested otherwise is corrected.
-     - the synthesis netlist
+     - The synthesis netlist. No run record gives its count of gate cells, so the check is not recorded.
    * - T9
      - The clock gating section and the trunk section gave different enable-setup figures (3.20 against 4.0 ns launch).
      - minor
      - The gating section now refers to the trunk section, which gives 10.2 ns.
-     - gated-flop share report (enable setup per gate)
+     - Gated-flop share report, every enable met in release runs 3, 6, 7 and 18 to 21 (worst +7.029 ns in release run 7). Its six misses in release run 5 were a fault of the report, fixed for release run 6.
    * - T10
      - Clock-pin slew at tt may pass 150 ps on the cfg gate's output, the delay cells after GCLK and the local drivers.
      - minor
      - Sign-off's clocks check passes at tt on the rebuilt trees.
-     - sign-off clocks
+     - Sign-off's clocks check. The clock-pin slew at tt failed release runs 2 to 4 (up to 177.6 ps) and passed in release runs 5 to 7 and 18 to 21 (137.2 ps in release run 20).
    * - T11
      - Trunk halves of up to 2.3 mm into one ``clkinv_16`` input exceed the 1.15 mm of met3 that the bare antenna ratio allows.
      - minor
      - The router repairs antennas on the trunk, and sign-off's antenna check passes on the routed design.
-     - sign-off antenna
+     - Sign-off's antenna check, passed in release runs 3, 5 to 7 and 18 to 21. Its failures in release runs 2 and 4 were on SRAM data nets, not on the trunk.
    * - T12
      - A single inverter added in a repair would flip a branch, and the ``mux2_4`` root adds duty-cycle distortion that the plan does not budget.
      - minor
      - Clock cells are held with dont_touch, and pulse widths are checked by sign-off's slack item.
-     - sign-off slack (pulse width)
+     - Sign-off's slack check, which includes pulse width and passed in release runs 7 and 21.
    * - U1
      - Heads sized by distance alone (``clkinv_4`` under 1 mm, ``clkinv_8`` under 2 mm) give 1.07 to 1.15 ns of slew at the taps of a full group at 0.94 mm, over the 1.0 ns limit, and make the near gates the latest.
      - serious
      - Each head is the smallest inverter whose estimated load (routed wire at 1.15 times the distance, the group's wire and the taps) keeps the taps near 0.8 ns. Most heads then become ``clkinv_16``. The root inverter takes the farthest heads up to 0.45 pF and a ``clkinv_8`` on the same mux output the rest, and a branch over 0.6 pF gets a plain ``inv_16`` head and a ``buf_16`` repeater halfway along its route.
-     - clock stage report (head loads), sign-off electrical, trunk report
+     - Clock stage report in release runs 18 to 21 (in release run 21 the head takes 0.298 ns into 0.228 pF and its repeater 0.485 ns into 0.411 pF). Sign-off's electrical check failed on slew in release run 18 and passed in release run 21, with its slew items met in release runs 19 and 20. Trunk report, all limits met in release run 21.
    * - U2
      - The 0.55 ns margin at the reach distance leaves out the routed wire's length and resistance and the real root load; with them the latest sink of a gate at 3.5 mm is 3.2 to 3.45 ns.
      - serious
      - The stage table now takes the routed length (1.15 times the distance), ten taps a group and the split root, and gives 3.25 ns at 3.5 mm. The routed trunk is judged by the trunk report, not by the table.
-     - trunk report on the routed design (release run 8)
+     - Trunk report on the routed design. The latest sink was 3.258, 3.240 and 3.281 ns in release runs 18 to 20 and 3.008 ns in release run 21, with the farthest gate at 3.521 to 3.526 mm. Release run 8 stopped in the ECO, and no trunk report of it is recorded.
    * - U3
      - The reach rule was stated as 3.5 mm while the slew bound allowed 3.97 mm of wire, which holds only for detours under 13%.
      - minor
      - The rule is derived from the taps' slew with the routed length included, and the report checks every gate and clone against it.
-     - trunk report (farthest gate)
+     - Trunk report, farthest gate or clone 3.521 mm in release run 18 and 3.526 mm in release runs 19 to 21 (limit 3.6 mm).
    * - U4
      - The pad and trim delays were the cells' own delays at 0.4 to 0.6 ns of input slew. Ahead of CLK a pad sees the tap's sharp edge and also sharpens the gate's input, so each pad adds about 0.2 ns less.
      - serious
      - The ladder is the added delay as measured at the clock stage (0.92, 0.50, 0.34 and 0.19 ns), pads fill a gap only from below, a pad must fit the headroom with 5% more and 0.01 ns, and the trims are taken at the far heads' slew. The ECO measures every pad on the routed design and takes out those that lift a gate over the ceiling, and leaves the taps as the clock stage chose them.
-     - ECO balance report, trunk report (balance overshoot)
+     - ECO balance report in release runs 15 and 18, where the pads measured 0.205, 0.360 and 0.525 ns as routed. Trunk report, balance overshoot met in release run 18 and none in release runs 19 to 21.
    * - U5
      - The skew split (0.25 ns between gates, 0.35 ns within trees) leaves nothing for the 5% derate, about 0.21 ns between two sinks if skew is taken with OCV.
      - minor
      - The project's skew limit is taken on late arrivals at ss as the trunk report measures them, and sign-off's clocks check holds the port-to-register skew with its own derates. The split is kept and the measured skew is recorded.
-     - trunk report (skew), sign-off clocks
+     - Trunk report, ``core_clk`` skew 0.468, 0.406 and 0.447 ns in release runs 18 to 20 and 0.391 ns in release run 21. Sign-off's clocks check passed in release runs 18 to 21.
    * - U6
      - R01 and R23 are short of met3 tracks by the reviewer's count (148 nets in 117 tracks, 346 in 197), and no channel is named for the far stream bus.
      - serious
      - R23 was widened to 134.4 um and W12 narrowed to 80 um, since its write sides open to opposite bands. The global route closes with no overflow (tightest area 133% near the R23 west mouth) and the router leaves no violation, using met1 and met2 in the channels as well.
-     - global-route overflow and router violations in the route stage, sign-off routing and drc
+     - Route stage. The route-3 builds routed with no overflow and the tightest area at 133 to 140% near R23's west mouth, and release runs 18 to 21 with no overflow and no router violation. From release run 19 the channels are sized by routed demand (R23 151.9 um, W12 111.1 um). The ECO's patch routes left shorts at W12's mouths in release runs 9, 10, 16 and 17. Sign-off's routing and drc checks passed in release runs 18 to 21.
    * - U7
      - Only column B's write sides face the east band in rows 0 and 1. A0 and A3 have their write controls in the column channel, and their read controls face the west band.
      - minor
      - The Floorplan section now says so. Those nets are counted in U6's route.
-     - sign-off routing
+     - Sign-off's routing check, passed in release runs 18 to 21.
    * - U8
      - The plan did not say how ``scan_clk`` reaches the link tree from the north-east corner.
      - serious
      - Unchanged from release 1.0 (T7): ``clkbuf_16`` repeaters at most 1 mm apart and a delay cell at the link mux, so that the link tree in shift lands near the core tree. The chains stay within one tree each, and the ECO repairs hold in shift mode last.
-     - sign-off slack (shift hold), sign-off clocks, scan shift simulation
+     - Sign-off's slack check in shift (hold +0.072, +0.091 and +0.158 ns in release runs 19 to 21), sign-off's clocks check (passed in release runs 18 to 21), and the scan shift simulation (CI step ``scan-shift``, release runs 18, 19 and 21).
    * - U9
      - The ``cfg_clk`` waveform (rising with core edges 1, 5, 9, high for one core high phase) was not stated in the reviewed sections.
      - minor
      - It is stated in the plan's Clocks and modes section and in the constraints, which the reviewer did not have.
-     - sign-off sdc and slack
+     - Sign-off's sdc and slack checks, both passed in release runs 20 and 21.
    * - U10
      - The enable-setup budget used the GCLK arrival instead of the CLK pin's and an optimistic clock-to-output; the budget is about 10.1 ns, not 10.7 ns.
      - minor
      - Corrected in the plan. Every enable is timed against its gate's real clock.
-     - gated-flop share report (enable setup per gate)
+     - Gated-flop share report, every enable met in release runs 18 to 21.
    * - U11
      - A pad taken out in the ECO moves its gate by 0.3 ns at ff and can undo hold repairs made around it.
      - serious
      - The ECO repairs setup and hold once more after its balance rounds, twice, and then hold in shift mode.
-     - sign-off slack (hold at every corner in both modes)
+     - Sign-off's slack check. Hold was met at every corner in both modes in release runs 18 to 21 (+0.158 ns in release run 21).
    * - U12
      - The read path of the far macros (A0 and A3 ``dout1`` through R01 to the packer) has no budget.
      - minor
      - Timed by sign-off at ss with the SRAM's typical-only view, like every macro path.
-     - sign-off slack
+     - Sign-off's slack check, passed in release runs 20 and 21. It failed release runs 18 and 19 on the AXI read path, not on a macro path.
    * - U13
      - Several statements were loose: the antenna reason pointed to a section that did not give it, macros do have met3 pins, and a 416.54 um macro cannot sit on the row grid at both edges.
      - minor
      - Corrected in the plan. Only the macros' bottom edges are on the row grid.
-     - floorplan check in CI
+     - Floorplan check, CI step ``check-floorplan`` and release runs 18, 19 and 21.
    * - U14
      - Three or five streams would need a different outline.
      - minor
      - The count was fixed at four after the first synthesis, and the plan's Stream count section already says that another count needs a floorplan of its own, derived before the outline is frozen.
-     - the plan (Stream count)
+     - The plan (Stream count), and run synth-1, which kept four streams.
