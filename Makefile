@@ -148,7 +148,7 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_pictur
 # Each step runs even when an earlier one fails, and the tally line closes the log.
 SIGNOFF ?= signoff
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
+CI_STEPS = ci-function ci-eco-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
   trunk-estimate-spread-bad check-stage-faults \
   fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault
 
@@ -166,6 +166,10 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/mstb.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
 
+# The ECO's patched copy, with its bench, needs only the sources.
+ci-eco-function: eco-src
+	$(SIGNOFF) run signoff/$(ECO).toml --only lock,design,bench -j 6 --out $(CI_DIR)/eco-function
+
 ci-place: place
 	cat $(BUILD)/place/summary.rpt
 
@@ -178,7 +182,7 @@ ci-early: place
 ci-fourstate-netlist: place
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(BUILD)/place/$(DESIGN).v
 
-.PHONY: ci ci-function ci-place ci-equivalence ci-early ci-fourstate-netlist
+.PHONY: ci ci-function ci-eco-function ci-place ci-equivalence ci-early ci-fourstate-netlist
 
 # CLOCK TREE
 $(eval $(call content_stamp,cts,$(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.sdc flow/mstb/clock.tcl $(FLOW_LIB)))
@@ -440,17 +444,19 @@ clock-reports-bad:
 .PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
 
 # SIGN-OFF
-# Rebuilds the layout and the views from the committed files, then runs the
-# sign-off command and the project's own checks on the final design. Every
-# step runs, and the tally closes the log.
+# Rebuilds release 1.1's layout and views from the committed files, applies
+# the ECO and builds its layout and views beside them, then runs the sign-off
+# command on both configurations and the project's own checks on both final
+# designs. Every step runs, and the tally closes the log.
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-run trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
+SIGNOFF_STEPS = signoff-runs trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
   signoff-scan signoff-fourstate check-floorplan
+ECO_SIGNOFF_STEPS = eco-trunk-report eco-gated-share eco-check-views eco-check-views-bad eco-signoff-scan eco-signoff-fourstate
 
-signoff: finish views
+signoff: layouts
 	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
@@ -459,8 +465,26 @@ signoff: finish views
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Release 1.1's views and the ECO's layout and views are built side by side.
+layouts:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory -j 2 views eco-views
+
 signoff-run: finish views
 	$(SIGNOFF) run signoff/mstb.toml -j 8 $(SIGNOFF_ARGS)
+
+# Both configurations are judged side by side, the ECO's in the foreground.
+# With --record each renews its own rows of runs/signoff.csv, and both sets
+# must be there at the end.
+signoff-runs: layouts
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/mstb.toml -j 7 $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/signoff-mstb.log 2>&1 & frozen=$$!; \
+	$(SIGNOFF) run signoff/$(ECO).toml -j 7 $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/signoff-$(ECO).log 2>&1; eco=$$?; \
+	wait $$frozen; frozen=$$?; \
+	tail -3 $(SIGNOFF_DIR)/signoff-mstb.log $(SIGNOFF_DIR)/signoff-$(ECO).log; \
+	test $$frozen -eq 0 && test $$eco -eq 0
+	case "$(SIGNOFF_ARGS)" in *--record*) grep -q '^mstb,' runs/signoff.csv && grep -q '^$(ECO),' runs/signoff.csv \
+	  || { echo "FAIL: runs/signoff.csv lacks the rows of one configuration"; exit 1; };; esac
 
 signoff-scan: finish
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault SCAN_NETLIST=$(FINAL).v
@@ -468,7 +492,7 @@ signoff-scan: finish
 signoff-fourstate: finish
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL).v
 
-.PHONY: signoff signoff-run signoff-scan signoff-fourstate
+.PHONY: signoff layouts signoff-run signoff-runs signoff-scan signoff-fourstate
 
 # ECO 1: STREAM BUSY IN STATUS
 # The frozen design's sources and scripts stay as they are. The ECO's RTL and
@@ -524,3 +548,18 @@ eco-frozen-except:
 eco-layout: $(ECO_FINAL).odb
 
 .PHONY: eco-src eco-layout eco-frozen-except
+
+# ECO LAYOUT RULES
+# The finishing, view, clock-report and scan rules above, on the ECO's layout.
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=$(ECO)
+
+eco-views: eco-layout
+	$(ECO_MAKE) finish views
+
+eco-signoff-run: eco-views
+	$(SIGNOFF) run signoff/$(ECO).toml -j 8 $(SIGNOFF_ARGS)
+
+eco-trunk-report eco-gated-share eco-check-views eco-check-views-bad eco-signoff-scan eco-signoff-fourstate: eco-views
+	$(ECO_MAKE) $(patsubst eco-%,%,$@)
+
+.PHONY: eco-views eco-signoff-run eco-trunk-report eco-gated-share eco-check-views eco-check-views-bad eco-signoff-scan eco-signoff-fourstate
