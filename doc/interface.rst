@@ -365,7 +365,7 @@ with SLVERR. Writes to read-only registers are ignored with OKAY.
      - STATUS
      - RO
      - 0
-     - [0] aligned, [1] locked, [2] steering_held, [3] pending_dirty, [11:8] MSA valid of stream ``s`` in bit ``8+s``
+     - [0] aligned, [1] locked, [2] steering_held, [3] pending_dirty, [11:8] MSA valid of stream ``s`` in bit ``8+s``, [15:12] busy of stream ``s`` in bit ``12+s`` (release 1.2; 0 in 1.0 and 1.1)
    * - 0x014
      - EVENTS
      - W1C
@@ -412,6 +412,36 @@ with SLVERR. Writes to read-only registers are ignored with OKAY.
      - 0
      - same layout, the table in use
 
+Stream busy. From release 1.2, STATUS bit ``12+s`` tells software whether
+stream ``s`` still holds data in the block, so that it can rewrite the slot
+table or the stream's format once a disabled stream has drained. The bit is
+sampled on the cfg clock edge that loads ``axi_rdata``, which is the edge on
+which ``axi_rvalid`` rises, one cfg cycle after the address handshake. It
+reads 1 exactly when, just before that edge, the block holds any of these for
+the stream:
+
+* a finished word in its write queue, where a word is finished when its eight
+  bytes are packed or its line ends, and enters the queue on the next edge,
+* a word in its FIFO,
+* a FIFO read in flight or a word in one of the packer's three skid entries,
+* a container on the container port, ``container_valid`` high with the
+  stream's ID, that no earlier edge accepted.
+
+The bytes of an unfinished word are not counted. An enabled stream between
+lines holds none, so it reads 0 there once its last container is accepted.
+
+When STREAM_ENABLE clears a stream, the unpacker drops the partial word and
+the write queue on the next core clock edge, and only the queue's head word
+may still enter the FIFO on that edge. A read whose address is taken after
+the write response (``axi_bvalid``) therefore sees only the FIFO, the packer
+and the port. It reads 1 exactly when at least one more container of the
+stream will be offered, and 0 when none will until the stream is enabled
+again. The bit clears on the first cfg clock edge after the core clock edge
+that accepts the stream's last container, so at most one cfg cycle (26.67 ns)
+later. Any read whose address is taken on that acceptance edge or later reads
+0. A read that samples on the acceptance edge itself reads 1, since the
+container was still offered just before it.
+
 A write to any PENDING_TABLE word sets pending_dirty. A table switch by ACT or
 ACTIVATE clears it, unless a pending-table write lands in the same cycle.
 MVID, NVID and SIZE clear when the stream is disabled. EVENTS, SWITCH_COUNT
@@ -445,6 +475,8 @@ Requests that meet
      - one copy is made from the pending table
    * - STREAM_ENABLE cleared during a line
      - the stream stops within one MTP; its partial word is dropped and no partial line end is sent; words in its FIFO are still sent
+   * - STATUS read while a disabled stream drains (release 1.2)
+     - bit ``12+s`` reads 1 until the stream's last container is accepted and 0 from the next cfg edge on; a read that samples on the accepting edge reads 1
    * - pending-table writes while the link is stopped or in reset
      - every write answered OKAY is kept and is copied at the next ACT or ACTIVATE
    * - SRAM read and write of one FIFO address in one cycle
