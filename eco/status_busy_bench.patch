@@ -1,7 +1,6 @@
-diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
 --- a/tb/mstb_tb.sv
 +++ b/tb/mstb_tb.sv
-@@ -1001,6 +1001,362 @@
+@@ -1029,6 +1029,362 @@
        fail($sformatf("%s: streams did not resume within %0d link words", what, limit_words));
    endtask
  
@@ -364,7 +363,7 @@ diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
    // TESTS
    task automatic test_workload();
      ready_mode = 1;
-@@ -1126,6 +1482,7 @@
+@@ -1154,6 +1510,7 @@
      start_link();
      wait_marker(0);
      #(random_range(0, 14));
@@ -372,7 +371,7 @@ diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
      fork
        pulse_core_reset(500.0);
        begin
-@@ -1264,9 +1621,10 @@
+@@ -1292,9 +1649,10 @@
      start_link();
  
      // mid-line disable and enable
@@ -384,7 +383,7 @@ diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
      check_cleared_msa(0);
      wait_marker(1);
      write_reg(REG_STREAM_ENABLE, 32'hF);
-@@ -1274,8 +1632,9 @@
+@@ -1302,8 +1660,9 @@
  
      wait_marker(2);
      #(random_range(0, 14));
@@ -395,7 +394,7 @@ diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
      wait_marker(3);
      write_reg(REG_STREAM_ENABLE, 32'hF);
      stream_on(1, 8);
-@@ -1292,6 +1651,22 @@
+@@ -1320,6 +1679,22 @@
      wait_marker(5);
      write_reg(REG_STREAM_ENABLE, 32'hF);
      stream_on(3, 9 * MTP_WORDS);
@@ -418,7 +417,7 @@ diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
      drain();
      check_containers_register();
      expect_reg(REG_SWITCH_COUNT, 3, 32'hFFFF, "SWITCH_COUNT at the end");
-@@ -1379,6 +1754,9 @@
+@@ -1407,6 +1782,9 @@
      ready_mode = 1;
      configure(0);
      start_link();
@@ -428,7 +427,7 @@ diff -u a/tb/mstb_tb.sv b/tb/mstb_tb.sv
  
      // long lines fill streams 0 and 2, short lines use up the markers of stream 1
      wait_marker(0);
-@@ -1794,6 +2172,7 @@
+@@ -1846,6 +2224,7 @@
        "axi":        test_axi();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase

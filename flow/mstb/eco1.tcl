@@ -119,12 +119,44 @@ proc leaf_net {kind args} {
   fail "unknown reference $kind $args"
 }
 
-set leaf_nets [dict create]
+# Each register net that the new cones read gets a tap buffer beside its
+# driver, which drives all the new loads. Repair then buffers the tap's net
+# and never the register's own: a first trial let repair buffer the leaf nets,
+# and a buffer put in front of u_packer.read_stream[0]'s old loads cost its
+# path 0.45 ns (sign-off setup -0.155 ns).
+set taps [dict create]
+set tap_where [dict create]
+proc tap_net {net} {
+  global block taps tap_where new_insts db
+  set name [$net getName]
+  if {[dict exists $taps $name]} {
+    return [dict get $taps $name]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    fail "net $name has no driving cell to tap"
+  }
+  set index [dict size $taps]
+  set tap [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] eco1_tap_$index]
+  set tap_output [odb::dbNet_create $block eco1_tap_net_$index]
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $tap_output
+  lappend new_insts $tap
+  dict set taps $name $tap_output
+  dict set tap_where eco1_tap_$index [iterm_xy $driver]
+  return $tap_output
+}
+
 foreach entry $eco_pins {
   lassign $entry name pin kind
   set net [leaf_net $kind {*}[lrange $entry 3 end]]
   if {$kind ne "net"} {
-    dict set leaf_nets [$net getName] $net
+    set net [tap_net $net]
   }
   set iterm [[$block findInst $name] findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -144,7 +176,7 @@ foreach entry $eco_targets {
   $iterm disconnect
   $iterm connect [leaf_net $kind {*}[lrange $entry 3 end]]
 }
-summary_line "cone cells added [llength $new_insts], target pins [llength $eco_targets], leaf nets [dict size $leaf_nets]"
+summary_line "cone cells and taps added [llength $new_insts], target pins [llength $eco_targets], tapped nets [dict size $taps]"
 
 # SWEEP
 # The old cones' cells that now drive nothing are removed, back to the
@@ -217,9 +249,12 @@ summary_line "old cone cells removed [llength $removed]"
 # over a few passes for cells that only touch other new cells, and is then
 # legalized with every start cell locked.
 set dbu [$block getDbUnitsPerMicron]
-set where [dict create]
+set where $tap_where
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $tap_where [$inst getName]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -280,10 +315,10 @@ proc legalize_new {} {
 legalize_new
 
 # HELD FROM REPAIR
-# Repair may buffer the new nets and the nets that the new cones load, and
-# resize the new cells; everything else of release 1.1 stays as it is.
+# Repair may buffer the new nets and resize the new cells; everything else of
+# release 1.1 stays as it is.
 proc hold_start_design {} {
-  global block start_status leaf_nets held_before
+  global block start_status held_before
   set held_before [dict create]
   set insts 0
   set nets 0
@@ -296,7 +331,7 @@ proc hold_start_design {} {
   }
   foreach net [$block getNets] {
     dict set held_before net:[$net getName] [$net isDoNotTouch]
-    if {[$net isSpecial] || [dict exists $leaf_nets [$net getName]]} {
+    if {[$net isSpecial]} {
       continue
     }
     set new 0
