@@ -337,9 +337,9 @@
 +  endtask
 +
 +  // reads in normal traffic, where a stream offered at the sample edge must read busy
-+  task automatic sample_busy(int until_word);
++  task automatic sample_busy(int until_word, int until_marker = -1);
 +    logic [31:0] status;
-+    while (next_word < until_word) begin
++    while (next_word < until_word && !(until_marker >= 0 && marker_seen[until_marker])) begin
 +      repeat (busy_gap) cfg_edge();
 +      busy_gap = (busy_gap + 1) % 4;
 +      read_reg(REG_STATUS, status);
@@ -422,7 +422,7 @@
      configure(0);
      start_link();
 +    fork
-+      sample_busy(n_words);
++      sample_busy(n_words, 1);
 +    join_none
  
      // long lines fill streams 0 and 2, short lines use up the markers of stream 1
