@@ -316,9 +316,10 @@ legalize_new
 
 # HELD FROM REPAIR
 # Repair may buffer the new nets and resize the new cells; everything else of
-# release 1.1 stays as it is.
+# release 1.1 stays as it is, and locked, since repair legalizes its buffers
+# too (a start cell moved 0.46 um in trial 3).
 proc hold_start_design {} {
-  global block start_status held_before
+  global block start_status held_before repair_nets
   set held_before [dict create]
   set insts 0
   set nets 0
@@ -326,12 +327,13 @@ proc hold_start_design {} {
     dict set held_before inst:[$inst getName] [$inst isDoNotTouch]
     if {[dict exists $start_status [$inst getName]]} {
       $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
       incr insts
     }
   }
   foreach net [$block getNets] {
     dict set held_before net:[$net getName] [$net isDoNotTouch]
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [dict exists $repair_nets [$net getName]]} {
       continue
     }
     set new 0
@@ -350,10 +352,13 @@ proc hold_start_design {} {
 }
 
 proc release_start_design {} {
-  global block held_before
+  global block held_before start_status
   foreach inst [$block getInsts] {
     set key inst:[$inst getName]
     $inst setDoNotTouch [expr {[dict exists $held_before $key] ? [dict get $held_before $key] : 0}]
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $start_status [$inst getName]]
+    }
   }
   foreach net [$block getNets] {
     set key net:[$net getName]
@@ -393,28 +398,46 @@ if {[llength $cfg_clocks] != 2} {
 # the limits on pins of new cells, since repair may not touch the rest.
 set target_pins [get_pins [lmap entry $eco_targets {format "%s/%s" [lindex $entry 0] [lindex $entry 1]}]]
 proc new_path_figures {round} {
-  global stage_dir start_status target_pins
+  global stage_dir start_status target_pins block repair_nets
   set paths [find_timing_paths -path_delay max -to $target_pins -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     fail "no setup path ends at the changed registers"
   }
   set wns [get_property [lindex $paths 0] slack]
+  # Slew is judged against 0.9 ns instead of the SDC's 1.0 ns, which is put
+  # back at once: sign-off's extraction read two pins of trial 1 up to 17 ps
+  # over where this flow read them under.
+  set_max_transition 0.9 [current_design]
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_$round.rpt
-  set over 0
-  foreach {all inst} [regexp -all -inline -line {^(\S+)/\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} [read_report $stage_dir/limits_$round.rpt]] {
+  set_max_transition 1.0 [current_design]
+  set over_new 0
+  set over_start 0
+  set repair_nets [dict create]
+  foreach {all inst pin} [regexp -all -inline -line {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} [read_report $stage_dir/limits_$round.rpt]] {
     if {![dict exists $start_status $inst]} {
-      incr over
+      incr over_new
+      continue
     }
+    incr over_start
+    set found [$block findInst $inst]
+    if {$found eq "NULL" || [$found findITerm $pin] eq "NULL" || [[$found findITerm $pin] getNet] eq "NULL"} {
+      fail "cannot find the net of $inst/$pin in the limits report"
+    }
+    dict set repair_nets [[[$found findITerm $pin] getNet] getName] 1
   }
-  return [list $wns $over]
+  return [list $wns $over_new $over_start]
 }
 
+# A start net over a limit is one whose wire the router moved to make way
+# (trial 3: net1215, 1.39 ns of slew at ss); such nets are released for
+# repair to buffer, while their cells stay held.
+set repair_nets [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set_clock_uncertainty -setup [expr {0.4 + $cfg_allowance}] $cfg_clocks
-  lassign [new_path_figures $round] wns over
-  summary_line [format "round %d: new paths' slow setup wns %.3f ns with %.2f ns more on the cfg clocks, %d new pins over slew or load limits" \
-    $round $wns $cfg_allowance $over]
-  if {$wns >= $setup_margin && $over == 0} {
+  lassign [new_path_figures $round] wns over over_start
+  summary_line [format "round %d: new paths' slow setup wns %.3f ns with %.2f ns more on the cfg clocks, %d new and %d start pins over slew or load limits" \
+    $round $wns $cfg_allowance $over $over_start]
+  if {$wns >= $setup_margin && $over == 0 && $over_start == 0} {
     break
   }
   set before [routed_net_pins]
@@ -454,13 +477,14 @@ foreach inst [$block getInsts] {
   }
 }
 set_clock_uncertainty -setup [expr {0.4 + $cfg_allowance}] $cfg_clocks
-lassign [new_path_figures final] wns over
+lassign [new_path_figures final] wns over over_start
 read_sdc $sdc_file
 set summary [open $stage_dir/summary.rpt w]
 puts $summary "cells added $added, removed [llength $removed]"
 puts $summary [format "new paths' slow setup wns %.3f ns with %.2f ns more on the cfg clocks" $wns $cfg_allowance]
 puts $summary [format "slow setup wns %.3f ns" [slow_setup_wns]]
 puts $summary "new pins over slew or load limits $over"
+puts $summary "start pins over slew or load limits $over_start"
 puts $summary "router violations $violations"
 puts $summary "antenna violations $antennas"
 close $summary
@@ -480,4 +504,7 @@ if {$violations > 0} {
 }
 if {$antennas > 0} {
   fail "$antennas nets break the antenna rules"
+}
+if {$over + $over_start > 0} {
+  fail "[expr {$over + $over_start}] pins are over their slew or load limits"
 }
