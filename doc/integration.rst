@@ -11,6 +11,20 @@ and counts in the Glenrock-MSTB plan, section Floorplan.
 These notes give what the chip needs to place, route and time the block.
 Measured figures are from release run 21 (commit ba9e6d2, release 1.1) and are marked so.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional ECO: STATUS bits [15:12]
+show whether each stream still holds a word or container in the block
+(interface specification, Registers, Stream busy). Software that disables a
+stream can poll its bit and rewrite the slot table or the stream's format once
+it reads 0. The pins, pin order, outline, clock tree and every placed cell of
+1.1 are unchanged, so floorplans and routing made for 1.1 fit 1.2. The views
+of 1.2 are written from the ECO's database (``make LAYOUT=mstb_eco1 views``,
+into ``build/mstb_eco1/views``) and checked the same way. The figures of 1.2
+that moved are in the section Release 1.2 figures below; every other figure in
+these notes holds for both releases.
+
 Clocks
 ------
 
