@@ -101,8 +101,8 @@ driver that drives all the new loads, so the register's own net gains one
 small load near its driver. Repair may buffer the new nets, taps' nets
 included, and resize the new cells. Every other cell and net of release 1.1
 is held (dont_touch) during the rounds, so no start cell is resized and no
-old path gains a buffer. In the first trial, which let repair buffer the
-register nets themselves, a buffer in front of ``u_packer.read_stream[0]``'s
+old path gains a buffer. In trial 1 (the ECO trials record), which let repair
+buffer the register nets themselves, a buffer in front of ``u_packer.read_stream[0]``'s
 old loads cost the packer's skid path 0.45 ns and sign-off setup failed at
 -0.155 ns.
 
@@ -114,7 +114,8 @@ incremental global route. The detailed router also moves neighbouring wires
 to make way for the new ones, and nothing in it holds them (dont_touch and
 fixed wires do not). A trial that held every other net as special wiring, so
 that only the changed nets could be routed, left the new cells' pins without
-access and the router stopped with 142,762 violations; it was dropped. The
+access and the router stopped with 142,762 violations (trial 2); it was
+dropped. The
 rerouted count therefore includes the neighbours.
 
 Frozen table and targets
@@ -136,10 +137,10 @@ every layer.
      - from the plan
    * - cells added
      - 1000
-     - 365 cone cells, 244 taps and the repair buffers of the new nets (225 in trial 3)
+     - 365 cone cells, 244 taps and the repair buffers of the new nets (224 in release run 22; sign-off counts 822 in all)
    * - cells removed
      - 200
-     - the old cones of the four bits, 188 cells in trial
+     - the old cones of the four bits, 188 cells
    * - cells resized
      - 0
      - start cells are held from repair
@@ -148,9 +149,15 @@ every layer.
      - start cells are locked while new cells are legalized
    * - nets rerouted
      - 5000
-     - about 1,400 nets with changed pins, and the router's neighbour moves, about 3,200 in trial
+     - the nets with changed pins, the new nets, and the router's neighbour moves (3,178 in trial 1 of the ECO trials record, 3,250 in release run 22, of 4,583 counted)
 
 What the ECO must still show on its own layout, with the same limits as
 ``mstb``: SIGNOFF PASS of ``signoff/mstb_eco1.toml``, the trunk report and
 the gated-flop share against release 1.1's figures, and ``make check-views``
 on the views written from the ECO database.
+
+Release run 22 met every one of these: SIGNOFF PASS on ``mstb_eco1`` with
+822 cells added, 188 removed, none resized or moved and 4,583 nets rerouted,
+setup +0.039 ns and hold +0.158 ns, and on the ECO's layout the trunk report
+(insertion 3.012 ns against 3.008 ns in 1.1), the gated-flop share (97.0%)
+and ``make check-views`` pass.

@@ -737,6 +737,57 @@ a setup slack of 11.173 ns and a hold slack of 1.265 ns at ss, against
 11.114 ns and 1.321 ns on the SPEF views, and within 0.025 ns of them at tt
 and ff. That difference stays between the models and sign-off.
 
+Release 1.2 figures
+-------------------
+
+Release run 22 (commit 0651666) measured the ECO's layout against release
+1.1's, which it rebuilt at the same time. Only these figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack at ss, worst path
+     - +0.297 ns
+     - +0.039 ns (``u_packer.read_stream[0]`` to the skid entries, inside the block)
+   * - ``core_clk`` insertion and skew at ss
+     - 3.008 ns, 0.391 ns
+     - 3.012 ns, 0.393 ns
+   * - ``link_clk`` insertion and skew at ss
+     - 1.363 ns, 0.057 ns
+     - 1.364 ns, 0.058 ns
+   * - ``cfg_clk_out`` after the mean cfg register at ss
+     - 0.536 ns
+     - 0.537 ns
+   * - power on the workload at tt
+     - 131.3 mW
+     - 131.6 mW
+   * - nets in each SPEF
+     - 53,001
+     - 53,618
+   * - ``container_valid`` clock to output at ss, late and early
+     - 6.7264 ns, 5.4763 ns
+     - 6.8719 ns, 5.5871 ns
+   * - ``container_data[127]`` clock to output at ss, late
+     - 4.2541 ns
+     - 4.2582 ns
+   * - ``container_ready`` hold requirement at ss
+     - 0.9256 ns
+     - 0.9207 ns
+   * - ``cfg_clk_out`` from ``core_clk`` at ss, mean
+     - 3.1538 ns
+     - 3.1562 ns
+
+The pins, their shapes and order, the outline, the power pins and the clock
+tree are those of 1.1, and the models' port arcs are measured on the ECO's
+database like 1.1's (``make check-views`` passes on them in release run 22).
+``container_valid`` leaves 0.146 ns later at ss, since the ECO taps its
+register's output for the busy flags; sign-off's port budgets still pass.
+The new STATUS paths end inside the block, on the read data register, so no
+budget of the AXI ports changes.
+
 Open items
 ----------
 

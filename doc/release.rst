@@ -1,6 +1,61 @@
 Glenrock-MSTB releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``mstb`` is release 1.1 (commit ba9e6d2) with one functional
+ECO: STATUS bits [15:12] show whether each stream still holds a word or
+container in the block, so that software knows when a disabled stream has
+drained. It is commit 0651666, built and judged by release run 22 (``make
+signoff SIGNOFF_ARGS=--record`` from a clean clone), which rebuilds release
+1.1's database, applies the ECO and ends SIGNOFF PASS on both ``mstb`` and
+``mstb_eco1``.
+
+Changes against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* STATUS[15:12], busy of stream ``s`` in bit ``12+s`` (interface
+  specification, Registers, Stream busy). The frozen RTL is unchanged; the
+  change is a patch in ``eco/`` that ``make eco-src`` applies to a copy.
+* The ECO carries the new cones of ``u_config.axi_rdata[15:12]`` into
+  release 1.1's final database (ECO 1 in the documents): 822 cells added
+  (365 cone cells, 244 taps on the register nets they read, repair
+  buffers), 188 old cone cells removed, no start cell resized or moved, and
+  the clock tree, pins, pin order, outline and ports unchanged. 4,583 nets
+  are rerouted, most of them neighbours that the router moved.
+* The testbench kills three more mutants (the container port's timing
+  against ``core_clk``, a slow stream rate made of carried remainders, and
+  bursts that overflow streams 1 and 3), and the four left have written
+  arguments. The ECO's bench patch checks the busy flags in every drain of
+  ``disable``, with the container port stalled, and at a core reset.
+* The timing models take every input's hold constraint, every output's
+  clock-to-output and the ``cfg_clk_out`` arrival from OpenROAD on the same
+  database. The models of 1.1 were up to 22 ps optimistic on hold and
+  21 ps on late clock-to-output; the chip no longer adds a margin.
+* The sign-off configurations share their modes, budgets and crossings
+  (``signoff/mstb_common.toml``), and ``make signoff`` judges both.
+
+Results
+~~~~~~~
+
+Release run 22: SIGNOFF PASS on ``mstb`` (29 judged checks, setup
++0.297 ns, hold +0.158 ns, as in release run 21) and on ``mstb_eco1`` (30
+judged checks with the frozen table and the ECO's targets; setup +0.039 ns at
+ss, hold +0.158 ns, IR 0.56%, 131.6 mW, DRC and LVS clean). On the ECO's
+layout the trunk report meets every limit (``core_clk`` insertion 3.012 ns,
+skew 0.393 ns, gate spread 0.213 ns), the gated-flop share is 97.0% with
+every enable met, and ``make check-views`` passes with its bad cases
+refused.
+
+Open items
+~~~~~~~~~~
+
+* The placement estimate puts two gate arrivals 10.2 and 11.1% after the
+  routed trunk (release 1.1's placement, unchanged).
+* Setup at ss keeps only 0.039 ns on the packer's skid path after the ECO.
+* The SRAM timing rests on the kit's typical-only view, derated.
+
 Release 1.1
 -----------
 
@@ -68,7 +123,8 @@ Open items
 * The placement estimate puts two gate arrivals 10.2 and 11.1% after the
   routed trunk.
 * The SRAM timing rests on the kit's typical-only view, derated.
-* Seven mutants survive the locked testbench (README).
+* Seven mutants survive the locked testbench (README); release 1.2 kills
+  three and argues the rest.
 
 Release 1.0
 -----------

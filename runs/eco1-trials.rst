@@ -81,4 +81,11 @@ Round 0 found 635 new and 9 start pins over the 0.9 ns slew, round 1 17 and
 1, round 2 none. The flow read +0.458 ns on the new paths (with the cfg
 allowance) and +0.440 ns on the whole design at ss, with 833 cells added
 (365 cone cells, 244 taps, 224 repair buffers), 188 removed, and no router
-or antenna violation. This is the stage that release run 22 runs.
+or antenna violation. Sign-off of the frozen, gatesim, electrical and slack
+checks passed: 822 cells added, 188 removed, none resized or moved, 4,583
+nets rerouted, hold +0.158 ns, and setup +0.039 ns at ss on the packer's skid
+path from ``u_packer.read_stream[0]`` (+0.297 ns in release run 21). The tap
+puts 58.8 fF on that register's output against 46.0 fF before (0.999 against
+0.948 ns); the remaining 0.2 ns lost along the path was not traced stage by
+stage. The margin is thin but met, and no further trial fitted the time
+left before the release run. This is the stage that release run 22 runs.

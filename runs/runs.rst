@@ -3,8 +3,10 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of release run 21, release
-1.1; ``signoff-release-7.csv`` holds those of release run 7, release 1.0. Slacks are core_clk setup at
+SIGNOFF_ARGS=--record``) and holds the figures of release run 22, release
+1.2, for both configurations (``mstb`` and ``mstb_eco1``);
+``signoff-release-21.csv`` holds those of release run 21, release 1.1, and
+``signoff-release-7.csv`` those of release run 7, release 1.0. Slacks are core_clk setup at
 ss_100C_1v60 in func mode unless noted. Placement runs have ideal clocks and
 no hold repair, so their hold column is empty.
 
@@ -381,3 +383,53 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean
      - 29 of 29 sign-off checks; insertion 3.008 ns, every trunk limit met, gated share 97.0%; release 1.1
      - `release-21.rst`
+   * - eco1 trial 1
+     - bb1f810 (working build of release run 21)
+     - ECO and sign-off without the function group (SIGNOFF FAIL: slack, electrical)
+     - -0.155 sign-off
+     - -0.466
+     - +0.155 sign-off
+     - 0
+     - 0 router, DRC clean
+     - repair buffered a register net the cones read; 714 added, 188 removed, 4,407 rerouted
+     - `eco1-trials.rst`
+   * - eco1 trial 2
+     - not committed
+     - scratch route of the changed nets with the rest held as special wiring
+     -
+     -
+     -
+     -
+     - 142,762 router
+     - pins walled in; dropped
+     - `eco1-trials.rst`
+   * - eco1 trial 3
+     - 53d4db0 (working build)
+     - timing, frozen and goals checks (FAIL: frozen placement, electrical)
+     - positive sign-off
+     - 0
+     -
+     - 0
+     - 0 router
+     - taps on the register nets; a start cell moved 0.46 um, one rerouted start net at 1.39 ns of slew
+     - `eco1-trials.rst`
+   * - eco1 trial 4
+     - 0651666 (working build)
+     - frozen, gatesim, electrical, slack, goals
+     - +0.039 sign-off
+     - 0
+     - +0.158 sign-off
+     - 0
+     - 0 router
+     - start cells locked through repair; 822 added, 188 removed, 4,583 rerouted
+     - `eco1-trials.rst`
+   * - release-22
+     - 0651666
+     - sign-off of both configurations (SIGNOFF PASS, SIGNOFF PASS)
+     - +0.297 mstb, +0.039 mstb_eco1
+     - 0
+     - +0.158 both
+     - 0
+     - 0 router, DRC clean on both
+     - 29 and 30 sign-off checks; ECO trunk insertion 3.012 ns, gated share 97.0%, check-views passes on both; release 1.2
+     - `release-22.rst`

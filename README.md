@@ -10,69 +10,104 @@ serializer at one per 75 MHz core clock. An AXI4-Lite slave on the divided
 one flat level, `mstb`, on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, signed off in a functional and a scan-shift mode.
 
-![Routed layout, release run 21](doc/images/mstb_routed_release21.png)
+![Routed layout of release 1.2, release run 22](doc/images/mstb_routed_release22.png)
 
-The picture is the routed design of release 1.1 with its placement density
-over the eight SRAMs, from release run 21 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone at commit ba9e6d2;
-`runs/release-21.rst`). Release 1.0's picture (release run 7, commit
-995499b) is `doc/images/mstb_routed.png`.
+The picture is the routed design of release 1.2, release 1.1's layout with
+the ECO that adds the stream busy flags, with its placement density over the
+eight SRAMs, from release run 22 (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone at commit 0651666; `runs/release-22.rst`). Release 1.1's picture
+(release run 21, commit ba9e6d2) is `doc/images/mstb_routed_release21.png`
+and release 1.0's (release run 7, commit 995499b) `doc/images/mstb_routed.png`.
 
 ## Targets and results
 
-**Release 1.1 (commit ba9e6d2, release run 21) is signed off**: SIGNOFF PASS
-with all 29 judged checks passed, and on the same routed design the trunk
-report meets every clock limit, core_clk insertion 3.008 ns against the
-specification's 3.5 ns included, and the gated-flop share passes. Release
-1.0 (commit 995499b, release run 7) was signed off with 4.412 ns of
-insertion. The figures below come from release run 21 unless a column says
-otherwise; later commits change the bad case of `make check-views-bad`
-(47fe3da), records and documents only. The sign-off figures are in
-`runs/signoff.csv` (release run 21) and `runs/signoff-release-7.csv`
-(release run 7), written by `--record`. The RTL is frozen at commit f95cb0e
-except the root clock mux and, since commit bdf6b12, the AXI read address
-register.
+**Release 1.2 (commit 0651666, release run 22) is signed off**: one `make
+signoff SIGNOFF_ARGS=--record` from a clean clone rebuilt release 1.1's
+database, applied the ECO that adds the stream busy flags to STATUS[15:12]
+(`doc/eco1.rst`), and ended SIGNOFF PASS on both configurations, `mstb`
+(release 1.1's layout, 29 judged checks passed) and `mstb_eco1` (the ECO's
+layout, 30 passed, the frozen table included). On the ECO's layout the trunk
+report, the gated-flop share and `make check-views` pass. Release 1.1
+(commit ba9e6d2, release run 21) and release 1.0 (commit 995499b, release
+run 7) were signed off before. The sign-off figures are in
+`runs/signoff.csv` (release run 22, rows `mstb` and `mstb_eco1`),
+`runs/signoff-release-21.csv` and `runs/signoff-release-7.csv`, written by
+`--record`. The frozen RTL (`rtl/`) is release 1.1's; the ECO's RTL and
+bench changes are the patches in `eco/`.
 
-| target | limit | release 1.0 (release run 7, sign-off) | release 1.1 (release run 21, commit ba9e6d2) | from |
-|---|---|---|---|---|
-| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | sign-off (bench) |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | sign-off |
-| equivalence, netlist to RTL | proved | pass | pass | sign-off |
-| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | sign-off |
-| hold at every corner, both modes | >= 0 | +0.101 ns | +0.158 ns | sign-off |
-| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | trunk report |
-| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.212 ns | trunk report |
-| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | trunk report |
-| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over (635 nets) | trunk report |
-| balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.363 ns, 0.057 ns | trunk report |
-| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.536 ns | trunk report |
-| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **2 of 9 gate arrivals 10.2 and 11.1% late**; insertion and 7 gates within 10% | trunk estimate |
-| gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | gated-share report |
-| placement, clocks, DRC, LVS, antennas, IR, power | clean | pass | pass (IR 0.56%, 131.3 mW) | sign-off |
-| electrical (slew, capacitance, fanout, port buffers) | clean | pass | pass | sign-off |
-| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,393 um2 | sign-off |
-| hand-off views | checked against the design, none optimistic | 6 checks | **fail** in release run 21 (timing: the ss model's hold constraints on `phy_data[0]` and `phy_k[7]` 22 ps under the routed design's); all 7 checks pass in trial on release run 21's routed design with the hold constraints and clock-to-output taken from OpenROAD: hold at ss 0.0991 / 0.0991 ns on `phy_data[0]`, 0.2296 / 0.2295 ns on `phy_k[7]`, 0.9256 / 0.9256 ns on `container_ready`, late clock-to-output 4.2676 / 4.2676 ns on `container_data[0]` and 6.7264 / 6.7264 ns on `container_valid`, `cfg_clk_out` 3.1538 / 3.1538 ns (model / design), and the chip check's 24 figures within 20 ps, none optimistic | `make check-views` |
+| target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | from |
+|---|---|---|---|---|---|
+| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | 1000 | sign-off (bench) |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | pass (99.7% lines, 98.8% branches, mutants 96.7% / 90%, with the busy checks of the bench patch) | sign-off |
+| equivalence, netlist to RTL | proved | pass | pass | pass (ECO layout to the patched netlist and RTL) | sign-off |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | +0.039 ns | sign-off |
+| hold at every corner, both modes | >= 0 | +0.101 ns | +0.158 ns | +0.158 ns | sign-off |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | 3.012 ns | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | 0.393 ns | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.212 ns | 0.213 ns | trunk report |
+| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | 3.526 mm | trunk report |
+| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over (635 nets) | none over (635 nets) | trunk report |
+| balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | none | trunk report |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.363 ns, 0.057 ns | 1.364 ns, 0.058 ns | trunk report |
+| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.536 ns | 0.537 ns | trunk report |
+| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **2 of 9 gate arrivals 10.2 and 11.1% late** | (release 1.1's placement; **10.2 and 11.1%** again in release run 22) | trunk estimate |
+| gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | 97.0%, every enable met | gated-share report |
+| placement, clocks, DRC, LVS, antennas, IR, power | clean | pass | pass (IR 0.56%, 131.3 mW) | pass (IR 0.56%, 131.6 mW) | sign-off |
+| electrical (slew, capacitance, fanout, port buffers) | clean | pass | pass | pass | sign-off |
+| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,393 um2 | 6,184,393 um2 | sign-off |
+| ECO cells added, removed, resized, moved | 1000, 200, 0, 0 (plan) | | | 822, 188, 0, 0 | sign-off (frozen, goals) |
+| ECO nets rerouted | 5000 (plan) | | | 4,583 | sign-off (frozen, goals) |
+| clock tree, pins, pin order, outline, ports of 1.1 | unchanged | | | unchanged | sign-off (frozen) |
+| hand-off views | checked against the design, none optimistic | 6 checks | **fail** (timing: hold 22 ps optimistic on two link inputs); all 7 checks pass on release 1.1's layout in release run 22 with the hold constraints and clock-to-output taken from OpenROAD | all 7 checks pass on the ECO's layout; `container_valid` leaves 0.146 ns later at ss than in 1.1 (6.8719 ns), which the integration notes give | `make check-views` |
 
 Figures that touch the SRAMs rest on their typical-only timing view and are
-estimates. `runs/release-21.rst` holds the stage figures, the clock stage
-table against release run 20, the own steps and the trials before the run;
-`runs/release-18.rst` to `release-20.rst` and `runs/release-11.rst` the runs
-before; `doc/release.rst` both releases.
+estimates. The setup margin of 1.2 is thin: the ECO took the packer's skid
+path from `u_packer.read_stream[0]` from +0.297 to +0.039 ns, 0.05 ns of it
+in the register's own delay behind its new tap (`runs/eco1-trials.rst`,
+trial 4); the rest was not traced stage by stage.
+`runs/release-22.rst` holds release run 22's stages, the ECO's figures
+against release 1.1 and the own steps on both layouts;
+`runs/eco1-trials.rst` the ECO trials before it; `runs/release-21.rst` and
+earlier records the runs of 1.1 and 1.0; `doc/release.rst` all three
+releases.
 
 ## Status
 
 Closed:
 
+- Release 1.2: one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+  at commit 0651666 (release run 22) rebuilds release 1.1's database,
+  applies the ECO and gives SIGNOFF PASS on `mstb` and on `mstb_eco1`; on
+  both layouts the trunk report, the gated-flop share, `make check-views`
+  and its bad cases, the scan shift and four-state simulations pass.
+- ECO 1, stream busy in STATUS[15:12] (`doc/eco1.rst`, interface
+  specification, Registers): the RTL and bench patches in `eco/`, applied to
+  a copy by `make eco-src`; the patched copy synthesized again; the cones of
+  the four changed registers carried into release 1.1's final database with
+  tap buffers on the register nets they read, the old cones swept, the new
+  cells placed with every start cell locked, repaired with the start design
+  held, routed, filled and written (`flow/mstb/eco1.tcl`); its own sign-off
+  configuration with the frozen table (ports, pins, pin order, outline,
+  clock tree, placement) and the ECO's targets, all met. CI runs the
+  patched copy's lock, design and bench checks.
 - Release 1.1: one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-  at commit ba9e6d2 gives SIGNOFF PASS, and on the same routed database the
-  trunk report (insertion 3.008 ns, skew, gate spread, reach, pin access,
-  balance overshoot, link_clk) and the gated-flop share pass.
+  at commit ba9e6d2 gave SIGNOFF PASS (release run 21), and release run 22
+  judged the same layout again with the same figures.
+- Hand-off views: the models take every input's hold constraint, every
+  output's clock-to-output and the `cfg_clk_out` arrival at each corner from
+  OpenROAD on the same database, since the layout tool's timer, which writes
+  them, put the late clock behind the root clock muxes up to 22 ps early
+  (`tools/README.rst`, Log excerpts). `make check-views` refuses a model
+  optimistic by more than 1 ps and passes on both layouts of release run
+  22; the chip keeps no margin of its own at the block's pins.
+- The seven mutants that survived release run 21's bench: three now fail it,
+  and the other four have a written argument below that they cannot change
+  the ports. The ECO's bench kills one of those four too.
+- The design review names the runs that cover each finding.
 - The interface specification, the plan with the rebuilt floorplan and
   clock trunk (reviewed again, findings U1 to U14 in the design review),
-  the integration notes with release run 21's clock and pin figures, and the
-  release notes of 1.0 and 1.1.
+  the integration notes with release run 21's clock and pin figures and the
+  changes of 1.2, and the release notes of 1.0, 1.1 and 1.2.
 - The whole RTL at full size (`rtl/`), four streams, every unit; frozen at
   commit f95cb0e except the root clock mux (an inverting `mux2i_4` with its
   own `clkinv_16`) and the AXI read address, which is registered at the
@@ -102,22 +137,10 @@ Closed:
 
 Open:
 
-- `make check-views` passes in trial on release run 21's routed design,
-  not yet in a recorded run. The layout tool's timer, which writes the
-  models, puts the late clock behind the root clock muxes up to 22 ps
-  earlier than OpenROAD, which takes the late slew at a mux output over the
-  scan select and scan clock arcs that case analysis holds off; the models'
-  hold constraints lay up to 22 ps under the routed design's at ss, 17 at tt
-  and 14 at ff, and their late clock-to-output arcs up to 21 ps at ss, 17 at
-  tt and 13 at ff. The views step now takes every input's hold constraint,
-  every output's clock-to-output and the `cfg_clk_out` arrival, at each
-  corner, from OpenROAD on the same database, and the check refuses a model
-  optimistic by more than 1 ps. The chip keeps no margin of its own at the
-  block's pins (integration notes, Hand-off views).
-- `make trunk-estimate-routed` fails: the placement estimate, which now
-  models the repeaters, the plain heads and the root split, puts two gates'
-  arrivals 10.2 and 11.1% later than the routed trunk. It is recorded, not
-  refitted.
+- `make trunk-estimate-routed` fails: the placement estimate, which models
+  the repeaters, the plain heads and the root split, puts two gates'
+  arrivals 10.2 and 11.1% later than the routed trunk (release runs 21 and
+  22, the same placement). It is recorded, not refitted.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
@@ -197,16 +220,28 @@ Known weaknesses of the project's own checks:
     `locked` asynchronously through the front reset.
 
   With these, sign-off's mutants item gives 96.7% of the general draw and 85%
-  of the control draw (release run 21: 90% and 80%), with lines and
-  branches covered at 99.7% and 98.8%. The proof that sets `act_count`
-  never reset (`mstb_framer_lock` line 66) aside as equivalent takes 16 to
-  18 s of its 22 s CPU limit; on a loaded machine it once ran out, and that
-  run counted the mutant a survivor (80% of the control draw).
+  of the control draw in release run 22 (release run 21: 90% and 80%), with
+  lines and branches covered at 99.7% and 98.8%. The proof that sets
+  `act_count` never reset (`mstb_framer_lock` line 66) aside as equivalent
+  takes 16 to 18 s of its 22 s CPU limit; on a loaded machine it once ran
+  out, and that run counted the mutant a survivor (80% of the control draw).
+  On the ECO's patched copy the draw is the same, and its bench also kills
+  `read_pending` never reset with a STATUS read at the first core edge of a
+  reset: 96.7% and 90% in release run 22. The same three mutants survive
+  there, with the arguments above (the queue's line is 87 in the copy).
+- The ECO bench's drain check samples cfg cycles 2 to 31 after a disable in
+  every phase; cycle 1 cannot be sampled, since the slave takes no read
+  address in the cycle in which it takes the write, and beyond cycle 31 only
+  three of the four phases are covered.
+- The ECO's rerouted count includes neighbour nets that the
+  detailed router moved to make way, 3,250 with unchanged pins in release
+  run 22 beside 368 with changed pins; holding them as special wiring left
+  the new cells' pins without access (`runs/eco1-trials.rst`, trial 2).
 
-CI (`make ci`, 15 steps) passed on a clean clone with an empty HOME at
-commit 1de764f in 11 minutes 42 seconds, with release run 21's flow (commit
-ba9e6d2 plus the bad case of 47fe3da), and before at commit 1c7c89a, the
-commit of release run 20. Later commits change only records and documents.
+CI (`make ci`, 16 steps, the patched copy's lock, design and bench among
+them) passed on a clean clone with an empty HOME at commit 0651666, the
+commit of release run 22, in 18 minutes 56 seconds while the release run
+shared the machine. Later commits change only records and documents.
 
 ## Building
 
@@ -231,7 +266,9 @@ Test command: `make ci`
 | `make check-views`, `make check-views-bad` | checks the hand-off views against the final design and at a stand-in chip, and refuses bad views |
 | `make equivalence` | proves a netlist equal to the RTL |
 | `make fourstate`, `make scan-shift` | four-state and scan shift simulations |
-| `make signoff` | rebuilds everything and runs sign-off and the own checks |
+| `make eco-src`, `make eco-synth`, `make eco-layout` | ECO 1: patched copy of the sources, its synthesis, and the ECO stage on release 1.1's final database |
+| `make LAYOUT=mstb_eco1 TARGET` | any finishing, view or report target above on the ECO's layout (`make eco-views`, `make eco-check-views` and the like as short forms) |
+| `make signoff` | rebuilds both layouts and runs sign-off on both configurations and the own checks on both layouts |
 | `make ci` | every check that CI runs |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
