@@ -40,7 +40,10 @@ the flags need no new register:
 The RTL change is a patch (``eco/status_busy_rtl.patch``): the queue and the
 packer gain outputs, the top ORs the three terms, and the configuration unit
 puts them into the STATUS read word. The frozen RTL in ``rtl/`` stays as it
-is, and ``make`` still rebuilds release 1.1 from it.
+is, and ``make`` still rebuilds release 1.1 from it. The bench change is a
+second patch (``eco/status_busy_bench.patch``), which checks the flags
+against the container port. The reference model predicts the FIFO words of
+each stream and holds no register state, so the ECO leaves it unchanged.
 
 Registers whose cones change
 ----------------------------
