@@ -166,7 +166,7 @@ results. The other covering items, and the runs that recorded them, are:
    * - S5
      - The AXI ports are signed off against the mean ``cfg_clk`` arrival at the cfg registers, but the fabric times them against ``cfg_clk_out``. Any difference between the two comes out of the fabric's margin.
      - serious
-     - ``cfg_clk_out`` is tapped from the cfg clock tree and leaves with the cfg registers' latency. The difference between its port arrival and the mean cfg register arrival is measured by the trunk report on the routed design: +0.500 ns at ss in release runs 3 and 4. The AXI budgets are not yet tightened by it, so the case stays open.
+     - ``cfg_clk_out`` is tapped from the cfg clock tree and leaves with the cfg registers' latency. The difference between its port arrival and the mean cfg register arrival is measured by the trunk report on the routed design: +0.500 ns at ss in release runs 3 and 4. From release run 5 the AXI pins are timed against ``cfg_clk_out`` at its port (T6), so the difference no longer comes out of the fabric's margin.
      - Trunk report on the routed design, which put ``cfg_clk_out`` 0.500 ns after the mean cfg register at ss in release run 3, 0.377 ns in release run 7 and 0.536 ns in release run 21. By release run 5 the AXI pins were timed against ``cfg_clk_out`` at its port (T6), and the case left the open sign-off items. Sign-off's slack check then passed in release runs 5 to 7, 20 and 21, and failed in release runs 18 and 19 on the AXI read path.
    * - S6
      - An ACT sent during a reset or before relock is missed, and the old table keeps steering the new allocation.
@@ -248,7 +248,7 @@ positions, the enable setup, the overlap of the resets in every order and the
    * - T1
      - The trunk stage table summed to 3.70 ns at its worst figures, not the 3.60 stated, and a gate at the 3.0 mm reach limit meets 3.5 ns with no margin. Gates at 4.2 mm reach 3.6 to 3.7 ns.
      - serious
-     - Not fixed. The table now gives the measured range of each stage, and the routed design misses the 3.5 ns cap (about 3.9 to 4.1 ns). The recovery and stream 0 gates stand 3.5 to 4.2 mm from the pin, beyond the reach rule, and stay listed as open.
+     - Not fixed in release 1.0, where the routed design missed the 3.5 ns cap and the recovery and stream 0 gates stood 3.5 to 4.2 mm from the pin. Fixed in release 1.1 by the rebuilt floorplan and trunk (Clock trunk in the plan), which bring every gate within 3.6 mm.
      - Trunk report, which missed the insertion (4.412 ns) and the farthest gate (4.157 mm) in release run 7 and met both in release runs 18 to 21 (3.008 ns and 3.526 mm in release run 21). Clock stage report (``make clock-stages``) in run clock-1 and release runs 5 to 7 and 18 to 21.
    * - T2
      - A pad that aims a gate at the latest gate arrival, on a gate whose own tree is slow, makes a new latest sink above the natural one, as in release run 4.
