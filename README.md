@@ -33,7 +33,8 @@ run 7) were signed off before. The sign-off figures are in
 `runs/signoff.csv` (release run 22, rows `mstb` and `mstb_eco1`),
 `runs/signoff-release-21.csv` and `runs/signoff-release-7.csv`, written by
 `--record`. The frozen RTL (`rtl/`) is release 1.1's; the ECO's RTL and
-bench changes are the patches in `eco/`.
+bench changes are the patches in `eco/`. Commits after 0651666 change
+records and documents only.
 
 | target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | from |
 |---|---|---|---|---|---|
