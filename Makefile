@@ -13,19 +13,20 @@ endef
 
 FORCE:
 
-# The functional ECO of release 1.2 (STATUS busy bits) is built on a patched
-# copy of the sources, in a folder of its own.
-ECO = mstb_eco1
+# A functional ECO on a released database is built on a patched copy of the
+# sources, in a folder of its own: ECO=NAME takes its patches and changed
+# registers from eco/NAME and its sign-off configuration from signoff/NAME.toml.
+ECO ?=
 ECO_BUILD = build/$(ECO)
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL_FILES = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
 
 include tools/tools.mk
 
 DESIGN = mstb
-# LAYOUT=mstb_eco1 points the finishing, view and report rules at the ECO's
-# layout, whose final database the ECO stage writes.
+# LAYOUT=NAME points the finishing, view and report rules at an ECO's layout,
+# whose final database the ECO stage writes.
 LAYOUT ?= $(DESIGN)
 BUILD = build/$(LAYOUT)
 NETLIST ?= $(SYNTH_NETLIST)
@@ -148,7 +149,7 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_pictur
 # Each step runs even when an earlier one fails, and the tally line closes the log.
 SIGNOFF ?= signoff
 CI_DIR = build/ci
-CI_STEPS = ci-function ci-eco-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
+CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
   trunk-estimate-spread-bad check-stage-faults \
   fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault
 
@@ -166,10 +167,6 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/mstb.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
 
-# The ECO's patched copy, with its bench, needs only the sources.
-ci-eco-function: eco-src
-	$(SIGNOFF) run signoff/$(ECO).toml --only lock,design,bench -j 6 --out $(CI_DIR)/eco-function
-
 ci-place: place
 	cat $(BUILD)/place/summary.rpt
 
@@ -182,7 +179,7 @@ ci-early: place
 ci-fourstate-netlist: place
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(BUILD)/place/$(DESIGN).v
 
-.PHONY: ci ci-function ci-eco-function ci-place ci-equivalence ci-early ci-fourstate-netlist
+.PHONY: ci ci-function ci-place ci-equivalence ci-early ci-fourstate-netlist
 
 # CLOCK TREE
 $(eval $(call content_stamp,cts,$(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.sdc flow/mstb/clock.tcl $(FLOW_LIB)))
@@ -444,19 +441,17 @@ clock-reports-bad:
 .PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
 
 # SIGN-OFF
-# Rebuilds release 1.1's layout and views from the committed files, applies
-# the ECO and builds its layout and views beside them, then runs the sign-off
-# command on both configurations and the project's own checks on both final
-# designs. Every step runs, and the tally closes the log.
+# Rebuilds the layout and views from the committed files, runs the sign-off
+# command and then the project's own checks on the final design. Every step
+# runs, and the tally closes the log.
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-runs trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
+SIGNOFF_STEPS = signoff-run trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
   signoff-scan signoff-fourstate check-floorplan
-ECO_SIGNOFF_STEPS = eco-trunk-report eco-gated-share eco-check-views eco-check-views-bad eco-signoff-scan eco-signoff-fourstate
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
@@ -465,26 +460,17 @@ signoff: layouts
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Release 1.1's views and the ECO's layout and views are built side by side.
 layouts:
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory -j 2 views eco-views
+	$(MAKE) --no-print-directory views
 
-signoff-run: finish views
-	$(SIGNOFF) run signoff/mstb.toml -j 8 $(SIGNOFF_ARGS)
-
-# Both configurations are judged side by side, the ECO's in the foreground.
-# With --record each renews its own rows of runs/signoff.csv, and both sets
-# must be there at the end.
-signoff-runs: layouts
+# With --record the run renews the rows of runs/signoff.csv.
+signoff-run: layouts
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run signoff/mstb.toml -j 7 $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/signoff-mstb.log 2>&1 & frozen=$$!; \
-	$(SIGNOFF) run signoff/$(ECO).toml -j 7 $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/signoff-$(ECO).log 2>&1; eco=$$?; \
-	wait $$frozen; frozen=$$?; \
-	tail -3 $(SIGNOFF_DIR)/signoff-mstb.log $(SIGNOFF_DIR)/signoff-$(ECO).log; \
-	test $$frozen -eq 0 && test $$eco -eq 0
-	case "$(SIGNOFF_ARGS)" in *--record*) grep -q '^mstb,' runs/signoff.csv && grep -q '^$(ECO),' runs/signoff.csv \
-	  || { echo "FAIL: runs/signoff.csv lacks the rows of one configuration"; exit 1; };; esac
+	$(SIGNOFF) run signoff/mstb.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/signoff-mstb.log 2>&1; status=$$?; \
+	tail -3 $(SIGNOFF_DIR)/signoff-mstb.log; test $$status -eq 0
+	case "$(SIGNOFF_ARGS)" in *--record*) grep -q '^mstb,' runs/signoff.csv \
+	  || { echo "FAIL: runs/signoff.csv lacks the rows of mstb"; exit 1;};; esac
 
 signoff-scan: finish
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault SCAN_NETLIST=$(FINAL).v
@@ -492,18 +478,20 @@ signoff-scan: finish
 signoff-fourstate: finish
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL).v
 
-.PHONY: signoff layouts signoff-run signoff-runs signoff-scan signoff-fourstate
+.PHONY: signoff layouts signoff-run signoff-scan signoff-fourstate
 
-# ECO 1: STREAM BUSY IN STATUS
-# The frozen design's sources and scripts stay as they are. The ECO's RTL and
-# bench changes are patches that apply to a copy, which is synthesized again;
-# only the changed registers' input cones are carried into release 1.1's final
-# database. Views, clock reports and sign-off then run on the ECO's layout
-# through the rules above, with BUILD pointing at its folder.
+# FUNCTIONAL ECO
+# The released design's sources and scripts stay as they are. The ECO's RTL
+# and bench changes are patches that apply to a copy, which is synthesized
+# again; only the changed registers' input cones are carried into the
+# released final database. Views, clock reports and sign-off then run on the
+# ECO's layout through the rules above, with LAYOUT set to the ECO's name.
+# None is open, so these rules need ECO=NAME.
+ifneq ($(ECO),)
 ECO_COPY_INPUTS = design.json $(RTL_FILES) tb/mstb_tb.sv model/mstb_model.py $(ECO_PATCHES) scripts/eco_copy.py
 
-$(eval $(call content_stamp,eco1_src,$(ECO_COPY_INPUTS)))
-$(ECO_BUILD)/design.json: $(STAMPS)/eco1_src
+$(eval $(call content_stamp,$(ECO)_src,$(ECO_COPY_INPUTS)))
+$(ECO_BUILD)/design.json: $(STAMPS)/$(ECO)_src
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_copy.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES)) --design-out $@
 
@@ -516,34 +504,34 @@ eco-src: $(ECO_BUILD)/design.json
 ECO_PLAN = $(ECO_BUILD)/plan/cones.tcl
 ECO_KEEP_NETS = cfg_clear core_rst_sync_n front_rst_n link_side_rst_n
 ECO_CONES = $(PYTHON) scripts/eco_cones.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) --macro $(SRAM) \
-  $(addprefix --keep-net ,$(ECO_KEEP_NETS)) --targets eco/changed_registers.txt
+  $(addprefix --keep-net ,$(ECO_KEEP_NETS)) --targets eco/$(ECO)/changed_registers.txt --prefix $(ECO)
 
-$(eval $(call content_stamp,eco1_plan,build/$(DESIGN)/synth/$(DESIGN).v $(ECO_SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_cones.py))
-$(ECO_PLAN): $(STAMPS)/eco1_plan
+$(eval $(call content_stamp,$(ECO)_plan,build/$(DESIGN)/synth/$(DESIGN).v $(ECO_SYNTH_NETLIST) eco/$(ECO)/changed_registers.txt scripts/eco_cones.py))
+$(ECO_PLAN): $(STAMPS)/$(ECO)_plan
 	mkdir -p $(@D)
 	$(ECO_CONES) --old build/$(DESIGN)/synth/$(DESIGN).v --new $(ECO_SYNTH_NETLIST) --plan $@ --report $(@D)/cones.rpt
 
-# The stage starts from release 1.1's final database, carries the cones in,
+# The stage starts from the released final database, carries the cones in,
 # places, routes and repairs them, fills, and writes the final database,
 # netlist and slow and fast parasitics.
 ECO_START = build/$(DESIGN)/final/$(DESIGN).odb
 ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN)
 ECO_LAYOUT_ENV = BUILD_DIR=$(ECO_BUILD) SDC_FILE=$(SDC) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
-  ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN)
+  ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) ECO_NAME=$(ECO)
 
 $(ECO_FINAL).odb: PNR_THREADS = 8
-$(eval $(call content_stamp,eco1_layout,$(ECO_START) $(ECO_PLAN) flow/mstb/eco1.tcl $(SDC) constraints/common.sdc $(FLOW_LIB)))
-$(ECO_FINAL).odb: $(STAMPS)/eco1_layout
+$(eval $(call content_stamp,$(ECO)_layout,$(ECO_START) $(ECO_PLAN) flow/mstb/functional_eco.tcl $(SDC) constraints/common.sdc $(FLOW_LIB)))
+$(ECO_FINAL).odb: $(STAMPS)/$(ECO)_layout
 	mkdir -p $(ECO_BUILD)/patch $(@D)
-	$(ECO_LAYOUT_ENV) $(PNR) flow/mstb/eco1.tcl > $(ECO_BUILD)/patch/eco1.log 2>&1 || (tail -20 $(ECO_BUILD)/patch/eco1.log; exit 1)
+	$(ECO_LAYOUT_ENV) $(PNR) flow/mstb/functional_eco.tcl > $(ECO_BUILD)/patch/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/patch/eco.log; exit 1)
 	cat $(ECO_BUILD)/patch/summary.rpt $(@D)/summary.rpt
-	cmp $(ECO_BUILD)/patch/frozen_except.toml signoff/mstb_eco1_removed.toml \
-	  || (rm -f $@; echo "FAIL: the removed cells differ from signoff/mstb_eco1_removed.toml; see make eco-frozen-except"; exit 1)
+	cmp $(ECO_BUILD)/patch/frozen_except.toml signoff/$(ECO)_removed.toml \
+	  || (rm -f $@; echo "FAIL: the removed cells differ from signoff/$(ECO)_removed.toml; see make eco-frozen-except"; exit 1)
 
 # The sign-off configuration lists the removed cells, which only the ECO
 # stage knows; this copies its list after a change to the plan or the stage.
 eco-frozen-except:
-	cp $(ECO_BUILD)/patch/frozen_except.toml signoff/mstb_eco1_removed.toml
+	cp $(ECO_BUILD)/patch/frozen_except.toml signoff/$(ECO)_removed.toml
 
 eco-layout: $(ECO_FINAL).odb
 
@@ -563,3 +551,4 @@ eco-trunk-report eco-gated-share eco-check-views eco-check-views-bad eco-signoff
 	$(ECO_MAKE) $(patsubst eco-%,%,$@)
 
 .PHONY: eco-views eco-signoff-run eco-trunk-report eco-gated-share eco-check-views eco-check-views-bad eco-signoff-scan eco-signoff-fourstate
+endif

@@ -5,7 +5,11 @@ Release 1.2 adds the busy flags of the four streams to STATUS bits [15:12]
 (Glenrock-MSTB interface, Registers). The change is made as a functional ECO
 on release 1.1's routed database (commit ba9e6d2), so that the floorplan,
 the clock trunk, the pins and every other cell stay as signed off. This note
-is the plan of the ECO and the record of what it may change.
+is the plan of the ECO and the record of what it may change. Release 1.3
+has the change in its RTL, and the patches, the ECO's sign-off configuration
+and its carried cones are no longer in the repository after commit 0651666;
+the cone carrier (``scripts/eco_cones.py``) and the ECO stage
+(``flow/mstb/functional_eco.tcl``) stay for a later ECO.
 
 Function
 --------

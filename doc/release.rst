@@ -10,7 +10,9 @@ container in the block, so that software knows when a disabled stream has
 drained. It is commit 0651666, built and judged by release run 22 (``make
 signoff SIGNOFF_ARGS=--record`` from a clean clone), which rebuilds release
 1.1's database, applies the ECO and ends SIGNOFF PASS on both ``mstb`` and
-``mstb_eco1``.
+``mstb_eco1``. Release 1.2 is rebuilt by ``make signoff`` from a clean
+checkout of commit 0651666. Later commits fold the ECO into the RTL and no
+longer hold its patches or its sign-off configuration.
 
 Changes against 1.1
 ~~~~~~~~~~~~~~~~~~~

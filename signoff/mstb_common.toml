@@ -1,4 +1,4 @@
-# Modes, port budgets, crossings and allowances shared by release 1.1 (mstb) and its ECO (mstb_eco1).
+# Modes, port budgets, crossings and allowances, shared with the sign-off configuration of a functional ECO.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
