@@ -62,12 +62,13 @@ equivalence: eqcheck
 include tools/poppy.mk
 
 # ECO SYNTHESIS
-# The patched copy of the RTL is synthesized with the same script and settings as the frozen design.
+# The patched copy of the RTL is synthesized with the same script and settings as the released design.
+ifneq ($(ECO),)
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/mstb.v
 
-$(eval $(call content_stamp,eco1_synth,$(ECO_BUILD)/design.json $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(SRAM_LIB)))
-$(ECO_SYNTH_NETLIST): $(STAMPS)/eco1_synth
+$(eval $(call content_stamp,$(ECO)_synth,$(ECO_BUILD)/design.json $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(SRAM_LIB)))
+$(ECO_SYNTH_NETLIST): $(STAMPS)/$(ECO)_synth
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(SRAM_LIB) constraints/func.sdc $(ECO_RTL_FILES) \
@@ -78,3 +79,4 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco1_synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 .PHONY: eco-synth
+endif
