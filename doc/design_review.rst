@@ -12,7 +12,11 @@ rebuilt clock trunk (Clock trunk in the plan), by a reader who had only the
 requirements and the clock sections, gave T1 to T12. The redesign of the
 floorplan and the trunk for release 1.1 was reviewed the same way, by a
 reader who had only the requirements and the new Floorplan and Clock trunk
-sections, and gave U1 to U14. No requirement was eased for any of them.
+sections, and gave U1 to U14. The power plan of release 1.3
+(Glenrock-MSTB power recovery) was reviewed before its RTL was written, by a
+reader who had only the requirements, the plan's clock sections, the power
+plan and the units it changes, and gave V1 to V9. No requirement was eased for
+any of them.
 
 A test named ``+test=NAME`` is a run of the top-level testbench. The twelve
 runs are items of sign-off's bench check, which passed in every release run
@@ -375,3 +379,48 @@ positions, the enable setup, the overlap of the resets in every order and the
      - minor
      - The count was fixed at four after the first synthesis, and the plan's Stream count section already says that another count needs a floorplan of its own, derived before the outline is frozen.
      - The plan (Stream count), and run synth-1, which kept four streams.
+   * - V1
+     - Each new gate enable is captured at the gate's latch, about 1.04 ns before the macro pin that the chip select reaches, with 0.49 ns of setup against 0.11 ns and an AND more, so a chip-select path loses about 1.7 ns and a flop enable about 1.3 ns; the plan showed no path against the budget.
+     - must fix before RTL
+     - The plan's Enable timing gives sign-off's slack of release run 22 for every replaced endpoint. All but the read gates keep over 1.4 ns; the read gates' worst path had 1.30 ns and is judged at the first placement and clock stage, with a wider enable that needs no grant as the fallback.
+     - Power trial 1 (placement and clock stage with the new gates, ``runs/power-trials.rst``), the gated-flop share report, which times every gate enable against its gate's propagated clock, and sign-off's slack check in the release run of 1.3.
+   * - V2
+     - A widened enable is invisible to the main bench for the staged bytes (proved equal), the skid (seen only with the port stalled), the marker entries (seen only with 16 markers held) and the macro ports.
+     - serious
+     - The marker entries, staged bytes and skid entries keep their load conditions, so a widened enable only adds edges that load nothing; the queue entries lose theirs. The regional terms and the macro port gates are listed as mutants that change nothing at the ports.
+     - Sign-off's mutants check in the release run of 1.3, and the extra bench's bank check (``tests/power``).
+   * - V3
+     - About 2,820 of the 4,030 regionally gated flops and all 16 SRAM clock pins leave the regional gates, so a report that traces sinks to the regional gate cell would drop them.
+     - serious
+     - The plan assigns each new gate to the region whose enable it carries. The trunk report and the gated-flop share take every gate below the root, so no sink is dropped.
+     - Trunk report and gated-flop share on the final design of the release run of 1.3.
+   * - V4
+     - The plan gave no clone, tap or head count, and each extra head costs about 0.045 ns on every sink below its root inverter.
+     - serious
+     - Counted by the placement estimate of power trial 1 before the layout went on: 44 gates in 213 clones on 26 branches, latest sink 3.298 ns against 3.5 ns.
+     - Placement estimate of power trial 1 (``runs/power-trials.rst``), CI step ``trunk-estimate``, and the trunk report of the release run of 1.3.
+   * - V5
+     - About 19.5 mW of the saving rests on the SRAM's typical-only clock-pin energy, and the plan gave no expected result.
+     - serious
+     - The plan's Expected result gives the saving by kind, marks the SRAM share as an estimate from the macro's only model and names the next banks if the target is missed.
+     - Sign-off's power check in the release run of 1.3.
+   * - V6
+     - No check was named for the claim that the ports' function is unchanged.
+     - serious
+     - The extra bench compares every gated bank at every edge with release 1.2's load conditions over four of the main bench's runs, beside the main bench itself. No formal proof of the units was run.
+     - Extra bench (``make power-bench``, CI and an own step of ``make signoff``) and sign-off's bench check.
+   * - V7
+     - An asynchronous core reset can change a new gate's enable inside its latch window.
+     - minor
+     - Allowed and stated in the plan: a core reset empties the FIFOs, queues and skid, so nothing clocked then is read before it is written again.
+     - Extra bench's core reset check (no new gate passes an edge while the reset is held) and the main bench's ``reset_core`` and ``reset_min`` runs.
+   * - V8
+     - Several plan statements become false (ports clocked by their region, cfg clear opens all gates, nine gate cells, the names of the new ports).
+     - minor
+     - Corrected in the plan's SRAMs and Clock gating sections; the new outputs of ``mstb_clocks`` are named in the power plan.
+     - The plan and the power plan.
+   * - V9
+     - The queue entries' marker bits stayed on the regional clock.
+     - minor
+     - They moved behind their entry's gate.
+     - Extra bench's bank check and sign-off's bench check.

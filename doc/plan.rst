@@ -235,8 +235,10 @@ Memories
 
 The block holds eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, two for
 each stream, each 683.1 x 416.54 um. Both macros of a stream sit behind one
-``mstb_stream_ram`` wrapper (512 x 64). Port 0 only writes and is clocked by
-the stream's region. Port 1 only reads and is clocked by the packer's region.
+``mstb_stream_ram`` wrapper (512 x 64). Port 0 only writes and belongs to
+the stream's region. Port 1 only reads and belongs to the packer's region.
+Since release 1.3 each port has a gate of its own in the wrapper, which passes
+only the edges at which the port is selected (Glenrock-MSTB power recovery).
 
 Read data appears after the falling edge that follows the read (0.38 to
 0.53 ns at tt), and the model drives X again just after the next rising edge.
@@ -324,7 +326,11 @@ Clock gating
 Core flops and macro clock pins sit in regions, each behind one gate cell
 (``sky130_fd_sc_hd__sdlclkp_4`` in ``mstb_clock_gate``). The always-on flops
 sit behind balance gates whose enable is tied high, so that each core sink
-passes one gate cell.
+passes one gate cell. Since release 1.3 the macro ports and the banks that
+load in few of their region's open edges have gates of their own beside
+their region's gate, on the same root, with the region's enable ANDed into
+theirs (Glenrock-MSTB power recovery). The table gives the regions; those
+gates count with the region whose enable they carry.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +368,11 @@ edge before the gate may close, and the need keeps the gate open for that
 edge. A gate that opens more often than needed is always correct. A need that
 comes one edge late loses or duplicates data.
 
+The port and bank gates of release 1.3 are the exception: their enable is the
+region's registered enable ANDed with the access or load condition that the
+region's flops give in the cycle before the edge, unregistered
+(Glenrock-MSTB power recovery, Enable timing).
+
 Specific rules:
 
 * The ingress pops at edge E only if ``front_open`` (the front gate passes E)
@@ -376,7 +387,7 @@ Specific rules:
   high for the flush that clears its pack register, byte count and MSA-valid,
   and the gate then closes. A stream that is enabled takes symbols from the
   next line start.
-* ``cfg_clear`` opens all gates while it is high. The framer's active table
+* ``cfg_clear`` opens all regional gates while it is high. The framer's active table
   clears at a ``clk_front`` edge, and the flushes that the cleared enables
   start need open edges too.
 * The enable registers come out of a core reset open. All regions are
@@ -409,8 +420,9 @@ their own, and the balance gates do not close.
      - about 95%, against at least 85%
 
 Synthesis adds no clock gates of its own. The nine gate cells of
-``mstb_clocks`` are the only ones in the netlist, so no sink passes two
-gates. The share is counted on the final netlist and reported with the trunk
+``mstb_clocks`` and, since release 1.3, the 35 port and bank gates of the
+units are the only ones in the netlist. Every gate takes its clock from the
+root, so no sink passes two gates. The share is counted on the final netlist and reported with the trunk
 report.
 
 Clock trunk
