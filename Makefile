@@ -480,6 +480,18 @@ signoff-fourstate: finish
 
 .PHONY: signoff layouts signoff-run signoff-scan signoff-fourstate
 
+# IDLE POWER
+# Power with every stream disabled and the link locked, on the final design, by
+# sign-off's power check over the window of signoff/mstb_idle.toml.
+IDLE_POWER_DIR = build/idle-power
+
+idle-power: layouts
+	mkdir -p $(dir $(IDLE_POWER_DIR))
+	$(SIGNOFF) run signoff/mstb_idle.toml --only power -v -j 4 --out $(IDLE_POWER_DIR) > $(IDLE_POWER_DIR).log 2>&1; status=$$?; \
+	grep '^figures:' $(IDLE_POWER_DIR).log; tail -1 $(IDLE_POWER_DIR).log; test $$status -eq 0
+
+.PHONY: idle-power
+
 # FUNCTIONAL ECO
 # The released design's sources and scripts stay as they are. The ECO's RTL
 # and bench changes are patches that apply to a copy, which is synthesized
