@@ -60,6 +60,7 @@ equivalence: eqcheck
 .PHONY: synth eqcheck equivalence
 
 include tools/poppy.mk
+include tools/power_bench.mk
 
 # ECO SYNTHESIS
 # The patched copy of the RTL is synthesized with the same script and settings as the released design.
