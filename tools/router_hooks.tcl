@@ -9,3 +9,11 @@ proc hold_clock_layers {nets layers} {
   set_net_routing -layers $layers {*}[lmap net $nets {$net getName}]
   puts "clock layers: [llength $nets] nets held to $layers"
 }
+
+# The router's repair buffers reset nets against crosstalk, which no limit asks
+# for, and builds them as chains of one-pin buffers that cost recovery slack.
+# The setting is kept in the database, so it holds for every later stage.
+proc skip_crosstalk_buffering {} {
+  set_signoff_parts -noise_cures 0
+  puts "crosstalk buffering off"
+}
