@@ -138,6 +138,11 @@ proc utilization_line {} {
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
+if {[info commands skip_crosstalk_buffering] eq ""} {
+  proc skip_crosstalk_buffering {} {
+    fail "no layout hook turns crosstalk buffering off"
+  }
+}
 if {[info commands hold_clock_layers] eq ""} {
   proc hold_clock_layers {nets layers} {
     fail "no layout hook holds clock nets to $layers"

@@ -10,6 +10,7 @@ read_db $build_dir/floorplan/$design.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+skip_crosstalk_buffering
 
 # PLACEMENT FOR STITCHING
 global_placement -density $place_density
@@ -33,7 +34,10 @@ foreach {clock period} $clock_periods {
 check_constraints
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+# The placer times with its own trial buffering and sizing, and none of it is
+# kept. Kept, it left about 11,000 rebuffer cells, most on nets with 3 ns of
+# slack or more, which the repairs below did not take out again.
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # PORT BUFFERS
