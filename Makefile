@@ -151,7 +151,7 @@ SIGNOFF ?= signoff
 CI_DIR = build/ci
 CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
   trunk-estimate-spread-bad check-stage-faults \
-  fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault
+  fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault power-bench power-bench-fault
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -447,7 +447,7 @@ clock-reports-bad:
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = signoff-run trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
-  signoff-scan signoff-fourstate check-floorplan
+  signoff-scan signoff-fourstate check-floorplan power-bench power-bench-fault
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
