@@ -17,3 +17,11 @@ proc skip_crosstalk_buffering {} {
   set_signoff_parts -noise_cures 0
   puts "crosstalk buffering off"
 }
+
+# A patch route's detailed routing can go on for half an hour clearing windows
+# around a few markers that it cannot solve (the ECO stage of the first layouts
+# of release 1.3). It stops after five minutes of wall time, and the patch route
+# then routes the nets around those markers afresh in its next pass.
+proc patch_route_limit {} {
+  return {-droute_time_limit 300}
+}
