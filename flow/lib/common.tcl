@@ -138,6 +138,11 @@ proc utilization_line {} {
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
+if {[info commands patch_route_limit] eq ""} {
+  proc patch_route_limit {} {
+    return {}
+  }
+}
 if {[info commands skip_crosstalk_buffering] eq ""} {
   proc skip_crosstalk_buffering {} {
     fail "no layout hook turns crosstalk buffering off"

@@ -160,7 +160,8 @@ proc nets_through_markers {text margin} {
 proc route_patch {} {
   global stage_dir
   for {set pass 0} {$pass < 4} {incr pass} {
-    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 \
+      {*}[patch_route_limit]
     set violations [drc_count $stage_dir/drc.rpt]
     puts "patch route pass $pass: $violations violations"
     foreach entry [lrange [split [string map {"violation type:" \x01} [read_report $stage_dir/drc.rpt]] \x01] 1 end] {
