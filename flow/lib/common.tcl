@@ -165,3 +165,70 @@ proc clock_rule_nets {} {
   }
   return $nets
 }
+
+# ROUTED TIMING
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# An uncertainty between two clocks replaces the SDC's 0.4 ns on the capturing
+# clock, so each allowance is added to that. Reading the SDC again keeps them.
+proc apply_setup_allowance {} {
+  foreach {launch capture allowance} $::setup_allowance {
+    foreach name [list $launch $capture] {
+      if {[llength [get_clocks -quiet $name]] != 1} {
+        fail "no clock $name for the setup allowance"
+      }
+    }
+    set_clock_uncertainty -setup [expr {0.4 + $allowance}] -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+proc remove_setup_allowance {} {
+  foreach {launch capture allowance} $::setup_allowance {
+    unset_clock_uncertainty -setup -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+# Times one corner of a written layout by a run of its own, which reads the
+# DEF, that corner's views and SPEF, and the constraints after the SPEF, as
+# sign-off does. Loaded together, two corners can give a generated clock the
+# latency of either. At the slow corner a second line gives the slack with the
+# setup allowances.
+proc corner_timing {corner def spef file label} {
+  set commands [list \
+    "source flow/mstb/setup.tcl" \
+    "source flow/lib/common.tcl" \
+    "source flow/lib/checks.tcl" \
+    "source flow/lib/clock.tcl" \
+    "source flow/lib/route.tcl" \
+    "set corner_libs \[dict create $corner \[dict get \$corner_libs $corner\]\]" \
+    "read_corner_views" \
+    [list read_def $def] \
+    {source $platform_dir/setRC.tcl} \
+    "set ::clock_tree_built 1" \
+    [list read_spef -corner $corner $spef] \
+    {read_sdc $sdc_file} \
+    [list read_spef -corner $corner $spef] \
+    [list timing_summary $file $label]]
+  if {$corner eq "slow"} {
+    lappend commands [list allowance_summary $file $label]
+  }
+  set script [file join [file dirname $file] timing_$corner.tcl]
+  set channel [open $script w]
+  puts $channel [join $commands \n]
+  close $channel
+  exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit $script >@ stdout 2>@ stderr
+}
+
+proc allowance_summary {file label} {
+  apply_setup_allowance
+  set line [format "%-9s slow  setup wns %8.3f ns with the sign-off allowances" $label [slow_setup_wns]]
+  puts $line
+  set report [open $file a]
+  puts $report $line
+  close $report
+}

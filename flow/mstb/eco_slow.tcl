@@ -25,6 +25,7 @@ set corner_rules [dict create slow [dict get $corner_rules slow]]
 read_corner_views
 read_db $build_dir/eco/$design.odb
 source $platform_dir/setRC.tcl
+set_cut_resistance
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
@@ -32,10 +33,14 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 hold_clock_layers [clock_rule_nets] $clock_layers
 
+# The constraints are read again after the SPEF, so that the port budgets take
+# their reference registers from the extracted clock tree, as sign-off does.
 proc extract_slow {} {
-  global stage_dir design corner_rules
+  global stage_dir design corner_rules sdc_file
   extract_parasitics -ext_model_file [dict get $corner_rules slow]
   write_spef $stage_dir/$design.slow.spef
+  read_spef -corner slow $stage_dir/$design.slow.spef
+  read_sdc $sdc_file
   read_spef -corner slow $stage_dir/$design.slow.spef
 }
 
@@ -45,31 +50,26 @@ proc limit_violations {file} {
   return [regexp -all -line {\(VIOLATED\)} [read_report $file]]
 }
 
+# Setup is judged and repaired with the allowances of the settings on top of
+# the SDC's uncertainty, which are taken off again after the repair. Five
+# rounds, since on release run 22 with the allowances the checks of rounds 1
+# to 3 each found one or two pins over on nets that were routed again, and
+# round 4 found none.
 set setup_margin 0.15
-# Sign-off's extraction read the AXI read path of release run 18, 12 ns of
-# cells and wire from axi_araddr into the config's read register, 0.56 ns
-# (4.7%) slower than this flow's extraction. The cfg_clk and cfg_clk_out
-# paths, the longest in the block, are judged and repaired with that much
-# more setup uncertainty, and the constraints are read again after the repair.
-set cfg_allowance 0.6
-set cfg_clocks [get_clocks {cfg_clk cfg_clk_out}]
-if {[llength $cfg_clocks] != 2} {
-  fail "cfg_clk and cfg_clk_out are not both defined"
-}
 extract_slow
 timing_summary $stage_dir/summary.rpt "eco"
-for {set round 0} {$round < 3} {incr round} {
-  set_clock_uncertainty -setup [expr {0.4 + $cfg_allowance}] $cfg_clocks
+for {set round 0} {$round < 5} {incr round} {
+  apply_setup_allowance
   set wns [slow_setup_wns]
   set over [limit_violations $stage_dir/limits_$round.rpt]
-  set line [format "round %d: slow setup wns %.3f ns with %.2f ns more on cfg_clk and cfg_clk_out, %d pins over slew or load limits" \
-    $round $wns $cfg_allowance $over]
+  set line [format "round %d: slow setup wns %.3f ns with the sign-off allowances, %d pins over slew or load limits" \
+    $round $wns $over]
   puts $line
   set report [open $stage_dir/summary.rpt a]
   puts $report $line
   close $report
   if {$wns >= $setup_margin && $over == 0} {
-    read_sdc $sdc_file
+    remove_setup_allowance
     break
   }
   set before [routed_net_pins]
@@ -80,7 +80,7 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin $setup_margin
-  read_sdc $sdc_file
+  remove_setup_allowance
   set placed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {

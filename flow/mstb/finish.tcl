@@ -11,6 +11,7 @@ file delete $stage_dir/summary.rpt
 read_corner_views
 read_db $build_dir/eco_slow/$design.odb
 source $platform_dir/setRC.tcl
+set_cut_resistance
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -34,7 +35,13 @@ foreach {corner rules} $corner_rules {
   extract_parasitics -ext_model_file $rules
   write_spef $views_dir/$design.$corner.spef
 }
+
+# TIMING
+# Loaded together, the two corners gave cfg_clk the fast corner's clock tree
+# at the slow one in OpenROAD (1.19 ns of latency for 2.58 ns on release run
+# 22), and the worst capture by cfg_clk read -0.467 ns where the slow corner
+# alone reads +1.081 ns on the same path. Each corner is timed by a run of its
+# own.
 foreach corner [dict keys $corner_rules] {
-  read_spef -corner $corner $views_dir/$design.$corner.spef
+  corner_timing $corner $stage_dir/$design.def $views_dir/$design.$corner.spef $stage_dir/summary.rpt final
 }
-timing_summary $stage_dir/summary.rpt "final"

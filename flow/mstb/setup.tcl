@@ -163,3 +163,24 @@ set sync_first_stage {\Wmeta\W}
 set place_density 0.45
 set clock_periods {core_clk 13.3333 link_clk 14.8148 cfg_clk 26.6667}
 set core_wns_target -0.67
+
+# ROUTED TIMING
+# Ohms a cut, the kit's typical values (rcl1 and rcvia to rcvia4 of its model
+# parameters). Extraction takes the database's cut resistance, to which the
+# platform's RC script gives 0.38 ohm on via3 and 0.006 ohm on via4.
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# Setup allowance in ns by launch and capture clock, on top of the SDC's
+# uncertainty. The layout tool's extraction reads less coupling on long wires
+# than sign-off's, and each figure is the largest amount by which the flow's
+# slow-corner slack at an endpoint exceeded sign-off's on either layout of
+# release run 22, rounded up to 0.05 ns (timing correlation run record).
+set setup_allowance {
+  core_clk    core_clk    0.40
+  core_clk    cfg_clk     0.60
+  cfg_clk     cfg_clk     1.25
+  cfg_clk     core_clk    0.30
+  cfg_clk_out cfg_clk     0.20
+  cfg_clk     cfg_clk_out 0.05
+  link_clk    link_clk    0.15
+}
