@@ -39,6 +39,9 @@ LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC) SRAM_LEF=$(SR
 OPENROAD ?= openroad
 PYTHON ?= python3
 
+# Workload power estimate on a stage's own database (make power-estimate STAGE=...).
+include tools/power.mk
+
 all: place check-floorplan trunk-estimate picture
 
 # MACRO VIEWS
