@@ -3,9 +3,10 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of release run 22, release
-1.2, for both configurations (``mstb`` and ``mstb_eco1``);
-``signoff-release-21.csv`` holds those of release run 21, release 1.1, and
+SIGNOFF_ARGS=--record``) and holds the figures of the latest release run;
+``signoff-release-22.csv`` holds those of release run 22, release 1.2, for
+both configurations (``mstb`` and ``mstb_eco1``),
+``signoff-release-21.csv`` those of release run 21, release 1.1, and
 ``signoff-release-7.csv`` those of release run 7, release 1.0. Slacks are core_clk setup at
 ss_100C_1v60 in func mode unless noted. Placement runs have ideal clocks and
 no hold repair, so their hold column is empty.

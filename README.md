@@ -30,7 +30,7 @@ layout, 30 passed, the frozen table included). On the ECO's layout the trunk
 report, the gated-flop share and `make check-views` pass. Release 1.1
 (commit ba9e6d2, release run 21) and release 1.0 (commit 995499b, release
 run 7) were signed off before. The sign-off figures are in
-`runs/signoff.csv` (release run 22, rows `mstb` and `mstb_eco1`),
+`runs/signoff-release-22.csv` (release run 22, rows `mstb` and `mstb_eco1`),
 `runs/signoff-release-21.csv` and `runs/signoff-release-7.csv`, written by
 `--record`. The frozen RTL (`rtl/`) is release 1.1's; the ECO's RTL and
 bench changes are the patches in `eco/`. Commits after 0651666 change
