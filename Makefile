@@ -450,7 +450,7 @@ clock-reports-bad:
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = signoff-run trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
-  signoff-scan signoff-fourstate check-floorplan power-bench power-bench-fault
+  signoff-scan signoff-fourstate check-floorplan power-bench power-bench-fault idle-power
 
 signoff: layouts
 	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
