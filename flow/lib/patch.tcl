@@ -157,6 +157,23 @@ proc nets_through_markers {text margin} {
   return $found
 }
 
+# Nets that break the antenna rules, from the checker's verbose report.
+proc antenna_nets {file} {
+  tee -file $file [list check_antennas -verbose]
+  set text [read_report $file]
+  set nets {}
+  foreach {all name} [regexp -all -inline -line {^\s*Net: (\S+)} $text] {
+    lappend nets [[ord::get_db_block] findNet $name]
+  }
+  if {[llength $nets] == 0 && [antenna_count $file] > 0} {
+    fail "no net could be read from the antenna report $file"
+  }
+  return $nets
+}
+
+# A pass whose routing stopped at the hook's bound can leave antenna faults
+# with no marker (the ECO stage of power trial 2), so every clean pass is
+# checked, and the nets of a fault are routed afresh in the next pass.
 proc route_patch {} {
   global stage_dir
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -169,19 +186,25 @@ proc route_patch {} {
         puts "patch route pass $pass: $kind on $layer at ($x0, $y0)"
       }
     }
+    set nets {}
     if {$violations == 0} {
-      return
-    }
-    if {$pass >= 1 && $pass < 3} {
-      set text [read_report $stage_dir/drc.rpt]
-      set nets {}
-      foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-        lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
+      set nets [antenna_nets $stage_dir/patch_antenna.rpt]
+      puts "patch route pass $pass: [llength $nets] nets break the antenna rules"
+      if {[llength $nets] == 0} {
+        return
       }
-      lappend nets {*}[nets_near_markers $text 5.0]
-      set through [nets_through_markers $text 3.0]
-      puts "patch route pass $pass: [llength $through] nets pass within 3 um of a marker"
-      lappend nets {*}$through
+    }
+    if {$pass < 3 && ($pass >= 1 || [llength $nets] > 0)} {
+      if {$violations > 0} {
+        set text [read_report $stage_dir/drc.rpt]
+        foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+          lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
+        }
+        lappend nets {*}[nets_near_markers $text 5.0]
+        set through [nets_through_markers $text 3.0]
+        puts "patch route pass $pass: [llength $through] nets pass within 3 um of a marker"
+        lappend nets {*}$through
+      }
       global_route -start_incremental
       set cleared 0
       foreach net [lsort -unique $nets] {
