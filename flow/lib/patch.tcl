@@ -173,10 +173,13 @@ proc antenna_nets {file} {
 
 # A pass whose routing stopped at the hook's bound can leave antenna faults
 # with no marker (the ECO stage of power trial 2), so every clean pass is
-# checked, and the nets of a fault are routed afresh in the next pass.
+# checked, and the nets of a fault are routed afresh in the next pass. Six
+# passes, since the first layouts of release 1.3 kept a cluster of shorts
+# beside stream 3's unpacker through the third (44, then 19 markers).
 proc route_patch {} {
   global stage_dir
-  for {set pass 0} {$pass < 4} {incr pass} {
+  set passes 6
+  for {set pass 0} {$pass < $passes} {incr pass} {
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 \
       {*}[patch_route_limit]
     set violations [drc_count $stage_dir/drc.rpt]
@@ -194,7 +197,7 @@ proc route_patch {} {
         return
       }
     }
-    if {$pass < 3 && ($pass >= 1 || [llength $nets] > 0)} {
+    if {$pass < $passes - 1 && ($pass >= 1 || [llength $nets] > 0)} {
       if {$violations > 0} {
         set text [read_report $stage_dir/drc.rpt]
         foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
