@@ -171,9 +171,46 @@ proc antenna_nets {file} {
   return $nets
 }
 
+# Signal nets whose route runs over three times the span of their pins and
+# 300 um more. Nets routed afresh around a cluster of markers took detours of
+# up to 3.3 mm for a 186 um span in power trial 2, and one drove two buffers
+# at 2.8 ns of slew; release run 22's final design has none.
+proc detoured_nets {} {
+  set block [ord::get_db_block]
+  set slack [expr {300 * [$block getDbUnitsPerMicron]}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[[$net getWire] getLength] > 3 * $span + $slack} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # A pass whose routing stopped at the hook's bound can leave antenna faults
 # with no marker (the ECO stage of power trial 2), so every clean pass is
-# checked, and the nets of a fault are routed afresh in the next pass. Six
+# checked, with the detoured nets, and the nets of a fault or a detour are
+# routed afresh in the next pass. Six
 # passes, since the first layouts of release 1.3 kept a cluster of shorts
 # beside stream 3's unpacker through the third (44, then 19 markers).
 proc route_patch {} {
@@ -192,7 +229,9 @@ proc route_patch {} {
     set nets {}
     if {$violations == 0} {
       set nets [antenna_nets $stage_dir/patch_antenna.rpt]
-      puts "patch route pass $pass: [llength $nets] nets break the antenna rules"
+      set detours [detoured_nets]
+      puts "patch route pass $pass: [llength $nets] nets break the antenna rules, [llength $detours] take detours"
+      lappend nets {*}$detours
       if {[llength $nets] == 0} {
         return
       }
