@@ -22,7 +22,7 @@ before any routing. Each run is a clean clone with its own build folder.
      - port and bank gates
      - release 1.2's flow
    * - power trial 2
-     - 180bce6, slow-corner and finishing stages of 5484ef1
+     - e5e2f53 to the clock stage, 180bce6 for the ECO stage, 5484ef1 for the slow-corner stage
      - port and bank gates
      - placement keeps none of the placer's trial buffering, crosstalk
        buffering off, patch routes bounded
