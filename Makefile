@@ -123,13 +123,16 @@ trunk-estimate-bad: place
 
 # Each SRAM clock pin gets a clone whose tree is one inverter, about 0.3 ns
 # shorter than a full clone's. With stream 3's A macro moved to the
-# south-west corner, its clk1 clone comes last on the trunk and sets the aim,
-# and a full clone that the ceiling holds early cannot be padded up to it, so
-# the spread must fail. With the repeaters the moved clone leads by about
-# 0.04 ns only, and the case fails by 7 ps. The reach rule fails there as
-# well.
+# south-west corner its clones came last on the trunk and set the aim until
+# release 1.2, and the spread failed. With the port gates of release 1.3 the
+# balance holds the spread at 0.244 ns there, and that move fails the reach
+# and insertion rules only. The spread rule is shown to fail on the trunk as
+# first built, with no pads or trims (0.565 ns on the placement of commit c5df711).
 trunk-estimate-spread-bad: place
 	! $(TRUNK_ESTIMATE) --move-instance 'g_stream[3].u_fifo.u_ram.u_sram_a' 10.12 10.88 \
+	  --report $(BUILD)/place/trunk_estimate_macro_moved.rpt > $(BUILD)/trunk_estimate_macro_moved.log 2>&1
+	grep '^FAIL reach' $(BUILD)/trunk_estimate_macro_moved.log
+	! $(TRUNK_ESTIMATE) --no-balance \
 	  --report $(BUILD)/place/trunk_estimate_spread_bad.rpt > $(BUILD)/trunk_estimate_spread_bad.log 2>&1
 	grep '^FAIL gate_spread' $(BUILD)/trunk_estimate_spread_bad.log
 

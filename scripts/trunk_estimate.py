@@ -328,13 +328,13 @@ def best_trim(gap, headroom):
 # Pads and trims as the clock stage chooses them. No choice may lift a
 # clone's latest sink above the ceiling, so a clone with a long tree can stay
 # early.
-def balance(clones):
+def balance(clones, enabled=True):
     core = [clone for clone in clones if not clone["cfg"]]
     target = max(clone["natural"] for clone in core)
     ceiling = max(clone["natural_late"] for clone in core) - BALANCE_MARGIN
     for clone in clones:
         clone["pads"] = []
-    for _ in range(PAD_ROUNDS):
+    for _ in range(PAD_ROUNDS if enabled else 0):
         padded = 0
         for clone in clones:
             delay = sum(pad for _, pad in clone["pads"])
@@ -345,7 +345,8 @@ def balance(clones):
             break
     for clone in clones:
         delay = sum(pad for _, pad in clone["pads"])
-        clone["trim"] = best_trim(target - clone["natural"] - delay, ceiling - clone["natural_late"] - delay)
+        clone["trim"] = (best_trim(target - clone["natural"] - delay, ceiling - clone["natural_late"] - delay)
+                         if enabled else TRIMS[0])
         clone["added"] = delay + clone["trim"][1]
         clone["arrival"] = clone["natural"] + clone["added"]
         clone["late"] = clone["natural_late"] + clone["added"]
@@ -459,6 +460,7 @@ def main():
     parser.add_argument("--known-miss", metavar="FILE")
     parser.add_argument("--routed", metavar="REPORT")
     parser.add_argument("--move-instance", nargs=3, action="append", default=[], metavar=("NAME", "X", "Y"))
+    parser.add_argument("--no-balance", action="store_true", help="bad case: the trunk as first built, with no pads or trims")
     args = parser.parse_args()
 
     lines = []
@@ -678,7 +680,9 @@ def main():
         return fail_input("%s: %s" % (args.lib, error))
 
     # BALANCE
-    target, ceiling = balance(clones)
+    target, ceiling = balance(clones, not args.no_balance)
+    if args.no_balance:
+        lines.append("note: balance left out, every clone at its natural arrival")
     core_clones = [clone for clone in clones if not clone["cfg"]]
     natural_early = min(clone["natural"] for clone in core_clones)
     natural_late = max(clone["natural_late"] for clone in core_clones)
