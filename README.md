@@ -32,9 +32,15 @@ report, the gated-flop share and `make check-views` pass. Release 1.1
 run 7) were signed off before. The sign-off figures are in
 `runs/signoff-release-22.csv` (release run 22, rows `mstb` and `mstb_eco1`),
 `runs/signoff-release-21.csv` and `runs/signoff-release-7.csv`, written by
-`--record`. The frozen RTL (`rtl/`) is release 1.1's; the ECO's RTL and
-bench changes are the patches in `eco/`. Commits after 0651666 change
-records and documents only.
+`--record`.
+
+Release 1.3 is in progress: the RTL (`rtl/`) now holds ECO 1's function and
+the clock gates of the power plan (`doc/power.rst`), and the flow the changes
+of `runs/timing-correlation.rst`, `runs/repair-buffers.rst` and
+`runs/power-trials.rst`. Its release run (release run 23, commit 1959632) has
+not ended, so the table below still gives release 1.2's figures, and the
+power trials record gives the estimates of 1.3 so far (99 mW at the clock
+stage against the 110 mW goal).
 
 | target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | from |
 |---|---|---|---|---|---|
@@ -267,9 +273,11 @@ Test command: `make ci`
 | `make check-views`, `make check-views-bad` | checks the hand-off views against the final design and at a stand-in chip, and refuses bad views |
 | `make equivalence` | proves a netlist equal to the RTL |
 | `make fourstate`, `make scan-shift` | four-state and scan shift simulations |
-| `make eco-src`, `make eco-synth`, `make eco-layout` | ECO 1: patched copy of the sources, its synthesis, and the ECO stage on release 1.1's final database |
-| `make LAYOUT=mstb_eco1 TARGET` | any finishing, view or report target above on the ECO's layout (`make eco-views`, `make eco-check-views` and the like as short forms) |
-| `make signoff` | rebuilds both layouts and runs sign-off on both configurations and the own checks on both layouts |
+| `make power-bench`, `make power-bench-fault` | the clock gate bench (four main-bench runs with the gate checks, and a unit check) and its faulty RTL copies |
+| `make power-estimate STAGE=place\|cts\|route\|final`, `make power-estimate-bad` | workload power at tt on a stage's own database, by share and by unit, and its bad inputs |
+| `make idle-power` | sign-off's power check with every stream disabled and the link running (`signoff/mstb_idle.toml`) |
+| `make ECO=NAME eco-src eco-synth eco-layout` | a functional ECO on the released database: patched copy of the sources (`eco/NAME`), its synthesis, the cone carrier and the ECO stage; none is open |
+| `make signoff` | rebuilds the layout and views, runs sign-off, and the own checks on the final design |
 | `make ci` | every check that CI runs |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
