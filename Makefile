@@ -452,7 +452,7 @@ clock-reports-bad:
 # runs, and the tally closes the log.
 SIGNOFF_DIR = build/signoff-steps
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-run trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
+SIGNOFF_STEPS = signoff-run power-breakdown trunk-report trunk-estimate-routed gated-share clock-stages clock-reports-bad check-views check-views-bad \
   signoff-scan signoff-fourstate check-floorplan power-bench power-bench-fault idle-power
 
 signoff: layouts
@@ -485,6 +485,19 @@ signoff-fourstate: finish
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL).v
 
 .PHONY: signoff layouts signoff-run signoff-scan signoff-fourstate
+
+# POWER BREAKDOWN
+# Sign-off's workload power of the final design by share and by unit, summed
+# from its instance table (make signoff first).
+POWER_BREAKDOWN = build/signoff-steps/power_breakdown.rpt
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_BREAKDOWN))
+	$(PYTHON) scripts/power_estimate.py report --instances build/signoff/mstb/power/instances.tsv \
+	  --config signoff/mstb.toml --stage signoff --out $(POWER_BREAKDOWN)
+	cat $(POWER_BREAKDOWN)
+
+.PHONY: power-breakdown
 
 # IDLE POWER
 # Power with every stream disabled and the link locked, on the final design, by

@@ -164,6 +164,9 @@ def read_instances(path):
             row = dict(zip(header, line.rstrip("\n").split("\t")))
             for key in ("internal_w", "switching_w", "leakage_w", "total_w"):
                 row[key] = float(row[key])
+            # sign-off's own instance table has no class column
+            if "class" not in row:
+                row["class"] = fallback_class(row)
             rows.append(row)
     if not rows:
         raise EstimateError(f"{path} lists no instance")
@@ -284,9 +287,11 @@ def report(args):
     # ANNOTATION
     missing = defaultdict(int)
     for row in rows:
-        if row["unannotated"] != "0":
+        if row.get("unannotated", "0") != "0":
             missing[row["class"]] += 1
-    if missing:
+    if "unannotated" not in rows[0]:
+        lines.append("the table carries no annotation count; sign-off's power check judges its own")
+    elif missing:
         labels = dict(SHARES)
         lines.append("instances with a pin on a net that the run did not count:")
         lines.extend(f"  {labels[share]}: {count}" for share, count in sorted(missing.items()))
