@@ -414,7 +414,7 @@ def finish_holds(by_pin, templates, arcs, figures):
                 if key in figures["hold"]:
                     before = table.value_at(templates)
                     shift = figures["hold"][key] - before
-                    table.set_rows([[value + shift for value in row] for row in table.rows])
+                    table.set_rows([[max(value + shift, figures["hold"][key]) for value in row] for row in table.rows])
                     raises.setdefault(group.related, []).append((shift, pin, key[2]))
                     used.add(key)
                 elif pin in timed:
@@ -551,7 +551,14 @@ def finish(segments, templates, derates, clocks, arcs, loads, capacitances):
                     middle = (clock["early"] + clock["late"]) / 2
                     target = clock["period"] - middle - arc["slack"] if key[2] == "max" else middle - arc["slack"]
                     shift = target - table.value_at(templates)
-                    table.set_rows([[value + shift for value in row] for row in table.rows])
+                    rows = [[value + shift for value in row] for row in table.rows]
+                    # With its slopes kept, the shifted hold table lay up to
+                    # 1.6 ps under the routed design's figure at the stand-in
+                    # chip's own slews (release run 23, axi_wdata[0]), so no
+                    # entry may fall below that figure.
+                    if key[2] == "min":
+                        rows = [[max(value, target) for value in row] for row in rows]
+                    table.set_rows(rows)
                     used.add(key)
 
     # A chip timer takes the larger of the two groups for late paths, so an
