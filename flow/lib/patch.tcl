@@ -54,7 +54,7 @@ proc nets_near_markers {text margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
-  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
     lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
       {expr {round($value * $dbu)}}]
   }
@@ -98,7 +98,7 @@ proc nets_through_markers {text margin} {
   set dbu [$block getDbUnitsPerMicron]
   set near [expr {round(300.0 * $dbu)}]
   set boxes {}
-  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
     lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
       {expr {round($value * $dbu)}}]
   }
@@ -222,7 +222,7 @@ proc route_patch {} {
     set violations [drc_count $stage_dir/drc.rpt]
     puts "patch route pass $pass: $violations violations"
     foreach entry [lrange [split [string map {"violation type:" \x01} [read_report $stage_dir/drc.rpt]] \x01] 1 end] {
-      if {[regexp {^\s*([^\n]+).*bbox = \(([-\d.]+), ([-\d.]+)\)[^\n]* on Layer (\S+)} $entry -> kind x0 y0 layer]} {
+      if {[regexp {^\s*([^\n]+).*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)[^\n]* on Layer (\S+)} $entry -> kind x0 y0 layer]} {
         puts "patch route pass $pass: $kind on $layer at ($x0, $y0)"
       }
     }
