@@ -140,3 +140,53 @@ allowances of the timing correlation record, read -0.418 ns in round 0 and
 +0.152 ns in rounds 3 and 4 with the allowances (+0.551 ns without). Trial
 2 stopped there on the antenna fault; the release run repeats every stage
 with the three changes.
+
+Base-1
+------
+
+Base-1 is the baseline of this release: release 1.2's function in the RTL
+and release 1.2's flow. Its estimate read 131.32 mW at the clock stage and
+132.35 mW on the routed design before the ECO stages (extracted with the
+nominal rules), against 131.65 mW that sign-off gave release 1.2 in release
+run 22, by share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - base-1, routed, estimate
+     - release 1.2, sign-off
+   * - SRAM clock pins
+     - 27.76
+     - 27.75
+   * - SRAM, specification's 5 mW each
+     - 40.00
+     - 40.00
+   * - enable flops
+     - 14.31
+     - 14.28
+   * - other flops
+     - 14.01
+     - 14.03
+   * - clock gates
+     - 2.47
+     - 2.43
+   * - clock inverters and buffers
+     - 15.61
+     - 15.20
+   * - repair buffers
+     - 12.66
+     - 11.71
+   * - rest
+     - 5.54
+     - 6.24
+
+Base-1 did not reach sign-off. Its clock-balance ECO hung in a patch route
+(above) and, restarted with the bound, passed with no marker. Its
+slow-corner stage then failed twice: once with 25 shorts left after six
+passes, when the detours routed afresh in the fourth pass brought new
+markers, and once on ten opens whose marker boxes the patch route could not
+read (fixed in 4122a26). A third start, with ten passes, was stopped at
+08:28 to leave the machine to release run 24. Its sign-off figures are
+therefore missing; release run 22's sign-off of release 1.2, the same
+function on release 1.1's placement, stands as the signed-off reference.
