@@ -434,3 +434,43 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean on both
      - 29 and 30 sign-off checks; ECO trunk insertion 3.012 ns, gated share 97.0%, check-views passes on both; release 1.2
      - `release-22.rst`
+   * - base-1
+     - d564bd0
+     - clock-balance ECO; the slow-corner stage stopped twice on its patch routes and was then left for time
+     - +1.010 (clock stage)
+     - 0
+     - +0.151 ff (clock stage)
+     - 0
+     - 0 router after the ECO
+     - folded RTL, no power change; 131.32 mW at the clock stage and 132.35 mW routed by the estimate
+     - `power-trials.rst`
+   * - power-trial-1
+     - 85df103 (RTL)
+     - clock stage
+     - +0.866
+     - 0
+     - +0.150 ff
+     - 0
+     -
+     - port and bank gates; 98.82 mW at the clock stage
+     - `power-trials.rst`
+   * - power-trial-2
+     - e5e2f53, 180bce6, 5484ef1
+     - slow-corner stage (stopped on one antenna fault)
+     - +0.677 (clock stage), +0.152 with the allowances (slow-corner stage)
+     - 0
+     - +0.150 ff
+     - 0
+     - 0 router, 1 antenna
+     - placement without the placer's kept buffers; 99.07 mW at the clock stage
+     - `power-trials.rst`
+   * - release-23
+     - 1959632
+     - sign-off (SIGNOFF PASS), own steps but check-views
+     - +0.351
+     - 0
+     - +0.104
+     - 0
+     - 0 router, DRC clean
+     - 100.36 mW; check-views 1.1 and 1.6 ps optimistic, passed with the views written again at 4122a26
+     - `release-23.rst`
