@@ -383,32 +383,32 @@ positions, the enable setup, the overlap of the resets in every order and the
      - Each new gate enable is captured at the gate's latch, about 1.04 ns before the macro pin that the chip select reaches, with 0.49 ns of setup against 0.11 ns and an AND more, so a chip-select path loses about 1.7 ns and a flop enable about 1.3 ns; the plan showed no path against the budget.
      - must fix before RTL
      - The plan's Enable timing gives sign-off's slack of release run 22 for every replaced endpoint. All but the read gates keep over 1.4 ns; the read gates' worst path had 1.30 ns and is judged at the first placement and clock stage, with a wider enable that needs no grant as the fallback.
-     - Power trial 1 (placement and clock stage with the new gates, ``runs/power-trials.rst``), the gated-flop share report, which times every gate enable against its gate's propagated clock, and sign-off's slack check in the release run of 1.3.
+     - Power trials 1 and 2 (placement and clock stage with the new gates, ``runs/power-trials.rst``), where the read gates met setup at the clock stage; the gated-flop share report of release run 23, which times every gate enable against its gate's propagated clock (read gates +0.568 ns at ss, the least of all); and sign-off's slack check in release run 23.
    * - V2
      - A widened enable is invisible to the main bench for the staged bytes (proved equal), the skid (seen only with the port stalled), the marker entries (seen only with 16 markers held) and the macro ports.
      - serious
      - The marker entries, staged bytes and skid entries keep their load conditions, so a widened enable only adds edges that load nothing; the queue entries lose theirs. The regional terms and the macro port gates are listed as mutants that change nothing at the ports.
-     - Sign-off's mutants check in the release run of 1.3, and the extra bench's bank check (``tests/power``).
+     - Sign-off's mutants check, passed in release run 23, and the clock gate bench's bank check (``tests/power``, ``make power-bench``), whose fault copies it catches.
    * - V3
      - About 2,820 of the 4,030 regionally gated flops and all 16 SRAM clock pins leave the regional gates, so a report that traces sinks to the regional gate cell would drop them.
      - serious
      - The plan assigns each new gate to the region whose enable it carries. The trunk report and the gated-flop share take every gate below the root, so no sink is dropped.
-     - Trunk report and gated-flop share on the final design of the release run of 1.3.
+     - Trunk report and gated-flop share on release run 23's final design (7,259 flop and macro clock pins, 97.0% of 7,243 core_clk flops gated).
    * - V4
      - The plan gave no clone, tap or head count, and each extra head costs about 0.045 ns on every sink below its root inverter.
      - serious
      - Counted by the placement estimate of power trial 1 before the layout went on: 44 gates in 213 clones on 26 branches, latest sink 3.298 ns against 3.5 ns.
-     - Placement estimate of power trial 1 (``runs/power-trials.rst``), CI step ``trunk-estimate``, and the trunk report of the release run of 1.3.
+     - Placement estimate of power trials 1 and 2 (``runs/power-trials.rst``), CI step ``trunk-estimate``, and the trunk report of release run 23 (insertion 3.373 ns against 3.5 ns, skew 0.452 ns, gate spread 0.214 ns).
    * - V5
      - About 19.5 mW of the saving rests on the SRAM's typical-only clock-pin energy, and the plan gave no expected result.
      - serious
      - The plan's Expected result gives the saving by kind, marks the SRAM share as an estimate from the macro's only model and names the next banks if the target is missed.
-     - Sign-off's power check in the release run of 1.3.
+     - Sign-off's power check in release run 23 (100.4 mW, the SRAM clock pins 5.7 mW of it).
    * - V6
      - No check was named for the claim that the ports' function is unchanged.
      - serious
      - The extra bench compares every gated bank at every edge with release 1.2's load conditions over four of the main bench's runs, beside the main bench itself. No formal proof of the units was run.
-     - Extra bench (``make power-bench``, CI and an own step of ``make signoff``) and sign-off's bench check.
+     - Clock gate bench (``make power-bench``, in CI, passed at commit 9ffa9cd, and an own step of ``make signoff``) and sign-off's bench check.
    * - V7
      - An asynchronous core reset can change a new gate's enable inside its latch window.
      - minor

@@ -11,6 +11,20 @@ and counts in the Glenrock-MSTB plan, section Floorplan.
 These notes give what the chip needs to place, route and time the block.
 Measured figures are from release run 21 (commit ba9e6d2, release 1.1) and are marked so.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new implementation of the block, laid out again from its
+RTL on the floorplan of 1.1 and 1.2, which the same script makes: the same
+pins, pin order, outline and power pins. STATUS bits [15:12] (stream busy, interface specification,
+Registers, Stream busy) are now in the RTL, with the same function as the
+ECO of 1.2. The clock tree is new: each SRAM port and four kinds of sparse
+register banks have clock gates of their own beside the regional gates
+(Glenrock-MSTB power recovery), so the core_clk tree has 44 gates in 211
+clones where 1.2 had 9 in 168. The views of 1.3 are written from release
+run 23's database and replace those of 1.2. The figures that moved are
+in the section Release 1.3 figures below.
+
 Release 1.2
 -----------
 
@@ -736,6 +750,66 @@ layout afresh. In the build of commit fbf9be1 a sign-off slack run gave ``axi_rd
 a setup slack of 11.173 ns and a hold slack of 1.265 ns at ss, against
 11.114 ns and 1.321 ns on the SPEF views, and within 0.025 ns of them at tt
 and ff. That difference stays between the models and sign-off.
+
+Release 1.3 figures
+-------------------
+
+Release run 23 (commit 1959632) against release 1.2's layout
+(release run 22, the ECO's layout). Only these figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - power on the workload at tt
+     - 131.6 mW
+     - 100.36 mW
+   * - power with every stream disabled and the link running, tt, the register run from 30 to 70 us
+     - 59.8 mW (release 1.1's layout, release run 22)
+     - 60.8 mW
+   * - setup slack at ss, worst path
+     - +0.039 ns
+     - +0.351 ns (stream 0's write pointer to stream 1's B macro, inside the block)
+   * - hold slack, worst, ff
+     - +0.158 ns
+     - +0.104 ns
+   * - ``core_clk`` insertion and skew at ss
+     - 3.012 ns, 0.393 ns
+     - 3.373 ns, 0.452 ns
+   * - SRAM clock pins' arrival at ss (each pin's own clone)
+     - about 2.63 to 2.83 ns
+     - 2.95 to 3.13 ns
+   * - ``link_clk`` insertion and skew at ss
+     - 1.364 ns, 0.058 ns
+     - 1.315 ns, 0.043 ns
+   * - ``cfg_clk_out`` after the mean cfg register at ss
+     - 0.537 ns
+     - 0.385 ns
+   * - ``cfg_clk_out`` at its port at ss, early and late
+     - 2.9896 ns, 3.3043 ns
+     - 3.1705 ns, 3.5043 ns
+   * - nets in each SPEF
+     - 53,618
+     - 50,664
+   * - ``container_valid`` clock to output at ss, late and early
+     - 6.8719 ns, 5.5871 ns
+     - 6.5049 ns, 5.8302 ns
+   * - ``container_data[127]`` clock to output at ss, late
+     - 4.2582 ns
+     - 4.7494 ns
+   * - ``container_ready`` hold requirement at ss
+     - 0.9207 ns
+     - 0.1573 ns
+
+The later core_clk insertion comes from the heads and taps of the new
+gates on the two root inverters; it stays inside the block's 3.5 ns and
+0.6 ns limits, and the ports' budgets pass in sign-off. The SRAM's read and
+write ports are now clocked only at their accesses, which the chip does
+not see. The models of 1.3 hold every hold table entry at the routed
+design's figure or above, so they are up to a few ps more pessimistic than
+1.2's at slews other than the measured ones.
 
 Release 1.2 figures
 -------------------

@@ -1,6 +1,73 @@
 Glenrock-MSTB releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``mstb`` is a new implementation of the block with ECO 1's
+function (STATUS[15:12], stream busy) in its RTL and clock gates that cut the
+workload power at tt from 131.6 mW (release 1.2) to 100.36 mW, against a
+goal of 110 mW. It is commit 1959632, built and judged by release run 23
+(``make signoff SIGNOFF_ARGS=--record`` from a clean clone), which ends
+SIGNOFF PASS with the power goal met. Release 1.2 is rebuilt by ``make signoff`` at commit 0651666.
+
+Changes against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* ECO 1 is part of the RTL; the patches, the ECO's sign-off configuration
+  and its carried cones are gone. The cone carrier and the ECO stage stay,
+  for an ECO on this release's database (``make ECO=NAME ...``).
+* Each SRAM port is clocked only at the edges at which it is selected, and
+  the marker entries, write queue entries, staged MSA bytes and skid entries
+  have gates of their own (Glenrock-MSTB power recovery). Every new gate
+  stands beside its regional gate on the root and ANDs the region's enable
+  into its own, so every sink still passes one gate cell and the macros keep
+  their insertion delay. The chip selects and three of the banks' load
+  conditions stay.
+* Placement keeps none of the placer's trial buffering, and the repair's
+  crosstalk buffering is off (``runs/repair-buffers.rst``).
+* The flow's timing follows sign-off's (``runs/timing-correlation.rst``):
+  one corner a run at the finishing stage, the kit's cut resistances in
+  extraction, and setup allowances by clock pair measured on both layouts
+  of release run 22 in place of the single 0.6 ns on the cfg clocks.
+* Patch routes of the ECO stages are bounded, check antennas and detours
+  after every clean pass, and take six passes (``runs/power-trials.rst``).
+* A clock gate bench (``make power-bench``), a power estimate on the flow's
+  own database (``make power-estimate``) and the idle power (``make
+  idle-power``).
+
+Results
+~~~~~~~
+
+Release run 23: SIGNOFF PASS on ``mstb`` (29 judged checks, the power goal
+among them): workload power 100.36 mW at tt against 110 mW, setup +0.351 ns
+at ss, hold +0.104 ns, IR drop 0.43%, DRC and LVS clean, mutants 90% and
+85%. The trunk report meets its nine limits (``core_clk`` insertion
+3.373 ns, skew 0.452 ns, gate spread 0.214 ns), the placement estimate now
+lies within 10% of the routed trunk for every gate (the worst 9.5%), the
+gated-flop share is 97.0% with every enable met (the read gates +0.568 ns
+at ss, the least), and the scan shift, four-state and clock gate
+simulations pass. The idle power is 60.8 mW (59.8 mW on release 1.1's
+layout). The run's own ``make check-views`` failed by 1.1 and 1.6 ps at the
+stand-in chip on the hold of ``axi_wdata[0]``; commit 3d114c0 corrects the
+views' hold tables, and the views written again from the run's final
+database with it pass all seven checks and their bad cases. Release run 24
+repeats the whole run from a clean clone at commit 4122a26.
+
+Open items
+~~~~~~~~~~
+
+* The SRAM figures, power included, rest on the kit's typical-only view,
+  derated; the port gates' 22 mW rest on its flat clock-pin energy.
+* Leaf and mid inverters were not resized, and no cloned gate was merged
+  (the fourth cause of the power plan); the goal was met without them.
+* The ingress FIFO entries on ``link_clk`` keep their enable flops.
+* Crosstalk is not judged, and the repair no longer buffers against it.
+* Survivors of sign-off's mutants item: two proofs that release run 22
+  decided did not finish on the loaded machine, and one new survivor in the
+  MSA capture that the bench's repeated MSAs cannot show (README, Known
+  weaknesses).
+
 Release 1.2
 -----------
 
