@@ -209,9 +209,9 @@ Known weaknesses of the project's own checks and of the design:
   port clock check catches first. The regional gates are its reference and
   are not checked themselves.
 - The patch routes' bound is wall time, so a run in which a route reaches
-  it does not repeat exactly; release runs 23 and 24 reached it in
-  two patch routes of release run 23's clock-balance ECO. Routes that converge, as all of release run 22's did, are not
-  touched by it.
+  it does not repeat exactly; release run 23 reached it in two patch routes
+  of its clock-balance ECO. Routes that converge, as all of release run
+  22's did, are not touched by it.
 - The setup allowances of the slow-corner stage were fitted on the two
   layouts of release run 22 and are pessimistic on typical endpoints (the
   median core path reads 0.43 ns under sign-off). The functional ECO stage
@@ -232,7 +232,9 @@ Known weaknesses of the project's own checks and of the design:
 
 CI (`make ci`, 17 steps, the clock gate bench and its faulty copies among
 them) passed on a clean clone with an empty HOME at commit 9ffa9cd in
-21 minutes 28 seconds, while release run 23 shared the machine. CI at 4122a26, the commit of release run 24, was still running when these figures were written.
+21 minutes 28 seconds, while release run 23 shared the machine. CI at
+4122a26, the commit of release run 24, was still running when these
+figures were written.
 
 ## Building
 
