@@ -231,10 +231,10 @@ Known weaknesses of the project's own checks and of the design:
   routed design.
 
 CI (`make ci`, 17 steps, the clock gate bench and its faulty copies among
-them) passed on a clean clone with an empty HOME at commit 9ffa9cd in
-21 minutes 28 seconds, while release run 23 shared the machine. CI at
-4122a26, the commit of release run 24, was still running when these
-figures were written.
+them) passed on a clean clone with an empty HOME at commit 4122a26, the
+commit of release run 24, in 25 minutes 9 seconds while release run 24
+shared the machine, and at commit 9ffa9cd in 21 minutes 28 seconds. Later
+commits change the pending list, records and documents only.
 
 ## Building
 
