@@ -296,3 +296,15 @@ Left out
   done.
 * The recovery unit's counters and the MSA result registers, which load at
   commits and would need gates of their own. Their share is about 2 mW.
+
+Result
+------
+
+Release run 23 (commit 1959632) gave 100.36 mW in sign-off's power check,
+against 131.65 mW for release 1.2 in release run 22: the macros' clock pins
+5.74 mW (from 27.75), the flops 20.53 mW (from 28.31), the gates and clock
+trees 14.37 mW (from 17.63), the repair buffers 8.00 mW (from 11.71), and
+the rest 11.72 mW (from 6.24), since placement's slew and load repair now
+adds the buffers that the placer used to keep. The trials at placement and
+the clock stage are in the power trials record, and the run in the record of
+release run 23.
