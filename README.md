@@ -151,7 +151,7 @@ Closed:
 
 Open:
 
-- Two of sign-off's power-plan causes were left: the leaf and mid
+- Two items of the power work were left: the leaf and mid
   inverters were not resized and no cloned gate was merged (the clock
   trees draw 14.4 mW), and the ingress FIFO entries on `link_clk` (576
   enable flops, 2.2 mW, each loading in one link cycle in eight) keep their
@@ -162,7 +162,7 @@ Open:
   coverage and mutants count the main bench alone, and the new survivor
   below has no test.
 
-Each open item stands in `signoff/pending` with its figure and cause.
+`signoff/pending` is empty: no sign-off item is open.
 
 Known weaknesses of the project's own checks and of the design:
 
@@ -170,15 +170,17 @@ Known weaknesses of the project's own checks and of the design:
   (release run 22: 96.7% and 90%), lines and branches covered as before.
   The draw moved with the RTL. Three survivors have the written arguments
   below and cannot change the ports. Two that release run 22 proved
-  equivalent stayed undecided on the loaded machine and count as
-  survivors: `tail_bytes[52]` stuck at 0 in stream 3's pack
+  equivalent were not proved this time and count as survivors; the proof
+  is limited in time, and the machine was loaded (a cause inferred, not
+  measured): `tail_bytes[52]` stuck at 0 in stream 3's pack
   (`mstb_unpacker_pack` line 151) and `act_count` never reset
   (`mstb_framer_lock` line 66). One is new and has no test:
   `mstb_unpacker_msa` line 71, bit 2 of the byte index inverted in the
-  closing bytes of stream 3's MSA, which then take a stale staged byte for
-  the last bytes of the packet. The bench's MSAs repeat the same bytes in
-  every frame, so the stale byte equals the new one; an MSA that changes
-  between frames would show it, and the locked bench has none. The
+  closing bytes of stream 3's MSA, which would then take a stale staged byte
+  for the last bytes of the packet. By reasoning, not by a simulation: the
+  bench's MSAs repeat the same bytes in every frame, so the stale byte
+  equals the new one, and an MSA that changes between frames would show it;
+  the locked bench has none. The
   arguments:
   - `mstb_unpacker_queue` line 90, the drop condition `next_drop_in &&
     !offer_marker[w].line_start` stuck at 0 in stream 3. The queue holds at
