@@ -22,7 +22,7 @@ ECO of 1.2. The clock tree is new: each SRAM port and four kinds of sparse
 register banks have clock gates of their own beside the regional gates
 (Glenrock-MSTB power recovery), so the core_clk tree has 44 gates in 211
 clones where 1.2 had 9 in 168. The views of 1.3 are written from release
-run 23's database and replace those of 1.2. The figures that moved are
+run 24's database and replace those of 1.2. The figures that moved are
 in the section Release 1.3 figures below.
 
 Release 1.2
@@ -754,7 +754,7 @@ and ff. That difference stays between the models and sign-off.
 Release 1.3 figures
 -------------------
 
-Release run 23 (commit 1959632) against release 1.2's layout
+Release run 24 (commit 4122a26) against release 1.2's layout
 (release run 22, the ECO's layout). Only these figures moved:
 
 .. list-table::
@@ -765,19 +765,19 @@ Release run 23 (commit 1959632) against release 1.2's layout
      - release 1.3
    * - power on the workload at tt
      - 131.6 mW
-     - 100.36 mW
+     - 100.35 mW
    * - power with every stream disabled and the link running, tt, the register run from 30 to 70 us
      - 59.8 mW (release 1.1's layout, release run 22)
      - 60.8 mW
    * - setup slack at ss, worst path
      - +0.039 ns
-     - +0.351 ns (stream 0's write pointer to stream 1's B macro, inside the block)
+     - +0.241 ns (stream 0's write pointer to stream 1's B macro, inside the block)
    * - hold slack, worst, ff
      - +0.158 ns
      - +0.104 ns
    * - ``core_clk`` insertion and skew at ss
      - 3.012 ns, 0.393 ns
-     - 3.373 ns, 0.452 ns
+     - 3.375 ns, 0.454 ns
    * - SRAM clock pins' arrival at ss (each pin's own clone)
      - about 2.63 to 2.83 ns
      - 2.95 to 3.13 ns
@@ -789,19 +789,19 @@ Release run 23 (commit 1959632) against release 1.2's layout
      - 0.385 ns
    * - ``cfg_clk_out`` at its port at ss, early and late
      - 2.9896 ns, 3.3043 ns
-     - 3.1705 ns, 3.5043 ns
+     - 3.1710 ns, 3.5047 ns
    * - nets in each SPEF
      - 53,618
-     - 50,664
+     - 50,662
    * - ``container_valid`` clock to output at ss, late and early
      - 6.8719 ns, 5.5871 ns
-     - 6.5049 ns, 5.8302 ns
+     - 6.6136 ns, 5.8644 ns
    * - ``container_data[127]`` clock to output at ss, late
      - 4.2582 ns
      - 4.7494 ns
    * - ``container_ready`` hold requirement at ss
      - 0.9207 ns
-     - 0.1573 ns
+     - 0.1672 ns
 
 The later core_clk insertion comes from the heads and taps of the new
 gates on the two root inverters; it stays inside the block's 3.5 ns and

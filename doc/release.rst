@@ -6,8 +6,8 @@ Release 1.3
 
 Release 1.3 of ``mstb`` is a new implementation of the block with ECO 1's
 function (STATUS[15:12], stream busy) in its RTL and clock gates that cut the
-workload power at tt from 131.6 mW (release 1.2) to 100.36 mW, against a
-goal of 110 mW. It is commit 1959632, built and judged by release run 23
+workload power at tt from 131.6 mW (release 1.2) to 100.35 mW, against a
+goal of 110 mW. It is commit 4122a26, built and judged by release run 24
 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone), which ends
 SIGNOFF PASS with the power goal met. Release 1.2 is rebuilt by ``make signoff`` at commit 0651666.
 
@@ -39,20 +39,18 @@ Changes against 1.2
 Results
 ~~~~~~~
 
-Release run 23: SIGNOFF PASS on ``mstb`` (29 judged checks, the power goal
-among them): workload power 100.36 mW at tt against 110 mW, setup +0.351 ns
-at ss, hold +0.104 ns, IR drop 0.43%, DRC and LVS clean, mutants 90% and
-85%. The trunk report meets its nine limits (``core_clk`` insertion
-3.373 ns, skew 0.452 ns, gate spread 0.214 ns), the placement estimate now
-lies within 10% of the routed trunk for every gate (the worst 9.5%), the
-gated-flop share is 97.0% with every enable met (the read gates +0.568 ns
-at ss, the least), and the scan shift, four-state and clock gate
-simulations pass. The idle power is 60.8 mW (59.8 mW on release 1.1's
-layout). The run's own ``make check-views`` failed by 1.1 and 1.6 ps at the
-stand-in chip on the hold of ``axi_wdata[0]``; commit 3d114c0 corrects the
-views' hold tables, and the views written again from the run's final
-database with it pass all seven checks and their bad cases. Release run 24
-repeats the whole run from a clean clone at commit 4122a26.
+Release run 24: SIGNOFF PASS on ``mstb`` (29 judged checks, the power
+goal among them): workload power 100.35 mW at tt against 110 mW, setup
++0.241 ns at ss, hold +0.104 ns, IR drop 0.43%, DRC and LVS clean,
+mutants 90% / 90%. The trunk report meets its nine limits (``core_clk``
+insertion 3.375 ns, skew 0.454 ns, gate spread 0.214 ns), the placement
+estimate now lies within 10% of the routed trunk for every gate (every gate within 10%, the worst 9.5% late),
+the gated-flop share is 97.0%, every enable met with every enable met (the read gates
++0.539 ns at ss, the least), ``make check-views`` and its bad cases pass,
+and so do the scan shift, four-state and clock gate simulations. The idle
+power is 60.8 mW. Release run 23 at commit 1959632 gave the same sign-off
+verdict and figures; its own check-views step failed by 1.1 and 1.6 ps at
+the stand-in chip, which commit 3d114c0 corrected.
 
 Open items
 ~~~~~~~~~~

@@ -474,3 +474,13 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean
      - 100.36 mW; check-views 1.1 and 1.6 ps optimistic, passed with the views written again at 4122a26
      - `release-23.rst`
+   * - release-24
+     - 4122a26
+     - sign-off (SIGNOFF PASS) and every own step
+     - +0.241
+     - 0
+     - +0.104
+     - 0
+     - 0 router, DRC clean
+     - 100.35 mW, idle 60.82 mW; trunk insertion 3.375 ns, gated share 97.0%, check-views passes; release 1.3
+     - `release-24.rst`

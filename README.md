@@ -10,51 +10,47 @@ serializer at one per 75 MHz core clock. An AXI4-Lite slave on the divided
 one flat level, `mstb`, on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, signed off in a functional and a scan-shift mode.
 
-![Routed layout of release 1.3, release run 23](doc/images/mstb_routed_release23.png)
+![Routed layout of release 1.3, release run 24](doc/images/mstb_routed_release24.png)
 
 The picture is the routed design of release 1.3, with its placement density
-over the eight SRAMs, from release run 23 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone at commit 1959632;
-`runs/release-23.rst`). Release 1.2's picture (release run 22, commit
+over the eight SRAMs, from release run 24 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone at commit 4122a26;
+`runs/release-24.rst`). Release 1.2's picture (release run 22, commit
 0651666) is `doc/images/mstb_routed_release22.png`, release 1.1's (release
 run 21, commit ba9e6d2) `doc/images/mstb_routed_release21.png` and release
 1.0's (release run 7, commit 995499b) `doc/images/mstb_routed.png`.
 
 ## Targets and results
 
-**Release 1.3 (commit 1959632, release run 23) is signed off**: one `make
-signoff SIGNOFF_ARGS=--record` from a clean clone synthesized the RTL of
-release 1.3 (ECO 1's stream busy flags folded in, and the clock gates of the
-power plan, `doc/power.rst`), laid it out, wrote the views and ended SIGNOFF
-PASS on `mstb` with 29 judged checks, the power goal of 110 mW among them
-(100.36 mW). The trunk report, the placement estimate against the routed
-trunk, the gated-flop share, `make check-views-bad`, the scan shift,
-four-state and clock gate simulations and the idle power passed as own
-steps. **Its own `make check-views` failed** at the stand-in chip, 1.1 and
-1.6 ps optimistic on the hold of `axi_wdata[0]` against the 1 ps allowed;
-commit 3d114c0 corrects the views' hold tables, and the views written again
-from release run 23's final database with that script pass all seven checks.
-Release run 24 repeats the whole run from a clean clone at commit 4122a26
-and had not ended when these figures were written. Releases 1.2 (commit
-0651666, release run 22), 1.1 (commit ba9e6d2, release run 21) and 1.0
-(commit 995499b, release run 7) were signed off before. The sign-off figures
-are in `runs/signoff.csv` (release run 23), `runs/signoff-release-22.csv`
-(rows `mstb` and `mstb_eco1`), `runs/signoff-release-21.csv` and
-`runs/signoff-release-7.csv`, written by `--record`. Commits after 1959632
-correct the views (3d114c0) and the patch routes' reading of marker boxes
-(4122a26), and change records and documents.
+**Release 1.3 (commit 4122a26, release run 24) is signed off**: one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone synthesized the RTL
+of release 1.3 (ECO 1's stream busy flags folded in, and the clock gates of
+the power plan, `doc/power.rst`), laid it out, wrote the views and ended
+SIGNOFF PASS on `mstb` with 29 judged checks, the power goal of 110 mW among
+them (100.35 mW). The trunk report, the placement estimate against the
+routed trunk, the gated-flop share, `make check-views` and its bad cases, the
+scan shift, four-state and clock gate simulations and the idle power pass
+as own steps. Releases 1.2 (commit 0651666, release run 22), 1.1 (commit
+ba9e6d2, release run 21) and 1.0 (commit 995499b, release run 7) were signed
+off before. The sign-off figures are in `runs/signoff.csv` (release run
+24), `runs/signoff-release-22.csv` (rows `mstb` and `mstb_eco1`),
+`runs/signoff-release-21.csv` and `runs/signoff-release-7.csv`, written by
+`--record`. Release run 23 (commit 1959632) ran before it with the same
+sign-off verdict; its own `make check-views` failed by 1.1 and 1.6 ps at
+the stand-in chip, which commit 3d114c0 corrected (`runs/release-23.rst`).
+Commits after 4122a26 change the pending list, records and documents only.
 
-| target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | release 1.3 (release run 23, commit 1959632) | from |
+| target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | release 1.3 (release run 24, commit 4122a26) | from |
 |---|---|---|---|---|---|---|
-| workload power at tt | at most 110 mW (goal of 1.3) | | 131.3 mW | 131.6 mW | **100.36 mW** | sign-off (power, goals) |
+| workload power at tt | at most 110 mW (goal of 1.3) | | 131.3 mW | 131.6 mW | **100.35 mW** | sign-off (power, goals) |
 | power with every stream disabled, link running | (integration) | | 59.8 mW (in release run 22) | | 60.8 mW | sign-off (power, `make idle-power`) |
 | link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | 1000 | 1000 | sign-off (bench) |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | pass (99.7% lines, 98.8% branches, mutants 96.7% / 90%, with the busy checks of the bench patch) | pass (mutants 90% / 85%) | sign-off |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | pass (99.7% lines, 98.8% branches, mutants 96.7% / 90%, with the busy checks of the bench patch) | pass (mutants 90% / 90%) | sign-off |
 | equivalence, netlist to RTL | proved | pass | pass | pass (ECO layout to the patched netlist and RTL) | pass | sign-off |
-| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | +0.039 ns | +0.351 ns | sign-off |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | +0.039 ns | +0.241 ns | sign-off |
 | hold at every corner, both modes | >= 0 | +0.101 ns | +0.158 ns | +0.158 ns | +0.104 ns | sign-off |
-| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | 3.012 ns | 3.373 ns | trunk report |
-| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | 0.393 ns | 0.452 ns | trunk report |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | 3.012 ns | 3.375 ns | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | 0.393 ns | 0.454 ns | trunk report |
 | regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.212 ns | 0.213 ns | 0.214 ns | trunk report |
 | farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | 3.526 mm | 3.526 mm | trunk report |
 | trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over (635 nets) | none over (635 nets) | none over (935 nets) | trunk report |
@@ -69,31 +65,32 @@ correct the views (3d114c0) and the patch routes' reading of marker boxes
 | ECO cells added, removed, resized, moved | 1000, 200, 0, 0 (plan) | | | 822, 188, 0, 0 | (no ECO) | sign-off (frozen, goals) |
 | ECO nets rerouted | 5000 (plan) | | | 4,583 | | sign-off (frozen, goals) |
 | clock tree, pins, pin order, outline, ports of 1.1 | unchanged | | | unchanged | the floorplan of 1.1 from the same script, a new clock tree | sign-off (frozen) in 1.2; floorplan check in 1.3 |
-| hand-off views | checked against the design, none optimistic | 6 checks | **fail** (timing: hold 22 ps optimistic on two link inputs); all 7 checks pass on release 1.1's layout in release run 22 with the hold constraints and clock-to-output taken from OpenROAD | all 7 checks pass on the ECO's layout; `container_valid` leaves 0.146 ns later at ss than in 1.1 (6.8719 ns), which the integration notes give | all 7 checks pass on the views written again from release run 23's database at commit 4122a26; **the run's own step failed** (1.1 and 1.6 ps optimistic on the hold of `axi_wdata[0]`) | `make check-views` |
+| hand-off views | checked against the design, none optimistic | 6 checks | **fail** (timing: hold 22 ps optimistic on two link inputs); all 7 checks pass on release 1.1's layout in release run 22 with the hold constraints and clock-to-output taken from OpenROAD | all 7 checks pass on the ECO's layout; `container_valid` leaves 0.146 ns later at ss than in 1.1 (6.8719 ns), which the integration notes give | all 7 checks pass | `make check-views` |
 
 Figures that touch the SRAMs, power included, rest on their typical-only
 timing view and are estimates; the port gates' saving rests on its flat
 clock-pin energy, charged at every edge whether the port is selected or not.
-`runs/release-23.rst` holds release run 23's stages, the power by
+`runs/release-24.rst` holds release run 24's figures beside release run
+23's; `runs/release-23.rst` the stages of release 1.3's layout, the power by
 share and by unit before and after, the idle power and the slack each change
-cost; `runs/release-23.rst` the first release run of 1.3;
-`runs/power-trials.rst` the trials at placement and the clock stage and the
-patch-route changes; `runs/timing-correlation.rst`, `runs/repair-buffers.rst`
-and `runs/eco1-trials.rst` (Trace of the packer skid path) the findings of
-release 1.2's review; `runs/release-22.rst` and earlier records the runs of
-1.2, 1.1 and 1.0; `doc/release.rst` all four releases.
+cost; `runs/power-trials.rst` the trials at placement and the clock stage,
+base-1 and the patch-route changes; `runs/timing-correlation.rst`,
+`runs/repair-buffers.rst` and `runs/eco1-trials.rst` (Trace of the packer
+skid path) the findings of release 1.2's review; `runs/release-22.rst` and
+earlier records the runs of 1.2, 1.1 and 1.0; `doc/release.rst` all four
+releases.
 
 ## Status
 
 Closed:
 
 - Release 1.3: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit
-  1959632 (release run 23) synthesizes the RTL, lays out the block and gives
-  SIGNOFF PASS on `mstb` with the power goal met; its own steps pass but
-  `make check-views`, which failed by 1.1 and 1.6 ps and passes on views
-  written again from its database after commit 3d114c0. Release run 24, from
-  a clean clone at 4122a26, had not ended when this was written.
-- Workload power: 100.36 mW at tt by sign-off's power check against the
+  4122a26 (release run 24) synthesizes the RTL, lays out the block
+  and gives SIGNOFF PASS on `mstb` with the power goal met; the trunk
+  report, the placement estimate against the routed trunk, the gated-flop
+  share, `make check-views` and its bad cases, the scan shift, four-state
+  and clock gate simulations and the idle power pass as own steps.
+- Workload power: 100.35 mW at tt by sign-off's power check against the
   goal of 110 mW (`[[goal]]` in `signoff/mstb.toml`), from 131.6 mW in
   release 1.2, on the same workload run and window. The macros' clock pins
   fell from 27.8 to 5.7 mW (an estimate, from the macro's typical-only
@@ -122,19 +119,18 @@ Closed:
   the finishing stage now times one corner a run, extraction takes the kit's
   cut resistances, and the slow-corner stage repairs against per-clock-pair
   allowances measured on both layouts of release run 22. In release run
-  23 the flow read +0.545 ns at ss (+0.145 ns with the allowances) and
-  sign-off +0.351 ns.
+  24 the flow read +0.552 ns at ss (+0.079 ns with the allowances) and sign-off +0.241 ns.
 - The cause of release 1.2's 9,503 repair buffers (`runs/repair-buffers.rst`):
   the timing-driven placement kept its trial buffering. Placement now keeps
   none and the repair no longer buffers against crosstalk; on the gated RTL
   5,660 remain, most of them for slew, load and setup in some form.
 - Idle power with every stream disabled and the link running, by sign-off's
   power check over a window of the register run (`signoff/mstb_idle.toml`,
-  `make idle-power`): 60.8 mW in release run 23, against 59.8 mW on release 1.1's layout in release run 22; the new gates' taps and latches toggle at every edge while the regions are closed, which adds about 1 mW to the clock share
+  `make idle-power`): 60.815 mW in release run 24 (60.82 mW in release run 23), against 59.8 mW on release 1.1's layout in release run 22; the new gates' taps and latches toggle at every edge while the regions are closed, which adds about 1 mW to the clock share
 - A workload power estimate on the flow's own database (`make
   power-estimate STAGE=...`, `runs/power-estimate.rst`): 131.41 mW against
-  sign-off's 131.33 mW on release run 22, and 100.37 mW against 100.36 mW
-  on release run 23.
+  sign-off's 131.33 mW on release run 22, and 100.37 mW against 100.35 mW
+  on release run 24.
 - Patch routes of the ECO stages are bounded, route antenna faults and
   detoured nets afresh, and take six passes (`runs/power-trials.rst`).
 - Release 1.2 and 1.1: SIGNOFF PASS in release runs 22 and 21; release 1.0
@@ -166,15 +162,16 @@ Open:
 
 Known weaknesses of the project's own checks and of the design:
 
-- Sign-off's mutants item passes at 90% / 85% in release run 23
-  (release run 22: 96.7% and 90%), lines and branches covered as before.
-  The draw moved with the RTL. Three survivors have the written arguments
-  below and cannot change the ports. Two that release run 22 proved
-  equivalent were not proved this time and count as survivors; the proof
-  is limited in time, and the machine was loaded (a cause inferred, not
-  measured): `tail_bytes[52]` stuck at 0 in stream 3's pack
-  (`mstb_unpacker_pack` line 151) and `act_count` never reset
-  (`mstb_framer_lock` line 66). One is new and has no test:
+- Sign-off's mutants item passes at 90% / 90% in release run 24
+  (release run 23: 90% and 85%; release run 22: 96.7% and 90%), lines and
+  branches covered as before. The draw moved with the RTL. Five mutants
+  survive. Three have the written arguments below and cannot change the
+  ports. One that release run 22 proved equivalent was not proved this time
+  and counts as a survivor, `tail_bytes[52]` stuck at 0 in stream 3's pack
+  (`mstb_unpacker_pack` line 151); the proof is limited in time and the
+  machine was loaded (a cause inferred, not measured), and in release run
+  23 the same happened to `act_count` never reset (`mstb_framer_lock` line
+  66), which release run 24 set aside again. One is new and has no test:
   `mstb_unpacker_msa` line 71, bit 2 of the byte index inverted in the
   closing bytes of stream 3's MSA, which would then take a stale staged byte
   for the last bytes of the packet. By reasoning, not by a simulation: the
@@ -211,16 +208,17 @@ Known weaknesses of the project's own checks and of the design:
   port clock check catches first. The regional gates are its reference and
   are not checked themselves.
 - The patch routes' bound is wall time, so a run in which a route reaches
-  it does not repeat exactly; release run 23 reached it in two patch routes
-  of its clock-balance ECO. Routes that converge, as all of release run
-  22's did, are not touched by it.
+  it does not repeat exactly: release runs 23 and 24 ran the same commits
+  up to routing and ended the slow-corner stage at +0.567 and +0.560 ns,
+  and sign-off at +0.351 and +0.241 ns. Routes that converge, as all of
+  release run 22's did, are not touched by it.
 - The setup allowances of the slow-corner stage were fitted on the two
   layouts of release run 22 and are pessimistic on typical endpoints (the
   median core path reads 0.43 ns under sign-off). The functional ECO stage
   keeps its own 0.6 ns cfg allowance and the platform's cut resistances,
   and the routing and balance stages time both corners in one session,
   where OpenROAD, though not the layout tool, mixes the cfg clock's latency.
-- The read gates' enables have the least margin of any gate (+0.568 ns at
+- The read gates' enables have the least margin of any gate (+0.539 ns at
   ss in the flow's timing), as the review of the power plan foresaw.
 - The placement estimate of power has no clock tree (about 15 mW short); it
   compares changes, and the clock-stage estimate gives the figure.
@@ -233,10 +231,8 @@ Known weaknesses of the project's own checks and of the design:
   routed design.
 
 CI (`make ci`, 17 steps, the clock gate bench and its faulty copies among
-them) passed on a clean clone with an empty HOME at commit 4122a26, the
-commit of release run 24, in 25 minutes 9 seconds while release run 24
-shared the machine, and at commit 9ffa9cd in 21 minutes 28 seconds. Later
-commits change the pending list, records and documents only.
+them) passed on a clean clone with an empty HOME at commit 4122a26 in
+25 minutes 9 seconds, while release run 24 shared the machine. It also passed at 9ffa9cd in 21 minutes 28 seconds. Later commits change the pending list, records and documents only.
 
 ## Building
 
