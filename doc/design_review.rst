@@ -424,3 +424,89 @@ positions, the enable setup, the overlap of the resets in every order and the
      - minor
      - They moved behind their entry's gate.
      - Extra bench's bank check and sign-off's bench check.
+
+Review of the spare cell plan
+-----------------------------
+
+The spare cell plan was reviewed before the layout took it, by a reader with
+no part in it who got the requirements, the plan, the spare cell plan and the
+placement script that carries it out, and who applied the script to release
+run 24's placement. The reader confirmed the cell census, the island and
+spare counts, the area, the ties and the tie nets' load, sign-off's early
+checks on that placement and the equivalence of its netlist to the RTL, and
+reported these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - Fault
+     - Severity
+     - Resolution
+     - Covered by
+   * - W1
+     - The flow's scan enable tree and its check, the constraint check and the floorplan check's scan item stop on the spares' tied ``SCE`` and ``CLK`` pins.
+     - serious
+     - The flow's scan enable procedures and the constraint check pass over spare cells by name and count them. The floorplan check counts the spare flops apart from the chains.
+     - Placement and clock stages of layout trial S1 (``runs/spares.rst``), and the floorplan check with its bad cases.
+   * - W2
+     - The keepout test looked at a 30 um square at the island's centre, while the legalized islands spread over about 55 by 15 um, and 10 spares on the test placement lay in a macro margin or the pin band.
+     - serious
+     - The island starts centred on its register and the test takes an 80 um square. The placement stage checks every spare and tie cell against the keepouts after detailed placement and stops on any fault.
+     - Layout trial S1: 600 spare and tie cells clear, every island within 36.2 um of its centre. The floorplan check's spare item and its bad case.
+   * - W3
+     - A spare clock gate cannot start a new gated bank at the trunk's level in metal alone, since that needs a tap, a mid and leaf inverters and pads.
+     - serious
+     - The plan gives the spare gate's use as a local gate below a leaf net, for a few flops, and says that a bank at the trunk's level is not a metal-only change.
+     - The use trial, which gates a spare flop with the spare gate below a leaf net (``runs/spares.rst``).
+   * - W4
+     - The mix had no diode and no delay cell, so a metal-only change could mend neither an antenna fault nor a short hold path.
+     - serious
+     - Each island carries two ``diode_2`` and one ``dlygate4sd3_1``, in place of one NAND and one NOR.
+     - The use trial, which wires a diode and the delay cell in.
+   * - W5
+     - The plan clocked a spare flop from "a leaf clock net below the region's gate (its tap)". The tap is ungated and about 1 ns early, and the mid inverter's net is inverted.
+     - serious
+     - The plan names the output of a leaf inverter of the neighbours' gate, and says when ``RESET_B`` is tied high.
+     - The use trial, whose spare flop takes its register's own leaf net, judged by sign-off's timing.
+   * - W6
+     - The tie net and the logic spares are ``dont_touch``, which blocks rewiring, and the plan did not say so.
+     - minor
+     - The plan says that a change clears ``dont_touch`` on the spares it uses and on their tie net. The metal-only ECO stage does so in its rewiring step.
+     - The use trial.
+   * - W7
+     - The checks know spares by name, and a spare that a change has used keeps its name, so it would be passed over or failed as a spare.
+     - minor
+     - The own checks take a cell as a spare only while every input is on its island's tie net. A used spare is judged as logic.
+     - The own checks on the use trial's design, where run (``runs/spares.rst``).
+   * - W8
+     - Most of the plan's checks had no implementation when it was read.
+     - minor
+     - Each check was written with its bad case before the release run.
+     - CI and the own steps of ``make signoff``.
+   * - W9
+     - The test placement added the spares after detailed placement, and its legalization moved 3,243 cells, so its figures were not the flow's.
+     - minor
+     - The plan's figures come from the placement stage itself.
+     - Layout trial S1's placement: core_clk slack +1.320 ns (release run 24: +1.167 ns), utilization 47.3% (47.2%), no global route overflow.
+   * - W10
+     - The register count took clock gates as registers, which put the clock unit's island on the cfg gate, where the clock stage builds its clones.
+     - minor
+     - Clock gates are left out of the count. The clock unit's island now stands at the median of its 21 flops.
+     - Layout trial S1's placement report.
+   * - W11
+     - Most of the design's flops are enable flops without a reset, and the mix has no AND, OR, ``a22o`` or XNOR.
+     - minor
+     - The plan shows how a spare ``sdfrtp_1`` with a ``mux2_2`` stands in for an enable flop, and how the missing functions are built from the spares. The mix is kept.
+     - The plan (Kinds).
+   * - W12
+     - The plan's clock gating section said that the units' gates were the only ones in the netlist.
+     - minor
+     - Corrected.
+     - The plan (Clock gating).
+   * - W13
+     - Stitching a spare flop into a scan chain needs a ``scan_en`` leaf, a neighbour's output, a new chain list and shift hold, which the plan did not give.
+     - minor
+     - The plan gives the steps.
+     - Not tried: the use trial leaves the spare flops off the chains.

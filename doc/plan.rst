@@ -421,8 +421,10 @@ their own, and the balance gates do not close.
 
 Synthesis adds no clock gates of its own. The nine gate cells of
 ``mstb_clocks`` and, since release 1.3, the 35 port and bank gates of the
-units are the only ones in the netlist. Every gate takes its clock from the
-root, so no sink passes two gates. The share is counted on the final netlist and reported with the trunk
+units are the only ones that synthesis writes. The placement stage adds one
+spare gate a region from release 1.4 (spare cell plan), tied closed and on no
+clock net. Every gate takes its clock from the root, so no sink passes two
+gates. The share is counted on the final netlist and reported with the trunk
 report.
 
 Clock trunk
