@@ -26,7 +26,9 @@ proc check_constraints {} {
 
   tee -variable ::setup_output {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops -multiple_clock}
   set gaps {}
+  set spare_flops 0
   set section ""
+  set spare_section ""
   foreach line [split $::setup_output "\n"] {
     if {[regexp {^\s*$} $line]} {
       continue
@@ -42,7 +44,19 @@ proc check_constraints {} {
     if {[regexp {unconstrained endpoint} $section] && $name in $clock_ports} {
       continue
     }
+    # Spare flops have their clock pins tied off until a change uses them.
+    if {[regexp {unclocked register} $section] && [regexp {^spare_[a-z0-9_]+_flop_\d+/CLK$} $name]} {
+      incr spare_flops
+      set spare_section $section
+      continue
+    }
     lappend gaps "$section $name"
+  }
+  if {$spare_section ne "" && [lsearch -glob $gaps "$spare_section *"] < 0} {
+    set gaps [lsearch -all -inline -exact -not $gaps $spare_section]
+  }
+  if {$spare_flops > 0} {
+    puts "constraints: $spare_flops spare flop clock pins tied off"
   }
   if {[llength $gaps]} {
     puts [join [lrange $gaps 0 19] "\n"]

@@ -778,7 +778,7 @@ proc check_scan_enable_tree {port max_fanout} {
   set block [ord::get_db_block]
   set expected 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCE] ne "NULL" && ![is_spare $inst]} {
       incr expected
     }
   }

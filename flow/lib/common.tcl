@@ -232,3 +232,9 @@ proc allowance_summary {file label} {
   puts $report $line
   close $report
 }
+
+# Spare cells stay tied off until a change wires them in, so the checks of
+# scan and clock nets pass over them.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}

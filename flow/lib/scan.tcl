@@ -295,6 +295,9 @@ proc drive_scan_out {port net index} {
 proc scan_enable_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst]} {
+      continue
+    }
     foreach name {SCE SE} {
       set iterm [$inst findITerm $name]
       if {$iterm ne "NULL"} {
@@ -521,10 +524,11 @@ proc sta_pin {iterm} {
 
 # Every SCE and SE pin, and the input of every repeater below the port.
 proc scan_enable_check_pins {port} {
-  set pins [get_pins -quiet */SCE]
-  set more [get_pins -quiet */SE]
-  if {[llength $more] > 0} {
-    set pins [concat $pins $more]
+  set pins {}
+  foreach pin [concat [get_pins -quiet */SCE] [get_pins -quiet */SE]] {
+    if {![string match spare_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
   }
   if {[llength $pins] == 0} {
     fail "no SCE or SE pins found"

@@ -2,6 +2,7 @@ source flow/mstb/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set stage_dir $build_dir/place
 file mkdir $stage_dir
 
@@ -38,6 +39,12 @@ check_constraints
 # kept. Kept, it left about 11,000 rebuffer cells, most on nets with 3 ns of
 # slack or more, which the repairs below did not take out again.
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
+
+# SPARE CELLS
+# Placed among the registers once they have settled, and legalized with the
+# rest below.
+place_spares $spare_regions $spare_islands $spare_mix $spare_clock_gate $spare_tie $spare_free_kinds \
+  $spare_macro_margin $spare_edge_band $spare_footprint $stage_dir/spares.rpt
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -69,6 +76,7 @@ global_connect
 
 # CHECKS
 check_legal_placement $stage_dir/check_placement.rpt
+check_spares_clear $spare_macro_margin $spare_edge_band
 check_macros
 check_supply_pins
 check_constraints

@@ -121,6 +121,47 @@ set region_static_units {config}
 set region_net_fanout 24
 set region_rounds 3
 
+# SPARE CELLS
+# Islands of the mix below among each region's registers, in proportion to
+# their count and at least one a region. The packer and the clock unit have no
+# placement region and are found by their registers' names. The mix and count
+# are derived in the spare cell plan.
+set spare_regions {
+  ingress      {}
+  ingress_core {}
+  framer       {}
+  stream0      {}
+  stream1      {}
+  stream2      {}
+  stream3      {}
+  recovery     {}
+  config       {}
+  packer       {^u_packer\W}
+  clocks       {^u_clocks\W}
+}
+set spare_islands 30
+set spare_mix {
+  nand2 sky130_fd_sc_hd__nand2_2      2
+  nor2  sky130_fd_sc_hd__nor2_2       2
+  inv   sky130_fd_sc_hd__inv_4        2
+  buf   sky130_fd_sc_hd__buf_4        1
+  aoi21 sky130_fd_sc_hd__a21oi_2      1
+  aoi22 sky130_fd_sc_hd__a22oi_2      1
+  oai21 sky130_fd_sc_hd__o21ai_2      1
+  oai22 sky130_fd_sc_hd__o22ai_2      1
+  xor2  sky130_fd_sc_hd__xor2_2       1
+  mux2  sky130_fd_sc_hd__mux2_2       1
+  delay sky130_fd_sc_hd__dlygate4sd3_1 1
+  diode sky130_fd_sc_hd__diode_2      2
+  flop  sky130_fd_sc_hd__sdfrtp_1     2
+}
+set spare_clock_gate {clock_gate sky130_fd_sc_hd__sdlclkp_4 1}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_free_kinds {flop clock_gate}  ;# no dont_touch: the tree builder stops on such a flop
+set spare_macro_margin 12.0
+set spare_edge_band 40.0
+set spare_footprint 80.0
+
 # PINS
 # Each span is a share of its die edge, counted from the west or south end.
 set pin_groups {
