@@ -17,3 +17,13 @@ lef = "build/mstb/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[goal]]
 figure = "power_mw"
 max = 110
+
+# The main bench sends the same MSA bytes in every frame, so an MSA taken at the wrong
+# byte index goes unseen there. This bench changes every MSA field from frame to frame,
+# gives stream 3 whole link words with odd line starts, and sends a broken ACT across
+# link and core resets.
+[[extra_bench]]
+top = "mstb_msa_tb"
+files = ["tests/msa/mstb_msa_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=frames", "+test=act_reset"]
