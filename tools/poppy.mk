@@ -45,3 +45,20 @@ scan-shift-fault: $(SCAN_NETLIST)
 	grep 'SCAN FAIL' $(SCAN_DIR)/fault.log
 
 .PHONY: scan-shift scan-shift-fault
+
+# MSA BENCH
+# The sign-off configuration's extra bench, each of its runs on the RTL in the simulator.
+MSA_DIR ?= build/msa
+MSA_TESTS = frames act_reset
+POPPY_MSA = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --top mstb_msa_tb
+
+msa-bench:
+	mkdir -p $(MSA_DIR)
+	for test in $(MSA_TESTS); do \
+	  $(POPPY_MSA) $(RTL_FILES) tests/msa/mstb_msa_tb.sv $(FOURSTATE_MODELS) +test=$$test > $(MSA_DIR)/$$test.log 2>&1 \
+	    || { grep -v 'Reading\|Writing' $(MSA_DIR)/$$test.log | tail -20; exit 1; }; \
+	  grep -q '^BENCH PASS' $(MSA_DIR)/$$test.log || exit 1; \
+	  grep '^BENCH' $(MSA_DIR)/$$test.log; \
+	done
+
+.PHONY: msa-bench
