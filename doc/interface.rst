@@ -249,6 +249,12 @@ bits [7:5] give the colour depth: 3'b010 is 10 bits per component (30 bpp),
 every other value is taken as 8 bits per component (24 bpp). An MSA cut short
 by SE changes nothing. The VB-ID's bit 0 is the vertical blanking flag.
 
+A container's pixel size (bit 107, with STREAM_FORMAT at 0 or 3) is that of
+the stream's MSA in force when the packer forms the container, not the one at
+the start of its line. Words that still wait in the stream's FIFO when the next
+MSA arrives therefore leave with the next MSA's size, which matters only when
+a frame's MSA changes the colour depth.
+
 Pixel bytes are packed densely, byte ``j`` of a 64-bit word in bits
 ``[8*j+7:8*j]`` in stream order, at either pixel size. The last word of a line
 may be partial: its byte count says how many low bytes are valid, and the
