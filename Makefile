@@ -159,16 +159,40 @@ CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-fl
   trunk-estimate-spread-bad check-stage-faults \
   fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault power-bench power-bench-fault
 
+# The function step needs only the sources, so it runs beside the other steps.
+# Those stay in one chain, because every make call rewrites the content stamps
+# and both four-state steps write the same log. At most 10 threads run, 6 in
+# the function step and 4 in the chain.
+CI_BESIDE = $(filter ci-function,$(CI_STEPS))
+CI_CHAIN = $(filter-out $(CI_BESIDE),$(CI_STEPS))
+
+define ci_lane
+for step in $(1); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+  echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.status; \
+done
+endef
+
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.status; \
+	$(MAKE) --no-print-directory -j 2 ci-beside ci-chain; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  result=FAIL; seconds=; read result seconds < $(CI_DIR)/$$step.status; \
+	  if [ "$$result" = PASS ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$seconds s)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -15 $(CI_DIR)/$$step.log; \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($${seconds:-no result}$${seconds:+ s})"; tail -15 $(CI_DIR)/$$step.log; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-beside:
+	@$(call ci_lane,$(CI_BESIDE))
+
+ci-chain:
+	@$(call ci_lane,$(CI_CHAIN))
 
 ci-function:
 	$(SIGNOFF) run signoff/mstb.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
@@ -185,7 +209,7 @@ ci-early: place
 ci-fourstate-netlist: place
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(BUILD)/place/$(DESIGN).v
 
-.PHONY: ci ci-function ci-place ci-equivalence ci-early ci-fourstate-netlist
+.PHONY: ci ci-beside ci-chain ci-function ci-place ci-equivalence ci-early ci-fourstate-netlist
 
 # CLOCK TREE
 $(eval $(call content_stamp,cts,$(BUILD)/place/$(DESIGN).odb $(SDC) constraints/common.sdc flow/mstb/clock.tcl $(FLOW_LIB)))
