@@ -535,6 +535,36 @@ idle-power: layouts
 
 .PHONY: idle-power
 
+# METAL-ONLY ECO
+# A change in metal alone on the final database: eco/NAME/changes.tcl rewires
+# the pins of spare cells, and the stage routes the touched nets again with
+# every cell and the fill left where they are. METAL_ECO=NAME writes build/NAME,
+# and its sign-off configuration is signoff/NAME.toml.
+METAL_ECO ?=
+ifneq ($(METAL_ECO),)
+METAL_BUILD = build/$(METAL_ECO)
+METAL_START = build/$(DESIGN)/final/$(DESIGN).odb
+METAL_CHANGES = eco/$(METAL_ECO)/changes.tcl
+
+$(METAL_BUILD)/final/$(DESIGN).odb: PNR_THREADS = 8
+$(eval $(call content_stamp,$(METAL_ECO)_metal,$(METAL_START) $(METAL_CHANGES) flow/mstb/metal_eco.tcl $(SDC) constraints/common.sdc $(FLOW_LIB)))
+$(METAL_BUILD)/final/$(DESIGN).odb: $(STAMPS)/$(METAL_ECO)_metal
+	mkdir -p $(METAL_BUILD)/patch $(@D)
+	BUILD_DIR=$(METAL_BUILD) SDC_FILE=$(SDC) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) ECO_START=$(METAL_START) \
+	  ECO_CHANGES=$(METAL_CHANGES) $(PNR) flow/mstb/metal_eco.tcl > $(METAL_BUILD)/patch/eco.log 2>&1 \
+	  || (tail -20 $(METAL_BUILD)/patch/eco.log; exit 1)
+	cat $(METAL_BUILD)/patch/summary.rpt $(@D)/summary.rpt
+
+metal-eco: $(METAL_BUILD)/final/$(DESIGN).odb
+	$(MAKE) --no-print-directory LAYOUT=$(METAL_ECO) finish
+
+metal-eco-signoff: metal-eco
+	$(SIGNOFF) run signoff/$(METAL_ECO).toml -j 8 $(SIGNOFF_ARGS) > $(METAL_BUILD)/signoff.log 2>&1; status=$$?; \
+	tail -3 $(METAL_BUILD)/signoff.log; test $$status -eq 0
+
+.PHONY: metal-eco metal-eco-signoff
+endif
+
 # FUNCTIONAL ECO
 # The released design's sources and scripts stay as they are. The ECO's RTL
 # and bench changes are patches that apply to a copy, which is synthesized
