@@ -76,14 +76,31 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --setup flow/mstb/setup.t
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --def $(BUILD)/place/$(DESIGN).def \
-	  --chains $(BUILD)/place/scan_chains.txt
+	  --chains $(BUILD)/place/scan_chains.txt --spares $(BUILD)/place/spares.rpt
 
 # The case holds the placed macros and pins with one macro flipped, and the
-# check must reject it for that reason.
-check-floorplan-bad: $(SRAM_LEF)
+# check must reject it for that reason. It must also reject a copy of the
+# placed DEF with spare_ingress_0_nand2_0 moved 50 um east of the ingress
+# region, and a chain list with spare_ingress_0_flop_0 added to chain 0.
+FLOORPLAN_FAULTS = $(BUILD)/floorplan_faults
+
+check-floorplan-bad: $(SRAM_LEF) place
 	! $(CHECK_FLOORPLAN) --def tests/cases/floorplan_flipped_macro.def --only outline,macros,pins,blockages \
 	  > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep 'FAIL macros' $(BUILD)/check_floorplan_bad.log
+	mkdir -p $(FLOORPLAN_FAULTS)
+	sed -E 's/^(    - spare_ingress_0_nand2_0 [^(]*\( )[0-9]+ /\1610120 /' $(BUILD)/place/$(DESIGN).def \
+	  > $(FLOORPLAN_FAULTS)/spare_moved.def
+	! cmp -s $(BUILD)/place/$(DESIGN).def $(FLOORPLAN_FAULTS)/spare_moved.def
+	! $(CHECK_FLOORPLAN) --def $(FLOORPLAN_FAULTS)/spare_moved.def --spares $(BUILD)/place/spares.rpt --only spares \
+	  > $(FLOORPLAN_FAULTS)/spare_moved.log 2>&1
+	grep '^FAIL spares' $(FLOORPLAN_FAULTS)/spare_moved.log
+	grep '^  fault: spare_ingress_0_nand2_0 at 610.1, [0-9.]* lies outside region ingress$$' $(FLOORPLAN_FAULTS)/spare_moved.log
+	awk '{ print } /^chain 0 / { print "  spare_ingress_0_flop_0" }' $(BUILD)/place/scan_chains.txt \
+	  > $(FLOORPLAN_FAULTS)/spare_chained.txt
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/place/$(DESIGN).def --chains $(FLOORPLAN_FAULTS)/spare_chained.txt --only scan \
+	  > $(FLOORPLAN_FAULTS)/spare_chained.log 2>&1
+	grep '^FAIL scan: spare flop spare_ingress_0_flop_0 stands on chain 0$$' $(FLOORPLAN_FAULTS)/spare_chained.log
 
 # Each stage check must stop the run on its own fault, put into a copy of the
 # placed database.
@@ -327,8 +344,14 @@ $(VIEWS).v: $(FINAL).odb
 $(VIEWS).gds: $(FINAL).gds
 	cp $< $@
 
+# Name, kind, island and place of every spare and tie cell, from which a
+# change in metal alone picks its spares.
+$(VIEWS).spares.csv: $(FINAL).odb scripts/spare_table.py flow/mstb/setup.tcl
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_table.py --def $(FINAL).def --setup flow/mstb/setup.tcl --out $@
+
 VIEW_FILES = $(VIEWS).gds $(VIEWS).lef $(VIEWS).v $(VIEWS).slow.spef $(VIEWS).typical.spef $(VIEWS).fast.spef \
-  $(VIEWS).ss.lib $(VIEWS).tt.lib $(VIEWS).ff.lib $(VIEWS).func.sdc $(VIEWS).shift.sdc
+  $(VIEWS).ss.lib $(VIEWS).tt.lib $(VIEWS).ff.lib $(VIEWS).func.sdc $(VIEWS).shift.sdc $(VIEWS).spares.csv
 
 views: $(VIEW_FILES)
 
@@ -376,7 +399,8 @@ check-views: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 # clock-to-output is then under the routed design's. A raw ss model whose
 # early container_valid rise starts 10 ns later cannot be finished, since its
 # early arc then passes the late one, and the ss model as the timer writes it
-# must fail the chip check on both AXI pins.
+# must fail the chip check on both AXI pins. A spare table without its first
+# row must be refused for the cell it lacks.
 VIEW_FAULTS = $(BUILD)/views/faults
 LOWER_CONTAINER_VALID = awk '/^    pin\("container_valid"\)/ { inside = 1 } \
   inside && /^ (values\()?"/ { match($$0, /"[^"]*"/); head = substr($$0, 1, RSTART); tail = substr($$0, RSTART + RLENGTH - 1); \
@@ -409,6 +433,11 @@ check-views-bad: $(VIEW_FILES) $(VIEW_REFERENCE) $(BLOCK_PINS) $(CHIP_PINS)
 	! $(CHECK_VIEWS) --only chip --corners ss --chip-pins $(VIEW_FAULTS)/chip_raw_{corner}.rpt > $(VIEW_FAULTS)/raw.log 2>&1
 	grep 'FAIL chip: .*ss axi_wdata\[0\] setup slack' $(VIEW_FAULTS)/raw.log
 	grep 'FAIL chip: .*ss axi_rdata\[0\] setup slack' $(VIEW_FAULTS)/raw.log
+	sed 2d $(VIEWS).spares.csv > $(VIEW_FAULTS)/$(DESIGN).spares.csv
+	! cmp -s $(VIEWS).spares.csv $(VIEW_FAULTS)/$(DESIGN).spares.csv
+	! $(CHECK_VIEWS) --spare-table $(VIEW_FAULTS)/$(DESIGN).spares.csv --only spares > $(VIEW_FAULTS)/spares.log 2>&1
+	grep '^FAIL spares: ' $(VIEW_FAULTS)/spares.log \
+	  | grep -F "not in the table, such as $$(sed -n 2p $(VIEWS).spares.csv | cut -d, -f1)"
 
 .PHONY: check-views check-views-bad
 
@@ -425,7 +454,7 @@ trunk-report: $(FINAL).odb scripts/trunk_report.tcl $(CLOCK_LIB)
 	  $(REPORT_RUN) scripts/trunk_report.tcl > $(BUILD)/final/trunk_slow.log 2>&1; \
 	  status=$$?; cat $(BUILD)/final/trunk_slow.rpt $(BUILD)/final/trunk_slow_checks.rpt $(BUILD)/final/trunk_fast.rpt \
 	    $(BUILD)/final/trunk_fast_checks.rpt > $(BUILD)/final/trunk.rpt; \
-	  tail -13 $(BUILD)/final/trunk_slow.log; exit $$status
+	  tail -14 $(BUILD)/final/trunk_slow.log; exit $$status
 
 gated-share: $(FINAL).odb scripts/gated_share.tcl $(CLOCK_LIB)
 	DEF_FILE=$(FINAL).def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/gated_share.rpt \
@@ -438,11 +467,13 @@ clock-stages: $(FINAL).odb scripts/clock_stages.tcl $(CLOCK_LIB)
 	  status=$$?; tail -3 $(BUILD)/final/clock_stages.log; exit $$status
 
 # The empty case is a DEF with an outline and no cells, which the reports must
-# refuse. The trunk report must also fail on two copies of the final DEF, run
+# refuse. The trunk report must also fail on three copies of the final DEF, run
 # with the slow parasitics: one where the passing trunk net with the most met3
-# has its met3 wires on met1, and one where a balance pad below a core_clk gate
-# other than the latest is swapped to clkdlybuf4s50_2. The copies are chosen
-# from the slow trunk report, so trunk-report runs first.
+# has its met3 wires on met1, one where a balance pad below a core_clk gate
+# other than the latest is swapped to clkdlybuf4s50_2, and one where the spare
+# flop nearest a core_clk leaf inverter has its clock pin on that leaf's net,
+# which the gated share must refuse too. The copies are chosen from the slow
+# trunk report, so trunk-report runs first.
 TRUNK_BAD = $(BUILD)/final/trunk_bad
 TRUNK_BAD_RUN = SPEF_FILE=$(VIEWS).slow.spef CORNER=slow $(REPORT_RUN) scripts/trunk_report.tcl
 
@@ -467,6 +498,15 @@ clock-reports-bad:
 	  test $$? -eq 1
 	grep '^balance overshoot .* missed' $(TRUNK_BAD)/balance_checks.rpt
 	grep '^latest actual arrival' $(TRUNK_BAD)/balance_checks.rpt | grep -F "($$(cat $(TRUNK_BAD)/balance.txt),"
+	$(PYTHON) scripts/make_bad_trunk_def.py spare --def $(FINAL).def --report $(BUILD)/final/trunk_slow.rpt \
+	  --out $(TRUNK_BAD)/spare.def --chosen $(TRUNK_BAD)/spare.txt
+	DEF_FILE=$(TRUNK_BAD)/spare.def REPORT=$(TRUNK_BAD)/spare.rpt $(TRUNK_BAD_RUN) > $(TRUNK_BAD)/spare.log 2>&1; \
+	  test $$? -eq 1
+	grep '^spare sinks .* missed' $(TRUNK_BAD)/spare_checks.rpt
+	grep -F "  $$(cut -d' ' -f1 $(TRUNK_BAD)/spare.txt)/CLK on " $(TRUNK_BAD)/spare_checks.rpt
+	DEF_FILE=$(TRUNK_BAD)/spare.def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(TRUNK_BAD)/spare_share.rpt \
+	  $(REPORT_RUN) scripts/gated_share.tcl > $(TRUNK_BAD)/spare_share.log 2>&1; test $$? -eq 1
+	grep -F "spare flop $$(cut -d' ' -f1 $(TRUNK_BAD)/spare.txt)/CLK is on a clock net" $(TRUNK_BAD)/spare_share.rpt
 
 .PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
 

@@ -35,7 +35,11 @@ PIN_RULES = [
     (r"scan_clk|scan_en|scan_mode|core_rst_n", "north", (0.85, 1.0)),
     (r"scan_(in|out)\[\d+\]", "south", (0.0, 1.0)),
 ]
-CHECKS = ["outline", "utilization", "macros", "blockages", "keepouts", "pins", "supply", "scan", "layers"]
+# Spares of the packer and the clock unit, which have no region box, must lie
+# this close to their island's centre in the placement's spare report.
+SPARE_REACH = 60.0
+SPARE_FLOP_TIES = ("SCD", "SCE", "D", "CLK", "RESET_B")
+CHECKS = ["outline", "utilization", "macros", "blockages", "keepouts", "pins", "supply", "scan", "spares", "layers"]
 
 
 class Fault(Exception):
@@ -268,6 +272,214 @@ def read_chains(path):
     return chains
 
 
+# SETTINGS
+# Words of a Tcl list, braces kept balanced and stripped from grouped words.
+def tcl_words(text, first_only=False):
+    words = []
+    index = 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index >= len(text):
+            return words
+        if text[index] == "{":
+            depth = 1
+            start = index = index + 1
+            while depth:
+                if index >= len(text):
+                    raise Fault("unbalanced braces in a Tcl list")
+                if text[index] == "\\":
+                    index += 1
+                elif text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                index += 1
+            words.append(text[start:index - 1])
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+        if first_only:
+            return words
+
+
+def tcl_setting(path, name):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^set\s+%s\s+" % re.escape(name), text, re.M)
+    if not match:
+        raise Fault("%s sets no %s" % (path, name))
+    return tcl_words(text[match.end():], first_only=True)[0]
+
+
+# SPARE CELLS
+class SparePlan:
+    def __init__(self, setup):
+        words = tcl_words(tcl_setting(setup, "spare_regions"))
+        self.regions = words[0::2]
+        words = tcl_words(tcl_setting(setup, "spare_mix"))
+        self.mix = {kind: (cell, int(count)) for kind, cell, count in zip(words[0::3], words[1::3], words[2::3])}
+        self.gate_kind, self.gate_cell, gate_count = tcl_words(tcl_setting(setup, "spare_clock_gate"))
+        self.gate_count = int(gate_count)
+        self.tie_cell = tcl_setting(setup, "spare_tie")
+        self.macro_margin = float(tcl_setting(setup, "spare_macro_margin"))
+        self.edge_band = float(tcl_setting(setup, "spare_edge_band"))
+        words = tcl_words(tcl_setting(setup, "unit_regions"))
+        self.boxes = {}
+        for region, pattern, box in zip(words[0::3], words[1::3], words[2::3]):
+            self.boxes[region] = tuple(float(value) for value in box.split()) if box.split() else None
+        if not self.regions or not self.mix:
+            raise Fault("%s gives no spare regions or mix" % setup)
+        kinds = sorted(list(self.mix) + [self.gate_kind], key=len, reverse=True)
+        regions = sorted(self.regions, key=len, reverse=True)
+        self.name = re.compile(r"spare_(%s)_(\d+)_(?:tie|(%s)_(\d+))" % ("|".join(regions), "|".join(kinds)))
+
+    # (region, island, kind, index) of a spare's name, the tie cell as kind
+    # "tie" with no index, or None for a name outside the scheme
+    def parse(self, name):
+        match = self.name.fullmatch(name)
+        if not match:
+            return None
+        region, island, kind, index = match.groups()
+        if kind is None:
+            return region, int(island), "tie", None
+        return region, int(island), kind, int(index)
+
+    def expected(self, island):
+        counts = {kind: count for kind, (cell, count) in self.mix.items()}
+        cells = {kind: cell for kind, (cell, count) in self.mix.items()}
+        if island == 0:
+            counts[self.gate_kind] = self.gate_count
+            cells[self.gate_kind] = self.gate_cell
+        counts["tie"] = 1
+        cells["tie"] = self.tie_cell
+        return counts, cells
+
+
+def spare_cells(design, plan):
+    spares = {}
+    for name, (master, *rest) in design.components.items():
+        if not name.startswith("spare_"):
+            continue
+        parsed = plan.parse(name)
+        if parsed is None:
+            raise Fault("%s does not follow the spare names" % name)
+        spares[name] = parsed
+    if not spares:
+        raise Fault("no spare cell in the DEF, and the release needs them in every region")
+    return spares
+
+
+def read_island_centres(path):
+    centres = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and words[0] == "island":
+                region, island = words[1].rsplit("_", 1)
+                centres[(region, int(island))] = (float(words[2]), float(words[3]))
+    if not centres:
+        raise Fault("%s lists no island" % path)
+    return centres
+
+
+def check_spares(design, masters, args):
+    plan = SparePlan(args.setup)
+    spares = spare_cells(design, plan)
+    if args.spares is None:
+        raise Fault("no spare report given")
+    centres = read_island_centres(args.spares)
+    core, _ = core_box(design)
+    faults = []
+
+    islands = {}
+    for name, (region, island, kind, index) in spares.items():
+        islands.setdefault((region, island), []).append((kind, index, name))
+    if set(islands) != set(centres):
+        named = lambda keys: ", ".join("%s_%d" % key for key in sorted(keys)) or "none"
+        faults.append("islands in the DEF and not in the report: %s; in the report and not in the DEF: %s" % (
+            named(set(islands) - set(centres)), named(set(centres) - set(islands))))
+    for region in plan.regions:
+        numbers = sorted(island for key, island in islands if key == region)
+        if numbers != list(range(len(numbers))) or not numbers:
+            faults.append("region %s has islands %s, not 0 to n-1" % (region, numbers or "none"))
+    for (region, island), cells in sorted(islands.items()):
+        counts, wanted = plan.expected(island)
+        found = {}
+        for kind, index, name in cells:
+            found[kind] = found.get(kind, 0) + 1
+            if design.components[name][0] != wanted.get(kind):
+                faults.append("%s is a %s, the mix has %s" % (name, design.components[name][0], wanted.get(kind)))
+        if found != counts:
+            wrong = sorted(kind for kind in set(found) | set(counts) if found.get(kind, 0) != counts.get(kind, 0))
+            faults.append("island %s_%d holds %s" % (region, island, ", ".join(
+                "%d %s against %d" % (found.get(kind, 0), kind, counts.get(kind, 0)) for kind in wrong)))
+
+    keepouts = []
+    for name, (master, status, x, y, orient) in design.components.items():
+        if master == SRAM:
+            box = component_box(design, masters, name)
+            margin = plan.macro_margin
+            keepouts.append(("within %.0f um of macro %s" % (margin, name),
+                             (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)))
+    for kind, box in design.blockages:
+        keepouts.append(("in the %s placement blockage at %.1f, %.1f" % (kind, box[0], box[1]), box))
+    x0, y0, x1, y1 = design.die
+    band = plan.edge_band
+    for side, box in (("west", (x0, y0, x0 + band, y1)), ("east", (x1 - band, y0, x1, y1)),
+                      ("south", (x0, y0, x1, y0 + band)), ("north", (x0, y1 - band, x1, y1))):
+        keepouts.append(("in the %.0f um pin band of the %s edge" % (band, side), box))
+
+    widest = 0.0
+    for name, (region, island, kind, index) in sorted(spares.items()):
+        master, status, x, y, orient = design.components[name]
+        if status not in ("PLACED", "FIXED"):
+            faults.append("%s is not placed" % name)
+            continue
+        if master not in masters:
+            raise Fault("no LEF size for %s" % master)
+        box = component_box(design, masters, name)
+        centre = centres.get((region, island))
+        if centre is not None:
+            reach = ((box[0] + box[2]) / 2 - centre[0]) ** 2 + ((box[1] + box[3]) / 2 - centre[1]) ** 2
+            widest = max(widest, reach ** 0.5)
+        region_box = plan.boxes.get(region)
+        if region_box is not None:
+            limits = (core[0] + region_box[0], core[1] + region_box[1], core[0] + region_box[2], core[1] + region_box[3])
+            if not covers(limits, box):
+                faults.append("%s at %.1f, %.1f lies outside region %s" % (name, box[0], box[1], region))
+        elif centre is None or reach ** 0.5 > SPARE_REACH:
+            faults.append("%s at %.1f, %.1f is more than %.0f um from its island's centre" % (
+                name, box[0], box[1], SPARE_REACH))
+        for reason, keepout in keepouts:
+            if overlaps(box, keepout):
+                faults.append("%s at %.1f, %.1f lies %s" % (name, box[0], box[1], reason))
+
+    kinds = list(plan.mix) + [plan.gate_kind, "tie"]
+    widths = [max(5, len(kind)) for kind in kinds]
+    print("  %-14s %7s %s" % ("region", "islands", " ".join("%*s" % pair for pair in zip(widths, kinds))))
+    totals = {kind: 0 for kind in kinds}
+    for region in plan.regions:
+        row = {kind: 0 for kind in kinds}
+        for name, (where, island, kind, index) in spares.items():
+            if where == region:
+                row[kind] += 1
+                totals[kind] += 1
+        count = len([key for key in islands if key[0] == region])
+        print("  %-14s %7d %s" % (region, count, " ".join("%*d" % (width, row[kind]) for width, kind in zip(widths, kinds))))
+    print("  %-14s %7d %s" % ("total", len(islands), " ".join("%*d" % (width, totals[kind])
+                                                              for width, kind in zip(widths, kinds))))
+    for fault in faults:
+        print("  fault: %s" % fault)
+    if faults:
+        raise Fault("%d faults, the first: %s" % (len(faults), faults[0]))
+    return "%d spares and %d tie cells in %d islands over %d regions, every island of the mix, in its region and clear " \
+        "of macros, blockages and pin bands, farthest cell %.1f um from its island's centre" % (
+            len(spares) - totals["tie"], totals["tie"], len(islands), len(plan.regions), widest)
+
+
 def check_scan(design, masters, args):
     if args.chains is None:
         raise Fault("no chain file given")
@@ -304,9 +516,29 @@ def check_scan(design, masters, args):
                 return source_inst
         raise Fault("clock trace from %s does not end" % inst)
 
-    scan_flops = {name for name, (master, *rest) in design.components.items()
-                  if master in masters and "SCD" in masters[master].pins}
+    # Spare flops stay off the chains until a change stitches them in, with
+    # every input on their island's tie net.
+    spare_flops = {}
+    for name, (region, island, kind, index) in spare_cells(design, SparePlan(args.setup)).items():
+        if "SCD" in masters[design.components[name][0]].pins:
+            spare_flops[name] = ("spare_%s_%d_tie" % (region, island), "spare_%s_%d_low" % (region, island))
+    if not spare_flops:
+        raise Fault("no spare flop in the DEF")
     listed = [flop for chain in chains for flop in chain["flops"]]
+    for chain in chains:
+        on_chain = sorted(set(chain["flops"]) & set(spare_flops))
+        if on_chain:
+            raise Fault("spare flop %s stands on chain %d" % (on_chain[0], chain["index"]))
+    for flop, (tie, low) in sorted(spare_flops.items()):
+        if driver(low) != (tie, "LO"):
+            raise Fault("%s is not driven by the LO pin of %s" % (low, tie))
+        for pin in SPARE_FLOP_TIES:
+            if net_of.get((flop, pin)) != low:
+                raise Fault("%s/%s is on %s, not on its island's %s" % (
+                    flop, pin, net_of.get((flop, pin), "no net"), low))
+
+    scan_flops = {name for name, (master, *rest) in design.components.items()
+                  if master in masters and "SCD" in masters[master].pins and name not in spare_flops}
     if len(listed) != len(set(listed)):
         raise Fault("a flop stands in two chains")
     if set(listed) != scan_flops:
@@ -350,8 +582,9 @@ def check_scan(design, masters, args):
     fanout = len(design.nets[scan_enable]) - 1
     if fanout > SCAN_ENABLE_FANOUT:
         raise Fault("scan_en drives %d pins itself, so it has no buffer tree" % fanout)
-    return "%d chains of %s flops, inverting chains: %s; scan_en reaches %d enables through a tree" % (
-        len(chains), "/".join(lengths), ", ".join(inverting) or "none", len(enables))
+    return "%d chains of %s flops, inverting chains: %s; scan_en reaches %d enables through a tree; " \
+        "%d spare flops off the chains, tied low" % (
+            len(chains), "/".join(lengths), ", ".join(inverting) or "none", len(enables), len(spare_flops))
 
 
 def check_layers(design, masters, args):
@@ -383,6 +616,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan-def")
     parser.add_argument("--chains")
+    parser.add_argument("--spares", help="spare report of the placement, with the island centres")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--limits", required=True)

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
-from check_floorplan import PIN_RULES
+from check_floorplan import PIN_RULES, SparePlan
+from spare_table import COLUMNS, read_spares
 
 DESIGN = "mstb"
 EDGE_TOLERANCE = 0.01
@@ -23,7 +25,8 @@ ROUNDING = 0.001
 CHIP_OPTIMISTIC = {("setup", "slack"): 1, ("setup", "required"): 1, ("setup", "arrival"): -1,
                    ("hold", "slack"): 1, ("hold", "required"): -1, ("hold", "arrival"): 1}
 CORNER_VOLTAGES = {"ss": 1.60, "tt": 1.80, "ff": 1.95}
-CHECKS = ["lef", "liberty", "timing", "corners", "sdc", "spef", "chip"]
+PLACE_TOLERANCE = 0.0005
+CHECKS = ["lef", "liberty", "timing", "corners", "sdc", "spef", "chip", "spares"]
 
 
 class Fault(Exception):
@@ -761,6 +764,38 @@ def check_spef(args, views):
         counts["slow"], totals["fast"], totals["typical"], totals["slow"])
 
 
+def check_spares(args, views):
+    placed = {row["name"]: row for row in read_spares(args.def_file, SparePlan(args.setup))}
+    path = args.spare_table or "%s.spares.csv" % args.views
+    listed = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != COLUMNS:
+            raise Fault("%s has the columns %s" % (path, reader.fieldnames))
+        for row in reader:
+            if row["name"] in listed:
+                raise Fault("%s lists %s twice" % (path, row["name"]))
+            listed[row["name"]] = row
+    faults = []
+    missing = sorted(set(placed) - set(listed))
+    if missing:
+        faults.append("%d spare cells of the DEF are not in the table, such as %s" % (len(missing), missing[0]))
+    extra = sorted(set(listed) - set(placed))
+    if extra:
+        faults.append("%d rows name no spare cell of the DEF, such as %s" % (len(extra), extra[0]))
+    for name in sorted(set(placed) & set(listed)):
+        cell, row = placed[name], listed[name]
+        wrong = [column for column in ("kind", "cell", "region", "island") if row[column] != str(cell[column])]
+        if wrong:
+            faults.append("%s has another %s in the table" % (name, " and ".join(wrong)))
+        x, y = number(row["x_um"], path), number(row["y_um"], path)
+        if abs(x - cell["x_um"]) > PLACE_TOLERANCE or abs(y - cell["y_um"]) > PLACE_TOLERANCE:
+            faults.append("%s is listed at %.3f, %.3f and placed at %.3f, %.3f" % (name, x, y, cell["x_um"], cell["y_um"]))
+    if faults:
+        raise Fault("%s: %s" % (path, "; ".join(faults[:5])))
+    return "%s lists the %d spare and tie cells of the DEF at their places" % (path, len(placed))
+
+
 class Views:
     def __init__(self, args):
         self.args = args
@@ -790,6 +825,8 @@ def main():
     parser.add_argument("--block-pins", help="pin figures of the routed design, with {corner} for ss, tt or ff")
     parser.add_argument("--chip-pins", help="pin figures of the chip stand-in, with {corner} for ss, tt or ff")
     parser.add_argument("--corners", default="ss,tt,ff", help="corners of the chip check")
+    parser.add_argument("--spare-table", help="spare table to check, default the stem's")
+    parser.add_argument("--setup", default="flow/mstb/setup.tcl", help="settings that name the spare regions and kinds")
     parser.add_argument("--only", help="comma-separated checks, default all: " + ",".join(CHECKS))
     args = parser.parse_args()
     args.lef = args.lef or args.views + ".lef"

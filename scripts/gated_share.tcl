@@ -43,6 +43,10 @@ proc is_flop {pin} {
   return [expr {![[$inst getMaster] isBlock]}]
 }
 
+proc is_spare_flop {name} {
+  return [regexp {^spare_[a-z0-9_]+_flop_\d+$} $name]
+}
+
 set core_root [root_mux core_clk]
 set gates [gates_below_nets [root_nets core_clk]]
 if {[llength $gates] == 0} {
@@ -61,7 +65,7 @@ foreach gate $gates {
   }
   set flops 0
   foreach sink [sinks_below [[$gate findITerm GCLK] getNet]] {
-    if {[is_flop $sink]} {
+    if {[is_flop $sink] && ![is_spare_flop [lindex [split $sink /] 0]]} {
       incr flops
     }
   }
@@ -86,8 +90,32 @@ foreach gate $gates {
 if {$total == 0} {
   fail "no core_clk flop found below the gates"
 }
-set share [expr {100.0 * $gated / $total}]
+
+# SPARE FLOPS
+# Spare flops hold their clock pins on the island's tie net and stay out of
+# the share. A spare flop that a clock reaches fails the check.
+set spare_flops 0
 lappend lines ""
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![is_spare_flop $name]} {
+    continue
+  }
+  incr spare_flops
+  set clocks [get_property [get_pins $name/CLK] clocks]
+  if {[llength $clocks] > 0} {
+    incr failures
+    lappend lines "spare flop $name/CLK is on a clock net of [join [lmap clock $clocks {get_name $clock}] {, }]"
+  }
+}
+if {$spare_flops == 0} {
+  incr failures
+  lappend lines "spare flops 0, none in the design"
+} else {
+  lappend lines "spare flops $spare_flops, left out of the share"
+}
+
+set share [expr {100.0 * $gated / $total}]
 lappend lines [format "gated share %.1f %% (%d of %d core_clk flops), target %.0f %%" $share $gated $total $share_target]
 if {$share < $share_target} {
   incr failures

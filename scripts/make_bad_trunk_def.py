@@ -7,6 +7,9 @@ NUMBER = r"-?\d+(?:\.\d+)?"
 GATE_ROW = re.compile(r"(\S+)\s+(%s),\s*(%s)\s+(%s)\s+(%s)\s+(%s)\s+(\d+)\s+(%s)\s+(%s)\s+(%s)" % ((NUMBER,) * 8))
 CFG_GATE = re.compile(r"u_clocks\.u_cfg_gate\.u_cell(_clone\d+)?")
 PAD = re.compile(r"(.*?)_(eco_)?(pad|local)\d+(_\d+)?")
+LEAF = re.compile(r"(.*)_leaf\d+")
+SPARE_FLOP = re.compile(r"spare_[a-z0-9_]+_flop_\d+")
+PLACE = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 SLOWER = {
     "sky130_fd_sc_hd__clkbuf_2": "sky130_fd_sc_hd__clkdlybuf4s50_2",
     "sky130_fd_sc_hd__clkdlybuf4s25_2": "sky130_fd_sc_hd__clkdlybuf4s50_2",
@@ -143,6 +146,63 @@ def balance(args):
           % (fields[1], fields[2], SLOWER[fields[2]], gate, latency[gate], latency[latest], latest))
 
 
+# SPARE
+# The spare flop nearest a leaf inverter of a core_clk gate moves its clock pin
+# from the island's tie net onto that leaf's net.
+def net_statements(lines, start, end):
+    statement = None
+    for index in range(start + 1, end):
+        if lines[index].startswith("    - "):
+            statement = [index]
+        if statement is not None and index != statement[0]:
+            statement.append(index)
+        if statement is not None and lines[index].rstrip().endswith(";"):
+            yield statement
+            statement = None
+
+
+def spare(args):
+    latency = read_gate_table(args.report)
+    lines = read_lines(args.def_file, "DEF")
+    start, end = section(lines, "COMPONENTS")
+    places = {}
+    for index in range(start + 1, end):
+        fields = lines[index].split()
+        place = PLACE.search(lines[index])
+        if len(fields) > 2 and fields[0] == "-" and place:
+            places[fields[1]] = (int(place.group(1)), int(place.group(2)))
+    flops = sorted(name for name in places if SPARE_FLOP.fullmatch(name))
+    if not flops:
+        sys.exit("FAIL: no spare flop in the DEF, so the spare sink checks cannot be shown to fail")
+    leaves = [name for name in places if LEAF.fullmatch(name) and LEAF.fullmatch(name).group(1) in latency]
+    if not leaves:
+        sys.exit("FAIL: no leaf inverter below a core_clk gate of %s" % args.report)
+    distance = lambda pair: sum(abs(a - b) for a, b in zip(places[pair[0]], places[pair[1]]))
+    flop, leaf = min(((flop, leaf) for flop in flops for leaf in leaves), key=distance)
+
+    start, end = section(lines, "NETS")
+    pin = "( %s CLK )" % flop
+    tie_net = leaf_net = None
+    for statement in net_statements(lines, start, end):
+        members = "".join(lines[index].split(" + ")[0] for index in statement)
+        if pin in members:
+            tie_net = statement
+        if "( %s Y )" % leaf in members:
+            leaf_net = statement
+    if tie_net is None or leaf_net is None:
+        sys.exit("FAIL: the DEF has no net on %s/CLK or on %s/Y" % (flop, leaf))
+    index = next(index for index in tie_net if pin in lines[index])
+    lines[index] = lines[index].replace(pin, "", 1)
+    first = lines[leaf_net[0]]
+    name = first.split()[1]
+    lines[leaf_net[0]] = first.replace("- %s " % name, "- %s %s " % (name, pin), 1)
+    write(args.out, lines)
+    with open(args.chosen, "w") as handle:
+        handle.write("%s %s\n" % (flop, name))
+    print("%s/CLK moved from %s to %s, the net of %s, %.1f um away" % (
+        flop, lines[tie_net[0]].split()[1], name, leaf, distance((flop, leaf)) / 1000.0))
+
+
 def main():
     parser = argparse.ArgumentParser()
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -150,15 +210,14 @@ def main():
     layer_mode.add_argument("--nets", required=True, help="net listing of the slow trunk report")
     balance_mode = modes.add_parser("balance")
     balance_mode.add_argument("--report", required=True, help="slow trunk report")
-    for mode in (layer_mode, balance_mode):
+    spare_mode = modes.add_parser("spare")
+    spare_mode.add_argument("--report", required=True, help="slow trunk report")
+    for mode in (layer_mode, balance_mode, spare_mode):
         mode.add_argument("--def", dest="def_file", required=True)
         mode.add_argument("--out", required=True)
         mode.add_argument("--chosen", required=True, help="file that receives the changed net or gate")
     args = parser.parse_args()
-    if args.mode == "layers":
-        layers(args)
-    else:
-        balance(args)
+    {"layers": layers, "balance": balance, "spare": spare}[args.mode](args)
 
 
 if __name__ == "__main__":

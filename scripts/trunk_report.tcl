@@ -387,15 +387,47 @@ foreach row [lrange $lifted 0 9] {
 }
 lappend checks ""
 
+# SPARE SINKS
+# Spare cells are tied off until a change wires them in, so no pin of theirs
+# may carry a clock.
+set spare_count 0
+set spare_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr spare_count
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set clocks [get_property [get_pins [pin_name $iterm]] clocks]
+    if {[llength $clocks] > 0} {
+      lappend spare_sinks "[pin_name $iterm] on [[$iterm getNet] getName] ([join [lmap clock $clocks {get_name $clock}] {, }])"
+    }
+  }
+}
+lappend checks "spare cells on clock nets, of $spare_count spare and tie cells read"
+foreach sink [lrange $spare_sinks 0 9] {
+  lappend checks "  $sink"
+}
+lappend checks ""
+
 # VERDICT
 set rules {}
+if {$spare_count == 0} {
+  lappend rules [format "spare sinks               %7s     %s (no spare cell in the design)" - [judge 1 0]]
+} else {
+  lappend rules [format "spare sinks               %7d     %s (%d spare and tie cells read)" [llength $spare_sinks] \
+    [judge [llength $spare_sinks] 0] $spare_count]
+}
 lappend rules [format "nets beyond pin access    %7d     %s (%d of %d clock nets over %.1f um of met1 and met2 a pin)" \
   $over_count [judge $over_count 0] $over_count [llength $layer_rows] $pin_access_allowance]
 lappend rules [format "balance overshoot         %7.3f ns  %s" $overshoot [judge $overshoot $overshoot_tolerance]]
 lappend checks {*}$rules
 set summary [concat [lrange $lines $figures_start end] $rules]
 if {$judged} {
-  lappend lines [format "%s: %d of 9 limits missed" [expr {$misses ? "FAIL" : "PASS"}] $misses]
+  lappend lines [format "%s: %d of 10 limits missed" [expr {$misses ? "FAIL" : "PASS"}] $misses]
   lappend summary [lindex $lines end]
 }
 
