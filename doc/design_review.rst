@@ -478,8 +478,8 @@ reported these faults:
    * - W7
      - The checks know spares by name, and a spare that a change has used keeps its name, so it would be passed over or failed as a spare.
      - minor
-     - The own checks take a cell as a spare only while every input is on its island's tie net. A used spare is judged as logic.
-     - The own checks on the use trial's design, where run (``runs/spares.rst``).
+     - Not done. The own checks still know spares by name and require them tied, so a design with a used spare flop fails the gated share and the trunk report's spare sinks item. A change that uses spares must first teach them to judge a used spare as logic.
+     - Open (README).
    * - W8
      - Most of the plan's checks had no implementation when it was read.
      - minor

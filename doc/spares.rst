@@ -169,12 +169,12 @@ Ties and attributes
   ``CLK`` included. A spare flop is therefore held in reset at 0, is on no
   scan chain and is no sink of any clock tree, and a spare clock gate stays
   closed. No spare output is connected.
-- The logic spares, the tie cell and the tie net are ``dont_touch``, so that
-  repair neither sizes nor removes them.
-- The flops and the clock gate are left free of ``dont_touch``, because the
-  tree builder stops on a ``dont_touch`` flop once a change puts one on a
-  clock net. Repair does not touch them either, since no timed path reaches
-  them.
+- The logic spares, the clock gates, the tie cell and the tie net are
+  ``dont_touch``, so that repair neither sizes nor removes them. Left free in
+  layout trial S1, every spare clock gate came out as an ``sdlclkp_1``.
+- The flops are left free of ``dont_touch``, because the tree builder stops
+  on a ``dont_touch`` flop once a change puts one on a clock net. Repair left
+  them at their size in layout trial S1, since no timed path reaches them.
 - The flow's checks of the scan enable tree and of the constraints pass over
   the spares by name, and count them.
 

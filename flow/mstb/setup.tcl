@@ -157,7 +157,7 @@ set spare_mix {
 }
 set spare_clock_gate {clock_gate sky130_fd_sc_hd__sdlclkp_4 1}
 set spare_tie sky130_fd_sc_hd__conb_1
-set spare_free_kinds {flop clock_gate}  ;# no dont_touch: the tree builder stops on such a flop
+set spare_free_kinds {flop}  ;# no dont_touch: the tree builder stops on such a flop
 set spare_macro_margin 12.0
 set spare_edge_band 40.0
 set spare_footprint 80.0
