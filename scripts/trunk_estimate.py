@@ -19,7 +19,7 @@ ROOT_INVERTER = "clkinv_16"
 TAP = "clkinv_2"
 GATE = "sdlclkp_4"
 LOCAL_DRIVER = "clkinv_16"
-ROOT_SPLIT = "clkinv_8"
+ROOT_SPLIT = "inv_12"
 HEAD_SIZES = (("clkinv_4", 0.15), ("clkinv_8", 0.32))    # pF, else clkinv_16
 REPEATED_HEAD = "inv_16"
 REPEATER = "buf_16"
@@ -54,7 +54,7 @@ BALANCE_MARGIN = 0.02
 # LONG BRANCHES AND ROOT SPLIT
 # The split counts the clock stage's own pin figures, rounded to 0.1 fF, so
 # that a head at the 0.45 pF edge goes to the same root inverter as there.
-REPEAT_LOAD = 0.6           # pF of the head's sizing load
+REPEAT_LOAD = 0.4           # pF of the head's sizing load
 COLUMN_GAP = 100.0          # um between two macros side by side
 COLUMN_SIDE = 60.0          # um either side of a column channel
 ROOT_SPLIT_PF = 0.45

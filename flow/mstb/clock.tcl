@@ -166,7 +166,12 @@ set root_point [clear_point $root_xy $keepouts]
 # halfway point lies on the path that leaves the root westward, along the
 # north channel, as the heads were routed, or southward beside a column
 # channel (below).
-set repeat_load 0.6
+# Layout trial S1 of release 1.4 built a head estimated at 0.41 pF whose
+# net the router took 1.82 mm for 1.39 mm between the root and the gates'
+# median, beside the column channels' mouths; after the ECO's patch routes
+# (1.95 mm) its taps read 1.03 to 1.10 ns at ss in sign-off. Heads above
+# 0.4 pF are repeated too.
+set repeat_load 0.4
 # FALLING STAGES
 # At the active edge (core_clk rising) the mux output falls, the root
 # inverter's rises, the head's falls and the repeater's falls. A plain inv_16
@@ -285,7 +290,11 @@ foreach group [group_points $tap_points 10 200.0 $root_xy] {
 # Liberty gives 0.82 ns, and its falling output, the active edge, 0.39 ns
 # against 0.33 ns into the clkinv_16 alone. The root inverter (clkinv_16)
 # takes the heads of the farthest branches, which hold the latest sinks, up
-# to 0.45 pF, and the clkinv_8 beside it takes the nearer heads.
+# to 0.45 pF, and a plain inv_12 beside it takes the nearer heads. A clkinv_8
+# there carried 16 heads (0.59 pF) in layout trial S1 of release 1.4, and all
+# of them read 1.01 ns of slew at ss in sign-off. The inv_12 drives half as
+# hard again for 5.7 fF more on the mux, whose rise then lies near 0.9 ns
+# between the two loads above.
 set head_pin_pf {sky130_fd_sc_hd__clkinv_16 0.0383 sky130_fd_sc_hd__inv_16 0.0336 sky130_fd_sc_hd__clkinv_8 0.0204 sky130_fd_sc_hd__clkinv_4 0.0103}
 set root_most 0.45
 set root_load 0.02
@@ -300,7 +309,7 @@ foreach entry [lsort -real -decreasing -index 1 $head_list] {
 }
 if {[llength $near_heads] > 0} {
   set split_net [new_clock_net clock_trunk_root_split_out]
-  set split [new_clock_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_root_split [[output_iterm $root_mux] getNet] \
+  set split [new_clock_cell sky130_fd_sc_hd__inv_12 clock_trunk_root_split [[output_iterm $root_mux] getNet] \
     $split_net $root_point]
   set split_load 0.02
   foreach head $near_heads {
@@ -311,7 +320,7 @@ if {[llength $near_heads] > 0} {
   }
   lappend trunk_cells $split
   lappend trunk_nets $split_net
-  puts $report [format "root split: root inverter %.3f pF of %d far heads, clkinv_8 %.3f pF of %d near heads" \
+  puts $report [format "root split: root inverter %.3f pF of %d far heads, inv_12 %.3f pF of %d near heads" \
     $root_load [expr {[llength $head_list] - [llength $near_heads]}] $split_load [llength $near_heads]]
 }
 
