@@ -249,14 +249,24 @@ proc route_patch {} {
       }
       global_route -start_incremental
       set cleared 0
+      set kept 0
       foreach net [lsort -unique $nets] {
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+          continue
         }
+        # Clock nets keep their wires and are mended by the detailed router
+        # alone. Routed afresh beside W12's east mouth in layout trial S1, a
+        # trunk head came back as 1.95 mm of met1 and met2 in place of its
+        # met3 and met4, and its taps read 1.10 ns of slew at ss.
+        if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+          incr kept
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
       global_route -end_incremental
-      puts "patch route pass $pass: $cleared nets routed afresh"
+      puts "patch route pass $pass: $cleared nets routed afresh, $kept clock nets kept"
     }
   }
 }
