@@ -210,17 +210,29 @@ proc detoured_nets {} {
 # A pass whose routing stopped at the hook's bound can leave antenna faults
 # with no marker (the ECO stage of power trial 2), so every clean pass is
 # checked, with the detoured nets, and the nets of a fault or a detour are
-# routed afresh in the next pass. Six
-# passes, since the first layouts of release 1.3 kept a cluster of shorts
-# beside stream 3's unpacker through the third (44, then 19 markers).
+# routed afresh in the next pass. A pass that leaves markers is carried on
+# from its own wires while their count falls, and its marked nets are routed
+# afresh once it does not. Carried on once and then routed afresh at every
+# pass, a patch of the slow-corner stage at four iterations a pass kept 10 to
+# 22 markers at W12's east mouth through eight passes; carried on while the
+# count fell, it went from 17 to 7 before its first reroute. Sixteen passes,
+# since the patches of the ECO stages on release run 24's routed design
+# closed in up to ten.
+# Each pass logs its iterations, and the marker report of each pass that
+# leaves markers is kept, since the next pass writes over the router's own.
 proc route_patch {} {
   global stage_dir
-  set passes 6
+  incr ::patch_routes
+  set passes 16
+  set carried ""
   for {set pass 0} {$pass < $passes} {incr pass} {
-    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 \
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
       {*}[patch_route_limit]
     set violations [drc_count $stage_dir/drc.rpt]
     puts "patch route pass $pass: $violations violations"
+    if {$violations > 0} {
+      file copy -force $stage_dir/drc.rpt $stage_dir/patch_${::patch_routes}_pass_$pass.rpt
+    }
     foreach entry [lrange [split [string map {"violation type:" \x01} [read_report $stage_dir/drc.rpt]] \x01] 1 end] {
       if {[regexp {^\s*([^\n]+).*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)[^\n]* on Layer (\S+)} $entry -> kind x0 y0 layer]} {
         puts "patch route pass $pass: $kind on $layer at ($x0, $y0)"
@@ -235,8 +247,13 @@ proc route_patch {} {
       if {[llength $nets] == 0} {
         return
       }
+    } elseif {$carried eq "" || $violations < $carried} {
+      set carried $violations
+      puts "patch route pass $pass: carried on"
+      continue
     }
-    if {$pass < $passes - 1 && ($pass >= 1 || [llength $nets] > 0)} {
+    set carried ""
+    if {$pass < $passes - 1} {
       if {$violations > 0} {
         set text [read_report $stage_dir/drc.rpt]
         foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
@@ -270,6 +287,7 @@ proc route_patch {} {
     }
   }
 }
+set patch_routes 0
 
 # MOUTH KEEPOUTS
 # Hard placement blockages, while the ECO legalizes its own cells, across the
