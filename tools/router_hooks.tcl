@@ -20,8 +20,17 @@ proc skip_crosstalk_buffering {} {
 
 # A patch route's detailed routing can go on for half an hour clearing windows
 # around a few markers that it cannot solve (the ECO stage of the first layouts
-# of release 1.3). It stops after five minutes of wall time, and the patch route
-# then routes the nets around those markers afresh in its next pass.
+# of release 1.3), so it is bounded, and the patch route then carries it on or
+# routes the nets at the markers left afresh. The bound is a count of
+# iterations, since a route bounded by wall time spends the time left on new
+# starts, whose number follows the machine's load: release runs 23 and 24
+# built one commit and signed off at +0.351 and +0.241 ns. Under that bound
+# every pass that closed on release run 24's routed design did so by
+# iteration 4 (the log counts from 0). At five iterations no pass of the ECO
+# stages on that design took over 66 s and every patch closed within ten
+# passes. At four, the first patch of the slow-corner stage kept four markers
+# at the mouths of W12 and R23 through sixteen passes; at ten or sixteen, its
+# first pass alone took over seven minutes.
 proc patch_route_limit {} {
-  return {-droute_time_limit 300}
+  return {-droute_end_iter 5}
 }
