@@ -34,7 +34,8 @@ SDC ?= constraints/func.sdc
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF = build/$(DESIGN)/views/$(SRAM).lef
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
-FLOW_LIB = $(wildcard flow/lib/*.tcl)
+# The router's hooks count as a flow library, so a stage is redone when they change.
+FLOW_LIB = $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB)
 OPENROAD ?= openroad
 PYTHON ?= python3
