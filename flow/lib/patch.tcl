@@ -217,7 +217,7 @@ proc detoured_nets {} {
 # 22 markers at W12's east mouth through eight passes; carried on while the
 # count fell, it went from 17 to 7 before its first reroute. Sixteen passes,
 # since the patches of the ECO stages on release run 24's routed design
-# closed in up to ten.
+# closed in up to thirteen.
 # Each pass logs its iterations, and the marker report of each pass that
 # leaves markers is kept, since the next pass writes over the router's own.
 proc route_patch {} {
