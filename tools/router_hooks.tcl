@@ -26,11 +26,11 @@ proc skip_crosstalk_buffering {} {
 # starts, whose number follows the machine's load: release runs 23 and 24
 # built one commit and signed off at +0.351 and +0.241 ns. Under that bound
 # every pass that closed on release run 24's routed design did so by
-# iteration 4 (the log counts from 0). At five iterations no pass of the ECO
-# stages on that design took over 66 s and every patch closed within ten
-# passes. At four, the first patch of the slow-corner stage kept four markers
-# at the mouths of W12 and R23 through sixteen passes; at ten or sixteen, its
-# first pass alone took over seven minutes.
+# iteration 4 (the log counts from 0). With iteration 5 as the last, no pass
+# of the ECO stages on that design took over 66 s and every patch closed
+# within thirteen passes. With 4 as the last, the first patch of the
+# slow-corner stage kept four markers at the mouths of W12 and R23 through
+# sixteen passes; with 10 or 16, its first pass alone took over seven minutes.
 proc patch_route_limit {} {
   return {-droute_end_iter 5}
 }
