@@ -271,11 +271,15 @@ proc route_patch {} {
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
           continue
         }
-        # Clock nets keep their wires and are mended by the detailed router
-        # alone. Routed afresh beside W12's east mouth in layout trial S1, a
-        # trunk head came back as 1.95 mm of met1 and met2 in place of its
-        # met3 and met4, and its taps read 1.10 ns of slew at ss.
-        if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        # Clock nets at a marker keep their wires and are mended by the
+        # detailed router alone. Routed afresh beside W12's east mouth in
+        # layout trial S1, a trunk head came back as 1.95 mm of met1 and met2
+        # in place of its met3 and met4, and its taps read 1.10 ns of slew at
+        # ss. A clock net that breaks the antenna rules after a clean pass is
+        # still routed afresh, since nothing else mends it: kept, one trunk
+        # net held its fault through every later pass of release run 25's
+        # clock balance ECO.
+        if {$violations > 0 && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
           incr kept
           continue
         }
