@@ -50,6 +50,31 @@ proc limit_violations {file} {
   return [regexp -all -line {\(VIOLATED\)} [read_report $file]]
 }
 
+# Reset and scan enable trees are held from repair, but the router may still
+# take one of their nets far round: in release run 26 a 623 um hop of the core
+# reset tree ran 1,691 um and its repeater saw 1.09 ns at ss. A held signal
+# net with a pin over the slew margin is let go for the round's repair.
+proc release_held_slow_nets {limit} {
+  set released 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $net setDoNotTouch 0
+    puts [format "held net %s released for repair, %.3f ns at %s" [$net getName] $slew [get_full_name $pin]]
+    incr released
+  }
+  return $released
+}
+
 # Setup is judged and repaired with the allowances of the settings on top of
 # the SDC's uncertainty, which are taken off again after the repair. Five
 # rounds, since on release run 22 with the allowances the checks of rounds 1
@@ -78,6 +103,7 @@ for {set round 0} {$round < 5} {incr round} {
     dict set existing [$inst getName] 1
   }
   global_route -start_incremental
+  release_held_slow_nets 0.85
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin $setup_margin
   remove_setup_allowance
