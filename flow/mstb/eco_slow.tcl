@@ -54,6 +54,8 @@ proc limit_violations {file} {
 # take one of their nets far round: in release run 26 a 623 um hop of the core
 # reset tree ran 1,691 um and its repeater saw 1.09 ns at ss. A held signal
 # net with a pin over the slew margin is let go for the round's repair.
+# Nets that carry a clock stay held: a first version let the root mux's output
+# go (0.89 ns at the root inverter), and repair put a buf_2 on the trunk's root.
 proc release_held_slow_nets {limit} {
   set released 0
   foreach pin [get_pins -hierarchical *] {
@@ -61,7 +63,7 @@ proc release_held_slow_nets {limit} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit} {
+    if {$slew eq "" || $slew <= $limit || [llength [get_property $pin clocks]] > 0} {
       continue
     }
     set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
