@@ -11,6 +11,19 @@ and counts in the Glenrock-MSTB plan, section Floorplan.
 These notes give what the chip needs to place, route and time the block.
 Measured figures are from release run 21 (commit ba9e6d2, release 1.1) and are marked so.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL laid out again on the same floorplan (the
+same pins, pin order, outline and power pins) with 569 spare cells in 31
+islands and their 31 tie cells in the base layers, so that a later functional
+change can be made in metal alone (section Spare cells and metal-only
+changes). The clock stage builds the trunk's root split with an ``inv_12``
+and repeats more of the heads, so the trunk figures moved; they are in the
+section Release 1.4 figures below. The views of 1.4 are written from release
+run 28's database, replace those of 1.3 and add the spare table
+(``mstb.spares.csv``).
+
 Release 1.3
 -----------
 
@@ -110,6 +123,45 @@ measured insertion.
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
 one ``core_clk`` high phase, so ``cfg_clk_out`` has a 25% duty cycle. It
 stops, low, while ``core_rst_n`` holds the core in reset.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of release 1.4 hold 31 islands of spare cells among the
+registers of every region (the ingress's link and core sides, the framer,
+each stream, the recovery, the config, the packer and the clock unit), none
+in a macro margin, a channel or the 40 um band along the die edges. Each
+island holds two ``nand2_2``, two ``nor2_2``, two ``inv_4``, a ``buf_4``, an
+``a21oi_2``, an ``a22oi_2``, an ``o21ai_2``, an ``o22ai_2``, an ``xor2_2``, a
+``mux2_2``, a ``dlygate4sd3_1``, two ``diode_2`` and two ``sdfrtp_1``, with a
+``conb_1`` whose low output ties every input, and the first island of each
+region an ``sdlclkp_4``. Outputs are open, the spare flops are held in reset
+and sit on no clock net and no scan chain, and every spare but the flops is
+``dont_touch``. The spare table of the views gives each one's name, kind,
+island and place. The spare cell plan gives the mix, the placement and the
+rules for their use.
+
+A metal-only change runs as a stage on the released final database:
+
+.. code-block:: sh
+
+   make metal-eco METAL_ECO=NAME          # eco/NAME/changes.tcl, into build/NAME
+   make metal-eco-signoff METAL_ECO=NAME  # signoff/NAME.toml, with [frozen] keeping the base layers
+
+The change file rewires pins with ``rewire INST PIN NET`` (a new net name
+makes a net) and ``tie_high ISLAND`` (the island's tie cell's high output);
+the stage clears ``dont_touch`` on what it uses, refuses any added, removed,
+resized or moved cell, routes the touched nets again and writes the final
+database, netlist and parasitics. The use trial of release 1.4
+(``eco/mstb_spare_trial``) wires one spare of each kind into a config
+register's output with the function unchanged, and its sign-off
+configuration keeps the base layers, the placement, the ports, the pins, their
+order and the outline. A spare flop takes the output net of the leaf
+inverter that clocks its neighbours; the spare gate gates a few flops below
+such a leaf. A new gated bank at the trunk's level needs a tap, mid and leaf
+inverters and pads, which is not a metal-only change. A design with a used
+spare flop fails the project's gated share and the trunk report's spare
+sinks item until those learn to judge a used spare as logic.
 
 AXI timing reference
 --------------------
@@ -381,6 +433,10 @@ routed design.
      - the constraints of each mode as the timer read them, with propagated clocks
      - budgets and flat timing
      - the same clocks as the committed constraints; the model's clock pins are the func clocks' ports
+   * - ``mstb.spares.csv``
+     - name, kind, cell, region, island and lower-left place in um of every spare and tie cell
+     - a metal-only change picks its spares from it
+     - every spare and tie cell of the final DEF at its place, and nothing else
    * - trunk report
      - ``core_clk`` and ``link_clk`` insertion and skew, arrival at each regional gate, ``cfg_clk_out`` against the cfg registers
      - check of the serializer's latency assumption
@@ -750,6 +806,62 @@ layout afresh. In the build of commit fbf9be1 a sign-off slack run gave ``axi_rd
 a setup slack of 11.173 ns and a hold slack of 1.265 ns at ss, against
 11.114 ns and 1.321 ns on the SPEF views, and within 0.025 ns of them at tt
 and ff. That difference stays between the models and sign-off.
+
+Release 1.4 figures
+-------------------
+
+Release run 28 (commit 34b4ca4) against release 1.3 (release run 24). Only
+these figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power on the workload at tt
+     - 100.35 mW
+     - 100.79 mW
+   * - power with every stream disabled and the link running, tt
+     - 60.8 mW
+     - 61.1 mW
+   * - setup slack at ss, worst path
+     - +0.241 ns
+     - +0.087 ns
+   * - hold slack, worst, ff
+     - +0.104 ns
+     - +0.096 ns
+   * - ``core_clk`` insertion and skew at ss
+     - 3.375 ns, 0.454 ns
+     - 3.398 ns, 0.430 ns
+   * - SRAM clock pins' arrival at ss (each pin's own clone)
+     - 2.95 to 3.13 ns
+     - 2.97 to 3.16 ns
+   * - ``link_clk`` insertion and skew at ss
+     - 1.315 ns, 0.043 ns
+     - 1.369 ns, 0.044 ns
+   * - ``cfg_clk_out`` after the mean cfg register at ss
+     - 0.385 ns
+     - 0.439 ns
+   * - ``cfg_clk_out`` at its port at ss, early and late
+     - 3.1710 ns, 3.5047 ns
+     - 3.2527 ns, 3.5951 ns
+   * - nets in each SPEF
+     - 50,662
+     - 50,626
+   * - ``container_valid`` clock to output at ss, late and early
+     - 6.6136 ns, 5.8644 ns
+     - 6.1477 ns, 5.3344 ns
+   * - ``container_data[127]`` clock to output at ss, late
+     - 4.7494 ns
+     - 4.8074 ns
+   * - ``container_ready`` hold requirement at ss
+     - 0.1672 ns
+     - 0.5716 ns
+
+The spares add no pin and no port, and the pins, pin order, outline and
+power pins are those of 1.3. The models of 1.4 are written and finished as
+those of 1.3.
 
 Release 1.3 figures
 -------------------

@@ -1,6 +1,73 @@
 Glenrock-MSTB releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``mstb`` is release 1.3's RTL (commit 4122a26) laid out again
+with spare cells in the base layers, so that a later functional change can be
+made in metal alone, and with patch routes that repeat exactly. It is commit
+34b4ca4, built and judged by release run 28 (``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone). Release 1.3 is rebuilt by
+``make signoff`` at commit 4122a26.
+
+Changes against 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* 31 islands of spare cells, 569 spares and 31 tie cells, placed after the
+  global placement among the registers of each region in proportion to
+  their count (spare cell plan; design review W1 to W13). Each holds two
+  NAND, two NOR, two inverters, a buffer, two AND-OR-invert and two
+  OR-AND-invert cells, an XOR, a mux, a delay cell, two diodes and two scan
+  flops with reset, and the first island of each region a clock gate.
+* A metal-only ECO stage (``make metal-eco METAL_ECO=NAME``) and its use
+  trial, which wires one spare of each kind into the final design and is
+  judged by sign-off's frozen check with the base layers kept.
+* The own checks name the spares: the floorplan check (islands in their
+  regions, the mix, the keepouts), its scan item (spare flops off the
+  chains), the gated share (spare flops left out), the trunk report (no spare
+  is a clock sink), and a spare table among the hand-off views.
+* Patch routes end after a count of router iterations rather than after
+  five minutes, carry a pass on while its markers fall, and leave the wires
+  of clock nets at a marker to the detailed router (``runs/patch-routes.rst``).
+* The clock stage's root split is an ``inv_12``, and heads above 0.4 pF get
+  a repeater (``runs/spares.rst``).
+* An extra bench of the sign-off configuration whose MSAs change between
+  frames (``tests/msa``); it counts for coverage and mutants, not at a
+  release. The interface specification now says which MSA sets a
+  container's pixel size.
+* CI runs the function step beside the other steps.
+
+Results
+~~~~~~~
+
+Release run 28: SIGNOFF PASS on ``mstb`` (29 judged checks, the power goal
+among them): workload power 100.79 mW at tt against 110 mW, setup +0.087 ns
+at ss, hold +0.096 ns, IR drop 0.43%, DRC and LVS clean, mutants 93.3% /
+90.0% with the extra bench (90.0% / 90.0% by the main bench alone, which
+binds at a release), utilization 47.9% with the spares. Every own step passes: the trunk report (insertion 3.398 ns, skew 0.430 ns, gate spread 0.232 ns, no spare a clock sink), the placement estimate against the routed trunk, the gated-flop share (97.0%, 62 spare flops left out), ``make check-views`` with the spare table and its bad cases, the scan shift, four-state and clock gate simulations, the floorplan check with the spares, and the idle power (61.1 mW). Three runs
+of its slow-corner and finishing stages from one database gave the same
+DEF, database and netlist, and the same sign-off slack. The use trial on its
+database passed sign-off's frozen check with the base layers kept, slack
+(+0.087 ns, +0.096 ns), equivalence and electrical. Release runs 25 to 27
+came before it (``runs/release-26.rst``); 26 ended SIGNOFF FAIL on one reset
+net's slew.
+
+Open items
+~~~~~~~~~~
+
+* The channel mouths of the macro columns stay crowded for patch routes.
+* The own checks know spares by name, so a design with a used spare flop
+  fails the gated share and the trunk report until they judge a used spare
+  as logic; no spare flop has been stitched into a chain.
+* The use trial was not run through DRC, LVS, power or the benches, whose DRC and LVS were still running when this was written.
+* Setup at ss is +0.087 ns, the least of any release.
+* A container's pixel size follows the MSA in force when it is formed, not
+  the one at its line's start; the RTL is frozen, the specification now says
+  so, and the reference model differs.
+* The power items of 1.3 stay open (leaf and mid inverters, merged clones,
+  the ingress FIFO on ``link_clk``).
+
 Release 1.3
 -----------
 

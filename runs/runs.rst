@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
-SIGNOFF_ARGS=--record``) and holds the figures of the latest release run;
-``signoff-release-22.csv`` holds those of release run 22, release 1.2, for
+SIGNOFF_ARGS=--record``) and holds the figures of the latest release run,
+release run 28 (release 1.4); ``signoff-release-24.csv`` holds those of
+release run 24, release 1.3, ``signoff-release-22.csv`` those of release run 22, release 1.2, for
 both configurations (``mstb`` and ``mstb_eco1``),
 ``signoff-release-21.csv`` those of release run 21, release 1.1, and
 ``signoff-release-7.csv`` those of release run 7, release 1.0. Slacks are core_clk setup at
@@ -484,3 +485,53 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean
      - 100.35 mW, idle 60.82 mW; trunk insertion 3.375 ns, gated share 97.0%, check-views passes; release 1.3
      - `release-24.rst`
+   * - spares-S1
+     - 428c310 (working tree)
+     - sign-off partial (8 checks) and the own checks
+     - +0.136
+     - 0
+     - +0.135
+     - 0 edges
+     - 0 router
+     - 569 spares and 31 ties, 47.3% at placement; electrical failed on 23 trunk pins (a head routed afresh onto met1 and met2, a clkinv_8 root split), trunk report 5 of 10 limits missed; use trial frozen, equivalence and slack pass
+     - `spares.rst`
+   * - release-25
+     - 4eafeb7
+     - clock balance ECO, stopped
+     - -0.264 (routed)
+     - -0.534
+     - +0.607
+     - 0 edges
+     - 
+     - a trunk net's antenna fault kept through 16 patch passes
+     - `release-26.rst`
+   * - release-26
+     - 684c140
+     - sign-off (SIGNOFF FAIL, 28 passed) and every other own step passing
+     - +0.096
+     - 0
+     - +0.096
+     - 0
+     - 0 router, DRC clean
+     - 100.81 mW; electrical failed on one reset hop at 1.173 ns; trunk insertion 3.399 ns; patch routes repeated three times from its ECO database; use trial frozen, equivalence and slack pass
+     - `release-26.rst`
+   * - release-27
+     - 6b2495d
+     - placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - stopped after a trial of its slow-corner change put a buffer on the trunk's root
+     - `release-26.rst`
+   * - release-28
+     - 34b4ca4
+     - sign-off (SIGNOFF PASS) and every own step
+     - +0.087
+     - 0
+     - +0.096
+     - 0
+     - 0 router, DRC clean
+     - 100.79 mW, idle 61.09 mW; 569 spares and 31 ties; trunk insertion 3.398 ns, gated share 97.0%, check-views passes; use trial frozen, slack, equivalence and electrical pass; release 1.4
+     - `release-28.rst`
