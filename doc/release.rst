@@ -60,7 +60,7 @@ Open items
 * The own checks know spares by name, so a design with a used spare flop
   fails the gated share and the trunk report until they judge a used spare
   as logic; no spare flop has been stitched into a chain.
-* The use trial was not run through DRC, LVS, power or the benches, whose DRC and LVS were still running when this was written.
+* The use trial was not run through power, IR or the benches.
 * Setup at ss is +0.087 ns, the least of any release.
 * A container's pixel size follows the MSA in force when it is formed, not
   the one at its line's start; the RTL is frozen, the specification now says

@@ -141,7 +141,7 @@ added or removed no cell, and routed clean in one pass.
      - pass
    * - DRC and LVS
      - not run
-     - running when this was written
+     - pass (``--only drc,lvs``, a run of their own)
 
 The slack figures equal those of the release runs' own designs: the chain
 runs on a path with 24 ns to spare, and the spare flops' hold is not the

@@ -64,7 +64,7 @@ only.
 | clock tree, pins, pin order, outline, ports of 1.1 | unchanged | | | unchanged | the floorplan of 1.1 from the same script, a new clock tree | the floorplan of 1.1 from the same script, a new clock tree | sign-off (frozen) in 1.2; floorplan check in 1.3 |
 | hand-off views | checked against the design, none optimistic | 6 checks | **fail** (timing: hold 22 ps optimistic on two link inputs); all 7 checks pass on release 1.1's layout in release run 22 with the hold constraints and clock-to-output taken from OpenROAD | all 7 checks pass on the ECO's layout; `container_valid` leaves 0.146 ns later at ss than in 1.1 (6.8719 ns), which the integration notes give | all 7 checks pass | all 8 checks pass, the spare table among them | `make check-views` |
 | spare cells | about 1.5% of the synthesized cells, every region, none in a halo, channel or pin band | | | | | 569 spares and 31 ties in 31 islands (1.54% of 37,025), floorplan check passes | placement stage, floorplan check |
-| use trial in metal alone | sign-off frozen with the base layers kept, and timing | | | | | frozen (base layers, placement, ports, pins, pin order, outline), slack (+0.087 / +0.096 ns), equivalence, electrical, structure, placement, routing and antenna pass; DRC and LVS were still running when this was written | sign-off (`signoff/mstb_spare_trial.toml`) |
+| use trial in metal alone | sign-off frozen with the base layers kept, and timing | | | | | frozen (base layers, placement, ports, pins, pin order, outline), slack (+0.087 / +0.096 ns), equivalence, electrical, structure, placement, routing and antenna pass; DRC and LVS clean in a run of their own | sign-off (`signoff/mstb_spare_trial.toml`) |
 | patch routes repeat | the same layout from one database | | | | | three runs of the slow-corner and finishing stages: the same DEF, database and netlist, sign-off slack +0.087471 / +0.096103 ns twice | `runs/patch-routes.rst` |
 
 Figures that touch the SRAMs, power included, rest on their typical-only
@@ -110,7 +110,7 @@ Closed:
   spare of each kind in the config region's first island is wired into a
   config register's output in metal alone, the function unchanged, both
   spare flops on the register's leaf clock net, one behind the spare clock
-  gate. On release run 28's database: 17 nets touched, no cell moved, added or removed, routed clean; sign-off's frozen check with the base layers kept passed, and so did slack (+0.087 ns, +0.096 ns), equivalence, electrical, structure, placement, routing and antenna (`runs/spares.rst`).
+  gate. On release run 28's database: 17 nets touched, no cell moved, added or removed, routed clean; sign-off's frozen check with the base layers kept passed, and so did slack (+0.087 ns, +0.096 ns), equivalence, electrical, structure, placement, routing and antenna, and in a run of their own DRC and LVS (`runs/spares.rst`).
 - Runs that repeat: every patch route that ran to the five-minute bound in
   release runs 23 and 24 stuck at the north-east corner of stream 3's B
   macro, W12's east mouth, where nets from W12's buffers turn south into
@@ -157,8 +157,8 @@ Open:
   used spare as logic. W13: stitching a spare flop into a scan chain was not
   tried.
 - The use trial was judged by sign-off's frozen, slack, equivalence,
-  electrical, structure, placement, routing and antenna checks; DRC, LVS,
-  power and the rest were not run on its layout.
+  electrical, structure, placement, routing, antenna, DRC and LVS checks;
+  power, IR, the benches and the rest were not run on its layout.
 - Two items of the power work stay as in 1.3: leaf and mid inverters not
   resized, cloned gates not merged, and the ingress FIFO on `link_clk` not
   gated.
