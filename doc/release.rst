@@ -49,7 +49,7 @@ binds at a release), utilization 47.9% with the spares. Every own step passes: t
 of its slow-corner and finishing stages from one database gave the same
 DEF, database and netlist, and the same sign-off slack. The use trial on its
 database passed sign-off's frozen check with the base layers kept, slack
-(+0.087 ns, +0.096 ns), equivalence and electrical. Release runs 25 to 27
+(+0.087 ns, +0.096 ns), equivalence, electrical, DRC and LVS. Release runs 25 to 27
 came before it (``runs/release-26.rst``); 26 ended SIGNOFF FAIL on one reset
 net's slew.
 
