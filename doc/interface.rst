@@ -164,7 +164,8 @@ behind lane 0. The ingress measures the skew from the MTP headers and delays
 the leading lane. The lanes are aligned after two consecutive MTPs whose headers
 show the same skew, and alignment is lost after two consecutive lane 0 headers
 with no lane 1 header at that skew. Words received while the lanes are not
-aligned are discarded.
+aligned are discarded, and so may the words of the last three link words
+before the header that loses alignment.
 
 MTP lock. On aligned words the framer locks after two consecutive MTP headers
 64 slots apart, and loses lock after two consecutive MTPs without a header at
@@ -173,7 +174,8 @@ received while not locked reach no stream.
 
 ACT. Four consecutive MTPs with SF headers form an ACT sequence. At the end of
 the fourth, the pending slot table is copied into the active table, and the
-MTP that follows is the first one steered by the new table.
+MTP that follows is the first one steered by the new table. A run of more
+than four SF headers counts in groups of four.
 
 Slot tables. Each of the 64 entries of a table holds 0 (unassigned) or ``s + 1``
 for stream ``s``. Values above the stream count mean unassigned. Entry 0 is
@@ -187,8 +189,8 @@ Stream grammar
 --------------
 
 Each stream is parsed with the states below. A symbol that the table does not
-name (another control code, or SR or SF inside a stream) is dropped and changes
-nothing.
+name (another control code) is dropped and changes nothing. SR and SF are sent
+only in slot 0, and a stream must not carry them.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +265,9 @@ other bytes are zero.
 Starts and gaps. After a core or link reset, after the framer relocks, after
 the stream is enabled, and after an overflow, the stream takes pixel bytes
 only from its next BE, and the first word of that line carries the resync flag.
-A stream that is disabled stops at once: its partial word and its MSA are
-discarded, and the words already in its FIFO are still sent.
+A stream that is disabled stops at once: its unfinished word (up to eight
+bytes) and its MSA are discarded, and the words already in its FIFO are still
+sent.
 
 Steering hold after relock. When the framer locks while the pending table
 has been written since the last switch (STATUS.pending_dirty), it holds every
@@ -305,7 +308,7 @@ between streams is free.
    * - [105]
      - resync: first word after a gap (reset, relock, enable, overflow)
    * - [106]
-     - frame start: line start of the first line after a blanking interval whose VB-ID had the vertical blanking flag set
+     - frame start: line start of the first line after a blanking interval whose VB-ID had the vertical blanking flag set. A stream takes a VB-ID only after a BS that ends a line it took, so the first line after a reset, relock or enable has frame start 0.
    * - [107]
      - pixel size: 1 for 30 bpp, 0 for 24 bpp, as STREAM_FORMAT selects
    * - [111:108]
@@ -325,7 +328,8 @@ Pixel count. Each stream keeps a 32-bit pixel count. For every link word that
 leaves the ingress FIFO, while the stream is enabled and has a valid MSA, the
 count advances by 4 * Mvid / Nvid, with the remainder carried exactly between
 words. The count is cleared by a core reset and holds while the stream is
-disabled or has no valid MSA.
+disabled or has no valid MSA. The remainder restarts at zero when Nvid
+changes, as it does when a disable clears the MSA.
 
 Throughput. The link never stalls and every link word is taken. With all 63
 payload slots allocated and ``container_ready`` high, every pixel byte that
@@ -366,7 +370,7 @@ with SLVERR. Writes to read-only registers are ignored with OKAY.
      - TABLE_CMD
      - WO
      - 0
-     - [0] ACTIVATE: copy the pending table to the active one at the next MTP start; [1] KEEP: keep the active table; either clears pending_dirty and steering_held. Reads 0.
+     - [0] ACTIVATE: copy the pending table to the active one at the next MTP start; [1] KEEP: keep the active table; either clears pending_dirty and steering_held. With both set, ACTIVATE acts. Reads 0.
    * - 0x010
      - STATUS
      - RO
@@ -376,7 +380,7 @@ with SLVERR. Writes to read-only registers are ignored with OKAY.
      - EVENTS
      - W1C
      - 0
-     - [0] alignment lost, [1] lock lost, [2] table switched, [11:8] overflow of stream ``s``
+     - [0] alignment lost, [1] lock lost, [2] table switched, [11:8] overflow of stream ``s``. Both [0] and [1] are also set when a link or core reset drops alignment or lock.
    * - 0x018
      - SWITCH_COUNT
      - RO
@@ -426,8 +430,9 @@ which ``axi_rvalid`` rises, one cfg cycle after the address handshake. It
 reads 1 exactly when, just before that edge, the block holds any of these for
 the stream:
 
-* a finished word in its write queue, where a word is finished when its eight
-  bytes are packed or its line ends, and enters the queue on the next edge,
+* a finished word in its write queue, where a word is finished when its line
+  ends, or when the next pixel byte of its line is packed after its eighth,
+  and enters the queue on the next edge,
 * a word in its FIFO,
 * a FIFO read in flight or a word in one of the packer's three skid entries,
 * a container on the container port, ``container_valid`` high with the
@@ -436,9 +441,9 @@ the stream:
 The bytes of an unfinished word are not counted. An enabled stream between
 lines holds none, so it reads 0 there once its last container is accepted.
 
-When STREAM_ENABLE clears a stream, the unpacker drops the partial word and
-the write queue on the next core clock edge, and only the queue's head word
-may still enter the FIFO on that edge. A read whose address is taken after
+When STREAM_ENABLE clears a stream, the unpacker drops the unfinished word
+(up to eight bytes) and the write queue on the next core clock edge, and only
+the queue's head word may still enter the FIFO on that edge. A read whose address is taken after
 the write response (``axi_bvalid``) therefore sees only the FIFO, the packer
 and the port. It reads 1 exactly when at least one more container of the
 stream will be offered, and 0 when none will until the stream is enabled
@@ -480,9 +485,11 @@ Requests that meet
    * - ACT and TABLE_CMD in one cycle
      - one copy is made from the pending table
    * - STREAM_ENABLE cleared during a line
-     - the stream stops within one MTP; its partial word is dropped and no partial line end is sent; words in its FIFO are still sent
+     - the stream stops within one MTP; its unfinished word (up to eight bytes) is dropped and no partial line end is sent; words in its FIFO are still sent
    * - STATUS read while a disabled stream drains (release 1.2)
      - bit ``12+s`` reads 1 until the stream's last container is accepted and 0 from the next cfg edge on; a read that samples on the accepting edge reads 1
+   * - ``link_clk`` stops
+     - the last words it sampled (up to three) stay in the ingress until it runs again, and a link reset discards them
    * - pending-table writes while the link is stopped or in reset
      - every write answered OKAY is kept and is copied at the next ACT or ACTIVATE
    * - SRAM read and write of one FIFO address in one cycle
@@ -506,9 +513,9 @@ reset leaves it within three cycles of its clock after the pin rises.
    * - ``link_rst_n``
      - empties the ingress FIFO on both sides, drops lane alignment and MTP lock (lock lost is reported if the framer was locked); streams resume at the next line start after relock with resync. Words already in the stream FIFOs are still sent. Configuration is kept.
    * - ``core_rst_n``
-     - clears all core logic: ingress FIFO, framer lock, unpackers, stream FIFOs (their words are lost), pixel counts and the packer. ``container_valid`` and every AXI ready are low during it, and ``cfg_clk_out`` stops low. Slot tables, stream enables and formats are kept, so steering resumes after relock without a new ACT.
+     - clears all core logic: ingress FIFO, framer lock, unpackers, stream FIFOs (their words are lost), pixel counts and the packer. ``container_valid`` and every AXI ready are low during it, and ``cfg_clk_out`` stops low. Slot tables, stream enables and formats are kept, so steering resumes after relock without a new ACT. An AXI response that is waiting stays and is taken after the reset.
    * - ``cfg_rst_n``
-     - clears every register (pending and active slot tables, enables, formats, events and counters) on a core clock edge, after synchronization, so core logic that keeps running sees a clean change. Every stream is disabled. An AXI response that is waiting is dropped.
+     - clears every register (pending and active slot tables, enables, formats, events and counters) on a core clock edge, after synchronization, so core logic that keeps running sees a clean change. Every stream is disabled. An AXI response that is waiting is dropped. A steering hold stays until an ACT or a TABLE_CMD.
 
 No port accepts a transfer while the logic behind it is in reset. Link words
 offered during a link or core reset, and up to three link clocks after it ends,
