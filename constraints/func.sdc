@@ -65,7 +65,7 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n 
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n cfg_rst_n}] -to [all_registers]
 
 # LINK TO CORE
-# The Gray write pointer changes one bit at a time and is taken by two-flop synchronizers on the core side. The bound
+# The Gray write pointer changes one bit at a time and is taken by three-flop synchronizers on the core side. The bound
 # keeps the skew between its bits below one link period.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks link_clk] \
   -to [get_pins u_ingress.g_pointer_sync*u_write_to_core.meta*/D]
@@ -78,7 +78,7 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_pin
 # Hold is not defined between the asynchronous clocks.
 set_false_path -hold -from [get_clocks link_clk] -to [get_pins u_ingress.u_aligned_sync.meta*/D]
 
-# A FIFO word is read only after its write pointer has passed the two synchronizer stages, more than a core period
+# A FIFO word is read only after its write pointer has passed the three synchronizer stages, more than a core period
 # after the write. The bound keeps the word's path shorter than that.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_pins {u_ingress.in_data*/D u_ingress.in_k*/D}]
 # Hold is not defined between the asynchronous clocks, and the word is stable while it is read.

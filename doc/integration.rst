@@ -204,8 +204,9 @@ Resets
 
 ``link_rst_n``, ``core_rst_n`` and ``cfg_rst_n`` are active-low inputs,
 asynchronous to every clock. They may be asserted alone or together and
-released in any order. The link and core resets act at once and are released
-through synchronizers. The cfg reset is synchronized to ``core_clk`` at both
+released in any order. The core reset acts at once. The link reset acts at
+once on the link side and two ``core_clk`` edges after the pin falls on the
+core side. Both are released through synchronizers. The cfg reset is synchronized to ``core_clk`` at both
 edges, because the core keeps running through it.
 
 .. list-table::
@@ -229,7 +230,8 @@ edges, because the core keeps running through it.
      - three ``core_clk`` edges, then the next ``cfg_clk`` edge
 
 The 400 ns minimum is the interface specification's (section Resets). The
-link and core resets need no clock edge while they are low. The cfg reset is
+core reset needs no clock edge while it is low, and the link reset needs two
+``core_clk`` edges to reach the core side. The cfg reset is
 synchronized at assertion, so ``core_clk`` must run while ``cfg_rst_n`` is low,
 for at least the 66.7 ns that the synchronized clear needs. The 400 ns
 minimum covers that with room for any phase between the reset and the clock. What each reset clears is given in the interface specification, section

@@ -501,7 +501,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. Each must be held low for at least 400 ns, which covers the
+its own domain, except that the link reset takes effect in the core on the
+second ``core_clk`` edge after the pin falls. Each must be held low for at least 400 ns, which covers the
 slowest clock, both synchronizers and the ingress FIFO flush. The logic behind a
 reset leaves it within three cycles of its clock after the pin rises.
 

@@ -151,8 +151,8 @@ padded or cut to meet them.
 Kit cells and SRAMs appear only inside wrappers: ``mstb_clock_gate``
 (``sdlclkp_4``), ``mstb_clock_mux`` (an inverting ``mux2i_4`` and a
 ``clkinv_16``) and ``mstb_stream_ram`` (two SRAM macros). Synchronizers are ``mstb_sync`` (two flops for a level) and
-``mstb_reset_sync`` (asynchronous assertion, release on the second edge,
-bypassed in scan).
+``mstb_reset_sync`` (release on the second edge, assertion at once or on the
+second edge, bypassed in scan).
 
 Each link word passes the ingress, the framer and one unpacker in order. The
 ingress deskews the lanes in the link domain and writes the FIFO. On the core
@@ -303,7 +303,8 @@ either direction and without exceptions. ``cfg_clk`` leaves the block on
 AXI timing reference).
 
 ``link_clk`` is asynchronous to the others. The only crossings are the ingress
-FIFO (Gray pointers through two-flop synchronizers), the reset synchronizers
+FIFO (Gray pointers through three flops into the core and two into the link
+domain), the reset synchronizers
 and single-bit status levels through ``mstb_sync``. The config domain writes
 nothing in the link domain.
 
@@ -696,7 +697,7 @@ four internal resets in ``mstb_clocks``:
      - ingress link side (deskew, alignment, write pointer)
    * - ``front_rst_n``
      - core or link reset
-     - ``clk_core_ao``, asynchronous assertion
+     - ``clk_core_ao``, both edges synchronized
      - ingress core side, framer lock state and pipeline
    * - ``core_rst_sync_n``
      - core reset
@@ -714,13 +715,18 @@ a cfg reset. In ``shift`` each reset comes straight from its pin.
 
 Each reset alone:
 
-* ``link_rst_n`` asserts ``link_side_rst_n`` and ``front_rst_n`` together, so
-  both sides of the ingress FIFO empty at once, and alignment and lock drop.
+* ``link_rst_n`` asserts ``link_side_rst_n`` at once and ``front_rst_n`` on
+  the second core edge, so both sides of the ingress FIFO empty, and
+  alignment and lock drop. The front clears on a core edge because the
+  unpackers, the recovery and the active table keep running and take its
+  word bus, pop and switch. The write pointer crosses three flops, so the
+  cleared pointer reaches the read side only after ``front_rst_n`` holds it.
   The framer reports lock lost if it was locked. The unpackers, FIFOs and
   packer keep running, and words already in the FIFOs are sent. After relock
   the framer marks the first word with ``st_resync``. Each unpacker then drops
   its partial word and blanking state, waits for the next BE and marks that
-  line resync. No word is popped during the reset, and the pixel counts hold.
+  line resync. No word is popped while ``front_rst_n`` is asserted, and the
+  pixel counts hold.
 * ``core_rst_n`` asserts all of these resets except ``cfg_clear``. The tables,
   enables and formats are kept, so steering resumes after relock without a new
   ACT. If the pending table was written since the last switch, steering is
@@ -732,8 +738,10 @@ Each reset alone:
   then disabled and flush. Lock, the ingress and the FIFOs keep running.
 
 Minimum length. The interface specification requires each reset pin to be
-held low for at least 400 ns. Inside the block, the link and core resets act
-asynchronously and need no clock edge while they are asserted. The cfg reset
+held low for at least 400 ns. Inside the block, the core reset and the link
+side of the link reset act asynchronously and need no clock edge while they
+are asserted. The link reset reaches the core side on the second core edge.
+The cfg reset
 is synchronized at assertion and so needs clock edges:
 
 .. list-table::
