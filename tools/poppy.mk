@@ -62,3 +62,32 @@ msa-bench:
 	done
 
 .PHONY: msa-bench
+
+# RESET BENCH
+# Link resets at every phase of the core clock, with a check that each signal from the front into the
+# units that keep running changes only at a core edge. The fault copy of the RTL asserts the front reset
+# at once, as release 1.4 does, and must fail. The simulator's own messages go to an .err file, so the
+# log's last line is the bench's verdict.
+RESET_DIR = build/reset_bench
+RESET_FAULT_RTL = $(patsubst %,$(RESET_DIR)/async/%,$(RTL_FILES))
+POPPY_RESET = $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --top mstb_reset_tb
+
+reset-bench:
+	mkdir -p $(RESET_DIR)
+	$(POPPY_RESET) $(RTL_FILES) tests/resets/mstb_reset_tb.sv $(FOURSTATE_MODELS) > $(RESET_DIR)/reset.log \
+	  2> $(RESET_DIR)/reset.err || { grep -v 'Reading\|Writing' $(RESET_DIR)/reset.log | tail -20; exit 1; }
+	grep '^RESET' $(RESET_DIR)/reset.log
+	test "$$(tail -n 1 $(RESET_DIR)/reset.log)" = "RESET PASS"
+
+reset-bench-fault:
+	mkdir -p $(RESET_DIR)
+	for file in $(RTL_FILES); do mkdir -p $(RESET_DIR)/async/$$(dirname $$file); cp $$file $(RESET_DIR)/async/$$file; done
+	sed -i 's/mstb_reset_sync #(.ASYNC_ASSERT(1.b0)) u_front_reset/mstb_reset_sync u_front_reset/' $(RESET_DIR)/async/rtl/mstb_clocks.sv
+	! cmp -s rtl/mstb_clocks.sv $(RESET_DIR)/async/rtl/mstb_clocks.sv
+	! $(POPPY_RESET) $(RESET_FAULT_RTL) tests/resets/mstb_reset_tb.sv $(FOURSTATE_MODELS) > $(RESET_DIR)/async.log \
+	  2> $(RESET_DIR)/async.err
+	grep '^RESET CHECK st_mask: .* [1-9][0-9]* off the core edge$$' $(RESET_DIR)/async.log
+	grep '^RESET CHECK rot_switch: .* [1-9][0-9]* off the core edge$$' $(RESET_DIR)/async.log
+	tail -n 1 $(RESET_DIR)/async.log | grep '^RESET FAIL'
+
+.PHONY: reset-bench reset-bench-fault
