@@ -175,7 +175,8 @@ SIGNOFF ?= signoff
 CI_DIR = build/ci
 CI_STEPS = ci-function ci-place ci-equivalence ci-early check-floorplan check-floorplan-bad trunk-estimate trunk-estimate-bad \
   trunk-estimate-spread-bad check-stage-faults \
-  fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault power-bench power-bench-fault
+  fourstate fourstate-fault ci-fourstate-netlist scan-shift scan-shift-fault power-bench power-bench-fault \
+  reset-bench reset-bench-fault
 
 # The function step needs only the sources, so it runs beside the other steps.
 # Those stay in one chain, because every make call rewrites the content stamps
