@@ -251,12 +251,6 @@ bits [7:5] give the colour depth: 3'b010 is 10 bits per component (30 bpp),
 every other value is taken as 8 bits per component (24 bpp). An MSA cut short
 by SE changes nothing. The VB-ID's bit 0 is the vertical blanking flag.
 
-A container's pixel size (bit 107, with STREAM_FORMAT at 0 or 3) is that of
-the stream's MSA in force when the packer forms the container, not the one at
-the start of its line. Words that still wait in the stream's FIFO when the next
-MSA arrives therefore leave with the next MSA's size, which matters only when
-a frame's MSA changes the colour depth.
-
 Pixel bytes are packed densely, byte ``j`` of a 64-bit word in bits
 ``[8*j+7:8*j]`` in stream order, at either pixel size. The last word of a line
 may be partial: its byte count says how many low bytes are valid, and the
@@ -310,7 +304,7 @@ between streams is free.
    * - [106]
      - frame start: line start of the first line after a blanking interval whose VB-ID had the vertical blanking flag set. A stream takes a VB-ID only after a BS that ends a line it took, so the first line after a reset, relock or enable has frame start 0.
    * - [107]
-     - pixel size: 1 for 30 bpp, 0 for 24 bpp, as STREAM_FORMAT selects
+     - pixel size of the word's line: 1 for 30 bpp, 0 for 24 bpp, as STREAM_FORMAT (or with 0 and 3 the MSA) selected when the line's first word was packed
    * - [111:108]
      - zero
    * - [127:112]

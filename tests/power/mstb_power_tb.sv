@@ -164,15 +164,15 @@ module mstb_power_tb;
     logic [1:0]  read_select_n;
     logic [31:0] data_before [2];
     bit   [1:0]  read_waiting = '0;
-    logic [71:0] entry_before [ENTRIES];              // marker and data
-    logic [71:0] entry_next [ENTRIES];
+    logic [72:0] entry_before [ENTRIES];              // marker and data
+    logic [72:0] entry_next [ENTRIES];
     bit          entry_load [ENTRIES];
     logic [8:0]  address_before [MARKERS];
-    logic [7:0]  marker_before [MARKERS];
+    logic [8:0]  marker_before [MARKERS];
     bit          marker_load;
     logic [3:0]  marker_slot;
     logic [8:0]  marker_address;
-    logic [7:0]  marker_value;
+    logic [8:0]  marker_value;
     logic [95:0] staged_before;
     logic [95:0] staged_next;
     bit          staged_load;
@@ -222,8 +222,8 @@ module mstb_power_tb;
 
         // GATED BANKS
         for (int k = 0; k < ENTRIES; k++) begin
-          automatic logic [71:0] expected = (region && entry_load[k]) ? entry_next[k] : entry_before[k];
-          automatic logic [71:0] after = {`QUEUE.entry_marker[k], `QUEUE.entry_data[k]};
+          automatic logic [72:0] expected = (region && entry_load[k]) ? entry_next[k] : entry_before[k];
+          automatic logic [72:0] after = {`QUEUE.entry_marker[k], `QUEUE.entry_data[k]};
           bank_edge(BANK_QUEUE, $sformatf("stream %0d queue entry %0d", s, k),
                     passed(s * STREAM_GATES + 3 + k, edge_time), region && entry_load[k], after !== expected);
         end
@@ -234,7 +234,7 @@ module mstb_power_tb;
           for (int i = 0; i < MARKERS; i++) begin
             automatic bit load = region && marker_load && marker_slot == i;
             automatic logic [8:0] address = load ? marker_address : address_before[i];
-            automatic logic [7:0] value = load ? marker_value : marker_before[i];
+            automatic logic [8:0] value = load ? marker_value : marker_before[i];
             if (`STREAM.u_fifo.marker_address[i] !== address || `STREAM.u_fifo.marker_value[i] !== value)
               wrong = 1;
           end

@@ -167,12 +167,6 @@ Open:
 
 Known weaknesses of the project's own checks and of the design:
 
-- A container's pixel size follows the MSA in force when the packer forms it,
-  not the one at its line's start; the extra bench found the last words of
-  a stream 3 frame leaving with the next MSA's size. The interface
-  specification now says so, the reference model takes the line's start,
-  and the RTL is frozen by the lock. The extra bench accepts either size only
-  where the next MSA reached the pins before the container was taken.
 - Sign-off's mutants item passes at 93.3% / 90.0% in release run 28 with both
   benches. Four mutants survive: `tail_bytes[52]` stuck at 0 in stream 3's
   pack (`mstb_unpacker_pack` line 151), which the proof settles only within
