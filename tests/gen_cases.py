@@ -41,6 +41,7 @@ class Source:
         self.trailing_packet = trailing_packet
         self.bare = bare
         self.alternate = None       # (mvid, nvid) of every other MSA
+        self.depth_switch = False   # colour depth of the MSA changes at every frame start
         self.msa_align = False      # SE of the MSA on the first of four slots, then a short packet
         self.msas = 0
         self.popped = 0
@@ -76,6 +77,8 @@ class Source:
         rng = self.rng
         next_is_frame = self.lines % self.frame_lines == 0
         vbid = 0x01 if next_is_frame else 0x00
+        if self.depth_switch and next_is_frame and not first:
+            self.bpp = 54 - self.bpp
         if first:
             for _ in range(3):
                 self.data(0, 0)
@@ -443,6 +446,10 @@ def test_reset(rng, resets, switching=False):
     sources = make_sources(rng, bpps, lines, rates=link.rates)
     if switching:
         sources[3].alternate = NARROW_RATE
+        # 24 and 30 bpp frames of one line on stream 0 and of three on stream 1
+        sources[0].frame_lines = 1
+        for source in sources[:2]:
+            source.depth_switch = True
     table = interleaved()
     start(link, table, sources)
     for number in range(resets):

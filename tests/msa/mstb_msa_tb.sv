@@ -233,7 +233,6 @@ module mstb_msa_tb;
   int decoys [STREAMS];
   int odd_full_starts [STREAMS];
   int seven_byte_tails [STREAMS];
-  int late_sizes [STREAMS];
 
   // EXPECTED FIFO WORDS
   typedef struct packed {
@@ -245,7 +244,6 @@ module mstb_msa_tb;
     logic        frame;
     logic        frame_known;
     logic        size;
-    logic [7:0]  msa;              // MSA in force at the line start
     logic [31:0] done_pair;
     logic [15:0] line;
   } word_t;
@@ -482,7 +480,6 @@ module mstb_msa_tb;
       e.frame = j == 0 && vertical_blank[s];
       e.frame_known = lines[s] > 0;
       e.size = size_now[s];
-      e.msa = 8'(msa_made[s] - 1);
       e.done_pair = j == words - 1 ? bs_pair : byte_pair[8 * j + 7];
       e.line = 16'(lines[s]);
       expected[s].push_back(e);
@@ -699,21 +696,6 @@ module mstb_msa_tb;
       stamp_low_margin = stamp - low_history[s][done] + slack;
   endfunction
 
-  // The block takes the pixel size of a container from the stream's MSA when it forms the
-  // container, so the last words of a frame can leave with the size of the next frame's MSA. Such
-  // a size is accepted only from an MSA whose SE reached the pins before the container was taken.
-  function automatic bit later_size(int s, word_t e, logic size);
-    if (stream_format[s] != 2'd0 && stream_format[s] != 2'd3)
-      return 0;
-    for (int k = int'(e.msa) + 1; k < msa_sent[s]; k++) begin
-      if ((msa_misc0[s][k][7:5] == 3'b010) == size) begin
-        late_sizes[s]++;
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
-
   function automatic void take_container(logic [127:0] c);
     int s = int'(c[98:96]);
     int count = int'(c[102:99]);
@@ -741,7 +723,7 @@ module mstb_msa_tb;
                      s, e.line, describe(c), e.count, e.line_start, e.line_end, e.resync, e.payload));
     else if (e.frame_known && c[106] !== e.frame)
       fail($sformatf("stream %0d line %0d: frame start %0d, expected %0d", s, e.line, c[106], e.frame));
-    else if (c[107] !== e.size && !later_size(s, e, c[107]))
+    else if (c[107] !== e.size)
       fail($sformatf("stream %0d line %0d: pixel size %0d, expected %0d from the MSA before the line",
                      s, e.line, c[107], e.size));
     check_stamp(s, c, e);
@@ -1131,7 +1113,6 @@ module mstb_msa_tb;
                s, lines[s], msa_sent[s], unseen, decoys[s], shortest);
       $display("stream %0d: %0d odd line starts on a whole word's first slot, %0d lines with a 7-byte last word",
                s, odd_full_starts[s], seven_byte_tails[s]);
-      $display("stream %0d: %0d words with the pixel size of a later MSA", s, late_sizes[s]);
       $display("stream %0d: MSAs of 12 to 19 bytes: %s", s, length_counts(s));
       expect_reg(REG_CONTAINERS + 12'(4 * s), taken[s], '1, $sformatf("CONTAINERS[%0d]", s));
     end
@@ -1312,7 +1293,6 @@ module mstb_msa_tb;
       decoys[s] = 0;
       odd_full_starts[s] = 0;
       seven_byte_tails[s] = 0;
-      late_sizes[s] = 0;
       count_low[s] = 0.0;
       count_high[s] = 0.0;
       taken[s] = 0;
