@@ -469,13 +469,14 @@ clock-stages: $(FINAL).odb scripts/clock_stages.tcl $(CLOCK_LIB)
 	  status=$$?; tail -3 $(BUILD)/final/clock_stages.log; exit $$status
 
 # The empty case is a DEF with an outline and no cells, which the reports must
-# refuse. The trunk report must also fail on three copies of the final DEF, run
+# refuse. The trunk report must also fail on four copies of the final DEF, run
 # with the slow parasitics: one where the passing trunk net with the most met3
 # has its met3 wires on met1, one where a balance pad below a core_clk gate
-# other than the latest is swapped to clkdlybuf4s50_2, and one where the spare
+# other than the latest is swapped to clkdlybuf4s50_2, one where the spare
 # flop nearest a core_clk leaf inverter has its clock pin on that leaf's net,
-# which the gated share must refuse too. The copies are chosen from the slow
-# trunk report, so trunk-report runs first.
+# which the gated share must refuse too, and one where the local driver of the
+# latest cfg gate is a clkinv_1, so that only cfg registers come late. The
+# copies are chosen from the slow trunk report, so trunk-report runs first.
 TRUNK_BAD = $(BUILD)/final/trunk_bad
 TRUNK_BAD_RUN = SPEF_FILE=$(VIEWS).slow.spef CORNER=slow $(REPORT_RUN) scripts/trunk_report.tcl
 
@@ -509,6 +510,12 @@ clock-reports-bad:
 	DEF_FILE=$(TRUNK_BAD)/spare.def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(TRUNK_BAD)/spare_share.rpt \
 	  $(REPORT_RUN) scripts/gated_share.tcl > $(TRUNK_BAD)/spare_share.log 2>&1; test $$? -eq 1
 	grep -F "spare flop $$(cut -d' ' -f1 $(TRUNK_BAD)/spare.txt)/CLK is on a clock net" $(TRUNK_BAD)/spare_share.rpt
+	$(PYTHON) scripts/make_bad_trunk_def.py cfg --def $(FINAL).def --report $(BUILD)/final/trunk_slow.rpt \
+	  --out $(TRUNK_BAD)/cfg.def --chosen $(TRUNK_BAD)/cfg.txt
+	DEF_FILE=$(TRUNK_BAD)/cfg.def REPORT=$(TRUNK_BAD)/cfg.rpt $(TRUNK_BAD_RUN) > $(TRUNK_BAD)/cfg.log 2>&1; \
+	  test $$? -eq 1
+	grep '^core_clk insertion .* missed' $(TRUNK_BAD)/cfg.rpt
+	grep -xF "$$(sed -n 's/^  latest  *[0-9.]* ns at //p' $(TRUNK_BAD)/cfg.rpt)" $(TRUNK_BAD)/cfg.txt
 
 .PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
 

@@ -10,6 +10,7 @@ PAD = re.compile(r"(.*?)_(eco_)?(pad|local)\d+(_\d+)?")
 LEAF = re.compile(r"(.*)_leaf\d+")
 SPARE_FLOP = re.compile(r"spare_[a-z0-9_]+_flop_\d+")
 PLACE = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+PIN = re.compile(r"\( (\S+) (\S+) \)")
 SLOWER = {
     "sky130_fd_sc_hd__clkbuf_2": "sky130_fd_sc_hd__clkdlybuf4s50_2",
     "sky130_fd_sc_hd__clkdlybuf4s25_2": "sky130_fd_sc_hd__clkdlybuf4s50_2",
@@ -101,7 +102,7 @@ def layers(args):
 # BALANCE
 # A pad below the latest core_clk gate short of the latest gets the slowest
 # pad master, which lifts its sinks above every natural arrival.
-def read_gate_table(path):
+def read_gate_table(path, cfg=False):
     lines = read_lines(path, "trunk report")
     if not lines or not lines[0].startswith("core_clk gates and regions, slow corner"):
         sys.exit("FAIL: %s is not a slow-corner trunk report" % path)
@@ -112,9 +113,11 @@ def read_gate_table(path):
         match = GATE_ROW.fullmatch(line.strip())
         if not match:
             sys.exit("FAIL: %s line %d is not a gate row" % (path, number))
-        if not CFG_GATE.fullmatch(match.group(1)):
+        if bool(CFG_GATE.fullmatch(match.group(1))) == cfg:
             latency[match.group(1)] = float(match.group(8))
-    if len(latency) < 2:
+    if cfg and not latency:
+        sys.exit("FAIL: %s lists no cfg gate" % path)
+    if not cfg and len(latency) < 2:
         sys.exit("FAIL: %s lists fewer than two core_clk gates" % path)
     return latency
 
@@ -203,6 +206,53 @@ def spare(args):
         flop, lines[tie_net[0]].split()[1], name, leaf, distance((flop, leaf)) / 1000.0))
 
 
+# CFG
+# The local driver (the clkinv_16 beside the gate) of the latest cfg gate
+# becomes a clkinv_1. The cfg registers below it then arrive well after every
+# other sink, while the gate arrivals and the trunk stay as they were.
+def cfg(args):
+    latency = read_gate_table(args.report, cfg=True)
+    gate = max(latency, key=latency.get)
+    lines = read_lines(args.def_file, "DEF")
+    start, end = section(lines, "COMPONENTS")
+    drivers = {}
+    for index in range(start + 1, end):
+        fields = lines[index].split()
+        if len(fields) > 2 and fields[0] == "-" and re.fullmatch(re.escape(gate) + r"_mid\d+", fields[1]):
+            drivers[fields[1]] = index
+    if not drivers:
+        sys.exit("FAIL: no local driver below %s in the DEF" % gate)
+    net_start, net_end = section(lines, "NETS")
+    loads, outputs = {}, {}
+    for statement in net_statements(lines, net_start, net_end):
+        pins = PIN.findall("".join(lines[index].split(" + ")[0] for index in statement))
+        name = lines[statement[0]].split()[1]
+        loads[name] = [(inst, pin) for inst, pin in pins if pin not in ("X", "Y")]
+        for inst, pin in pins:
+            if pin in ("X", "Y"):
+                outputs[inst] = name
+    driver = min(drivers)
+    sinks = []
+    cells = [driver]
+    while cells:
+        net = outputs.get(cells.pop())
+        for inst, pin in loads.get(net, []):
+            if pin == "CLK":
+                sinks.append("%s/%s" % (inst, pin))
+            elif pin == "A" and inst in outputs:
+                cells.append(inst)
+    if not sinks:
+        sys.exit("FAIL: %s drives no flop" % driver)
+    index = drivers[driver]
+    master = lines[index].split()[2]
+    lines[index] = lines[index].replace(" %s " % master, " sky130_fd_sc_hd__clkinv_1 ", 1)
+    write(args.out, lines)
+    with open(args.chosen, "w") as handle:
+        handle.write("".join(sink + "\n" for sink in sinks))
+    print("%s: %s to sky130_fd_sc_hd__clkinv_1, below %s (latest sink %.3f ns), %d cfg registers"
+          % (driver, master, gate, latency[gate], len(sinks)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -212,12 +262,14 @@ def main():
     balance_mode.add_argument("--report", required=True, help="slow trunk report")
     spare_mode = modes.add_parser("spare")
     spare_mode.add_argument("--report", required=True, help="slow trunk report")
-    for mode in (layer_mode, balance_mode, spare_mode):
+    cfg_mode = modes.add_parser("cfg")
+    cfg_mode.add_argument("--report", required=True, help="slow trunk report")
+    for mode in (layer_mode, balance_mode, spare_mode, cfg_mode):
         mode.add_argument("--def", dest="def_file", required=True)
         mode.add_argument("--out", required=True)
         mode.add_argument("--chosen", required=True, help="file that receives the changed net or gate")
     args = parser.parse_args()
-    {"layers": layers, "balance": balance, "spare": spare}[args.mode](args)
+    {"layers": layers, "balance": balance, "spare": spare, "cfg": cfg}[args.mode](args)
 
 
 if __name__ == "__main__":

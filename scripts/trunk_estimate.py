@@ -387,6 +387,7 @@ ROUTED_FIGURES = [
     ("skew", re.compile(r"core_clk skew\s+(%s) ns\b.*" % NUMBER)),
     ("earliest", re.compile(r"earliest\s+(%s) ns at \S+" % NUMBER)),
     ("latest", re.compile(r"latest\s+(%s) ns at \S+" % NUMBER)),
+    ("latest_cfg", re.compile(r"latest cfg\s+(%s) ns at \S+" % NUMBER)),
     ("link_insertion", re.compile(r"link_clk insertion\s+(%s) ns\b.*" % NUMBER)),
     ("link_skew", re.compile(r"link_clk skew\s+(%s) ns\b.*" % NUMBER)),
     ("cfg_clk_out", re.compile(r"cfg_clk_out at its port\s+(%s) ns, .*" % NUMBER)),
@@ -686,7 +687,7 @@ def main():
     core_clones = [clone for clone in clones if not clone["cfg"]]
     natural_early = min(clone["natural"] for clone in core_clones)
     natural_late = max(clone["natural_late"] for clone in core_clones)
-    latest_clone = max(core_clones, key=lambda clone: clone["late"])
+    latest_clone = max(clones, key=lambda clone: clone["late"])
     first_clone = min(core_clones, key=lambda clone: clone["arrival"])
     last_clone = max(core_clones, key=lambda clone: clone["arrival"])
     insertion = latest_clone["late"]
@@ -720,7 +721,7 @@ def main():
                  "and after balance, tree the gate and its local tree to the latest sink")
     if any(gate["cfg"] for gate in gates):
         lines.append("the cfg gate and its clones clock cfg_clk, so they are padded with the others "
-                     "but set neither insertion nor spread")
+                     "and count in the insertion but not in the spread")
     lines.append("")
     header = "%-6s %-10s %-9s %5s %9s %8s %8s %-16s %8s %8s %s" % (
         "branch", "head", "driver", "taps", "middle mm", "load pF", "head ns", "repeater um", "load pF", "rep ns",
@@ -789,10 +790,9 @@ def main():
             routed_latency = max(rows[clone]["latency"] for clone in bases[name])
             clk_diff = percent(arrival, routed_clk)
             latency_diff = percent(latency, routed_latency)
-            note = "  cfg_clk, latency not compared" if gate["cfg"] else ""
-            lines.append("%-44s %7d %7d %8.3f %8.3f %+6.1f%% %8.3f %8.3f %+6.1f%%%s" % (
+            lines.append("%-44s %7d %7d %8.3f %8.3f %+6.1f%% %8.3f %8.3f %+6.1f%%" % (
                 name, len(gate["clones"]), len(bases[name]), arrival, routed_clk, clk_diff, latency, routed_latency,
-                latency_diff, note))
+                latency_diff))
             if abs(clk_diff) > 100 * ROUTED_TOLERANCE:
                 off.append("%s clk %+.1f%%" % (name, clk_diff))
         insertion_diff = percent(insertion, figures["insertion"])

@@ -51,8 +51,8 @@ lappend lines [format "%-46s %16s %6s %6s %8s %6s %9s %9s %9s" gate "position um
   "gate clk" sinks "latency" "earliest" "skew"]
 set clock_pin [port_xy core_clk]
 set gate_arrivals {}
-set core_sinks {}
 set cfg_arrivals {}
+set cfg_sinks [dict create]
 set sink_arrivals [dict create]
 set farthest_gate 0.0
 set widest_reach 0.0
@@ -64,20 +64,16 @@ foreach gate $gates {
     fail "gate $name has no sinks"
   }
   set arrivals [lmap sink $sinks {late_arrival $sink}]
-  if {![is_cfg_gate_name $name]} {
-    lappend gate_arrivals $gate_arrival
-    lappend core_sinks {*}$arrivals
-    foreach sink $sinks arrival $arrivals {
-      dict set sink_arrivals $sink $arrival
-      if {![info exists first_sink] || $arrival < [lindex $first_sink 0]} {
-        set first_sink [list $arrival $sink]
-      }
-      if {![info exists last_sink] || $arrival > [lindex $last_sink 0]} {
-        set last_sink [list $arrival $sink]
-      }
+  foreach sink $sinks arrival $arrivals {
+    dict set sink_arrivals $sink $arrival
+  }
+  if {[is_cfg_gate_name $name]} {
+    lappend cfg_arrivals {*}$arrivals
+    foreach sink $sinks {
+      dict set cfg_sinks $sink 1
     }
   } else {
-    lappend cfg_arrivals {*}$arrivals
+    lappend gate_arrivals $gate_arrival
   }
   set xy [inst_xy $gate]
   set distance [expr {[manhattan $xy $clock_pin] / 1000.0}]
@@ -97,24 +93,50 @@ foreach gate $gates {
 if {[llength $cfg_arrivals] == 0} {
   fail "the cfg divider gate is not below the core root"
 }
-if {[llength $core_sinks] == 0} {
-  fail "no core_clk sink below [$core_root getName]"
+if {[llength $gate_arrivals] == 0} {
+  fail "no core_clk gate below [$core_root getName] besides the cfg gate"
 }
 lappend lines ""
 set figures_start [llength $lines]
+
+# CORE_CLK SINKS
+# Every flop and macro clock pin below the core_clk pin counts, the cfg
+# registers behind the divider gate and its copies included.
+set core_sinks [dict create]
+foreach root_net [root_nets core_clk] {
+  foreach sink [sinks_below $root_net 1] {
+    if {![dict exists $sink_arrivals $sink]} {
+      dict set sink_arrivals $sink [late_arrival $sink]
+    }
+    dict set core_sinks $sink [dict get $sink_arrivals $sink]
+  }
+}
+dict for {sink arrival} $core_sinks {
+  if {![info exists first_sink] || $arrival < [lindex $first_sink 0]} {
+    set first_sink [list $arrival $sink]
+  }
+  if {![info exists last_sink] || $arrival > [lindex $last_sink 0]} {
+    set last_sink [list $arrival $sink]
+  }
+  if {[dict exists $cfg_sinks $sink] && (![info exists last_cfg_sink] || $arrival > [lindex $last_cfg_sink 0])} {
+    set last_cfg_sink [list $arrival $sink]
+  }
+}
 
 # FIGURES
 lappend lines [format "farthest gate             %7.3f mm  %s" $farthest_gate [judge $farthest_gate $gate_distance_limit]]
 lappend lines [format "widest gate reach         %7.3f mm  %s" $widest_reach [judge $widest_reach $sink_reach_limit]]
 set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
 lappend lines [format "gate arrival spread       %7.3f ns  %s" $spread [judge $spread $gate_spread_limit]]
-set core_latency [tcl::mathfunc::max {*}$core_sinks]
-set core_skew [expr {$core_latency - [tcl::mathfunc::min {*}$core_sinks]}]
-lappend lines [format "core_clk insertion        %7.3f ns  %s (%d flop and macro clock pins)" $core_latency \
-  [judge $core_latency $core_latency_limit] [llength $core_sinks]]
-lappend lines [format "core_clk skew             %7.3f ns  %s" $core_skew [judge $core_skew $core_skew_limit]]
-lappend lines [format "  earliest %7.3f ns at %s" {*}$first_sink]
-lappend lines [format "  latest   %7.3f ns at %s" {*}$last_sink]
+set core_latency [lindex $last_sink 0]
+set core_skew [expr {$core_latency - [lindex $first_sink 0]}]
+set pin_count [format "%d flop and macro clock pins, %d of them cfg registers" [dict size $core_sinks] [dict size $cfg_sinks]]
+lappend lines [format "core_clk insertion        %7.3f ns  %s (%s)" $core_latency \
+  [judge $core_latency $core_latency_limit] $pin_count]
+lappend lines [format "core_clk skew             %7.3f ns  %s (%s)" $core_skew [judge $core_skew $core_skew_limit] $pin_count]
+lappend lines [format "  earliest   %7.3f ns at %s" {*}$first_sink]
+lappend lines [format "  latest     %7.3f ns at %s" {*}$last_sink]
+lappend lines [format "  latest cfg %7.3f ns at %s" {*}$last_cfg_sink]
 
 set link_root [root_mux link_clk]
 set link_sinks [lmap sink [sinks_below [[output_iterm $link_root] getNet] 1] {late_arrival $sink}]
