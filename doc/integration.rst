@@ -119,6 +119,27 @@ The ``core_clk`` insertion meets the 3.5 ns limit at ss with 0.49 ns to
 spare. The serializer's output timing can use either the limit or the
 measured insertion.
 
+The release run 21 figures leave out the cfg registers behind the divider
+gate. The trunk report now counts every flop and macro clock pin below the
+``core_clk`` pin, and on the layout of commit 4ef50f1 it gives these figures
+at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60, max RC
+     - pins
+   * - ``core_clk`` insertion
+     - 3.398 ns
+     - 7,527, of them 268 cfg registers
+   * - ``core_clk`` skew
+     - 0.430 ns
+     - 7,527, of them 268 cfg registers
+   * - latest cfg register
+     - 3.293 ns
+     - 268
+
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
 one ``core_clk`` high phase, so ``cfg_clk_out`` has a 25% duty cycle. It
@@ -833,7 +854,7 @@ these figures moved:
    * - hold slack, worst, ff
      - +0.104 ns
      - +0.096 ns
-   * - ``core_clk`` insertion and skew at ss
+   * - ``core_clk`` insertion and skew at ss (7,259 pins, cfg registers left out)
      - 3.375 ns, 0.454 ns
      - 3.398 ns, 0.430 ns
    * - SRAM clock pins' arrival at ss (each pin's own clone)

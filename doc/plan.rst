@@ -658,7 +658,8 @@ while the tree is built and puts them back after it, each new cell inside a
 region joining its group, and bounds the tree's skew at 0.2 ns: on release
 run 20's placement the builder's estimate read 15 ps of skew and 11.3 mm of
 wire (17.2 mm before). The trunk report measures ``core_clk`` insertion and skew from
-the ``core_clk`` port, the gate arrivals and their distances, ``link_clk`` and
+the ``core_clk`` port to every flop and macro clock pin below it, the cfg
+registers included, the gate arrivals and their distances, ``link_clk`` and
 ``cfg_clk_out`` on the routed design, lists every trunk and gate-level net's
 length on each layer, and compares the latest sink with the latest sink
 that the design would have without its pads.

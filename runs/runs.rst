@@ -535,3 +535,13 @@ no hold repair, so their hold column is empty.
      - 0 router, DRC clean
      - 100.79 mW, idle 61.09 mW; 569 spares and 31 ties; trunk insertion 3.398 ns, gated share 97.0%, check-views passes; use trial frozen, slack, equivalence and electrical pass; release 1.4
      - `release-28.rst`
+   * - cfg-sinks
+     - 4ef50f1
+     - final, trunk report and its bad cases
+     - +0.081 (with the sign-off allowances)
+     - 0
+     - +0.101
+     - 0
+     - 0 router
+     - core_clk insertion 3.398 ns and skew 0.430 ns over 7,527 pins, 268 of them cfg registers
+     - `cfg-sinks.rst`

@@ -67,6 +67,14 @@ only.
 | use trial in metal alone | sign-off frozen with the base layers kept, and timing | | | | | frozen (base layers, placement, ports, pins, pin order, outline), slack (+0.087 / +0.096 ns), equivalence, electrical, structure, placement, routing and antenna pass; DRC and LVS clean in a run of their own | sign-off (`signoff/mstb_spare_trial.toml`) |
 | patch routes repeat | the same layout from one database | | | | | three runs of the slow-corner and finishing stages: the same DEF, database and netlist, sign-off slack +0.087471 / +0.096103 ns twice | `runs/patch-routes.rst` |
 
+Up to release 1.4 the trunk report took `core_clk` insertion and skew over
+7,259 flop and macro clock pins and left out the cfg registers behind the
+divider gate, which the requirement covers too. It now counts every flop and
+macro clock pin below the `core_clk` pin. On the layout of commit 4ef50f1
+that gives 3.398 ns of insertion and 0.430 ns of skew at ss over 7,527 pins,
+268 of them cfg registers, and the latest cfg register arrives at 3.293 ns
+(`runs/cfg-sinks.rst`).
+
 Figures that touch the SRAMs, power included, rest on their typical-only
 timing view and are estimates; the port gates' saving rests on its flat
 clock-pin energy, charged at every edge whether the port is selected or not.
