@@ -143,7 +143,8 @@ at ss:
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
 one ``core_clk`` high phase, so ``cfg_clk_out`` has a 25% duty cycle. It
-stops, low, while ``core_rst_n`` holds the core in reset.
+stops low as soon as ``core_rst_n`` falls, and stays low while the core is held
+in reset.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -251,7 +252,8 @@ edges, because the core keeps running through it.
      - three ``core_clk`` edges, then the next ``cfg_clk`` edge
 
 The 400 ns minimum is the interface specification's (section Resets). The
-core reset needs no clock edge while it is low, and the link reset needs two
+core reset needs no clock edge while it is low, except that it clears the AXI
+readys on its second ``core_clk`` edge, and the link reset needs two
 ``core_clk`` edges to reach the core side. The cfg reset is
 synchronized at assertion, so ``core_clk`` must run while ``cfg_rst_n`` is low,
 for at least the 66.7 ns that the synchronized clear needs. The 400 ns
@@ -259,10 +261,12 @@ minimum covers that with room for any phase between the reset and the clock. Wha
 Resets, and the derivation in the Glenrock-MSTB plan, section Resets.
 
 No port accepts a transfer while the logic behind it is in reset.
-``container_valid`` is low during a core reset, and every AXI ready is low
-during a cfg or core reset. After a link reset the lanes realign and the
-framer relocks within four MTPs (0.95 us), and each stream resumes at its
-next line start.
+``container_valid`` is low during a core reset. Every AXI ready is low during
+a cfg reset, and from the second ``core_clk`` edge of a core reset. The readys
+wait for that edge because ``cfg_clk_out`` stops at once, so the last edge
+before the reset decides each handshake the same way at the port and inside.
+After a link reset the lanes realign and the framer relocks within four MTPs
+(0.95 us), and each stream resumes at its next line start.
 
 In ``scan_mode`` the resets come straight from their pins, bypassing the
 synchronizers. The tester must hold them high during shift, or the chains are

@@ -75,7 +75,7 @@ Ports
      - out
      - 1
      -
-     - ``cfg_clk`` forwarded to the fabric, which times the AXI ports against it; low while core logic is in reset
+     - ``cfg_clk`` forwarded to the fabric, which times the AXI ports against it; stops low as soon as ``core_rst_n`` falls and stays low while core logic is in reset
    * - ``axi_*``
      - 
      - 
@@ -460,7 +460,8 @@ waiting and no write is taken in the same cycle. The address is registered
 at that handshake and the register is read in the next cycle, so
 ``axi_rvalid`` follows two cycles later (one in release 1.0) and holds, with
 ``axi_rdata``, until ``axi_rready``. Every ready
-stays low while cfg or core logic is in reset.
+is low during a cfg reset and from the second ``core_clk`` edge of a core
+reset, when ``cfg_clk_out`` has already stopped.
 
 Requests that meet
 ------------------
@@ -508,7 +509,7 @@ reset leaves it within three cycles of its clock after the pin rises.
    * - ``link_rst_n``
      - empties the ingress FIFO on both sides, drops lane alignment and MTP lock (lock lost is reported if the framer was locked); streams resume at the next line start after relock with resync. Words already in the stream FIFOs are still sent. Configuration is kept.
    * - ``core_rst_n``
-     - clears all core logic: ingress FIFO, framer lock, unpackers, stream FIFOs (their words are lost), pixel counts and the packer. ``container_valid`` and every AXI ready are low during it, and ``cfg_clk_out`` stops low. Slot tables, stream enables and formats are kept, so steering resumes after relock without a new ACT. An AXI response that is waiting stays and is taken after the reset.
+     - clears all core logic: ingress FIFO, framer lock, unpackers, stream FIFOs (their words are lost), pixel counts and the packer. ``cfg_clk_out`` stops low as soon as it falls, with no further rising edge. ``container_valid`` is low during it, and every AXI ready is low from its second ``core_clk`` edge. Slot tables, stream enables and formats are kept, so steering resumes after relock without a new ACT. An AXI response that is waiting stays and is taken after the reset.
    * - ``cfg_rst_n``
      - clears every register (pending and active slot tables, enables, formats, events and counters) on a core clock edge, after synchronization, so core logic that keeps running sees a clean change. Every stream is disabled. An AXI response that is waiting is dropped. A steering hold stays until an ACT or a TABLE_CMD.
 
