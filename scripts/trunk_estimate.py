@@ -277,23 +277,28 @@ class Stages:
 
 # Delay from CLK of a gate or clone to its latest sink: the gate, its local
 # driver beside it and a leaf inverter at each leaf point.
+# A clone of more than CLONE_LEAVES leaves (the cfg gate) has a driver for
+# each CLONE_LEAVES of them, which take the leaves in turn.
 def local_tree(stages, graph, clone, slew, leaf_points):
-    driver_point = (clone["point"][0] + LOCAL_DRIVER_STEP, clone["point"][1])
-    load, _ = wire_tree(clone["point"], [(driver_point, stages.cap(LOCAL_DRIVER, "A"))])
-    gate_delay, slew = stages.arc(GATE, "CLK", "GCLK", slew, load, "rise")
+    count = max(1, math.ceil(len(clone["leaves"]) / CLONE_LEAVES))
+    driver_points = [(clone["point"][0] + LOCAL_DRIVER_STEP * (m + 1), clone["point"][1]) for m in range(count)]
+    load, _ = wire_tree(clone["point"], [(point, stages.cap(LOCAL_DRIVER, "A")) for point in driver_points])
+    gate_delay, gate_slew = stages.arc(GATE, "CLK", "GCLK", slew, load, "rise")
 
     cells = ["clkinv_8" if len(leaf["sinks"]) > SMALL_LEAF else "clkinv_4" for leaf in clone["leaves"]]
-    leaf_loads = [(point, stages.cap(cell, "A")) for point, cell in zip(leaf_points, cells)]
-    load, leaf_wires = wire_tree(driver_point, leaf_loads)
-    driver_delay, slew = stages.arc(LOCAL_DRIVER, "A", "Y", slew, load, "fall")
-
     latest = 0.0
-    for leaf, cell, point, wire in zip(clone["leaves"], cells, leaf_points, leaf_wires):
-        sink_loads = [(position, stages.sink_cap(graph, *sink)) for sink, position in leaf["sinks"]]
-        load, sink_wires = wire_tree(point, sink_loads)
-        leaf_delay, _ = stages.arc(cell, "A", "Y", far_slew(slew, wire), load, "rise")
-        latest = max(latest, wire + leaf_delay + max(sink_wires))
-    return gate_delay + driver_delay + latest
+    for m, driver_point in enumerate(driver_points):
+        indices = [i for i in range(len(clone["leaves"])) if i % count == m]
+        leaf_loads = [(leaf_points[i], stages.cap(cells[i], "A")) for i in indices]
+        load, leaf_wires = wire_tree(driver_point, leaf_loads)
+        driver_delay, driver_slew = stages.arc(LOCAL_DRIVER, "A", "Y", gate_slew, load, "fall")
+        for i, wire in zip(indices, leaf_wires):
+            leaf = clone["leaves"][i]
+            sink_loads = [(position, stages.sink_cap(graph, *sink)) for sink, position in leaf["sinks"]]
+            load, sink_wires = wire_tree(leaf_points[i], sink_loads)
+            leaf_delay, _ = stages.arc(cells[i], "A", "Y", far_slew(driver_slew, wire), load, "rise")
+            latest = max(latest, driver_delay + wire + leaf_delay + max(sink_wires))
+    return gate_delay + latest
 
 
 # BALANCE
@@ -582,7 +587,11 @@ def main():
 
         gate = {"name": inst, "sinks": len(sinks), "clones": [], "cfg": inst == CFG_GATE}
         gate_cell = masters[graph.master(inst)]
-        for k, members in enumerate(split_points([leaf["point"] for leaf in leaves], CLONE_LEAVES, CLONE_RADIUS)):
+        if gate["cfg"]:
+            clone_groups = [list(range(len(leaves)))]
+        else:
+            clone_groups = split_points([leaf["point"] for leaf in leaves], CLONE_LEAVES, CLONE_RADIUS)
+        for k, members in enumerate(clone_groups):
             group = [leaves[i] for i in members]
             point = clear_point(median_point([leaf["point"] for leaf in group]), cell_keepouts, core)
             reach = max(manhattan(point, position) for leaf in group for _, position in leaf["sinks"])

@@ -50,8 +50,10 @@ set pin_keepouts [macro_keepouts 3.0]
 # drive is weak. Each SRAM clock pin is a leaf group of its own, with its
 # inverter just outside the macro edge, so that the wire into the pin stays
 # within the antenna limit that holds where no diffusion is connected. The
-# cfg gate is cloned like the others, since cfg_clk is defined on the output
-# of every copy.
+# cfg gate is never cloned: a core reset stops it at its enable at once, and
+# copies reached by that stop at slightly different times could split one
+# cfg edge between the cfg registers and cfg_clk_out. Its mid drivers take
+# the leaves in turn, as for a large clone.
 set leaf_size 22
 set leaf_radius 60.0
 set clone_leaves 6
@@ -82,7 +84,11 @@ foreach gate $gates {
     lappend leaves $members
     lappend leaf_points [median_point [lmap sink $members {iterm_xy $sink}]]
   }
-  set groups [split_points $leaf_points $clone_leaves $clone_radius]
+  if {[$gate getName] eq $cfg_gate_name} {
+    set groups [list [lsearch -all [lrepeat [llength $leaf_points] 0] 0]]
+  } else {
+    set groups [split_points $leaf_points $clone_leaves $clone_radius]
+  }
   set k 0
   foreach group $groups {
     set group_sinks [concat {*}[lmap index $group {lindex $leaves $index}]]
