@@ -573,10 +573,12 @@ Each gate's sinks are split into leaf groups, and the leaf groups into clones
 of at most 6 within 150 um. Every SRAM clock pin is a leaf group of its own,
 with its inverter on the free site next to the pin, because the wire into an
 SRAM pin must stay within the antenna limit that holds where the pin's own
-diffusion is not counted. The cfg gate is cloned like the others, and
-``cfg_clk`` is defined on the output of every copy. ``cfg_clk_out`` keeps a
-driver of its own beside the first copy, which the ECO makes a ``clkbuf_16``
-with a ``clkbuf_4`` as the port's buffer: the AXI inputs are timed from the
+diffusion is not counted. The cfg gate is not cloned. A core reset stops it
+at its enable at once, and copies reached by that stop at slightly different
+times could split one cfg edge between the cfg registers and ``cfg_clk_out``.
+Its mid drivers take its leaf groups in turn, one for every six.
+``cfg_clk_out`` keeps a driver of its own beside the gate, which the ECO
+makes a ``clkbuf_16`` with a ``clkbuf_4`` as the port's buffer: the AXI inputs are timed from the
 port, and with a ``clkbuf_8`` and the ``buf_1`` that port buffering gives,
 the port came 0.89 ns after the cfg registers of the worst AXI read path.
 
