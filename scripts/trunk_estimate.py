@@ -42,6 +42,7 @@ BRANCH_TAPS, BRANCH_RADIUS = 10, 200.0
 SMALL_LEAF = 12             # sinks, up to which a leaf is a clkinv_4
 MACRO_MARGIN, PIN_MARGIN = 6.0, 3.0
 LOCAL_DRIVER_STEP = 8.0     # um east of its gate
+FEED_DRIVER = "clkbuf_16"   # the cfg gate's driver of its group inverters
 
 # BALANCE
 # Delay between tap and GCLK that each pad adds at ss, and the extra delay of
@@ -277,28 +278,43 @@ class Stages:
 
 # Delay from CLK of a gate or clone to its latest sink: the gate, its local
 # driver beside it and a leaf inverter at each leaf point.
-# A clone of more than CLONE_LEAVES leaves (the cfg gate) has a driver for
-# each CLONE_LEAVES of them, which take the leaves in turn.
-def local_tree(stages, graph, clone, slew, leaf_points):
-    count = max(1, math.ceil(len(clone["leaves"]) / CLONE_LEAVES))
-    driver_points = [(clone["point"][0] + LOCAL_DRIVER_STEP * (m + 1), clone["point"][1]) for m in range(count)]
-    load, _ = wire_tree(clone["point"], [(point, stages.cap(LOCAL_DRIVER, "A")) for point in driver_points])
-    gate_delay, gate_slew = stages.arc(GATE, "CLK", "GCLK", slew, load, "rise")
-
-    cells = ["clkinv_8" if len(leaf["sinks"]) > SMALL_LEAF else "clkinv_4" for leaf in clone["leaves"]]
+# Delay from CLK of a gate or clone to its latest sink: the gate, its local
+# driver beside it and a leaf inverter at each leaf point. The cfg gate is
+# never cloned: a clkbuf_16 beside it drives a clkinv_16 at the median of
+# each group of leaves, which then drives the group's leaf inverters.
+def leaf_delays(stages, graph, leaves, driver_point, driver, slew, leaf_points, edge):
+    cells = ["clkinv_8" if len(leaf["sinks"]) > SMALL_LEAF else "clkinv_4" for leaf in leaves]
+    leaf_loads = [(point, stages.cap(cell, "A")) for point, cell in zip(leaf_points, cells)]
+    load, leaf_wires = wire_tree(driver_point, leaf_loads)
+    driver_delay, slew = stages.arc(driver, "A", "Y", slew, load, edge)
     latest = 0.0
-    for m, driver_point in enumerate(driver_points):
-        indices = [i for i in range(len(clone["leaves"])) if i % count == m]
-        leaf_loads = [(leaf_points[i], stages.cap(cells[i], "A")) for i in indices]
-        load, leaf_wires = wire_tree(driver_point, leaf_loads)
-        driver_delay, driver_slew = stages.arc(LOCAL_DRIVER, "A", "Y", gate_slew, load, "fall")
-        for i, wire in zip(indices, leaf_wires):
-            leaf = clone["leaves"][i]
-            sink_loads = [(position, stages.sink_cap(graph, *sink)) for sink, position in leaf["sinks"]]
-            load, sink_wires = wire_tree(leaf_points[i], sink_loads)
-            leaf_delay, _ = stages.arc(cells[i], "A", "Y", far_slew(driver_slew, wire), load, "rise")
-            latest = max(latest, driver_delay + wire + leaf_delay + max(sink_wires))
-    return gate_delay + latest
+    for leaf, cell, point, wire in zip(leaves, cells, leaf_points, leaf_wires):
+        sink_loads = [(position, stages.sink_cap(graph, *sink)) for sink, position in leaf["sinks"]]
+        load, sink_wires = wire_tree(point, sink_loads)
+        leaf_delay, _ = stages.arc(cell, "A", "Y", far_slew(slew, wire), load, "rise")
+        latest = max(latest, wire + leaf_delay + max(sink_wires))
+    return driver_delay + latest
+
+
+def local_tree(stages, graph, clone, slew, leaf_points):
+    driver_point = (clone["point"][0] + LOCAL_DRIVER_STEP, clone["point"][1])
+    if not clone["cfg"]:
+        load, _ = wire_tree(clone["point"], [(driver_point, stages.cap(LOCAL_DRIVER, "A"))])
+        gate_delay, slew = stages.arc(GATE, "CLK", "GCLK", slew, load, "rise")
+        return gate_delay + leaf_delays(stages, graph, clone["leaves"], driver_point, LOCAL_DRIVER, slew,
+                                        leaf_points, "fall")
+
+    load, _ = wire_tree(clone["point"], [(driver_point, stages.cap(FEED_DRIVER, "A"))])
+    gate_delay, slew = stages.arc(GATE, "CLK", "GCLK", slew, load, "rise")
+    mid_points = [median_point([leaf_points[i] for i in group]) for group in clone["groups"]]
+    load, mid_wires = wire_tree(driver_point, [(point, stages.cap(LOCAL_DRIVER, "A")) for point in mid_points])
+    feed_delay, slew = stages.arc(FEED_DRIVER, "A", "X", slew, load, "rise")
+    latest = 0.0
+    for group, point, wire in zip(clone["groups"], mid_points, mid_wires):
+        latest = max(latest, wire + leaf_delays(stages, graph, [clone["leaves"][i] for i in group], point,
+                                                LOCAL_DRIVER, far_slew(slew, wire),
+                                                [leaf_points[i] for i in group], "fall"))
+    return gate_delay + feed_delay + latest
 
 
 # BALANCE
@@ -587,10 +603,9 @@ def main():
 
         gate = {"name": inst, "sinks": len(sinks), "clones": [], "cfg": inst == CFG_GATE}
         gate_cell = masters[graph.master(inst)]
+        clone_groups = split_points([leaf["point"] for leaf in leaves], CLONE_LEAVES, CLONE_RADIUS)
         if gate["cfg"]:
-            clone_groups = [list(range(len(leaves)))]
-        else:
-            clone_groups = split_points([leaf["point"] for leaf in leaves], CLONE_LEAVES, CLONE_RADIUS)
+            cfg_groups, clone_groups = clone_groups, [list(range(len(leaves)))]
         for k, members in enumerate(clone_groups):
             group = [leaves[i] for i in members]
             point = clear_point(median_point([leaf["point"] for leaf in group]), cell_keepouts, core)
@@ -602,7 +617,8 @@ def main():
             clone = {"name": inst if k == 0 else "%s_clone%d" % (inst, k), "gate": gate, "point": point,
                      "tap_point": tap_point,
                      "pin_mm": manhattan(clock_pin, point) / 1000.0, "reach_mm": reach / 1000.0,
-                     "leaves": group, "sinks": sum(len(leaf["sinks"]) for leaf in group), "cfg": gate["cfg"]}
+                     "leaves": group, "sinks": sum(len(leaf["sinks"]) for leaf in group), "cfg": gate["cfg"],
+                     "groups": cfg_groups if gate["cfg"] else None}
             gate["clones"].append(clone)
             clones.append(clone)
         gates.append(gate)
@@ -729,8 +745,8 @@ def main():
     lines.append("clones as the clock stage will split them; tap ns is the arrival at the tap, clk ns at CLK before "
                  "and after balance, tree the gate and its local tree to the latest sink")
     if any(gate["cfg"] for gate in gates):
-        lines.append("the cfg gate and its clones clock cfg_clk, so they are padded with the others "
-                     "and count in the insertion but not in the spread")
+        lines.append("the cfg gate clocks cfg_clk and is never cloned, so it is padded with the others "
+                     "and counts in the insertion but not in the spread")
     lines.append("")
     header = "%-6s %-10s %-9s %5s %9s %8s %8s %-16s %8s %8s %s" % (
         "branch", "head", "driver", "taps", "middle mm", "load pF", "head ns", "repeater um", "load pF", "rep ns",

@@ -52,8 +52,9 @@ set pin_keepouts [macro_keepouts 3.0]
 # within the antenna limit that holds where no diffusion is connected. The
 # cfg gate is never cloned: a core reset stops it at its enable at once, and
 # copies reached by that stop at slightly different times could split one
-# cfg edge between the cfg registers and cfg_clk_out. Its mid drivers take
-# the leaves in turn, as for a large clone.
+# cfg edge between the cfg registers and cfg_clk_out. It sits at the median
+# of its leaves with a clkbuf_16 beside it, which drives one clkinv_16 at
+# each group's median in place of a clone.
 set leaf_size 22
 set leaf_radius 60.0
 set clone_leaves 6
@@ -84,30 +85,43 @@ foreach gate $gates {
     lappend leaves $members
     lappend leaf_points [median_point [lmap sink $members {iterm_xy $sink}]]
   }
-  if {[$gate getName] eq $cfg_gate_name} {
-    set groups [list [lsearch -all [lrepeat [llength $leaf_points] 0] 0]]
-  } else {
-    set groups [split_points $leaf_points $clone_leaves $clone_radius]
+  set groups [split_points $leaf_points $clone_leaves $clone_radius]
+  set single [expr {[$gate getName] eq $cfg_gate_name}]
+  if {$single} {
+    set gate_point [clear_point [median_point $leaf_points] $keepouts]
+    place_at $gate $gate_point
+    set feed_net [new_clock_net [$gate getName]_feed_out]
+    lappend local_cells [new_clock_cell sky130_fd_sc_hd__clkbuf_16 [$gate getName]_feed \
+      [[$gate findITerm GCLK] getNet] $feed_net [list [expr {[lindex $gate_point 0] + 8.0}] [lindex $gate_point 1]]]
+    dict set gate_sinks $gate $sinks
   }
   set k 0
   foreach group $groups {
     set group_sinks [concat {*}[lmap index $group {lindex $leaves $index}]]
-    if {$k == 0} {
-      set owner $gate
+    set group_point [clear_point [median_point [lmap index $group {lindex $leaf_points $index}]] $keepouts]
+    if {$single} {
+      set name [$gate getName]
+      set mid_net [new_clock_net ${name}_mid${k}_out]
+      lappend local_cells [new_clock_cell sky130_fd_sc_hd__clkinv_16 ${name}_mid$k $feed_net $mid_net $group_point]
+      set drivers [list $mid_net]
+      set name ${name}_group$k
     } else {
-      set owner [clone_gate $gate clone$k $group_sinks]
-    }
-    dict set gate_sinks $owner $group_sinks
-    set name [$owner getName]
-    set owner_point [clear_point [median_point [lmap index $group {lindex $leaf_points $index}]] $keepouts]
-    place_at $owner $owner_point
-    set owner_net [[$owner findITerm GCLK] getNet]
-    set drivers {}
-    for {set m 0} {$m < ([llength $group] + $clone_leaves - 1) / $clone_leaves} {incr m} {
-      set mid_net [new_clock_net ${name}_mid${m}_out]
-      set mid_point [list [expr {[lindex $owner_point 0] + 8.0 + 8.0 * $m}] [lindex $owner_point 1]]
-      lappend local_cells [new_clock_cell sky130_fd_sc_hd__clkinv_16 ${name}_mid$m $owner_net $mid_net $mid_point]
-      lappend drivers $mid_net
+      if {$k == 0} {
+        set owner $gate
+      } else {
+        set owner [clone_gate $gate clone$k $group_sinks]
+      }
+      dict set gate_sinks $owner $group_sinks
+      set name [$owner getName]
+      place_at $owner $group_point
+      set owner_net [[$owner findITerm GCLK] getNet]
+      set drivers {}
+      for {set m 0} {$m < ([llength $group] + $clone_leaves - 1) / $clone_leaves} {incr m} {
+        set mid_net [new_clock_net ${name}_mid${m}_out]
+        set mid_point [list [expr {[lindex $group_point 0] + 8.0 + 8.0 * $m}] [lindex $group_point 1]]
+        lappend local_cells [new_clock_cell sky130_fd_sc_hd__clkinv_16 ${name}_mid$m $owner_net $mid_net $mid_point]
+        lappend drivers $mid_net
+      }
     }
     set position 0
     foreach index $group {
@@ -127,8 +141,8 @@ foreach gate $gates {
     }
     incr k
   }
-  puts $report [format "%s: %d sinks in %d leaf groups and %d gates" [$gate getName] [llength $sinks] \
-    [llength $leaves] [llength $groups]]
+  puts $report [format "%s: %d sinks in %d leaf groups and %d %s" [$gate getName] [llength $sinks] \
+    [llength $leaves] [llength $groups] [expr {$single ? "group inverters" : "gates"}]]
 }
 set gates [dict keys $gate_sinks]
 
@@ -344,7 +358,7 @@ set cfg_gate [$block findInst $cfg_gate_name]
 set cfg_gclk [[$cfg_gate findITerm GCLK] getNet]
 set port_loads {}
 foreach iterm [$cfg_gclk getITerms] {
-  if {[$iterm isInputSignal] && ![string match *_mid* [[$iterm getInst] getName]]} {
+  if {[$iterm isInputSignal] && ![regexp {_mid\d+$|_feed$} [[$iterm getInst] getName]]} {
     lappend port_loads $iterm
   }
 }
@@ -540,7 +554,7 @@ foreach gate $gates {
   lappend rule_nets [[$gate findITerm GCLK] getNet]
 }
 foreach cell [concat $local_cells $pad_cells] {
-  if {[regexp {_mid\d+$|_pad\d+_\d+$|_local\d+_\d+$} [$cell getName]]} {
+  if {[regexp {_mid\d+$|_feed$|_pad\d+_\d+$|_local\d+_\d+$} [$cell getName]]} {
     lappend rule_nets [[output_iterm $cell] getNet]
   }
 }
