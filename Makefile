@@ -458,6 +458,14 @@ trunk-report: $(FINAL).odb scripts/trunk_report.tcl $(CLOCK_LIB)
 	    $(BUILD)/final/trunk_fast_checks.rpt > $(BUILD)/final/trunk.rpt; \
 	  tail -14 $(BUILD)/final/trunk_slow.log; exit $$status
 
+# Paths from the synchronized front reset and core hold through the flops
+# that they clear, with the timer's reset-to-output arcs, which it leaves out
+# by default. A report for the run records, with no limit of its own.
+reset-arcs: $(FINAL).odb scripts/reset_arcs.tcl
+	REPORT=$(BUILD)/final/reset_arcs.rpt $(REPORT_RUN) scripts/reset_arcs.tcl > $(BUILD)/final/reset_arcs.log 2>&1 \
+	  || (tail -5 $(BUILD)/final/reset_arcs.log; exit 1)
+	cat $(BUILD)/final/reset_arcs.rpt
+
 gated-share: $(FINAL).odb scripts/gated_share.tcl $(CLOCK_LIB)
 	DEF_FILE=$(FINAL).def SPEF_FILE=$(VIEWS).slow.spef CORNER=slow REPORT=$(BUILD)/final/gated_share.rpt \
 	  $(REPORT_RUN) scripts/gated_share.tcl > $(BUILD)/final/gated_share.log 2>&1; \
@@ -517,7 +525,7 @@ clock-reports-bad:
 	grep '^core_clk insertion .* missed' $(TRUNK_BAD)/cfg.rpt
 	grep -xF "$$(sed -n 's/^  latest  *[0-9.]* ns at //p' $(TRUNK_BAD)/cfg.rpt)" $(TRUNK_BAD)/cfg.txt
 
-.PHONY: cts route eco finish views trunk-report gated-share clock-stages clock-reports-bad
+.PHONY: cts route eco finish views trunk-report reset-arcs gated-share clock-stages clock-reports-bad
 
 # SIGN-OFF
 # Rebuilds the layout and views from the committed files, runs the sign-off
