@@ -510,3 +510,55 @@ reported these faults:
      - minor
      - The plan gives the steps.
      - Not tried: the use trial leaves the spare flops off the chains.
+
+Defects of release 1.4
+----------------------
+
+Three defects were filed against the RTL of releases 1.3 and 1.4, each with
+its rule, input and cause. The faults found while mending them are listed
+with them. No independent reader reviewed these mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - Fault
+     - Severity
+     - Resolution
+     - Covered by
+   * - X1
+     - A core reset cleared the AXI readys at once while the cfg divider passed up to two more ``cfg_clk_out`` edges, so a fabric could count a write or read as accepted that the block never took.
+     - serious
+     - The reset closes the cfg gate's enable at once. The readys clear two ``core_clk`` edges later, when no cfg edge can follow, so the last edge decides each handshake the same way at the port and inside. A cfg clear held through a core reset is released only by an edge that the gate passes.
+     - ``+test=axi``: 64 writes and 64 reads cut by core resets (all 128 fail on the RTL of release 1.4), and in every run no ``cfg_clk_out`` edge during a core reset and no short pulse.
+   * - X2
+     - The clock stage copied the cfg gate four times. A reset that stops the gate at its enable reaches the copies at slightly different times, so for about 0.1 ns before an edge some cfg registers could take the edge and others not.
+     - serious
+     - The cfg gate is never copied. A ``clkbuf_16`` beside it drives one ``clkinv_16`` where each copy stood.
+     - The trunk report (cfg registers counted in insertion and skew) and the placement estimate.
+   * - X3
+     - A reset that reaches the single cfg gate inside its latch's setup and hold window can still shorten or delay one edge.
+     - minor
+     - Left open. The window is 11 to 25 ps at tt and 54 to 60 ps at ss in the cell's Liberty, about 0.2% of resets at a random phase.
+     - Not simulated.
+   * - X4
+     - A link reset cleared the front's word bus, pop and switch strobe at once, under the unpackers, the recovery and the active table, which keep running, so they could take part of a word, a step or a table copy.
+     - serious
+     - The front reset asserts on the second core edge. The write pointer and the alignment level cross three flops into the core, so a pointer cleared at once on the link side reaches the read side only after the front reset holds it.
+     - The reset bench (``make reset-bench``): link resets at 40 phases of the core clock, 19 signals that may change only at core edges (637 misses on the RTL of release 1.4), and its fault copy.
+   * - X5
+     - The front reset reaches the front's flops through its buffer tree up to 6.8 ns after the edge, so the front and recovery gate enables could sample a need on its way down.
+     - minor
+     - The front reset holds the front, stream and recovery gates open.
+     - Timing with reset-to-output arcs on release run 29's layout (``runs/release-31.rst``).
+   * - X6
+     - The packer took a container's pixel size from the stream's present MSA, so words still in the FIFO after a disable or a new MSA left with the wrong size.
+     - serious
+     - The line-start marker carries the size in force when the line was packed, and the packer keeps it for the rest of the line.
+     - ``+test=disable`` and ``+test=reset_link`` (traffic whose MSA changes the colour depth every frame), and the extra bench's ``+test=frames``.
+   * - X7
+     - A link reset that clears the write side at once can split the FIFO memory write at that edge. The word can only be popped in the edges before the front reset, and is cleared in the framer before it reaches a stream, unless it completes a pending ACT at word 15.
+     - minor
+     - Left open, argued only.
+     - Not simulated: zero-delay simulation cannot split a write.

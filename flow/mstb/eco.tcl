@@ -272,9 +272,13 @@ for {set round 0} {$round < 5} {incr round} {
   # Before the last round, setup and then hold are repaired on extracted parasitics of both
   # corners, with the cells that were there before locked while the new ones
   # are legalized. Its reroute moves some trunk nets, which the last round
-  # then evens out again. The 0.2 ns margin covers one clkbuf_2 of that round.
+  # then evens out again, and the final repair takes the hold that this
+  # moves. A margin of 0.2 ns here put 2,034 hold buffers into release run
+  # 31 (1,112 endpoints at the fast corner, where the worst read +0.074 ns),
+  # and the patch route then kept 21 shorts at the west mouth of column A
+  # through all its passes; the final repair's 0.1 ns serves here too.
   if {$round == 3} {
-    repair_routed balanced {repair_design {repair_timing -setup -setup_margin 0.0} {repair_timing -hold -hold_margin 0.2}}
+    repair_routed balanced {repair_design {repair_timing -setup -setup_margin 0.0} {repair_timing -hold -hold_margin 0.1}}
   }
   extract_parasitics -ext_model_file $slow_rules -for_timing
   set figures [gate_figures $gate_sink_pins]
