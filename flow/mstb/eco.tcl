@@ -348,6 +348,7 @@ for {set round 0} {$round < 5} {incr round} {
 
   global_route -start_incremental
   set touched {}
+  set lowered [dict create]
   foreach gate $gates {
     set name [$gate getName]
     lassign [dict get $figures $gate] arrival latest middle
@@ -358,6 +359,7 @@ for {set round 0} {$round < 5} {incr round} {
     set over [expr {$latest - $ceiling}]
     if {$over > $eco_tolerance} {
       lappend touched {*}[lower_gate $gate $over $report]
+      dict set lowered $gate 1
       continue
     }
 
@@ -381,6 +383,7 @@ for {set round 0} {$round < 5} {incr round} {
       puts $report [format "  %s: %s %s taken out (%.3f ns past the latest natural gate)" $name \
         [[$pad getMaster] getName] [$pad getName] [expr {$arrival - $target_gate}]]
       lappend touched {*}[remove_pad $pad]
+      dict set lowered $gate 1
       continue
     }
 
@@ -461,8 +464,16 @@ for {set round 0} {$round < 5} {incr round} {
     }
   }
   # The SRAM clock pins sit on leaf groups of their own and come early, so
-  # each early pin gets a delay cell toward its gate's middle, under the ceiling.
+  # each early pin gets a delay cell toward its gate's middle, under the
+  # ceiling. A gate lowered in this round waits for the next, since its
+  # middle was read before the change: in release run 32 a read gate lost
+  # its 0.5 ns pad ahead of CLK while its SRAM pin took a pad toward the old
+  # middle, which then left no headroom for a smaller pad, and the gate
+  # stayed 0.33 ns early (gate spread 0.328 ns as routed).
   dict for {gate pins} [expr {$round < 4 ? $macro_pins : {}}] {
+    if {[dict exists $lowered $gate]} {
+      continue
+    }
     set clock [expr {[is_cfg_gate $gate] ? "cfg_clk" : "core_clk"}]
     set middle [lindex [dict get $figures $gate] 2]
     foreach sink $pins {
