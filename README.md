@@ -175,24 +175,31 @@ Open:
 
 Known weaknesses of the project's own checks and of the design:
 
-- Sign-off's mutants item passes at 93.3% / 90.0% in release run 28 with both
-  benches. Four mutants survive: `tail_bytes[52]` stuck at 0 in stream 3's
-  pack (`mstb_unpacker_pack` line 151), which the proof settles only within
-  its time limit and no port stimulus of the extra bench showed, and the
-  three with written arguments below. `act_count` never reset
-  (`mstb_framer_lock` line 66) was proved equivalent in release runs 26 and
-  28. The arguments, by reasoning and not by simulation:
+- Sign-off's mutants item passes at 93.3% / 90.0% with both benches on the
+  RTL of commit c91d1b7 (85.0% in control before `link_stop` gained its core
+  reset in scan mode). Three mutants survive, each with a written argument
+  below. `read_pending` never reset (`mstb_packer` line 84) is caught by that
+  reset, the only input that shows it: in functional use the synchronizer
+  holds a core reset over at least two core edges, the packer gate is open
+  whenever a read is in flight, and the first edge clears the flop from the
+  emptied FIFOs. `tail_bytes[52]`
+  stuck at 0 in stream 3's pack (`mstb_unpacker_pack` line 152) and
+  `act_count` never reset (`mstb_framer_lock` line 66) were proved
+  equivalent. The arguments, by reasoning and not by simulation:
   - `mstb_unpacker_queue` line 90, the drop condition `next_drop_in &&
-    !offer_marker[w].line_start` stuck at 0 in stream 3. The queue holds at
-    most four entries and one leaves in every cycle in which one is held, so
-    `room` is at least 1 for a cycle's first push, and only the second push
-    can be lost. A cycle pushes two words only at a line end, and the second
-    is the line's last word. The stream's next push is then the first word
-    of a later line, with its line start set, because the pack pushes
-    nothing between a line end and the next BE, and after a resync it takes
-    bytes only from the next BE; a disable or reset clears the dropping
-    state. So the condition is false in every cycle.
-  - `mstb_clocks` line 147, `core_hold` stuck at 0 for the stream gates.
+    !offer_marker[w].line_start` stuck at 0 in stream 3. No input makes the
+    condition true, so the mutant changes no port. The queue holds at most
+    four entries and its head leaves in every cycle in which one is held
+    (written, or lost to a full FIFO), so `room` is at least 1 for a cycle's
+    first push, and only the second push can be lost. A cycle pushes two
+    words only at a line end, and the second is the line's last word, so
+    `drop_in` is set only in the cycle after a line has ended. The stream's
+    next push is then the first word of a later line, with its line start
+    set, because the pack pushes nothing between a line end and the next BE,
+    and after a resync it takes bytes only from the next BE. That push is
+    taken and clears `drop_in`, and a disable or reset clears it as well.
+    The pixel size that the marker now carries does not enter the condition.
+  - `mstb_clocks` line 151, `core_hold` stuck at 0 for the stream gates.
     Every stream register that is read later is reset asynchronously by the
     core reset, and the others load only with a valid word or a write, which
     the reset rules out, so closed gates change nothing there; a cfg clear
