@@ -45,8 +45,23 @@ proc extract_slow {} {
 }
 
 # Pins over the slew or load limit, from the timer's own check report.
+# Nets that set_case_analysis holds constant carry no slew in this timer,
+# so slew and load are judged and repaired with the scan ports free, as
+# sign-off's electrical check judges every net: in release run 32 a chain
+# of repair buffers on the inverted scan_mode, 1.8 mm to the cfg reset's
+# bypass mux, read 0.12 ns here and 1.35 ns at sign-off (a buf_2 into 690 um).
+proc free_scan_ports {} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+
+proc hold_scan_ports {} {
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+}
+
 proc limit_violations {file} {
+  free_scan_ports
   report_check_types -max_slew -max_capacitance -violators > $file
+  hold_scan_ports
   return [regexp -all -line {\(VIOLATED\)} [read_report $file]]
 }
 
@@ -105,8 +120,10 @@ for {set round 0} {$round < 5} {incr round} {
     dict set existing [$inst getName] 1
   }
   global_route -start_incremental
+  free_scan_ports
   release_held_slow_nets 0.85
   repair_design -slew_margin 15 -cap_margin 15
+  hold_scan_ports
   repair_timing -setup -setup_margin $setup_margin
   remove_setup_allowance
   set placed {}
