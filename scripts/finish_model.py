@@ -378,9 +378,12 @@ def read_model(path):
 # is therefore shifted, slopes kept, to openroad's figure at zero transitions.
 # An input with hold arcs in the model but no hold path in the block's own
 # timing (an asynchronous reset) takes the largest raise of its related clock,
-# never less than nothing. The setup tables stay as written; both timers take
-# the same early capture clock, and a setup figure further apart than
-# SETUP_TOLERANCE means that the two sessions did not time the same design.
+# never less than nothing. Both timers take the same early capture clock for
+# setup, so a setup figure further apart than SETUP_TOLERANCE means that the
+# two sessions did not time the same design. Within it the setup tables are
+# shifted to openroad's figure too: in release run 29 the raw model's
+# container_ready setup lay 1.2 ps under the routed design's, which the views
+# check refuses as optimistic.
 SETUP_TOLERANCE = 0.005
 
 
@@ -408,6 +411,7 @@ def finish_holds(by_pin, templates, arcs, figures):
                                         % (table.kind, pin, group.related, table.value_at(templates),
                                            figures["setup"][key]))
                         setup_gap = max(setup_gap, abs(gap))
+                        table.set_rows([[value - gap for value in row] for row in table.rows])
                     continue
                 if group.type != "hold_rising":
                     raise Fault("%s has a %s arc, which the hold figures do not cover" % (pin, group.type))
@@ -435,7 +439,7 @@ def finish_holds(by_pin, templates, arcs, figures):
         top, low = max(raises[related]), min(raises[related])
         lines.append("hold from %s on %d tables: %+.4f ns (%s %s) to %+.4f ns (%s %s)"
                      % (related, len(raises[related]), low[0], low[1], low[2], top[0], top[1], top[2]))
-    lines.append("setup within %.4f ns of the routed design; %d hold tables without a hold path raised by their clock's largest"
+    lines.append("setup shifted by up to %.4f ns to the routed design; %d hold tables without a hold path raised by their clock's largest"
                  % (setup_gap, len(stand_ins)))
     return len(used), lines
 
