@@ -143,6 +143,11 @@ if {[info commands patch_route_limit] eq ""} {
     return {}
   }
 }
+if {[info commands patch_route_closing_limit] eq ""} {
+  proc patch_route_closing_limit {} {
+    return {}
+  }
+}
 if {[info commands skip_crosstalk_buffering] eq ""} {
   proc skip_crosstalk_buffering {} {
     fail "no layout hook turns crosstalk buffering off"

@@ -207,6 +207,46 @@ proc detoured_nets {} {
   return $found
 }
 
+# Nets at and near the markers of the last pass (or, after a clean pass, the
+# given nets) lose their wires and get new guides.
+proc clear_patch_nets {nets violations pass} {
+  global stage_dir
+  if {$violations > 0} {
+    set text [read_report $stage_dir/drc.rpt]
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
+    }
+    lappend nets {*}[nets_near_markers $text 5.0]
+    set through [nets_through_markers $text 3.0]
+    puts "patch route pass $pass: [llength $through] nets pass within 3 um of a marker"
+    lappend nets {*}$through
+  }
+  global_route -start_incremental
+  set cleared 0
+  set kept 0
+  foreach net [lsort -unique $nets] {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # Clock nets at a marker keep their wires and are mended by the
+    # detailed router alone. Routed afresh beside W12's east mouth in
+    # layout trial S1, a trunk head came back as 1.95 mm of met1 and met2
+    # in place of its met3 and met4, and its taps read 1.10 ns of slew at
+    # ss. A clock net that breaks the antenna rules after a clean pass is
+    # still routed afresh, since nothing else mends it: kept, one trunk
+    # net held its fault through every later pass of release run 25's
+    # clock balance ECO.
+    if {$violations > 0 && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  global_route -end_incremental
+  puts "patch route pass $pass: $cleared nets routed afresh, $kept clock nets kept"
+}
+
 # A pass whose routing stopped at the hook's bound can leave antenna faults
 # with no marker (the ECO stage of power trial 2), so every clean pass is
 # checked, with the detoured nets, and the nets of a fault or a detour are
@@ -220,11 +260,18 @@ proc detoured_nets {} {
 # closed in up to thirteen.
 # Each pass logs its iterations, and the marker report of each pass that
 # leaves markers is kept, since the next pass writes over the router's own.
+# A patch that keeps markers through every pass gets one closing pass: the
+# nets at its markers are routed afresh once more, and the detailed router
+# runs to the closing bound. In release run 36 the slow-corner stage's patch
+# kept one or two markers at the south-west corner of stream 2's A macro, the
+# west mouth of column A, from pass 8 to the last, and extraction then refused
+# the layout.
 proc route_patch {} {
   global stage_dir
   incr ::patch_routes
   set passes 16
   set carried ""
+  set violations 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
       {*}[patch_route_limit]
@@ -254,40 +301,17 @@ proc route_patch {} {
     }
     set carried ""
     if {$pass < $passes - 1} {
-      if {$violations > 0} {
-        set text [read_report $stage_dir/drc.rpt]
-        foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-          lappend nets [[ord::get_db_block] findNet [string range $name 4 end]]
-        }
-        lappend nets {*}[nets_near_markers $text 5.0]
-        set through [nets_through_markers $text 3.0]
-        puts "patch route pass $pass: [llength $through] nets pass within 3 um of a marker"
-        lappend nets {*}$through
-      }
-      global_route -start_incremental
-      set cleared 0
-      set kept 0
-      foreach net [lsort -unique $nets] {
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-          continue
-        }
-        # Clock nets at a marker keep their wires and are mended by the
-        # detailed router alone. Routed afresh beside W12's east mouth in
-        # layout trial S1, a trunk head came back as 1.95 mm of met1 and met2
-        # in place of its met3 and met4, and its taps read 1.10 ns of slew at
-        # ss. A clock net that breaks the antenna rules after a clean pass is
-        # still routed afresh, since nothing else mends it: kept, one trunk
-        # net held its fault through every later pass of release run 25's
-        # clock balance ECO.
-        if {$violations > 0 && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
-          incr kept
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-      global_route -end_incremental
-      puts "patch route pass $pass: $cleared nets routed afresh, $kept clock nets kept"
+      clear_patch_nets $nets $violations $pass
+    }
+  }
+  if {$violations > 0} {
+    clear_patch_nets {} $violations closing
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+      {*}[patch_route_closing_limit]
+    set violations [drc_count $stage_dir/drc.rpt]
+    puts "patch route closing pass: $violations violations"
+    if {$violations > 0} {
+      file copy -force $stage_dir/drc.rpt $stage_dir/patch_${::patch_routes}_closing.rpt
     }
   }
 }
