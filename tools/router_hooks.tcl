@@ -34,3 +34,9 @@ proc skip_crosstalk_buffering {} {
 proc patch_route_limit {} {
   return {-droute_end_iter 5}
 }
+
+# The closing pass of a patch that kept markers through all its passes runs
+# to iteration 20: few nets are dirty by then, and it still ends on a count.
+proc patch_route_closing_limit {} {
+  return {-droute_end_iter 20}
+}
