@@ -551,7 +551,7 @@ with them. No independent reader reviewed these mends.
      - The front reset reaches the front's flops through its buffer tree up to 6.8 ns after the edge, so the front and recovery gate enables could sample a need on its way down.
      - minor
      - The front reset holds the front, stream and recovery gates open.
-     - Timing with reset-to-output arcs on release run 29's layout (``runs/release-31.rst``).
+     - The reset arcs report (``make reset-arcs``) on release run 29's layout, where the two enables missed by 0.64 and 0.46 ns, and on release run 37's (``runs/release-37.rst``).
    * - X6
      - The packer took a container's pixel size from the stream's present MSA, so words still in the FIFO after a disable or a new MSA left with the wrong size.
      - serious

@@ -266,6 +266,7 @@ Test command: `make ci`
 | `make idle-power` | sign-off's power check with every stream disabled and the link running (`signoff/mstb_idle.toml`) |
 | `make metal-eco METAL_ECO=NAME`, `make metal-eco-signoff METAL_ECO=NAME` | a change in metal alone on the final database, from `eco/NAME/changes.tcl` (the spares' use trial is `mstb_spare_trial`), and its sign-off configuration |
 | `make msa-bench` | the sign-off configuration's extra bench (`tests/msa`) in the simulator |
+| `make reset-arcs` | paths from the synchronized front reset and core hold through the flops they clear, with the timer's reset-to-output arcs (a report, no limit) |
 | `make reset-bench`, `make reset-bench-fault` | link resets at every phase of the core clock, with a check that the front's outputs change only at core edges (`tests/resets`), and a copy of the RTL with the front reset asserted at once, which must fail |
 | `make ECO=NAME eco-src eco-synth eco-layout` | a functional ECO on the released database: patched copy of the sources (`eco/NAME`), its synthesis, the cone carrier and the ECO stage; none is open |
 | `make signoff` | rebuilds the layout and views, runs sign-off, and the own checks on the final design |
