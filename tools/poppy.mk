@@ -86,8 +86,8 @@ reset-bench-fault:
 	! cmp -s rtl/mstb_clocks.sv $(RESET_DIR)/async/rtl/mstb_clocks.sv
 	! $(POPPY_RESET) $(RESET_FAULT_RTL) tests/resets/mstb_reset_tb.sv $(FOURSTATE_MODELS) > $(RESET_DIR)/async.log \
 	  2> $(RESET_DIR)/async.err
-	grep '^RESET CHECK in_pending: .* [1-9][0-9]* off the core edge$$' $(RESET_DIR)/async.log
-	grep '^RESET CHECK locked: .* [1-9][0-9]* off the core edge$$' $(RESET_DIR)/async.log
+	grep '^RESET CHECK st_mask: .* [1-9][0-9]* off the core edge$$' $(RESET_DIR)/async.log
+	grep '^RESET CHECK rot_switch: .* [1-9][0-9]* off the core edge$$' $(RESET_DIR)/async.log
 	tail -n 1 $(RESET_DIR)/async.log | grep '^RESET FAIL'
 
 .PHONY: reset-bench reset-bench-fault
