@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
 SIGNOFF_ARGS=--record``) and holds the figures of the latest release run,
-release run 28 (release 1.4); ``signoff-release-24.csv`` holds those of
+release run 37 (release 1.5); ``signoff-release-28.csv`` holds those of
+release run 28, release 1.4, ``signoff-release-24.csv`` those of
 release run 24, release 1.3, ``signoff-release-22.csv`` those of release run 22, release 1.2, for
 both configurations (``mstb`` and ``mstb_eco1``),
 ``signoff-release-21.csv`` those of release run 21, release 1.1, and
@@ -545,3 +546,103 @@ no hold repair, so their hold column is empty.
      - 0 router
      - core_clk insertion 3.398 ns and skew 0.430 ns over 7,527 pins, 268 of them cfg registers
      - `cfg-sinks.rst`
+   * - release-29
+     - c91d1b7
+     - sign-off (SIGNOFF PASS), own steps
+     - +0.504
+     - 0
+     - +0.174
+     - 0
+     - 0 router, DRC clean
+     - 100.63 mW; trunk report missed insertion 3.641 ns at a cfg register, skew 0.719 ns, balance overshoot; check-views 1.2 ps optimistic; reset arcs put two gate enables past setup
+     - `release-37.rst`
+   * - release-30
+     - 55ea622
+     - routing, stopped
+     -
+     -
+     -
+     -
+     -
+     - stopped for the gate enable change
+     - `release-37.rst`
+   * - release-31
+     - 9385d8e
+     - ECO, failed
+     -
+     -
+     -
+     -
+     - 28 shorts
+     - 2,034 hold buffers from the balanced repair; 21 shorts at column A's west mouth after 16 patch passes
+     - `release-37.rst`
+   * - release-32
+     - 0b69ebf
+     - sign-off (SIGNOFF FAIL)
+     -
+     -
+     -
+     - 0
+     - 0 router
+     - electrical: five pins on the inverted scan_mode over 1 ns (1.347 ns); trunk gate spread 0.328 ns
+     - `release-37.rst`
+   * - release-33
+     - ad77da9
+     - slow-corner stage, stopped
+     -
+     -
+     -
+     - 0
+     - 0 router
+     - balance spread fixed; the scan_mode nets at 1.25 ns by openroad
+     - `release-37.rst`
+   * - release-34
+     - e097013
+     - layout, stopped
+     -
+     -
+     -
+     -
+     -
+     - stopped for the same reason
+     - `release-37.rst`
+   * - release-35
+     - 27d48c4
+     - layout, stopped
+     -
+     -
+     -
+     -
+     -
+     - stopped for the views change
+     - `release-37.rst`
+   * - release-36
+     - a7a7b7f
+     - slow-corner stage, failed
+     -
+     -
+     -
+     - 0
+     - 1 short
+     - one met2 short at stream 2's A macro corner through 16 patch passes
+     - `release-37.rst`
+   * - release-37
+     - e4a871f
+     - sign-off (SIGNOFF PASS) and 14 of 15 own steps
+     - +0.310
+     - 0
+     - +0.087
+     - 0
+     - 0 router, DRC clean
+     - 100.43 mW; trunk insertion 3.329 ns and skew 0.440 ns over 7,620 pins with the cfg registers; placement estimate one gate 11.4%; release 1.5
+     - `release-37.rst`
+   * - release-38
+     - d87e4c2
+     - slow-corner stage, stopped
+     - -0.198 (with the allowances)
+     -
+     -
+     -
+     -
+     - registers into running units took the front reset as data; placement estimate 3.633 ns, trunk heads 1.03 ns of slew; taken back
+     - `release-37.rst`
