@@ -9,7 +9,22 @@ registers are specified in the interface specification, and the pin sides
 and counts in the Glenrock-MSTB plan, section Floorplan.
 
 These notes give what the chip needs to place, route and time the block.
-Measured figures are from release run 21 (commit ba9e6d2, release 1.1) and are marked so.
+Measured figures name the release run that gave them.
+
+Release 1.5
+-----------
+
+Release 1.5 mends three defects of the RTL of 1.3 and 1.4 and is laid out
+again on the same floorplan (the same pins, pin order, outline and power
+pins), with the spare islands of 1.4. What the chip sees changes in three
+places. ``cfg_clk_out`` stops at once when ``core_rst_n`` falls, and every
+AXI ready falls on the second ``core_clk`` edge of a core reset, when no cfg
+edge can follow (section Resets). A link reset reaches the core side on the
+second ``core_clk`` edge after the pin falls. A container's pixel size is
+that of its line. ``cfg_clk_out`` now leaves ahead of the mean cfg register
+(section Clocks), and the figures that moved are in the section Release 1.5
+figures. The views of 1.5 are written from release run 37's database and
+replace those of 1.4.
 
 Release 1.4
 -----------
@@ -80,8 +95,8 @@ Clocks
      - the reference clock of the AXI pins, used on its rising edges only
 
 The trunk report measures the clocks on the routed design, from the clock
-pin to every flop and macro clock pin, with the extracted parasitics of each
-corner. These are release run 21 figures:
+pin to every flop and macro clock pin, the cfg registers included, with the
+extracted parasitics of each corner. These are release run 37 figures:
 
 .. list-table::
    :header-rows: 1
@@ -90,55 +105,34 @@ corner. These are release run 21 figures:
      - ss_100C_1v60, max RC
      - ff_n40C_1v95, min RC
      - limit
-   * - ``core_clk`` insertion, earliest to latest sink (7,259 pins)
-     - 2.617 to 3.008 ns
-     - 0.945 to 1.130 ns
+   * - ``core_clk`` insertion, earliest to latest sink (7,620 pins, 268 of them cfg registers)
+     - 2.889 to 3.329 ns
+     - 1.044 to 1.277 ns
      - 3.5 ns
    * - ``core_clk`` skew
-     - 0.391 ns
-     - 0.184 ns
+     - 0.440 ns
+     - 0.233 ns
      - 0.6 ns
    * - ``link_clk`` insertion (801 pins)
-     - 1.363 ns
-     - 0.508 ns
+     - 1.991 ns
+     - 0.708 ns
      - 3.0 ns
    * - ``link_clk`` skew
-     - 0.057 ns
-     - 0.022 ns
+     - 0.179 ns
+     - 0.032 ns
      - 0.5 ns
    * - ``cfg_clk_out`` at its port, after the ``core_clk`` edge at its pin
-     - 3.400 ns
-     - 1.253 ns
+     - 3.040 ns
+     - 1.140 ns
      -
    * - mean arrival at the cfg registers
-     - 2.864 ns
-     - 1.064 ns
+     - 3.289 ns
+     - 1.259 ns
      -
 
-The ``core_clk`` insertion meets the 3.5 ns limit at ss with 0.49 ns to
-spare. The serializer's output timing can use either the limit or the
-measured insertion.
-
-The release run 21 figures leave out the cfg registers behind the divider
-gate. The trunk report now counts every flop and macro clock pin below the
-``core_clk`` pin, and on the layout of commit 4ef50f1 it gives these figures
-at ss:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - ss_100C_1v60, max RC
-     - pins
-   * - ``core_clk`` insertion
-     - 3.398 ns
-     - 7,527, of them 268 cfg registers
-   * - ``core_clk`` skew
-     - 0.430 ns
-     - 7,527, of them 268 cfg registers
-   * - latest cfg register
-     - 3.293 ns
-     - 268
+The ``core_clk`` insertion meets the 3.5 ns limit at ss with 0.17 ns to
+spare, and the latest sink is a cfg register. The serializer's output timing
+can use either the limit or the measured insertion.
 
 ``cfg_clk`` is made by a clock gate that passes every second ``core_clk``
 pulse. It rises with every second rising edge of ``core_clk`` and is high for
@@ -833,6 +827,62 @@ layout afresh. In the build of commit fbf9be1 a sign-off slack run gave ``axi_rd
 a setup slack of 11.173 ns and a hold slack of 1.265 ns at ss, against
 11.114 ns and 1.321 ns on the SPEF views, and within 0.025 ns of them at tt
 and ff. That difference stays between the models and sign-off.
+
+Release 1.5 figures
+-------------------
+
+Release run 37 (commit e4a871f) against release 1.4 (release run 28). Only
+these figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - power on the workload at tt
+     - 100.79 mW
+     - 100.43 mW
+   * - power with every stream disabled and the link running, tt
+     - 61.1 mW
+     - 61.18 mW
+   * - setup slack at ss, worst path
+     - +0.087 ns
+     - +0.310 ns
+   * - hold slack, worst, ff
+     - +0.096 ns
+     - +0.087 ns
+   * - ``core_clk`` insertion and skew at ss
+     - 3.398 ns, 0.430 ns (7,259 pins, cfg registers left out)
+     - 3.329 ns, 0.440 ns (7,620 pins, 268 of them cfg registers)
+   * - ``link_clk`` insertion and skew at ss
+     - 1.369 ns, 0.044 ns
+     - 1.991 ns, 0.179 ns
+   * - ``cfg_clk_out`` after the mean cfg register at ss
+     - +0.439 ns
+     - -0.249 ns
+   * - ``cfg_clk_out`` at its port at ss, early and late
+     - 3.2527 ns, 3.5951 ns
+     - 2.6525 ns, 2.9595 ns
+   * - nets in each SPEF
+     - 50,626
+     - 50,378
+   * - ``container_valid`` clock to output at ss, late and early
+     - 6.1477 ns, 5.3344 ns
+     - 7.5483 ns, 6.7685 ns
+   * - ``container_data[127]`` clock to output at ss, late
+     - 4.8074 ns
+     - 4.6444 ns
+
+``cfg_clk_out`` now leaves the single cfg gate through its own driver ahead
+of the gate's group inverters, so it reaches its port before the mean cfg
+register; the AXI arcs of the models carry the difference as before.
+``container_valid`` leaves the packer through a chain of six repair
+inverters in this placement, 1.40 ns later than in 1.4 and within the port
+budget that sign-off checks. The ``link_clk`` tree came out 0.62 ns longer;
+its cause was not read. The pins, pin order, outline and power pins are those
+of 1.4, and the models are written and finished as before, with their setup
+tables now shifted to openroad's figures as well.
 
 Release 1.4 figures
 -------------------

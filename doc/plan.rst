@@ -576,9 +576,11 @@ SRAM pin must stay within the antenna limit that holds where the pin's own
 diffusion is not counted. The cfg gate is not cloned. A core reset stops it
 at its enable at once, and copies reached by that stop at slightly different
 times could split one cfg edge between the cfg registers and ``cfg_clk_out``.
-Its mid drivers take its leaf groups in turn, one for every six.
-``cfg_clk_out`` keeps a driver of its own beside the gate, which the ECO
-makes a ``clkbuf_16`` with a ``clkbuf_4`` as the port's buffer: the AXI inputs are timed from the
+It stands at the median of its leaves, and a ``clkbuf_16`` beside it drives
+one ``clkinv_16`` at the median of each group of up to six leaf groups, where a
+copy would have stood. ``cfg_clk_out`` keeps a driver of its own beside the
+gate, which the ECO makes a ``clkbuf_16`` with a ``clkbuf_4`` as the port's
+buffer: the AXI inputs are timed from the
 port, and with a ``clkbuf_8`` and the ``buf_1`` that port buffering gives,
 the port came 0.89 ns after the cfg registers of the worst AXI read path.
 

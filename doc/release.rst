@@ -1,6 +1,87 @@
 Glenrock-MSTB releases
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 of ``mstb`` mends three defects of the RTL of releases 1.3 and
+1.4 at their cause, each with a test that fails on the old RTL, and lays the
+block out once more on the same floorplan. It is commit e4a871f, built and
+judged by release run 37 (``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone). Release 1.4 is rebuilt by ``make signoff`` at commit 34b4ca4.
+
+Changes against 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* A core reset stops ``cfg_clk`` and ``cfg_clk_out`` at the cfg gate's
+  enable at once, and the AXI readys clear two ``core_clk`` edges later, when
+  no cfg edge can follow, so the last edge before the reset decides each
+  handshake the same way at the port and inside (design review X1). The cfg
+  gate is never copied, so one latch decides that edge for every cfg
+  register and the port (X2).
+* A link reset reaches the core on the second ``core_clk`` edge after the
+  pin falls, not at once, so what the unpackers, the recovery and the active
+  table take from the front changes only at core edges. The ingress write
+  pointer and the alignment level cross three flops into the core, and the
+  front reset holds the front, stream and recovery gates open (X4, X5). The
+  path through ``in_pop``'s reset pin into the recovery stays open (Open
+  items).
+* A container's pixel size is that of its line, carried in the line-start
+  marker, so words that wait in the FIFO across a disable or a new MSA leave
+  with the size they were packed with (X6).
+* Tests: core resets dropped into 64 writes and 64 reads (``+test=axi``),
+  no ``cfg_clk_out`` edge and no short pulse during a core reset (every
+  run), a reset bench with link resets at 40 phases of the core clock
+  (``make reset-bench``) and its fault copy, words that wait across a
+  disable and MSAs that change the colour depth every frame (``+test=disable``,
+  ``+test=reset_link``, the extra bench), and a core reset in scan mode
+  (``+test=link_stop``).
+* The trunk report counts the cfg registers in the ``core_clk`` insertion
+  and skew.
+* The interface specification says when a word is finished and settles ten
+  more points (frame start, SR and SF in a stream, words lost with
+  alignment, ACT runs, a stopped ``link_clk``, the pixel count's remainder,
+  TABLE_CMD with both bits, EVENTS after resets, AXI responses across resets,
+  the steering hold across a cfg reset).
+* Flow: the balanced repair's hold margin is 0.1 ns, an SRAM pin waits a
+  round when its gate was lowered, the slow-corner stage judges and repairs
+  slew with the scan ports free, a patch route that keeps markers through
+  its sixteen passes gets a closing pass, and the views' setup tables follow
+  openroad's figures (``runs/release-37.rst``).
+* ``make reset-arcs`` reports the paths that the synchronized resets start
+  through the flops they clear, which the timer leaves out by default.
+
+Results
+~~~~~~~
+
+Release run 37: SIGNOFF PASS on ``mstb`` (29 judged checks, the power goal
+among them): workload power 100.43 mW at tt against 110 mW, setup +0.310 ns
+at ss, hold +0.087 ns, IR drop 0.42%, DRC and LVS clean, mutants 93.3% /
+85.0% with both benches, lines 99.7% and branches 98.8%, 37,400 synthesized
+cells against the 54,000 that the size check allows, utilization 48.0%. The
+trunk report meets its ten limits with the cfg registers counted (insertion
+3.329 ns and skew 0.440 ns over 7,620 pins, gate spread 0.214 ns), and the
+gated-flop share, the clock stage table, ``make check-views`` and its bad
+cases, the scan shift, four-state and clock gate simulations, the floorplan
+check and the idle power pass. The placement estimate against the routed
+trunk misses one gate by 11.4% against 10%. Release runs 29 to 36 came
+before it and 38 after it (``runs/release-37.rst``).
+
+Open items
+~~~~~~~~~~
+
+* The front reset's buffer tree clears ``in_pop`` about 7 ns after its edge,
+  and the path from there into the recovery's registers ends up to 1.517 ns
+  past setup at ss with the flops' reset-to-output arcs, which sign-off does
+  not time. Taking the front reset as data there moved the placement in
+  release run 38 and was taken back.
+* One gate of the placement estimate is 11.4% late against the routed trunk.
+* The single cfg gate's latch window (54 to 60 ps at ss) and the link reset's
+  split of the FIFO memory write stay as argued in the design review (X3,
+  X7).
+* The items of 1.4 that stay open: the crowded channel mouths, W7 and W13 of
+  the spare plan's review, and two items of the power work.
+
 Release 1.4
 -----------
 

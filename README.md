@@ -10,182 +10,213 @@ serializer at one per 75 MHz core clock. An AXI4-Lite slave on the divided
 one flat level, `mstb`, on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, signed off in a functional and a scan-shift mode.
 
-![Routed layout of release 1.4, release run 28](doc/images/mstb_routed_release28.png)
+![Routed layout of release 1.5, release run 37](doc/images/mstb_routed_release37.png)
 
-The picture is the routed design of release 1.4, with its placement density
-over the eight SRAMs, from release run 28 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone at commit 34b4ca4;
-`runs/release-28.rst`). Release 1.3's picture (release run 24, commit
-4122a26) is `doc/images/mstb_routed_release24.png`, release 1.2's (release
-run 22, commit 0651666) `doc/images/mstb_routed_release22.png`, release 1.1's
-(release run 21, commit ba9e6d2) `doc/images/mstb_routed_release21.png` and
-release 1.0's (release run 7, commit 995499b) `doc/images/mstb_routed.png`.
+The picture is the routed design of release 1.5, with its placement density
+over the eight SRAMs, from release run 37 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone at commit e4a871f;
+`runs/release-37.rst`). The pictures of earlier releases are
+`doc/images/mstb_routed_release28.png` (1.4, release run 28, commit 34b4ca4),
+`doc/images/mstb_routed_release24.png` (1.3, release run 24, commit 4122a26),
+`doc/images/mstb_routed_release22.png` (1.2, release run 22, commit 0651666),
+`doc/images/mstb_routed_release21.png` (1.1, release run 21, commit ba9e6d2)
+and `doc/images/mstb_routed.png` (1.0, release run 7, commit 995499b).
 
 ## Targets and results
 
-**Release 1.4 (commit 34b4ca4, release run 28) is signed off**: one
-`make signoff SIGNOFF_ARGS=--record` from a clean clone synthesized the RTL
-of release 1.3 (the lock holds it), placed it with 569 spare cells and 31 tie
-cells in 31 islands (`doc/spares.rst`), laid it out, wrote the views and
-ended SIGNOFF PASS on `mstb` with 29 judged checks, the power goal of 110 mW among them (100.79 mW). Every own step passes: the trunk report (its ten limits met, no spare a clock sink), the placement estimate against the routed trunk, the gated-flop share (62 spare flops left out), `make check-views` with the spare table and its bad cases, the scan shift, four-state and clock gate simulations, the floorplan check with the spares and the idle power. Release 1.3 (commit 4122a26, release run 24),
-1.2 (commit 0651666, release run 22), 1.1 (commit ba9e6d2, release run 21)
-and 1.0 (commit 995499b, release run 7) were signed off before. The sign-off
-figures are in `runs/signoff.csv` (release run 28), `runs/signoff-release-24.csv`,
-`runs/signoff-release-22.csv` (rows `mstb` and `mstb_eco1`),
-`runs/signoff-release-21.csv` and `runs/signoff-release-7.csv`, written by
-`--record`. Release runs 25 to 27 came before it and are not releases
-(`runs/release-26.rst`). Commits after 34b4ca4 change records and documents
-only.
+**Release 1.5 (commit e4a871f, release run 37) is signed off**: one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone synthesized the
+mended RTL (a core reset no longer splits an AXI handshake, a link reset
+reaches the core on a clock edge, and a container's pixel size is that of its
+line), laid it out on the floorplan of 1.4 with its spare
+islands, wrote the views and ended SIGNOFF PASS on `mstb` with 29 judged
+checks, the power goal of 110 mW among them (100.43 mW). Fourteen of the
+fifteen own steps pass, the trunk report with the 268 cfg registers counted
+in the `core_clk` insertion and skew; the placement estimate against the
+routed trunk misses one gate by 1.4 points (11.4% against 10%), which stands
+in `signoff/pending`. The run was stopped once in sign-off and
+resumed on its own build folder (`runs/release-37.rst`). Release 1.4 (commit
+34b4ca4, release run 28), 1.3 (commit 4122a26, release run 24), 1.2 (commit
+0651666, release run 22), 1.1 (commit ba9e6d2, release run 21) and 1.0
+(commit 995499b, release run 7) were signed off before. The sign-off figures
+are in `runs/signoff.csv` (release run 37), `runs/signoff-release-28.csv`,
+`runs/signoff-release-24.csv`, `runs/signoff-release-22.csv` (rows `mstb`
+and `mstb_eco1`), `runs/signoff-release-21.csv` and
+`runs/signoff-release-7.csv`, written by `--record`. Release runs 29 to 36
+and 38 came before and after it and are not releases. Commits after e4a871f
+change records and documents only, apart from one RTL change that was laid
+out in release run 38 and taken back (Status, Open).
 
-| target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | release 1.3 (release run 24, commit 4122a26) | release 1.4 (release run 28, commit 34b4ca4) | from |
-|---|---|---|---|---|---|---|---|
-| workload power at tt | at most 110 mW (goal of 1.3) | | 131.3 mW | 131.6 mW | **100.35 mW** | **100.79 mW** | sign-off (power, goals) |
-| power with every stream disabled, link running | (integration) | | 59.8 mW (in release run 22) | | 60.8 mW | 61.1 mW | sign-off (power, `make idle-power`) |
-| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | 1000 | 1000 | 1000 | sign-off (bench) |
-| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | pass (99.7% lines, 98.8% branches, mutants 96.7% / 90%, with the busy checks of the bench patch) | pass (mutants 90% / 90%) | pass (99.7% lines, 98.1% branches, mutants 93.3% / 90.0% with the extra bench, which catches `mstb_unpacker_msa` line 71) | sign-off |
-| equivalence, netlist to RTL | proved | pass | pass | pass (ECO layout to the patched netlist and RTL) | pass | pass (spares in the netlist) | sign-off |
-| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | +0.039 ns | +0.241 ns | +0.087 ns | sign-off |
-| hold at every corner, both modes | >= 0 | +0.101 ns | +0.158 ns | +0.158 ns | +0.104 ns | +0.096 ns | sign-off |
-| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | 3.012 ns | 3.375 ns | 3.398 ns | trunk report |
-| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | 0.393 ns | 0.454 ns | 0.430 ns | trunk report |
-| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.212 ns | 0.213 ns | 0.214 ns | 0.232 ns | trunk report |
-| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | 3.526 mm | 3.526 mm | 3.526 mm | trunk report |
-| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over (635 nets) | none over (635 nets) | none over (935 nets) | none over (926 nets) | trunk report |
-| balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | none | none | none | trunk report |
-| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.363 ns, 0.057 ns | 1.364 ns, 0.058 ns | 1.315 ns, 0.043 ns | 1.369 ns, 0.044 ns | trunk report |
-| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.536 ns | 0.537 ns | 0.385 ns | 0.439 ns | trunk report |
-| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **2 of 9 gate arrivals 10.2 and 11.1% late** | (release 1.1's placement; **10.2 and 11.1%** again in release run 22) | every gate within 10%, the worst 9.5% late | every gate within 10%, the worst 9.0% late | trunk estimate |
-| gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | 97.0%, every enable met | 97.0%, every enable met | 97.0%, every enable met, 62 spare flops left out | gated-share report |
-| placement, clocks, DRC, LVS, antennas, IR | clean | pass | pass (IR 0.56%) | pass (IR 0.56%) | pass (IR 0.43%) | pass (IR 0.43%) | sign-off |
-| electrical (slew, capacitance, fanout, port buffers) | clean | pass | pass | pass | pass | pass | sign-off |
-| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,393 um2 | 6,184,393 um2 | 6,184,393 um2 | 6,184,393 um2, utilization 47.9% with the spares | sign-off |
-| ECO cells added, removed, resized, moved | 1000, 200, 0, 0 (plan) | | | 822, 188, 0, 0 | (no ECO) | (no ECO; use trial: 0, 0, 0, 0) | sign-off (frozen, goals) |
-| ECO nets rerouted | 5000 (plan) | | | 4,583 | | (use trial: 17 nets touched) | sign-off (frozen, goals) |
-| clock tree, pins, pin order, outline, ports of 1.1 | unchanged | | | unchanged | the floorplan of 1.1 from the same script, a new clock tree | the floorplan of 1.1 from the same script, a new clock tree | sign-off (frozen) in 1.2; floorplan check in 1.3 |
-| hand-off views | checked against the design, none optimistic | 6 checks | **fail** (timing: hold 22 ps optimistic on two link inputs); all 7 checks pass on release 1.1's layout in release run 22 with the hold constraints and clock-to-output taken from OpenROAD | all 7 checks pass on the ECO's layout; `container_valid` leaves 0.146 ns later at ss than in 1.1 (6.8719 ns), which the integration notes give | all 7 checks pass | all 8 checks pass, the spare table among them | `make check-views` |
-| spare cells | about 1.5% of the synthesized cells, every region, none in a halo, channel or pin band | | | | | 569 spares and 31 ties in 31 islands (1.54% of 37,025), floorplan check passes | placement stage, floorplan check |
-| use trial in metal alone | sign-off frozen with the base layers kept, and timing | | | | | frozen (base layers, placement, ports, pins, pin order, outline), slack (+0.087 / +0.096 ns), equivalence, electrical, structure, placement, routing and antenna pass; DRC and LVS clean in a run of their own | sign-off (`signoff/mstb_spare_trial.toml`) |
-| patch routes repeat | the same layout from one database | | | | | three runs of the slow-corner and finishing stages: the same DEF, database and netlist, sign-off slack +0.087471 / +0.096103 ns twice | `runs/patch-routes.rst` |
+| target | limit | release 1.0 (release run 7, commit 995499b) | release 1.1 (release run 21, commit ba9e6d2) | release 1.2 (release run 22, commit 0651666) | release 1.3 (release run 24, commit 4122a26) | release 1.4 (release run 28, commit 34b4ca4) | release 1.5 (release run 37, commit e4a871f) | from |
+|---|---|---|---|---|---|---|---|---|
+| workload power at tt | at most 110 mW (goal of 1.3) | | 131.3 mW | 131.6 mW | **100.35 mW** | **100.79 mW** | **100.43 mW** | sign-off (power, goals) |
+| power with every stream disabled, link running | (integration) | | 59.8 mW (in release run 22) | | 60.8 mW | 61.1 mW | 61.18 mW | sign-off (power, `make idle-power`) |
+| link throughput, 63 slots, streams saturated | 1000 permille | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | sign-off (bench) |
+| testbench, coverage, mutants | 12 runs; 90%; 85% / 70% | pass | pass (99.4% lines, 98.5% branches, mutants 90% / 80%) | pass (99.7% lines, 98.8% branches, mutants 96.7% / 90%, with the busy checks of the bench patch) | pass (mutants 90% / 90%) | pass (99.7% lines, 98.1% branches, mutants 93.3% / 90.0% with the extra bench, which catches `mstb_unpacker_msa` line 71) | pass (99.7% lines, 98.8% branches, mutants 93.3% / 85.0% with the extra bench) | sign-off |
+| equivalence, netlist to RTL | proved | pass | pass | pass (ECO layout to the patched netlist and RTL) | pass | pass (spares in the netlist) | pass | sign-off |
+| setup at ss_100C_1v60 | >= 0 | +0.666 ns | +0.297 ns | +0.039 ns | +0.241 ns | +0.087 ns | +0.310 ns | sign-off |
+| hold at every corner, both modes | >= 0 | +0.101 ns | +0.158 ns | +0.158 ns | +0.104 ns | +0.096 ns | +0.087 ns | sign-off |
+| core_clk insertion | 3.5 ns | **4.412 ns** | 3.008 ns | 3.012 ns | 3.375 ns | 3.398 ns | 3.329 ns (7,620 pins, 268 of them cfg registers) | trunk report |
+| core_clk skew | 0.6 ns | 0.417 ns | 0.391 ns | 0.393 ns | 0.454 ns | 0.430 ns | 0.440 ns (7,620 pins) | trunk report |
+| regional gate and clone arrivals | within 0.25 ns | 0.220 ns | 0.212 ns | 0.213 ns | 0.214 ns | 0.232 ns | 0.214 ns | trunk report |
+| farthest gate or clone from the core_clk pin | 3.6 mm (3.0 mm in 1.0) | **4.157 mm** | 3.526 mm | 3.526 mm | 3.526 mm | 3.526 mm | 3.526 mm | trunk report |
+| trunk and gate-level clock nets on met3 and met4 | pin access on met1 and met2 | 10 nets over, up to 1,537 um | none over (635 nets) | none over (635 nets) | none over (935 nets) | none over (926 nets) | none over (885 nets) | trunk report |
+| balance pads above the latest natural sink | 10 ps | **0.459 ns** | none | none | none | none | none | trunk report |
+| link_clk insertion and skew | 3.0 ns, 0.5 ns | 1.551 ns, 0.186 ns | 1.363 ns, 0.057 ns | 1.364 ns, 0.058 ns | 1.315 ns, 0.043 ns | 1.369 ns, 0.044 ns | 1.991 ns, 0.179 ns | trunk report |
+| cfg_clk_out after the mean cfg register, ss | (integration) | 0.377 ns | 0.536 ns | 0.537 ns | 0.385 ns | 0.439 ns | -0.249 ns (ahead of it) | trunk report |
+| placement estimate, each gate | within 10% of the routed figure | 4.148 ns, -6.0% | **2 of 9 gate arrivals 10.2 and 11.1% late** | (release 1.1's placement; **10.2 and 11.1%** again in release run 22) | every gate within 10%, the worst 9.5% late | every gate within 10%, the worst 9.0% late | **one gate 11.4% late** (g_stream[0] queue entry 3, whose pad the ECO took out); insertion +3.4% | trunk estimate |
+| gated core_clk flops | 85% | 97.0% | 97.0%, every enable met | 97.0%, every enable met | 97.0%, every enable met | 97.0%, every enable met, 62 spare flops left out | 97.0%, every enable met, 62 spare flops left out | gated-share report |
+| placement, clocks, DRC, LVS, antennas, IR | clean | pass | pass (IR 0.56%) | pass (IR 0.56%) | pass (IR 0.43%) | pass (IR 0.43%) | pass (IR 0.42%) | sign-off |
+| electrical (slew, capacitance, fanout, port buffers) | clean | pass | pass | pass | pass | pass | pass | sign-off |
+| die area | at most 6,184,400 um2 | 6,184,400 um2 | 6,184,393 um2 | 6,184,393 um2 | 6,184,393 um2 | 6,184,393 um2, utilization 47.9% with the spares | 6,184,393 um2, utilization 48.0% with the spares | sign-off |
+| ECO cells added, removed, resized, moved | 1000, 200, 0, 0 (plan) | | | 822, 188, 0, 0 | (no ECO) | (no ECO; use trial: 0, 0, 0, 0) | (no ECO) | sign-off (frozen, goals) |
+| ECO nets rerouted | 5000 (plan) | | | 4,583 | | (use trial: 17 nets touched) |  | sign-off (frozen, goals) |
+| clock tree, pins, pin order, outline, ports of 1.1 | unchanged | | | unchanged | the floorplan of 1.1 from the same script, a new clock tree | the floorplan of 1.1 from the same script, a new clock tree | the floorplan of 1.1 from the same script, a new clock tree (one cfg gate) | sign-off (frozen) in 1.2; floorplan check in 1.3 |
+| hand-off views | checked against the design, none optimistic | 6 checks | **fail** (timing: hold 22 ps optimistic on two link inputs); all 7 checks pass on release 1.1's layout in release run 22 with the hold constraints and clock-to-output taken from OpenROAD | all 7 checks pass on the ECO's layout; `container_valid` leaves 0.146 ns later at ss than in 1.1 (6.8719 ns), which the integration notes give | all 7 checks pass | all 8 checks pass, the spare table among them | all 8 checks pass; the setup tables follow openroad's figures | `make check-views` |
+| spare cells | about 1.5% of the synthesized cells, every region, none in a halo, channel or pin band | | | | | 569 spares and 31 ties in 31 islands (1.54% of 37,025), floorplan check passes | 569 spares and 31 ties in 31 islands, floorplan check passes | placement stage, floorplan check |
+| use trial in metal alone | sign-off frozen with the base layers kept, and timing | | | | | frozen (base layers, placement, ports, pins, pin order, outline), slack (+0.087 / +0.096 ns), equivalence, electrical, structure, placement, routing and antenna pass; DRC and LVS clean in a run of their own | (not run; runs at 34b4ca4) | sign-off (`signoff/mstb_spare_trial.toml`) |
+| patch routes repeat | the same layout from one database | | | | | three runs of the slow-corner and finishing stages: the same DEF, database and netlist, sign-off slack +0.087471 / +0.096103 ns twice | (not repeated) | `runs/patch-routes.rst` |
 
-Up to release 1.4 the trunk report took `core_clk` insertion and skew over
-7,259 flop and macro clock pins and left out the cfg registers behind the
-divider gate, which the requirement covers too. It now counts every flop and
-macro clock pin below the `core_clk` pin. On the layout of commit 4ef50f1
-that gives 3.398 ns of insertion and 0.430 ns of skew at ss over 7,527 pins,
-268 of them cfg registers, and the latest cfg register arrives at 3.293 ns
-(`runs/cfg-sinks.rst`).
+The trunk report counts every flop and macro clock pin below the `core_clk`
+pin, the 268 cfg registers behind the divider gate among them (7,620 pins in
+release run 37). Up to release 1.4 it left the cfg registers out and counted
+7,259 pins, so the earlier columns of the two `core_clk` rows are over those.
 
 Figures that touch the SRAMs, power included, rest on their typical-only
 timing view and are estimates; the port gates' saving rests on its flat
 clock-pin energy, charged at every edge whether the port is selected or not.
-`runs/release-28.rst` holds release run 28's figures; `runs/release-26.rst`
-release runs 25 to 27 and why each stopped or failed; `runs/spares.rst`
-layout trial S1, the use trials and what S1 changed; `runs/patch-routes.rst`
-where the patch routes stuck, the iteration bound, and the stages run three
-times from one database; `runs/release-24.rst` and `runs/release-23.rst`
-release 1.3; `runs/power-trials.rst`, `runs/timing-correlation.rst`,
+`runs/release-37.rst` holds release runs 29 to 38 and release run 37's
+figures; `runs/cfg-sinks.rst` the first trunk report with the cfg registers
+(on release 1.4's layout); `runs/release-28.rst`, `runs/release-26.rst`,
+`runs/spares.rst` and `runs/patch-routes.rst` release 1.4;
+`runs/release-24.rst` and `runs/release-23.rst` release 1.3;
+`runs/power-trials.rst`, `runs/timing-correlation.rst`,
 `runs/repair-buffers.rst`, `runs/eco1-trials.rst` and earlier records the
-runs of 1.3 to 1.0; `doc/release.rst` all five releases.
+runs of 1.3 to 1.0; `doc/release.rst` all six releases.
 
 ## Status
 
 Closed:
 
-- Release 1.4: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 34b4ca4 (release run 28) synthesizes the RTL, places the spares, lays out the block and gives SIGNOFF PASS on `mstb` with the power goal met (100.79 mW against 110 mW), setup +0.087 ns and hold +0.096 ns, IR 0.43%, DRC and LVS clean; every own step passes on its final design (`runs/release-28.rst`).
-- Spare cells (`doc/spares.rst`, reviewed before the layout took them,
-  W1 to W13 in the design review): 31 islands of a fixed mix, two NAND, two
-  NOR, two inverters, a buffer, two AND-OR-invert and two OR-AND-invert
-  cells, an XOR, a mux, a delay cell, two diodes and two scan flops with
-  reset, and a clock gate in the first island of each region, placed after
-  global placement among the registers of each region (ingress link and
-  core sides, framer, the four streams, recovery, config, packer, clock
-  unit) in proportion to their count: 569 spares and 31 tie cells, 1.54% of
-  the 37,025 synthesized cells. Inputs tie to the island's tie cell,
-  outputs are open, the flops are held in reset on no clock net and no
-  chain, and all but the flops are `dont_touch`. The placement stage checks
-  every spare clear of the macro margins, channels and pin bands after
-  legalization. Utilization inside the frozen outline with the spares:
-  47.9% by sign-off (47.3% at the placement stage).
-- Own checks that name the spares, each seen to fail on its bad case: the
-  floorplan check (islands in their regions, the mix, the keepouts, counts
-  by region and kind) and its scan item (62 spare flops, none on a chain),
-  the gated share (spare flops left out and counted), the trunk report's
-  tenth limit (no spare is a clock sink), and the spare table among the
-  hand-off views (`mstb.spares.csv`), which check-views compares with the
-  design.
-- The metal-only ECO stage (`make metal-eco METAL_ECO=NAME`,
-  `flow/mstb/metal_eco.tcl`) and its use trial (`eco/mstb_spare_trial`): one
-  spare of each kind in the config region's first island is wired into a
-  config register's output in metal alone, the function unchanged, both
-  spare flops on the register's leaf clock net, one behind the spare clock
-  gate. On release run 28's database: 17 nets touched, no cell moved, added or removed, routed clean; sign-off's frozen check with the base layers kept passed, and so did slack (+0.087 ns, +0.096 ns), equivalence, electrical, structure, placement, routing and antenna, and in a run of their own DRC and LVS (`runs/spares.rst`).
-- Runs that repeat: every patch route that ran to the five-minute bound in
-  release runs 23 and 24 stuck at the north-east corner of stream 3's B
-  macro, W12's east mouth, where nets from W12's buffers turn south into
-  stream 3 and long nets of the east band pass between the macro's
-  obstructions and a VGND strap. The bound is now a count of router
-  iterations, a pass is carried on while its markers fall, and clock nets at
-  a marker keep their wires (one was routed afresh onto met1 and met2 in
-  layout trial S1). Three runs of release run 28's slow-corner and finishing
-  stages from its ECO database at 8 threads gave the same DEF, database and
-  netlist, and sign-off's slack check read +0.087471 ns setup and +0.096103
-  ns hold on each copy (`runs/patch-routes.rst`).
-- The MSA survivor: an extra bench of the sign-off configuration
-  (`tests/msa`, `[[extra_bench]]` in `signoff/mstb.toml`), written from the
-  interface specification and driving the ports only, changes every MSA
-  field from frame to frame and moves stream 3's MSAs over every slot of
-  whole link words. Sign-off's mutants check catches `mstb_unpacker_msa`
-  line 71 with it in an ordinary run (release runs 26 and 28). An extra
-  bench counts for coverage and mutants but not at `--release`, where the
-  main bench alone binds (its figures: lines 99.7%, branches 98.1%, mutants 90.0% / 90.0% in release run 28).
-- CI back under 20 minutes: the function step runs beside a chain of the
-  other 16 steps. CI passed on clean clones with an empty HOME at commit
-  4eafeb7 in 14 minutes 30 seconds and at 34b4ca4 in 15 minutes 32 seconds,
-  with release runs sharing the machine (25 minutes 9 seconds at 4122a26
-  before).
-- The clock stage's root split is an `inv_12` and heads above 0.4 pF get a
-  repeater, after layout trial S1's trunk slews (`runs/spares.rst`); the
-  slow-corner stage lets a held reset net over the slew margin go for repair,
-  after release run 26's reset hop of 1.17 ns at ss (`runs/release-26.rst`).
-- Release 1.3 and earlier: SIGNOFF PASS in release runs 24, 22, 21 and 7.
+- Release 1.5: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at
+  commit e4a871f (release run 37) synthesizes the mended RTL, lays out the
+  block and gives SIGNOFF PASS on `mstb` with the power goal met (100.43 mW
+  against 110 mW), setup +0.310 ns and hold +0.087 ns, IR 0.42%, DRC and
+  LVS clean; on its final design every own step passes but the placement
+  estimate against the routed trunk (Open) (`runs/release-37.rst`). The run was stopped once in sign-off, to start
+  release run 38 on the machine, and resumed on its own build folder, which
+  kept its layout and views; its sign-off ran whole after the resume.
+- A core reset no longer splits an AXI handshake. It closes the cfg gate's
+  enable at once, so `cfg_clk_out` has no rising edge once `core_rst_n` is
+  low, and the readys clear two `core_clk` edges later, when no cfg edge can
+  follow; a waiting response stays and is taken after the reset. The cfg
+  gate is built once, not copied, so one latch decides the last edge for
+  every cfg register and the port. Test: `+test=axi` drops core resets into
+  64 writes and 64 reads, 1 to 12.5 ns before the edge and at 40 phases
+  (all 128 failed on the RTL of release 1.4), and every run checks that
+  `cfg_clk_out` has no edge and no short pulse during a core reset.
+- A link reset no longer reaches the front at once. The front reset asserts
+  on the second `core_clk` edge, the ingress write pointer and the alignment
+  level cross three flops into the core, and the front reset holds the
+  front, stream and recovery gates open. Test: the reset bench
+  (`make reset-bench`) places link resets at 40 phases of the core clock and
+  checks that 19 signals change only at core edges (637 misses on the RTL of
+  release 1.4), and its fault copy must fail. One path stays open (below).
+- A container's pixel size is that of its line: the line-start marker
+  carries it through the FIFO. Tests: `+test=disable` (words that wait in the
+  FIFO across a disable) and `+test=reset_link` (MSAs that change the colour
+  depth every frame, from the committed generator), which failed on 104 and
+  252 checks on the RTL of release 1.4, and the extra bench's `+test=frames`.
+- The trunk report counts the cfg registers: `core_clk` insertion 3.329 ns
+  and skew 0.440 ns at ss over 7,620 pins, 268 of them cfg registers, the
+  latest sink a cfg register; every trunk limit is met.
+- The interface specification says when a word is finished and settles ten
+  more points (frame start after a reset, SR and SF in a stream, words lost
+  with alignment, ACT runs, a stopped `link_clk`, the pixel count's
+  remainder, TABLE_CMD with both bits, EVENTS after resets, AXI responses and
+  the steering hold across resets).
+- The project's limits equal the lock, which plans 36,000 cells; release
+  run 37 synthesized 37,400, within the 54,000 that sign-off's size check
+  allows.
+- `read_pending` never reset in the packer, a mutant that no functional run
+  could show, is caught by a core reset in scan mode at the end of
+  `+test=link_stop`.
+- Flow: the balanced repair's hold margin, the balance's SRAM pins, the
+  slow-corner stage's slew on the scan ports' cone, a closing patch pass and
+  the views' setup tables, each from a failed release run
+  (`runs/release-37.rst`).
+- Release 1.4 and earlier: SIGNOFF PASS in release runs 28, 24, 22, 21 and 7;
+  1.4 added the spare islands, the metal-only ECO stage and its use trial,
+  repeatable patch routes and the extra bench (`doc/release.rst`).
 - The interface specification, the plan, the spare cell plan, the power
-  plan, the design review (R to W findings with the runs that cover them),
-  the integration notes (where the spares are and how a metal-only change
-  uses them) and the release notes of 1.0 to 1.4.
+  plan, the design review (R to X findings with the runs that cover them),
+  the integration notes and the release notes of 1.0 to 1.5.
 
 Open:
 
-- The mouths of the macro columns stay crowded for patch routes, W12's east
-  mouth most of all: the patches there still take up to 15 passes. A
-  placement blockage at each mouth and a met4 strap offset clear of the
-  columns' edges are untried (`runs/patch-routes.rst`).
-- W7 of the spare plan's review: the own checks know spares by name and
-  require them tied, so a design with a used spare flop fails the gated
-  share and the trunk report's spare sinks item until they learn to judge a
-  used spare as logic. W13: stitching a spare flop into a scan chain was not
+- The front reset reaches the front's flops through a buffer tree about 7 ns
+  after its edge, and the timer leaves the flops' reset-to-output arcs out,
+  so sign-off does not time what it starts. With those arcs
+  (`make reset-arcs`, release run 37 at ss) the path through `in_pop`'s reset
+  pin into the recovery's `phase`, `step` and `carry` registers, which keep
+  running through a link reset, ends up to 1.517 ns past setup: a link
+  reset can still land a partial step there. The word bus into the
+  unpackers and `rot_valid`/`rot_switch` into the active table meet setup
+  through those arcs. A change that makes the registers into running units
+  take the front reset as data was laid out in release run 38 and moved the
+  placement (placement estimate 3.633 ns, trunk heads at 1.03 ns of slew,
+  -0.198 ns of setup with the allowances), and was taken back for time
+  (commits 1cb7a99, 74855eb). The other negative paths of that report end
+  where no edge follows or where the reset holds the input high: the AXI
+  readys after `core_hold`, the link-side pointer synchronizers (in reset
+  with the link side), the AXI read data register (a status read in the
+  cycle of a reset), the ingress data register (read only with `in_valid`,
+  which the reset clears) and the gate enables (held open by the front
+  reset).
+- The single cfg gate's latch still has its own setup and hold window: a
+  core reset that reaches it there can shorten or delay one edge (11 to 25
+  ps at tt, 54 to 60 ps at ss in the cell's Liberty; design review X3).
+- A link reset can split the FIFO memory write at its edge; the word is
+  cleared in the framer before it reaches a stream unless it completes a
+  pending ACT at word 15 (X7, argued only).
+- The mouths of the macro columns stay crowded for patch routes: column A's
+  west mouth needed the closing pass in release run 37's slow-corner stage.
+  A placement blockage at each mouth and a strap offset are untried.
+- The metal-only ECO stage and the spares' use trial (`eco/mstb_spare_trial`)
+  were run on release 1.4's database and run as they stand at commit
+  34b4ca4; the layout of 1.5 does not need them and they were not run on it.
+- W7 and W13 of the spare plan's review: the own checks know spares by name
+  and require them tied, and stitching a spare flop into a chain was not
   tried.
-- The use trial was judged by sign-off's frozen, slack, equivalence,
-  electrical, structure, placement, routing, antenna, DRC and LVS checks;
-  power, IR, the benches and the rest were not run on its layout.
 - Two items of the power work stay as in 1.3: leaf and mid inverters not
   resized, cloned gates not merged, and the ingress FIFO on `link_clk` not
   gated.
 
-`signoff/pending` is empty: no sign-off item is open.
+- The placement estimate puts one gate arrival of release run 37's trunk,
+  g_stream[0]'s queue entry 3 gate, 11.4% later than the routed report
+  (limit 10%): the clock-balance ECO took that gate's pad out, which the
+  estimate cannot foresee. Insertion agrees within 3.4%. The estimate was not
+  refitted (`signoff/pending`).
+
+`signoff/pending` lists that one item.
 
 Known weaknesses of the project's own checks and of the design:
 
-- Sign-off's mutants item passes at 93.3% / 90.0% with both benches on the
-  RTL of commit c91d1b7 (85.0% in control before `link_stop` gained its core
-  reset in scan mode). Three mutants survive, each with a written argument
-  below. `read_pending` never reset (`mstb_packer` line 84) is caught by that
-  reset, the only input that shows it: in functional use the synchronizer
-  holds a core reset over at least two core edges, the packer gate is open
-  whenever a read is in flight, and the first edge clears the flop from the
-  emptied FIFOs. `tail_bytes[52]`
-  stuck at 0 in stream 3's pack (`mstb_unpacker_pack` line 152) and
-  `act_count` never reset (`mstb_framer_lock` line 66) were proved
-  equivalent. The arguments, by reasoning and not by simulation:
+- Sign-off's mutants item passes at 93.3% / 85.0% in release run 37 with
+  both benches (limits 85% / 70%). `read_pending` never reset (`mstb_packer`
+  line 84) is caught by the core reset in scan mode at the end of
+  `+test=link_stop`, the only input that shows it: in functional use the
+  synchronizer holds a core reset over at least two core edges, the packer
+  gate is open whenever a read is in flight, and the first edge clears the
+  flop from the emptied FIFOs. Four mutants survive, each with a written
+  argument below, by reasoning and not by simulation. `tail_bytes[52]` stuck
+  at 0 in stream 3's pack was proved equivalent in this run.
+  - `mstb_framer_lock` line 66, `act_count` never reset. The count is
+    cleared in every cycle in which `aligned` is low, and every reset leaves
+    the lanes unaligned until two MTP headers, so no value that a reset
+    would have set reaches an ACT. Sign-off proved it equivalent in release
+    runs 26 and 28 and in a run on commit c91d1b7; here the proof ran out of
+    time.
   - `mstb_unpacker_queue` line 90, the drop condition `next_drop_in &&
     !offer_marker[w].line_start` stuck at 0 in stream 3. No input makes the
     condition true, so the mutant changes no port. The queue holds at most
@@ -199,7 +230,8 @@ Known weaknesses of the project's own checks and of the design:
     and after a resync it takes bytes only from the next BE. That push is
     taken and clears `drop_in`, and a disable or reset clears it as well.
     The pixel size that the marker now carries does not enter the condition.
-  - `mstb_clocks` line 151, `core_hold` stuck at 0 for the stream gates.
+  - `mstb_clocks` line 151, `core_hold` stuck at 0 for the stream gates
+    (survivor 12).
     Every stream register that is read later is reset asynchronously by the
     core reset, and the others load only with a valid word or a write, which
     the reset rules out, so closed gates change nothing there; a cfg clear
@@ -213,10 +245,14 @@ Known weaknesses of the project's own checks and of the design:
     falls, the next edge registers the front need and the one after passes
     the pop, at which the framer clears `locked`; until then `in_pending`
     holds the need, so the gate's enable is the same in every cycle.
-- Setup at ss is +0.087 ns in release run 28, less than 1.3's +0.241 ns. The
-  iteration bound moves the layout after routing as any rerun under the old
-  bound did; two runs of the new patch routes on release 1.3's database read
-  +0.192 and +0.180 ns.
+- The reset bench reads the design's inside and runs in zero-delay
+  simulation, so it shows where a signal changes, not the timing of a change
+  that a reset tree delays; `make reset-arcs` is a report with no limit.
+- `+test=link_stop` switches `scan_mode` while both functional clocks are
+  stopped, which the specification does not describe, to reach a core reset
+  that the synchronizer does not stretch.
+- Mid-line STREAM_FORMAT writes are untested: the block takes the pixel size
+  when a line's first word is packed, the reference model at its BE.
 - The GDS files of repeated runs differ in the time stamps of their library
   and structure headers only.
 - The clock gate bench's read-hold check has not been seen to fail alone,
@@ -234,9 +270,12 @@ Known weaknesses of the project's own checks and of the design:
   comes from one routed design's pads, and tap trims stay held on the
   routed design.
 
-CI (`make ci`, 17 steps) passed on a clean clone with an empty HOME at
-commit 34b4ca4, release 1.4's, in 15 minutes 32 seconds while release run 28
-shared the machine. Later commits change records and documents only.
+CI (`make ci`, 19 steps) passed on a clean clone with an empty HOME at
+commit e4a871f, release 1.5's, in about 11 minutes while release run 37
+shared the machine. Later commits change records and documents only, apart
+from commit 1cb7a99 (the registers into running units taking the front
+reset as data) and its reversal in 74855eb, which leave the RTL as at
+e4a871f.
 
 ## Building
 
