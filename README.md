@@ -170,7 +170,8 @@ Open:
   where no edge follows or where the reset holds the input high: the AXI
   readys after `core_hold`, the link-side pointer synchronizers (in reset
   with the link side), the AXI read data register (a status read in the
-  cycle of a reset), the ingress data register (read only with `in_valid`,
+  cycle of a reset, where each status bit may read old or new), the ingress
+  data register (read only with `in_valid`,
   which the reset clears) and the gate enables (held open by the front
   reset).
 - The single cfg gate's latch still has its own setup and hold window: a
@@ -191,7 +192,6 @@ Open:
 - Two items of the power work stay as in 1.3: leaf and mid inverters not
   resized, cloned gates not merged, and the ingress FIFO on `link_clk` not
   gated.
-
 - The placement estimate puts one gate arrival of release run 37's trunk,
   g_stream[0]'s queue entry 3 gate, 11.4% later than the routed report
   (limit 10%): the clock-balance ECO took that gate's pad out, which the
