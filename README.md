@@ -272,7 +272,7 @@ Known weaknesses of the project's own checks and of the design:
 
 CI (`make ci`, 19 steps) passed on a clean clone with an empty HOME at
 commit e4a871f, release 1.5's, in about 11 minutes while release run 37
-shared the machine. Later commits change records and documents only, apart
+shared the machine, and again at c1410fe in about 12 minutes. Later commits change records and documents only, apart
 from commit 1cb7a99 (the registers into running units taking the front
 reset as data) and its reversal in 74855eb, which leave the RTL as at
 e4a871f.
