@@ -231,8 +231,9 @@ repair_routed leaves {{upsize_slow_leaves 0.24} speed_forwarded_clock}
 
 set eco_tolerance 0.005
 # Gates stand from the spread aim before the latest natural gate to the late
-# allowance after it: 0.22 ns against the trunk report's limit of 0.25 ns on
-# the spread of gate arrivals, with 0.03 ns for what the last reroute moves.
+# allowance and its tolerance after it: 0.225 ns against the trunk report's
+# limit of 0.25 ns on the spread of gate arrivals, with 0.025 ns for what the
+# last reroute moves.
 # Pads are chosen by their delays as routed, which fill a gap to within
 # 0.03 ns and leave at most the ladder's widest step, about 0.17 ns, unfilled.
 set spread_aim 0.19
@@ -373,8 +374,12 @@ for {set round 0} {$round < 5} {incr round} {
     # takes one out only where the gate then stays inside the spread aim
     # (the first trial of the single root mux ended with its latest gates,
     # padded, 0.03 to 0.04 ns past the latest natural gate).
+    # The allowance takes the same 5 ps tolerance as the ceiling above:
+    # release run 37 took a clkbuf_2 pad out of a gate 0.033 ns past, which
+    # left it 0.162 ns early, and the placement estimate, which counts the
+    # clock stage's pads, then put that gate 11.4% late.
     set ahead_pads [gate_pads $gate ahead]
-    set late_pad [expr {$arrival - $target_gate > $late_allowance && [llength $ahead_pads] > 0}]
+    set late_pad [expr {$arrival - $target_gate > $late_allowance + $eco_tolerance && [llength $ahead_pads] > 0}]
     if {$late_pad && $round == 4} {
       set late_pad [expr {$arrival - [pad_delay_now [lindex $ahead_pads end] core_clk] >= $target_gate - $spread_aim}]
     }
