@@ -53,10 +53,25 @@ proc spare_keepouts {macro_margin edge_band} {
   return $boxes
 }
 
+# The boxes of every placement region.
+proc region_keepouts {} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 # An island's footprint: a square of the given side centred on the point,
 # wide enough for its cells as the legalizer spreads them.
 proc spare_point_clear {x y side keepouts} {
   set half [expr {$side / 2}]
+  set die [[ord::get_db_block] getDieArea]
+  if {$x - $half < [$die xMin] || $x + $half > [$die xMax] || $y - $half < [$die yMin] || $y + $half > [$die yMax]} {
+    return 0
+  }
   foreach box $keepouts {
     lassign $box x0 y0 x1 y1
     if {$x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
@@ -98,12 +113,35 @@ proc spare_island_points {registers count side keepouts} {
         set best_distance $distance
       }
     }
+    # Where no register of the share leaves the footprint clear (the clock
+    # unit's registers stand in and beside the other units' regions), the
+    # island takes the clear point nearest the median on a 10 um grid.
     if {$best eq ""} {
-      fail "no clear place for spare island $island among [llength $slice] registers"
+      set best [spare_clear_near $median $side $keepouts]
+    }
+    if {$best eq ""} {
+      fail "no clear place for spare island $island among [llength $slice] registers or within 1 mm of their median"
     }
     lappend centres $best
   }
   return $centres
+}
+
+proc spare_clear_near {point side keepouts} {
+  lassign $point x0 y0
+  set step [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set ring 1} {$ring <= 100} {incr ring} {
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      foreach j [list [expr {$ring - abs($i)}] [expr {abs($i) - $ring}]] {
+        set x [expr {$x0 + $i * $step}]
+        set y [expr {$y0 + $j * $step}]
+        if {[spare_point_clear $x $y $side $keepouts]} {
+          return [list $x $y]
+        }
+      }
+    }
+  }
+  return ""
 }
 
 proc spare_net {name} {
@@ -204,9 +242,18 @@ proc place_spares {regions island_total mix clock_gate tie_master free_kinds mac
   dict for {region registers} $counts {
     set count [expr {max(1, round(double($island_total) * [llength $registers] / $total))}]
     set group [$block findGroup $region]
+    # The legalizer keeps a cell out of every region but its own group's, so
+    # the islands of a unit without a region stand clear of all the regions.
+    # Release run 39 put the clock unit's island in the 10 um gap between
+    # the config and stream 1 regions: its small cells stayed in the gap and
+    # its two scan flops, wider than it, went 200 um south.
+    set island_keepouts $keepouts
+    if {$group eq "NULL"} {
+      lappend island_keepouts {*}[region_keepouts]
+    }
     set made 0
     set island 0
-    foreach centre [spare_island_points $registers $count $side $keepouts] {
+    foreach centre [spare_island_points $registers $count $side $island_keepouts] {
       set extra [expr {$island == 0 ? $clock_gate : {}}]
       set kinds [spare_island $region $island $centre $mix $tie_master $free_kinds $group $extra]
       dict for {kind insts} $kinds {
