@@ -103,33 +103,49 @@ proc repair_routed {label repairs} {
 # A leaf is sized at the clock stage by its sink count, but a few small
 # groups spread over 300 um of wire, and one of them read 150.5 ps at its
 # pins at tt against 150 ps. Each leaf whose sinks see more than 0.24 ns at
-# ss is made one size larger before the balance measures the trees.
+# ss is made larger, a size at a time, until they see no more or it is a
+# clkinv_16. One size was all in release run 39: a clkinv_4 leaf of the
+# front gate that read 0.426 ns became a clkinv_8, whose sinks still read
+# 0.257 ns at ss and 150.25 ps at tt in sign-off.
 set resized_cells {}
+proc leaf_worst_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
 proc upsize_slow_leaves {limit} {
   set larger {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
   foreach inst [$::block getInsts] {
     if {![regexp {_leaf\d+$} [$inst getName]] || ![dict exists $larger [[$inst getMaster] getName]]} {
       continue
     }
-    set worst 0.0
-    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    set resized 0
+    while {1} {
+      set worst [leaf_worst_slew $inst]
+      if {$worst <= $limit || ![dict exists $larger [[$inst getMaster] getName]]} {
+        break
       }
-      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
+      set master [dict get $larger [[$inst getMaster] getName]]
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {!$resized} {
+        lappend ::resized_cells $inst
+        set resized 1
       }
+      puts [format "leaf %s to %s (%.3f ns at ss)" [$inst getName] $master $worst]
     }
-    if {$worst <= $limit} {
-      continue
+    if {$resized && $worst > $limit} {
+      puts [format "leaf %s still %.3f ns at ss as a clkinv_16" [$inst getName] $worst]
     }
-    set master [dict get $larger [[$inst getMaster] getName]]
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    lappend ::resized_cells $inst
-    puts [format "leaf %s to %s (%.3f ns at ss)" [$inst getName] $master $worst]
   }
 }
 # CLOCK LAYERS
