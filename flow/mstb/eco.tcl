@@ -329,8 +329,17 @@ for {set round 0} {$round < 5} {incr round} {
       set latest_middle $ceiling
     }
     # Short trees are lifted only as far as the skew needs, 0.3 ns below the
-    # latest middle, so that no local pad works against the ceiling.
-    set local_aim [expr {$latest_middle - 0.3}]
+    # latest middle, so that no local pad works against the ceiling. The
+    # skew counts the cfg registers, whose gate the ceiling leaves out, so
+    # the aim is taken below the later of the two middles: on the placement
+    # of commit 0eeadd3 the cfg gate's middle stood at 3.252 ns against the
+    # others' 3.125 ns, short trees of the balance gate's clones stayed
+    # 0.1 ns under an aim of 2.825 ns, and the trunk report read 0.604 ns
+    # of skew from recovery_enable (2.741 ns) to a cfg register (3.346 ns).
+    set cfg_middles [lmap gate [dict keys [dict filter $figures script {gate values} {is_cfg_gate $gate}]] \
+      {lindex [dict get $figures $gate] 2}]
+    set skew_middle [tcl::mathfunc::max $latest_middle {*}$cfg_middles]
+    set local_aim [expr {$skew_middle - 0.3}]
     # The pad ladder takes the median delay of each cell as routed ahead of
     # the gates, where it has three or more: clkbuf_2 pads measured 0.25 to
     # 0.30 ns in release run 10 against the clock stage's 0.19 ns.
@@ -349,8 +358,8 @@ for {set round 0} {$round < 5} {incr round} {
         dict set ::pad_delays $master $median
       }
     }
-    puts $report [format "natural latest sink %.3f ns, latest natural gate %.3f ns, latest middle %.3f ns" \
-      $natural_latest $target_gate $latest_middle]
+    puts $report [format "natural latest sink %.3f ns, latest natural gate %.3f ns, latest middle %.3f ns, local aim %.3f ns" \
+      $natural_latest $target_gate $latest_middle $local_aim]
   }
   puts $report [format "round %d: gate arrivals %.3f to %.3f ns, latest sink %.3f ns against a ceiling of %.3f ns" $round \
     [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}]] \
