@@ -408,11 +408,39 @@ for {set round 0} {$round < 5} {incr round} {
     if {$late_pad && $round == 4} {
       set late_pad [expr {$arrival - [pad_delay_now [lindex $ahead_pads end] core_clk] >= $target_gate - $spread_aim}]
     }
+    # A pad steps down the ladder where a smaller one leaves the gate within
+    # the allowance, and comes out only where none does: on the placement of
+    # commit 0eeadd3 the balance took out 0.34 and 0.5 ns pads of gates 0.05
+    # to 0.14 ns late, which left them up to 0.36 ns early, and the placement
+    # estimate put eight gates 11.2 to 13.9% late against the routed trunk.
     if {$round != 3 && $late_pad} {
       set pad [lindex $ahead_pads end]
-      puts $report [format "  %s: %s %s taken out (%.3f ns past the latest natural gate)" $name \
-        [[$pad getMaster] getName] [$pad getName] [expr {$arrival - $target_gate}]]
+      set late [expr {$arrival - $target_gate}]
+      set delay [pad_delay_now $pad core_clk]
+      set step ""
+      set step_delay 0.0
+      dict for {master master_delay} $::pad_delays {
+        if {$master_delay < $delay - 0.05 && $late - $delay + $master_delay <= $late_allowance \
+            && $master_delay > $step_delay} {
+          set step $master
+          set step_delay $master_delay
+        }
+      }
+      puts $report [format "  %s: %s %s taken out (%.3f ns past the latest natural gate)%s" $name \
+        [[$pad getMaster] getName] [$pad getName] $late [expr {$step eq "" ? "" : ", [string range $step 16 end] in its place"}]]
       lappend touched {*}[remove_pad $pad]
+      if {$step ne ""} {
+        set input [$gate findITerm CLK]
+        set source [$input getNet]
+        $source setDoNotTouch 0
+        $gate setDoNotTouch 0
+        set cell [insert_clock_cell $step ${name}_eco_pad${round}_0 [list $input] {*}[inst_xy $gate]]
+        lappend touched $source [$input getNet]
+        $cell setDoNotTouch 1
+        [[output_iterm $cell] getNet] setDoNotTouch 1
+        $source setDoNotTouch 1
+        $gate setDoNotTouch 1
+      }
       dict set lowered $gate 1
       continue
     }
