@@ -246,10 +246,11 @@ proc speed_forwarded_clock {} {
 repair_routed leaves {{upsize_slow_leaves 0.24} speed_forwarded_clock}
 
 set eco_tolerance 0.005
-# Gates stand from the spread aim before the latest natural gate to the late
-# allowance and its tolerance after it: 0.225 ns against the trunk report's
-# limit of 0.25 ns on the spread of gate arrivals, with 0.025 ns for what the
-# last reroute moves.
+# Gates stand within 0.225 ns of each other, from the spread aim before the
+# latest natural gate to the late allowance and its tolerance after it
+# (the allowance grows where the earliest gate stands later), against the
+# trunk report's limit of 0.25 ns on the spread of gate arrivals, with
+# 0.025 ns for what the last reroute moves.
 # Pads are chosen by their delays as routed, which fill a gap to within
 # 0.03 ns and leave at most the ladder's widest step, about 0.17 ns, unfilled.
 set spread_aim 0.19
@@ -370,6 +371,18 @@ for {set round 0} {$round < 5} {incr round} {
     puts $report [format "  %-48s gate %6.3f  latest %6.3f  middle %6.3f  pads %5.3f + %5.3f ns" [$gate getName] \
       $arrival $latest $middle {*}[dict get $pad_sums $gate]]
   }
+  # The late allowance is what the spread leaves over the earliest gate, or
+  # over the earliest that a gate just past the allowance is left by taking
+  # out the smallest pad, whichever is earlier; never less than the fixed
+  # allowance. On the placement of release run 40 the earliest gate stood
+  # 0.163 ns before the latest natural gate, while four gates late on one
+  # clkbuf_2 (0.035 to 0.057 ns) lost it and fell 0.2 ns, and the placement
+  # estimate put them 11.5 to 13.9% late against the routed trunk.
+  set smallest_pad [lindex [lsort -real [dict values $::pad_delays]] 0]
+  set earliest [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}] \
+    [expr {$target_gate + $late_allowance - $smallest_pad}]]
+  set late_limit [expr {max($late_allowance, $spread_aim + $late_allowance - ($target_gate - $earliest))}]
+  puts $report [format "round %d: late allowance %.3f ns past the latest natural gate" $round $late_limit]
   flush $report
 
   global_route -start_incremental
@@ -404,7 +417,7 @@ for {set round 0} {$round < 5} {incr round} {
     # left it 0.162 ns early, and the placement estimate, which counts the
     # clock stage's pads, then put that gate 11.4% late.
     set ahead_pads [gate_pads $gate ahead]
-    set late_pad [expr {$arrival - $target_gate > $late_allowance + $eco_tolerance && [llength $ahead_pads] > 0}]
+    set late_pad [expr {$arrival - $target_gate > $late_limit + $eco_tolerance && [llength $ahead_pads] > 0}]
     if {$late_pad && $round == 4} {
       set late_pad [expr {$arrival - [pad_delay_now [lindex $ahead_pads end] core_clk] >= $target_gate - $spread_aim}]
     }
@@ -420,7 +433,7 @@ for {set round 0} {$round < 5} {incr round} {
       set step ""
       set step_delay 0.0
       dict for {master master_delay} $::pad_delays {
-        if {$master_delay < $delay - 0.05 && $late - $delay + $master_delay <= $late_allowance \
+        if {$master_delay < $delay - 0.05 && $late - $delay + $master_delay <= $late_limit \
             && $master_delay > $step_delay} {
           set step $master
           set step_delay $master_delay
