@@ -371,16 +371,14 @@ for {set round 0} {$round < 5} {incr round} {
     puts $report [format "  %-48s gate %6.3f  latest %6.3f  middle %6.3f  pads %5.3f + %5.3f ns" [$gate getName] \
       $arrival $latest $middle {*}[dict get $pad_sums $gate]]
   }
-  # The late allowance is what the spread leaves over the earliest gate, or
-  # over the earliest that a gate just past the allowance is left by taking
-  # out the smallest pad, whichever is earlier; never less than the fixed
-  # allowance. On the placement of release run 40 the earliest gate stood
-  # 0.163 ns before the latest natural gate, while four gates late on one
-  # clkbuf_2 (0.035 to 0.057 ns) lost it and fell 0.2 ns, and the placement
-  # estimate put them 11.5 to 13.9% late against the routed trunk.
-  set smallest_pad [lindex [lsort -real [dict values $::pad_delays]] 0]
-  set earliest [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}] \
-    [expr {$target_gate + $late_allowance - $smallest_pad}]]
+  # The late allowance is what the spread leaves over the earliest gate, and
+  # never less than the fixed allowance. A gate just past it that loses its
+  # smallest pad lands 0.2 ns under it, inside the window. On
+  # the placement of release run 40 the earliest gate stood 0.163 ns before
+  # the latest natural gate, while four gates late on one clkbuf_2 (0.035 to
+  # 0.057 ns) lost it and fell 0.2 ns, and the placement estimate put them
+  # 11.5 to 13.9% late against the routed trunk.
+  set earliest [tcl::mathfunc::min {*}[lmap values [dict values $core_figures] {lindex $values 0}]]
   set late_limit [expr {max($late_allowance, $spread_aim + $late_allowance - ($target_gate - $earliest))}]
   puts $report [format "round %d: late allowance %.3f ns past the latest natural gate" $round $late_limit]
   flush $report
