@@ -1,5 +1,10 @@
-Release runs 29 to 38: release 1.5
-==================================
+Release runs 29 to 38
+=====================
+
+These runs built release 1.5's RTL mends; run 37 was signed off as its first
+candidate. Release 1.5 is release run 43 (``runs/release-43.rst``), which
+closes the reset-arc path that run 37 left open; the placement estimate's
+miss stays open there.
 
 Each run is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with the
 lock copied in (its limits now plan 36,000 cells), at 8 threads, on a machine
@@ -49,7 +54,7 @@ synthesis to the final database, sign-off about 35 and the own steps about 10.
    * - 37
      - e4a871f
      - a closing patch pass
-     - release 1.5: stopped once in sign-off for run 38 and resumed, its layout as it stood; SIGNOFF PASS (29 checks), every own step but the placement estimate against the routed trunk
+     - first candidate of release 1.5: stopped once in sign-off for run 38 and resumed, its layout as it stood; SIGNOFF PASS (29 checks), every own step but the placement estimate against the routed trunk
    * - 38
      - d87e4c2
      - the word bus, ``rot_valid``, ``rot_switch`` and ``in_pop`` take the front reset as data
@@ -115,7 +120,8 @@ buffer tree. Run 38 made the registers that feed the units a link reset
 leaves running (the word bus, ``rot_valid``, ``rot_switch`` and ``in_pop``)
 take the front reset as data, and its placement moved as the table says.
 With no time left to close that placement, the change was taken back and
-release 1.5 is run 37's layout, on which this path stays open.
+run 37's layout keeps this path open; release run 43 closes it with ``in_pop``
+alone taking the front reset as data (``runs/release-43.rst``).
 
 Release run 37
 --------------

@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. ``signoff.csv`` beside this file is
 written by the sign-off command's ``--record`` option (``make signoff
 SIGNOFF_ARGS=--record``) and holds the figures of the latest release run,
-release run 37 (release 1.5); ``signoff-release-28.csv`` holds those of
+release run 43 (release 1.5); ``signoff-release-37.csv`` holds those of
+release run 37, an earlier candidate of 1.5, ``signoff-release-28.csv`` those of
 release run 28, release 1.4, ``signoff-release-24.csv`` those of
 release run 24, release 1.3, ``signoff-release-22.csv`` those of release run 22, release 1.2, for
 both configurations (``mstb`` and ``mstb_eco1``),
@@ -634,7 +635,7 @@ no hold repair, so their hold column is empty.
      - +0.087
      - 0
      - 0 router, DRC clean
-     - 100.43 mW; trunk insertion 3.329 ns and skew 0.440 ns over 7,620 pins with the cfg registers; placement estimate one gate 11.4%; release 1.5
+     - 100.43 mW; trunk insertion 3.329 ns and skew 0.440 ns over 7,620 pins with the cfg registers; placement estimate one gate 11.4%; superseded as release 1.5 by release run 43
      - `release-37.rst`
    * - release-38
      - d87e4c2
@@ -646,3 +647,53 @@ no hold repair, so their hold column is empty.
      -
      - registers into running units took the front reset as data; placement estimate 3.633 ns, trunk heads 1.03 ns of slew; taken back
      - `release-37.rst`
+   * - release-39
+     - 3655287
+     - sign-off (SIGNOFF FAIL on clocks), DRC stopped
+     - +0.362 (with the allowances)
+     - 0
+     -
+     - 0
+     - 0 router
+     - one clock pin 150.25 ps at tt against 150; ``in_pop`` as data, no reset arc into the recovery; the clock unit's spare flops 200 um from their island
+     - `release-43.rst`
+   * - release-40
+     - 0eeadd3
+     - sign-off, stopped
+     - +0.174 (with the allowances)
+     -
+     -
+     - 0
+     -
+     - its trial: ``core_clk`` skew 0.604 ns against 0.6, eight gates of the placement estimate 11.2 to 13.9% late
+     - `release-43.rst`
+   * - release-41
+     - 9b36a50
+     - synthesis, stopped
+     -
+     -
+     -
+     -
+     -
+     - stopped for the next change
+     - `release-43.rst`
+   * - release-42
+     - 28b30f3
+     - synthesis, stopped
+     -
+     -
+     -
+     -
+     -
+     - its trial's late allowance 0.048 ns; stopped for the next change
+     - `release-43.rst`
+   * - release-43
+     - 8538667
+     - sign-off (SIGNOFF PASS) and 14 of 15 own steps
+     - +0.365
+     - 0
+     - +0.086
+     - 0
+     - 0 router, DRC clean
+     - 99.56 mW; trunk insertion 3.345 ns and skew 0.530 ns; placement estimate eight gates 11.2 to 13.8%; no reset arc into the recovery; release 1.5
+     - `release-43.rst`
