@@ -562,3 +562,8 @@ with them. No independent reader reviewed these mends.
      - minor
      - Left open, argued only.
      - Not simulated: zero-delay simulation cannot split a write.
+   * - X8
+     - The front reset reached ``in_pop``'s reset pin about 5 ns after its edge through its buffer tree, and ``in_pop`` runs far to the recovery, which keeps running through a link reset, so the recovery's ``phase``, ``step`` and ``carry`` could take part of a step (1.517 ns past setup at ss with the reset-to-output arcs, release run 37).
+     - serious
+     - ``in_pop`` takes the front reset as data on its own edge: the pop taken at the edge that asserts the front reset is counted whole, and none follows.
+     - The reset arcs report (``make reset-arcs``) on release runs 39 and 43, where no path ends at the recovery; the reset bench (``in_pop`` changes only at core edges).

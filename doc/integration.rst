@@ -23,7 +23,7 @@ edge can follow (section Resets). A link reset reaches the core side on the
 second ``core_clk`` edge after the pin falls. A container's pixel size is
 that of its line. ``cfg_clk_out`` now leaves ahead of the mean cfg register
 (section Clocks), and the figures that moved are in the section Release 1.5
-figures. The views of 1.5 are written from release run 37's database and
+figures. The views of 1.5 are written from release run 43's database and
 replace those of 1.4.
 
 Release 1.4
@@ -96,7 +96,7 @@ Clocks
 
 The trunk report measures the clocks on the routed design, from the clock
 pin to every flop and macro clock pin, the cfg registers included, with the
-extracted parasitics of each corner. These are release run 37 figures:
+extracted parasitics of each corner. These are release run 43 figures:
 
 .. list-table::
    :header-rows: 1
@@ -106,31 +106,31 @@ extracted parasitics of each corner. These are release run 37 figures:
      - ff_n40C_1v95, min RC
      - limit
    * - ``core_clk`` insertion, earliest to latest sink (7,620 pins, 268 of them cfg registers)
-     - 2.889 to 3.329 ns
-     - 1.044 to 1.277 ns
+     - 2.816 to 3.345 ns
+     - 1.004 to 1.271 ns
      - 3.5 ns
    * - ``core_clk`` skew
-     - 0.440 ns
-     - 0.233 ns
+     - 0.530 ns
+     - 0.267 ns
      - 0.6 ns
    * - ``link_clk`` insertion (801 pins)
-     - 1.991 ns
-     - 0.708 ns
+     - 1.534 ns
+     - 0.567 ns
      - 3.0 ns
    * - ``link_clk`` skew
-     - 0.179 ns
-     - 0.032 ns
+     - 0.056 ns
+     - 0.016 ns
      - 0.5 ns
    * - ``cfg_clk_out`` at its port, after the ``core_clk`` edge at its pin
-     - 3.040 ns
-     - 1.140 ns
+     - 3.059 ns
+     - 1.138 ns
      -
    * - mean arrival at the cfg registers
-     - 3.289 ns
-     - 1.259 ns
+     - 3.302 ns
+     - 1.255 ns
      -
 
-The ``core_clk`` insertion meets the 3.5 ns limit at ss with 0.17 ns to
+The ``core_clk`` insertion meets the 3.5 ns limit at ss with 0.15 ns to
 spare, and the latest sink is a cfg register. The serializer's output timing
 can use either the limit or the measured insertion.
 
@@ -831,7 +831,7 @@ and ff. That difference stays between the models and sign-off.
 Release 1.5 figures
 -------------------
 
-Release run 37 (commit e4a871f) against release 1.4 (release run 28). Only
+Release run 43 (commit 8538667) against release 1.4 (release run 28). Only
 these figures moved:
 
 .. list-table::
@@ -842,47 +842,46 @@ these figures moved:
      - release 1.5
    * - power on the workload at tt
      - 100.79 mW
-     - 100.43 mW
+     - 99.56 mW
    * - power with every stream disabled and the link running, tt
      - 61.1 mW
-     - 61.18 mW
+     - 60.68 mW
    * - setup slack at ss, worst path
      - +0.087 ns
-     - +0.310 ns
+     - +0.365 ns
    * - hold slack, worst, ff
      - +0.096 ns
-     - +0.087 ns
+     - +0.086 ns
    * - ``core_clk`` insertion and skew at ss
      - 3.398 ns, 0.430 ns (7,259 pins, cfg registers left out)
-     - 3.329 ns, 0.440 ns (7,620 pins, 268 of them cfg registers)
+     - 3.345 ns, 0.530 ns (7,620 pins, 268 of them cfg registers)
    * - ``link_clk`` insertion and skew at ss
      - 1.369 ns, 0.044 ns
-     - 1.991 ns, 0.179 ns
+     - 1.534 ns, 0.056 ns
    * - ``cfg_clk_out`` after the mean cfg register at ss
      - +0.439 ns
-     - -0.249 ns
+     - -0.243 ns
    * - ``cfg_clk_out`` at its port at ss, early and late
      - 3.2527 ns, 3.5951 ns
-     - 2.6525 ns, 2.9595 ns
+     - 2.6752 ns, 2.9784 ns
    * - nets in each SPEF
      - 50,626
-     - 50,378
+     - 51,152
    * - ``container_valid`` clock to output at ss, late and early
      - 6.1477 ns, 5.3344 ns
-     - 7.5483 ns, 6.7685 ns
+     - 7.3725 ns, 6.1750 ns
    * - ``container_data[127]`` clock to output at ss, late
      - 4.8074 ns
-     - 4.6444 ns
+     - 4.4600 ns
 
 ``cfg_clk_out`` now leaves the single cfg gate through its own driver ahead
 of the gate's group inverters, so it reaches its port before the mean cfg
 register; the AXI arcs of the models carry the difference as before.
-``container_valid`` leaves the packer through a chain of six repair
-inverters in this placement, 1.40 ns later than in 1.4 and within the port
-budget that sign-off checks. The ``link_clk`` tree came out 0.62 ns longer;
-its cause was not read. The pins, pin order, outline and power pins are those
-of 1.4, and the models are written and finished as before, with their setup
-tables now shifted to openroad's figures as well.
+``container_valid`` leaves the packer through a chain of repair inverters
+and buffers in this placement, 1.22 ns later than in 1.4 and within the port
+budget that sign-off checks. The pins, pin order, outline and power pins are
+those of 1.4, and the models are written and finished as before, with their
+setup tables now shifted to openroad's figures as well.
 
 Release 1.4 figures
 -------------------

@@ -730,8 +730,10 @@ Each reset alone:
   packer keep running, and words already in the FIFOs are sent. After relock
   the framer marks the first word with ``st_resync``. Each unpacker then drops
   its partial word and blanking state, waits for the next BE and marks that
-  line resync. No word is popped while ``front_rst_n`` is asserted, and the
-  pixel counts hold.
+  line resync. No word is popped while ``front_rst_n`` is asserted. The word
+  popped at the edge that asserts it is counted at the next edge, as every
+  word that leaves the ingress FIFO is (``in_pop`` takes the front reset as
+  data, not at its reset pin), and the pixel counts then hold.
 * ``core_rst_n`` asserts all of these resets except ``cfg_clear``. The tables,
   enables and formats are kept, so steering resumes after relock without a new
   ACT. If the pending table was written since the last switch, steering is

@@ -6,8 +6,8 @@ Release 1.5
 
 Release 1.5 of ``mstb`` mends three defects of the RTL of releases 1.3 and
 1.4 at their cause, each with a test that fails on the old RTL, and lays the
-block out once more on the same floorplan. It is commit e4a871f, built and
-judged by release run 37 (``make signoff SIGNOFF_ARGS=--record`` from a clean
+block out once more on the same floorplan. It is commit 8538667, built and
+judged by release run 43 (``make signoff SIGNOFF_ARGS=--record`` from a clean
 clone). Release 1.4 is rebuilt by ``make signoff`` at commit 34b4ca4.
 
 Changes against 1.4
@@ -22,10 +22,10 @@ Changes against 1.4
 * A link reset reaches the core on the second ``core_clk`` edge after the
   pin falls, not at once, so what the unpackers, the recovery and the active
   table take from the front changes only at core edges. The ingress write
-  pointer and the alignment level cross three flops into the core, and the
-  front reset holds the front, stream and recovery gates open (X4, X5). The
-  path through ``in_pop``'s reset pin into the recovery stays open (Open
-  items).
+  pointer and the alignment level cross three flops into the core, the
+  front reset holds the front, stream and recovery gates open, and
+  ``in_pop`` takes the front reset as data, so the recovery never sees a
+  late clear through a reset pin (X4, X5, X8).
 * A container's pixel size is that of its line, carried in the line-start
   marker, so words that wait in the FIFO across a disable or a new MSA leave
   with the size they were packed with (X6).
@@ -47,35 +47,38 @@ Changes against 1.4
   round when its gate was lowered, the slow-corner stage judges and repairs
   slew with the scan ports free, a patch route that keeps markers through
   its sixteen passes gets a closing pass, and the views' setup tables follow
-  openroad's figures (``runs/release-37.rst``).
+  openroad's figures (``runs/release-37.rst``). The spare islands of a unit
+  without a region stand clear of every region, slow leaves grow a size at a
+  time, the balance lifts short trees with the cfg registers counted in the
+  skew, and late gates keep or step down their pads as the gate spread
+  allows (``runs/release-43.rst``).
 * ``make reset-arcs`` reports the paths that the synchronized resets start
   through the flops they clear, which the timer leaves out by default.
 
 Results
 ~~~~~~~
 
-Release run 37: SIGNOFF PASS on ``mstb`` (29 judged checks, the power goal
-among them): workload power 100.43 mW at tt against 110 mW, setup +0.310 ns
-at ss, hold +0.087 ns, IR drop 0.42%, DRC and LVS clean, mutants 93.3% /
-85.0% with both benches, lines 99.7% and branches 98.8%, 37,400 synthesized
-cells against the 54,000 that the size check allows, utilization 48.0%. The
-trunk report meets its ten limits with the cfg registers counted (insertion
-3.329 ns and skew 0.440 ns over 7,620 pins, gate spread 0.214 ns), and the
-gated-flop share, the clock stage table, ``make check-views`` and its bad
-cases, the scan shift, four-state and clock gate simulations, the floorplan
-check and the idle power pass. The placement estimate against the routed
-trunk misses one gate by 11.4% against 10%. Release runs 29 to 36 came
-before it and 38 after it (``runs/release-37.rst``).
+Release run 43: SIGNOFF PASS on ``mstb`` (29 judged checks, the power goal
+among them): workload power 99.56 mW at tt against 110 mW, setup +0.365 ns
+at ss, hold +0.086 ns, IR drop 0.42%, DRC and LVS clean, mutants 93.3% /
+90.0% by the main bench alone, lines 99.7% and branches 98.8%, 37,119
+synthesized cells against the 54,000 that the size check allows,
+utilization 48.0%. The trunk report meets its ten limits with the cfg
+registers counted (insertion 3.345 ns and skew 0.530 ns over 7,620 pins,
+gate spread 0.233 ns), and the gated-flop share, the clock stage table,
+``make check-views`` and its bad cases, the scan shift, four-state and clock
+gate simulations, the floorplan check and the idle power (60.68 mW) pass.
+With the reset-to-output arcs, no path from the front reset ends at the
+recovery. The placement estimate against the routed trunk misses eight
+gates by 1.2 to 3.8 points against 10%. Release runs 29 to 42 came before
+it (``runs/release-37.rst``, ``runs/release-43.rst``); run 37 was an earlier
+candidate that kept the path into the recovery open.
 
 Open items
 ~~~~~~~~~~
 
-* The front reset's buffer tree clears ``in_pop`` about 7 ns after its edge,
-  and the path from there into the recovery's registers ends up to 1.517 ns
-  past setup at ss with the flops' reset-to-output arcs, which sign-off does
-  not time. Taking the front reset as data there moved the placement in
-  release run 38 and was taken back.
-* One gate of the placement estimate is 11.4% late against the routed trunk.
+* Eight gates of the placement estimate are 11.2 to 13.8% late against the
+  routed trunk (limit 10%), after three attempts at the clock balance.
 * The single cfg gate's latch window (54 to 60 ps at ss) and the link reset's
   split of the FIFO memory write stay as argued in the design review (X3,
   X7).
