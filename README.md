@@ -253,6 +253,12 @@ Known weaknesses of the project's own checks and of the design:
   simulation, so it shows where a signal changes, not the timing of a change
   that a reset tree delays; `make reset-arcs` is a report with no limit,
   and its negative paths are classed by reading, not by a check.
+- The AXI readys fall on the second `core_clk` edge of a core reset, not
+  with its pin, where the Glenrock-MSTB architecture (Resets) has them low
+  while core logic is in reset. `cfg_clk_out` has no rising edge from the
+  pin's fall, so a fabric that samples at those edges never sees a ready
+  high during the reset (Glenrock-MSTB interface, Resets), and the
+  difference lies between edges that it does not see.
 - `+test=link_stop` switches `scan_mode` while both functional clocks are
   stopped, which the specification does not describe, to reach a core reset
   that the synchronizer does not stretch.
