@@ -290,7 +290,8 @@ Known weaknesses of the project's own checks and of the design:
 
 CI (`make ci`, 19 steps) passed on a clean clone with an empty HOME at
 commit 8538667, release 1.5's, in about 11 minutes while release run 43
-shared the machine. Later commits change records and documents only.
+shared the machine, and again at 5d88379 in about 10 minutes. Later commits
+change records and documents only.
 
 ## Building
 
