@@ -140,8 +140,9 @@ Closed:
 - The trunk report counts the cfg registers: `core_clk` insertion 3.345 ns
   and skew 0.530 ns at ss over 7,620 pins, 268 of them cfg registers, the
   latest sink a cfg register; every trunk limit is met. The clock balance
-  lifts short trees with the cfg gate's middle counted, which took the skew
-  from 0.604 ns on the same placement (release run 40's trial) to 0.530 ns.
+  now lifts short trees with the cfg gate's middle counted; with that and
+  the late-pad changes the skew on the same placement went from 0.604 ns
+  (release run 40's trial) to 0.530 ns.
 - The interface specification says when a word is finished and settles ten
   more points (frame start after a reset, SR and SF in a stream, words lost
   with alignment, ACT runs, a stopped `link_clk`, the pixel count's
