@@ -150,9 +150,10 @@ padded or cut to meet them.
 
 Kit cells and SRAMs appear only inside wrappers: ``mstb_clock_gate``
 (``sdlclkp_4``), ``mstb_clock_mux`` (an inverting ``mux2i_4`` and a
-``clkinv_16``) and ``mstb_stream_ram`` (two SRAM macros). Synchronizers are ``mstb_sync`` (two flops for a level) and
-``mstb_reset_sync`` (release on the second edge, assertion at once or on the
-second edge, bypassed in scan).
+``clkinv_16``) and ``mstb_stream_ram`` (two SRAM macros). Synchronizers are
+``mstb_sync`` (two or three flops for a level) and ``mstb_reset_sync``
+(release on the second edge, assertion at once or on the second edge,
+bypassed in scan).
 
 Each link word passes the ingress, the framer and one unpacker in order. The
 ingress deskews the lanes in the link domain and writes the FIFO. On the core
@@ -206,8 +207,9 @@ synchronous cfg and core family and are timed like any other path.
 The pending table lives in the config domain, whose clock runs whenever the
 core is out of reset. A write that arrives while the front gate is closed, or
 while the link is stopped or in reset, is therefore kept, and the framer reads
-the table at the switch. A core reset stops ``clk_cfg``, but the AXI readys are
-low then, so no write is answered that the table could miss.
+the table at the switch. A core reset stops ``clk_cfg`` at once, and the AXI
+readys fall on its second ``core_clk`` edge, before ``clk_cfg`` runs again, so
+no write is answered that the table could miss.
 
 TABLE_CMD ACTIVATE and KEEP reach the framer as toggles (``activate_toggle``,
 ``keep_toggle``) that flip once per command. The framer keeps a copy of each
@@ -737,8 +739,8 @@ Each reset alone:
 * ``core_rst_n`` asserts all of these resets except ``cfg_clear``. The tables,
   enables and formats are kept, so steering resumes after relock without a new
   ACT. If the pending table was written since the last switch, steering is
-  held after relock until an ACT or a TABLE_CMD. ``container_valid`` and every
-  AXI ready stay low while it is asserted.
+  held after relock until an ACT or a TABLE_CMD. ``container_valid`` stays low
+  while it is asserted, and every AXI ready from its second ``core_clk`` edge.
 * ``cfg_rst_n`` raises ``cfg_clear`` within three ``core_clk`` edges. The config
   registers clear on the next ``clk_cfg`` edge, and the active table clears on
   the next ``clk_front`` edge, which ``cfg_clear`` opens. All streams are
@@ -747,7 +749,8 @@ Each reset alone:
 Minimum length. The interface specification requires each reset pin to be
 held low for at least 400 ns. Inside the block, the core reset and the link
 side of the link reset act asynchronously and need no clock edge while they
-are asserted. The link reset reaches the core side on the second core edge.
+are asserted, except that the core reset clears the AXI readys on its second
+core edge. The link reset reaches the core side on the second core edge.
 The cfg reset
 is synchronized at assertion and so needs clock edges:
 
